@@ -1,0 +1,40 @@
+# Horizon-TRK build and sign-off
+
+SHELL      := /bin/bash
+BUILD      := build
+SIGNOFF    := signoff
+PYTHON     := python3
+
+LEVELS     := trk_slice trk_chip
+
+.PHONY: all ci cases bench signoff-quick early floorplan-check clean
+
+all: cases bench
+
+# TEST CASES
+cases:
+	$(PYTHON) model/gen_slice_cases.py
+	$(PYTHON) model/gen_chip_cases.py
+
+# FUNCTION
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
+
+# FLOW
+-include flow/slice/slice.mk
+-include flow/chip/chip.mk
+
+# CONTINUOUS INTEGRATION
+ci: bench slice-gpl-check early floorplan-check
+
+early:
+	$(SIGNOFF) run signoff/trk_slice.toml --early $(SLICE_EARLY_DB) --out $(BUILD)/signoff/trk_slice.early
+	$(SIGNOFF) run signoff/trk_chip.toml --early $(CHIP_EARLY_DB) --out $(BUILD)/signoff/trk_chip.early
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,16 @@
+{
+  "top": "trk_slice",
+  "files": ["rtl/common/trk_sync2.sv", "rtl/common/trk_reset_sync.sv", "rtl/common/trk_clock_gate.sv", "rtl/common/trk_clock_mux.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 7.273, "target_ns": 7.273}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {"top": "trk_slice_tb", "files": ["tb/trk_slice_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 20,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/plan.rst",
+  "model": "model/trk_model.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/trk_slice.sdc"]},
+  "goal": {"figure": "bench_max_pass_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,559 @@
+Horizon-TRK design plan
+=======================
+
+Horizon-TRK is a standalone die beside the SPAD/TDC sensor die of a long-range
+automotive lidar. It receives photon events on four source-synchronous sensor
+links, keeps a two-state Kalman range track (depth and velocity) for each of
+the 1,024 macro-pixels, and sends depth, velocity and confidence to the host
+every 32 or more shots. It is built in IHP SG13G2 with a 137.5 MHz core clock
+(7.273 ns).
+
+The die has two levels. ``trk_slice`` tracks 256 pixels and is hardened once,
+then placed four times (``u_slice0`` to ``u_slice3``). ``trk_chip`` is the die
+itself: pad ring, four link receivers, configuration, snapshot buffers, the
+host transmitter and the four slices. Link k carries pixels 256k to 256k+255
+and feeds slice k only.
+
+Sensor link
+-----------
+
+Each link has eight data lanes and a forwarded clock (``rx_clkK``, 100 MHz,
+SDR). One byte moves per rx_clk rise, bit 7 on lane 7. A 32-bit word takes four
+cycles and is sent most significant byte first.
+
+Word kinds
+~~~~~~~~~~
+
+The kind is bits [31:28] of the word. Any other kind code is illegal.
+
+======  ===========  ============================================================
+Kind    Name         Fields
+======  ===========  ============================================================
+0xF     IDLE         the whole word is exactly ``0xF5A5C33C``
+0x1     SHOT_START   [15:0] shot number, [27:16] ignored
+0x2     EVENT        [23:14] pixel (10 bits), [13:0] timestamp (125 ps bins),
+                     [27:24] ignored
+0x3     SHOT_END     [15:0] CRC-16 of the frame, [27:16] ignored
+0x8     CFG_HEAD     [23:16] number of data words n (1 to 16), [15:0] shot
+                     number from which the packet applies
+0x9     CFG_DATA     [23:16] register address, [15:0] value
+0xA     CFG_END      [15:0] CRC-16 of the packet
+======  ===========  ============================================================
+
+A kind-0xF word that is not exactly the IDLE pattern is illegal. No rotation of
+the IDLE pattern by one to three bytes equals the pattern, which the aligner
+relies on.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+After reset or a link reset the receiver hunts. It compares the last four
+received bytes with IDLE on every rx_clk cycle. The first match sets the word
+phase. Four IDLE words in a row at that phase make the link aligned. Any other
+word at that phase while hunting restarts the hunt.
+
+Once aligned, four illegal words in a row return the receiver to hunting. An
+open frame is then closed as bad (below). Words received while hunting are
+discarded and not counted.
+
+CRC-16
+~~~~~~
+
+Frames and configuration packets use CRC-16 with polynomial 0x1021
+(x^16 + x^12 + x^5 + 1), initial value 0xFFFF, no reflection and no final XOR.
+It runs over bytes, most significant byte of each word first. The check value
+of the ASCII string ``123456789`` is 0x29B1.
+
+* A frame's CRC covers the four bytes of its SHOT_START and of each EVENT, in
+  order. IDLE words inside a frame are allowed and are not covered.
+* A packet's CRC covers its CFG_HEAD and each CFG_DATA word.
+
+Shot framing
+~~~~~~~~~~~~
+
+A frame is SHOT_START, any number of EVENT and IDLE words, and SHOT_END. The
+receiver keeps the frame state in the rx_clk domain and writes these entries
+into the link's event FIFO:
+
+==========  =====  ========================================================
+Entry       [31:30]  Fields
+==========  =====  ========================================================
+event       00     [23:14] pixel, [13:0] timestamp
+shot start  01     [15:0] shot number
+shot end    10     [15:0] shot number, [16] bad, [28:17] dropped events (saturating)
+config      11     [27:24] kind, [23:0] word bits [23:0], [29] inside a frame
+==========  =====  ========================================================
+
+Rules, in the rx_clk domain:
+
+* SHOT_START outside a frame opens one and records its shot number.
+* SHOT_END inside a frame closes it. The shot-end entry is bad when the CRC
+  differs, or when anything in the frame went wrong (below).
+* SHOT_START inside an open frame does not close it. The frame is marked bad,
+  keeps running, and the next SHOT_END closes it with the newer shot number.
+  One false shot start therefore costs one shot, and never adds a pass.
+* SHOT_END outside a frame (its SHOT_START was lost) writes a bad shot end
+  whose number is the previous frame's plus one.
+* EVENT outside a frame is dropped and counted in the next shot end's dropped
+  field. An illegal word inside a frame marks it bad.
+* Configuration words are passed through with their inside-a-frame flag. The
+  configuration unit drops packets that were inside a frame.
+* When the FIFO is full, an entry is dropped and the open frame is marked bad.
+  A shot end that finds the FIFO full waits in a one-entry register on the
+  write side. Later words are dropped and counted until it is written.
+
+Event FIFO
+~~~~~~~~~~
+
+Each receiver writes a dual-clock FIFO of ``EVENT_FIFO_DEPTH`` entries (8, 16
+or 32) with Gray-coded pointers through two-flop synchronizers. The entry
+width is 32 bits. The read side is in core_clk.
+
+Core side of a link
+~~~~~~~~~~~~~~~~~~~
+
+The link's core-side tracker reads the FIFO and follows the frame state from
+the shot start and shot end entries. It forwards events and shot ends to its
+slice, and configuration entries of link 0 to the configuration unit.
+
+* Events and shot ends are dropped until the first shot start read after every
+  slice reports ready (``sts_ready``), and again after a link reset, until the
+  next shot start. Configuration entries of link 0 are never held back once
+  link 0 is aligned and the core domain is out of reset.
+* An event whose pixel bits [9:8] differ from the link number is dropped.
+* The tracker inserts a bad shot end, numbered as the open frame, when a frame
+  is open and the link is disabled, reset, or its rx_clk has stopped. The
+  activity monitor calls rx_clk stopped when no rx_clk edge has been seen for
+  16 core_clk cycles. A stopped clock also requests a link reset, so the rx
+  side cannot close the same frame a second time when its clock returns.
+* Dropped events (both sides) and bad shot ends are counted here, per link,
+  for the host status words.
+
+Configuration
+-------------
+
+A packet is CFG_HEAD, n CFG_DATA words and CFG_END, on link 0, between frames.
+It is dropped and counted when it was inside a frame, its CRC differs, the
+number of data words differs from n, or a CFG_DATA or CFG_END arrives with no
+CFG_HEAD. A CFG_HEAD during a packet drops the old packet and starts a new
+one. A packet with a good CRC is committed on its CFG_END as one set.
+
+Registers
+~~~~~~~~~
+
+=========  =============  =======  ==========================================
+Address    Name           Reset    Effect
+=========  =============  =======  ==========================================
+0x00       LINK_ENABLE    0x000F   bit k enables link k, at commit
+0x01       LINK_RESET     0x0000   bit k requests a reset of link k, at commit
+0x10       R_MEAS         64       measurement variance of one photon,
+                                   unsigned Q12.4 bins^2
+0x11       Q_DEPTH        4        depth process noise, Q.4 bins^2 (11 bits)
+0x12       Q_VEL          1        velocity process noise, Q.4 (9 bits)
+0x13       GATE_MIN       16       least gate half-width, bins (14 bits)
+0x14       GATE_MAX       256      largest gate half-width, bins (14 bits)
+0x15       ACQ_THRESH     3        search-bin count that acquires (4 bits,
+                                   0 is taken as 1)
+0x16       MISS_LIMIT     4        empty shots that revert to search (3 bits,
+                                   0 is taken as 1)
+0x17       SNAP_N         32       snapshot period in shots, values below 32
+                                   are taken as 32
+0x18       P_INIT         1024     depth variance at acquisition, Q7.4 (11
+                                   bits)
+=========  =============  =======  ==========================================
+
+Writes to other addresses are ignored. Values wider than a field are cut to
+the field's low bits.
+
+Top registers (0x00, 0x01) take effect at commit. Slice parameters
+(0x10 to 0x18) are delivered to every slice on the slice's configuration port
+(``cfg_addr`` is the address's low four bits), followed by a commit word
+(``cfg_addr`` 0xF, ``cfg_data`` the packet's shot number).
+
+Shot numbers compare by serial arithmetic. Shot s is at or past a of
+``((s - a) mod 65536) < 32768``.
+
+Pending sets
+~~~~~~~~~~~~
+
+Each slice has a staging set and two pending sets. Each pending set holds the
+values written, a written-mask and its shot number. At a commit word the
+staging set merges into the pending set with the same shot number, or else
+into a free one. Before delivering a packet the configuration unit checks
+``sts_cfg_full`` of every slice whose link is enabled, and drops and counts
+the whole packet when any of them has both sets in use. A slice whose link is
+disabled and that has no free set drops the commit and counts it.
+
+At the start of a pass for a good shot end, each pending set whose shot number
+the marker's is at or past is loaded into the active parameters (older number
+first, written fields only) and freed. A pass for a bad shot end loads nothing.
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+========================  ==================================  ===============
+Memory                    Macro                               Word
+========================  ==================================  ===============
+track state               RM_IHPSG13_1P_256x64_c2_bm_bist     track word
+accumulator bank 0 and 1  RM_IHPSG13_1P_256x64_c2_bm_bist     bank word
+snapshot buffer (top, 4)  RM_IHPSG13_1P_256x48_c2_bm_bist     snapshot word
+========================  ==================================  ===============
+
+Every memory read drives a register at the macro with no logic between.
+``A_DLY`` is tied high.
+
+Bank word
+~~~~~~~~~
+
+Bit 63 is the format: 0 is track format, 1 is search format.
+
+==========  ======================================================
+Bits        Track format
+==========  ======================================================
+[62:49]     gate low, bins
+[48:35]     gate high, bins
+[34:27]     count, saturating at 255
+[26:5]      offset sum, the sum of (timestamp - gate low)
+[4:0]       zero
+==========  ======================================================
+
+In search format bits [4b+3:4b] hold bin b (b = 0 to 14), and bits [62:60]
+are zero. An event with timestamp t falls in bin t[13:10]. Timestamps of
+15,360 and more (bin 15) are ignored.
+
+Event update, track format: when gate low <= t <= gate high and count < 255,
+count is incremented and t - gate low is added to the offset sum. Search
+format: bin t[13:10] is incremented unless it is 15.
+
+Track word
+~~~~~~~~~~
+
+=========  ========  =========================================================
+Bits       Field     Format
+=========  ========  =========================================================
+[63]       mode      1 tracking, 0 searching
+[62:60]    miss      consecutive empty shots
+[59:42]    depth     unsigned Q14.4 bins, d
+[41:30]    velocity  signed Q6.6 bins per shot, v
+[29:19]    p00       unsigned Q7.4 bins^2, limited to 1 to 2047
+[18:9]     p01       signed Q5.4, limited to -512 to 511
+[8:0]      p11       unsigned Q5.4, limited to 0 to 511
+=========  ========  =========================================================
+
+A searching pixel's track word is all zero. The clear sweep after reset writes
+all-zero track words and search-format bank words with every bin at zero.
+
+Update arithmetic
+~~~~~~~~~~~~~~~~~
+
+All values are integers. ``>>`` is an arithmetic shift (floor). ``sat(x, lo,
+hi)`` limits x to [lo, hi]. Parameters are the active ones of the pass. Let c
+be the bank word's count and S the offset sum.
+
+Prediction to this shot:
+
+* d1 = sat(d + (v >> 2), 0, 262143)
+* p00_1 = sat(p00 + 2 p01 + p11 + Q_DEPTH, 1, 2047)
+* p01_1 = sat(p01 + p11, -512, 511)
+* p11_1 = sat(p11 + Q_VEL, 0, 511)
+
+Measurement, for c > 0, with the reciprocal table rn(c) = floor(4096 / c + 1/2)
+(rn(1) = 4096):
+
+* z = (gate low << 4) + ((S * rn(c)) >> 8)
+* r = (R_MEAS * rn(c)) >> 12
+* y = z - d1
+
+Gain. e is the position of the leading one of s = sat(p00_1 + r, 1, 65535)
+(0 to 15), m = ((s << 8) >> e) - 256 is the eight bits below it, and the
+table L(m) = floor(131072 / (256 + m) + 1/2):
+
+* k0 = sat(p00_1 * L(m) * 2 >> e, 0, 1023), computed as
+  ``(p00_1 * L(m)) << 1 >> e``
+* k1 = sat(p01_1 * L(m) * 2 >> e, -1024, 1023), the same with a signed p01_1
+
+Correction:
+
+* d = sat(d1 + ((k0 * y) >> 10), 0, 262143)
+* v = sat(v + ((k1 * y) >> 8), -2048, 2047)
+* p00 = sat(p00_1 - ((k0 * p00_1) >> 10), 1, 2047)
+* p01 = sat(p01_1 - ((k0 * p01_1) >> 10), -512, 511)
+* p11 = sat(p11_1 - ((k1 * p01_1) >> 10), 0, 511)
+
+Two-shot prediction from the new state, for the gate written back:
+
+* d2 = sat(d + (v >> 1), 0, 262143)
+* q2 = sat(p00 + 4 p01 + 4 p11 + 2 Q_DEPTH, 0, 65535)
+* w = min(GATE_MAX, GATE_MIN + (q2 >> 4))
+* centre = min((d2 + 8) >> 4, 16383)
+* gate low = max(0, centre - w), gate high = min(16383, centre + w)
+
+Per-pixel decision
+~~~~~~~~~~~~~~~~~~
+
+The pass decodes the bank word by its format bit.
+
+=========  ==========  ========  ===============================================
+Marker     Mode        Format    Action
+=========  ==========  ========  ===============================================
+good       tracking    track     c > 0: predict, correct, miss = 0.
+                                 c = 0: predict only, miss + 1, and when miss
+                                 reaches MISS_LIMIT revert.
+good       searching   search    acquire when the largest bin (lowest index on
+                                 a tie) reaches ACQ_THRESH, else stay.
+good       mismatch    either    predict only, miss unchanged
+bad        any         any       predict only, miss unchanged, no acquisition
+=========  ==========  ========  ===============================================
+
+Predict only means the new state is the prediction (d1, v, p00_1, p01_1,
+p11_1). A tracking pixel's bank word is rewritten in track format with the
+two-shot gate, count and sum zero. A searching pixel's bank word is rewritten
+in search format with every bin zero, and its track word stays zero.
+
+Acquisition sets mode 1, miss 0, d = (bin << 14) + (512 << 4), v = 0,
+p00 = P_INIT (at least 1), p01 = 0, p11 = 64, and writes the two-shot gate from
+that state. Revert writes an all-zero track word and a search-format bank word.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the slice accepts a shot-end marker into its
+pass. At cycle 0 the pass latches its parameters, loads due pending sets and
+decides whether it captures a snapshot. It reads pixel i from the track state
+and the finished bank at cycle 2i + 3, and writes both back at a fixed odd
+latency of at most 17 cycles. ``sts_pass_done`` pulses after the last write,
+and ``sts_pass_cycles`` gives the cycle of that last write, at most 530.
+
+Events for the next shot go to the other bank from the cycle after the marker.
+A second marker that arrives while the pass still owns a bank waits in a
+one-entry holding register, and the events behind it wait at the port.
+
+Snapshot
+--------
+
+A good pass captures when its shot number is a multiple of SNAP_N and
+``snap_take`` was high at cycle 0. It then sends one snapshot word per pixel
+on ``snap_valid``, ``snap_addr`` and ``snap_data``. A capture that is due with
+``snap_take`` low is skipped and counted.
+
+=========  ==============================================================
+Bits       Snapshot word field
+=========  ==============================================================
+[47:30]    depth, Q14.4 bins
+[29:18]    velocity, Q6.6 bins per shot
+[17:10]    confidence: 255 - min(255, p00 >> 3) when tracking, else 0
+[9]        mode
+[8:6]      miss
+[5:0]      zero
+=========  ==============================================================
+
+Host link
+---------
+
+``tx_data[7:0]`` carries one byte per tx_clk period, launched on tx_clk_div.
+Between frames it is 0x00. A frame is:
+
+==========  =====  ============================================================
+Offset      Bytes  Content
+==========  =====  ============================================================
+0           2      sync 0xA5, 0x5A
+2           2      frame count, incremented each frame
+4           2      shot number of the capture
+6           1      fresh mask, bit k set when slice k's entries are from this
+                   shot
+7           32     per slice k = 0 to 3, 8 bytes: longest pass since the last
+                   frame (16 bits), dropped events (16), bad frames (16),
+                   skipped captures (8), dropped configuration packets (8)
+39          6144   snapshot words, slice 0 pixel 0 first, six bytes each,
+                   most significant byte first
+6183        2      CRC-16 of bytes 2 to 6182
+==========  =====  ============================================================
+
+Multi-byte fields are most significant byte first. Status counts saturate and
+clear when their frame is sent. A frame takes 6,185 tx_clk periods (89.96 us).
+
+A frame for shot s starts when every slice whose link is enabled and running
+has finished capturing shot s, or 2,048 core cycles after the first slice
+finished it, whichever comes first. A capture still in progress is always
+waited for. Slices that did not capture s are sent from their last contents
+and marked stale. A slice's ``snap_take`` is low while its buffer is being
+sent.
+
+Clocks and modes
+----------------
+
+==============  ===========================  =========  ==============  ==================================
+Clock           Source                       Period     Uncertainty     Drives
+                                                        (setup / hold)
+==============  ===========================  =========  ==============  ==================================
+core_clk        pad, south edge              7.273 ns   200 / 50 ps     slices, FIFO read sides,
+                                                                        configuration, snapshot, SRAMs
+rx_clk0 to 3    pad of each sensor link      10 ns      300 / 50 ps     receiver k up to its FIFO write
+tx_clk_div      core_clk / 2, internal       14.545 ns  400 / 50 ps     host byte registers
+tx_clk          generated on the output pad  14.545 ns  400 / 50 ps     forwarded with the host link
+==============  ===========================  =========  ==============  ==================================
+
+The rx clocks are asynchronous to core_clk and to each other. tx_clk_div is
+synchronous to core_clk and timed with it.
+
+There are two modes. In ``func`` every clock runs as above. In ``shift``
+(scan_mode and scan_en high) every clock comes from its pad at 25 MHz, the
+tx_clk_div registers are clocked from core_clk through a clock mux, and the
+reset synchronizers pass rst_n straight through.
+
+Receive timing
+~~~~~~~~~~~~~~
+
+Data changes 0.8 to 6.5 ns after the launching rx_clk rise at the pins and is
+captured on the next rise, which leaves a 4.3 ns window. With d the delay from
+a data pin to its capture flop and L the clock insertion to that flop, hold
+slack is about 0.8 + d - L and setup slack about 3.5 + L - d, less the flop's
+own setup and hold and the uncertainty. Each nanosecond of extra clock tree
+moves a nanosecond from hold to setup, so the capture flops sit on a shallow
+branch of their own: one buffer after the clock pad drives a length-matched
+spine to the eight capture flops, which are placed opposite their data pads.
+The rest of the receiver hangs on a separate branch. The clock pad is the
+middle one of its link's nine pads.
+
+Transmit timing
+~~~~~~~~~~~~~~~
+
+The host needs data stable from 6.5 ns before to 1.0 ns after each tx_clk
+rise at the pins, so data may change between 1.0 and 8.05 ns after the rise.
+Data is launched on tx_clk_div, and the tx_clk pad is driven by a flop on the
+falling edge of core_clk that takes the inverse of the divider. The forwarded
+rise therefore leads the data change by half a core period (3.64 ns), which
+leaves about 2.6 ns on the hold side and 4.4 ns on the setup side before pad
+mismatch, OCV and uncertainty. A 45 to 55% core_clk duty cycle moves this by
+0.36 ns. Data and clock use the same pad type into 8 pF, so the pad delays
+cancel to first order.
+
+Crossings
+~~~~~~~~~
+
+================================  =====================================================
+Crossing                          Scheme
+================================  =====================================================
+rx_clk k to core_clk              event FIFO: Gray pointers through two-flop
+                                  synchronizers, entries read behind the synchronized
+                                  pointer; the aligned flag and the activity toggle
+                                  through two-flop synchronizers
+core_clk to rx_clk k              link reset request through a two-flop synchronizer,
+                                  held until its acknowledge returns the same way
+core_clk to tx_clk_div            synchronous, timed normally
+rst_n to every domain             asynchronous assert, release through a two-flop
+                                  reset synchronizer per domain
+================================  =====================================================
+
+Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of at
+most 7.0 ns with ``set_false_path -hold``. There are no clock groups. The
+dropped-event and bad-frame counts are kept on the core side from the shot-end
+entries, so no counter crosses a clock domain.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. Every domain has its own reset
+synchronizer, so registers clear as soon as rst_n falls and leave reset two
+edges of their own clock after it rises. A domain whose clock is stopped stays
+in reset until its clock runs. The minimum rst_n pulse is 40 ns, four periods
+of the slowest clock (rx_clk), so that every synchronizer sees the pulse even
+when a clock edge falls inside it, and both sides of each FIFO are in reset at
+the same time.
+
+===================  ===================================================================
+Reset                Effect
+===================  ===================================================================
+rst_n                every domain. Slices run their clear sweep (256 cycles) with
+                     evt_ready and sts_ready low. Snapshot buffers are stale. Receivers
+                     hunt for alignment, and the core side holds back events and markers
+                     until the first shot start after every slice is ready.
+link reset k         a request from configuration (LINK_RESET) or from a stopped rx_clk.
+                     The rx side of link k is reset, the FIFO read side is held until the
+                     acknowledge returns, and an open frame is closed on the core side
+                     with a bad shot end. The slice and other links are not affected.
+slice rst_n          the slice's own reset, driven by the chip's core_clk synchronizer.
+                     The minimum is one core_clk cycle. The slice clears its macros and
+                     refuses events until the sweep ends.
+===================  ===================================================================
+
+While a domain is in reset its ports accept nothing: evt_ready is low, the
+FIFO reads as full to the writer, and the host link sends idle bytes.
+
+Sizes and margins
+-----------------
+
+* Event rate. A link carries 25 M words/s, 20 M events/s with framing at 250
+  kHz shots. A slice takes one event per two cycles (68.75 M/s), so the event
+  path runs at about 30% load, and each 16-entry FIFO drains faster than it
+  fills except while a marker waits.
+* Pass length. 256 pixels at two cycles each take 512 issue cycles. The first
+  read is at cycle 3 and the last at 513, so with a pipeline of at most 17
+  cycles the last write is at 530 or earlier. The receiver, the crossing and
+  the top pipeline add at most 10 cycles, within the 540 allowed from the pins.
+  The shortest shot period is 550 cycles, so in normal running no marker waits.
+* Host frame. 6,185 bytes at one per tx_clk period take 89.96 us. With the
+  longest start delay of 2,048 core cycles (14.9 us) a frame ends 104.9 us
+  after its capture, inside the 128 us of 32 shots.
+* Receive window. 4.3 ns of valid data leaves about 0.7 ns of hold and 3.0 ns
+  of setup with matched data and clock paths.
+
+Floorplan
+---------
+
+Chip
+~~~~
+
+* Pads: links 0 and 1 on the west edge (link 0 south of link 1), links 2 and
+  3 on the north edge (link 2 west of link 3), the host link on the east edge
+  toward the south, core_clk, rst_n and scan on the south edge. Each link's
+  nine pads are contiguous with the clock pad in the middle, about 0.7 mm of
+  ring. Core and I/O supply pads stand on every edge.
+* Slices in a 2 x 2 array in the middle of the core: u_slice0 south-west,
+  u_slice1 north-west, u_slice2 north-east, u_slice3 south-east, with plain
+  routing channels of at most 40 um between them.
+* Receivers 0 and 1 in a strip along the west edge and 2 and 3 along the
+  north edge, each at its pads. The snapshot buffers (two rows of two, facing
+  each other) and the host transmitter in the south-east. Configuration, reset
+  and scan control along the south. The strips are sized so that the top's
+  own cells reach 50% utilization.
+* Utilization is standard-cell area after synthesis and scan insertion over
+  the core area less the macro and slice outlines.
+
+Slice
+~~~~~
+
+* About 0.95 x 0.95 mm at 52% utilization. Bank 0 along the top edge (R0,
+  pins down), the track-state macro in the middle (R0, pins down), bank 1
+  along the bottom edge (MX, pins up).
+* The band between bank 0 and the track macro holds bank 0's event datapath.
+  The larger band between the track macro and bank 1 holds bank 1's datapath
+  and the update pipeline.
+* Metal5 runs horizontally, so signals between the bands pass the ends of the
+  track macro. The outline leaves about 80 um beside each end of the macros
+  for them.
+
+Power
+~~~~~
+
+* Slice grid on Metal5 (horizontal) and TopMetal1 (vertical), supply pins on
+  TopMetal1. Metal5 straps cross the macros' Metal4 supply pins. Signals use
+  Metal1 to Metal5.
+* Chip core ring and straps on TopMetal1 and TopMetal2, fed from the supply
+  pads and joined to the slice pins from TopMetal2. The snapshot buffers get a
+  horizontal Metal5 macro grid joined to TopMetal1. Wide TopMetal2 lines keep
+  5 um from parallel neighbours.
+* Static IR drop of 3% per rail is split 1.0% inside a slice and 2.0% from
+  the pads to the slice pins and the top's cells.
+
+Scan
+----
+
+Mux-D scan flops and clock gates with a test enable. The chip has four
+chains. Chain k runs through receiver k's rx_clk flops, then top core_clk
+flops, then slice k's own chain. A lockup latch sits at each change of clock
+domain. The falling-edge flop that drives tx_clk heads its chain, and no chain
+ends on the first stage of a synchronizer.

@@ -1,0 +1,27 @@
+include = "signoff/trk_slice.limits.toml"
+design = "designs/trk_slice.json"
+
+[files]
+synth = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/1_2_yosys.v"
+odb = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.odb"
+gds = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_slice.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan chain is stitched after placement, so scan_out is tied low in the RTL"
