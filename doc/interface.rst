@@ -66,9 +66,20 @@ sts_cfg_drop       out    1      one-cycle pulse: a commit was dropped
 Event port
 ~~~~~~~~~~
 
-A word is taken in every cycle in which evt_valid is high at the slice's pins.
-evt_ready is registered. The sender must keep evt_valid low from the third
-cycle after evt_ready is low at the slice's pins, until it sees evt_ready
-high again. The slice's skid buffer holds the words in flight in between, so
-no word is lost when ready falls. While rst_n is asserted or the clear sweep
-runs, evt_ready is low.
+A word enters the slice in every cycle in which evt_valid is high at the
+slice's pins. evt_ready is registered. The sender must keep evt_valid low
+from the third cycle after evt_ready is low at the slice's pins, until it sees
+evt_ready high again. An 8-entry skid buffer behind the input register holds
+the words in flight, and evt_ready is high while it holds at most three, so no
+word is lost when ready falls and back-to-back events keep the event path
+busy. While rst_n is asserted or the clear sweep runs, evt_ready is low.
+
+The slice accepts a word when it leaves the skid buffer, in order. Events go
+to the current bank's datapath, one every two cycles. A marker is accepted
+once the events ahead of it have been read, in a cycle with no event read on
+its edge, so that the last event's write lands by cycle 2 of the pass. That
+cycle is cycle 0 of the pass, from which ``sts_pass_cycles`` and the 530-cycle
+pass bound count. A marker that finds the previous pass still running waits
+in the holding register, and its cycle 0 is when the pass starts. The time a
+marker spends in the skid buffer behind queued events is at most 16 cycles
+and is part of the chip's 540-cycle bound, not the slice's.

@@ -40,7 +40,9 @@ Kind    Name         Fields
 0xA     CFG_END      [15:0] CRC-16 of the packet
 ======  ===========  ============================================================
 
-A kind-0xF word that is not exactly the IDLE pattern is illegal. No rotation of
+Bits [27:24] of configuration words must be zero. The FIFO entry does not
+carry them, so a packet with other values there fails its CRC. A kind-0xF
+word that is not exactly the IDLE pattern is illegal. No rotation of
 the IDLE pattern by one to three bytes equals the pattern, which the aligner
 relies on.
 
@@ -91,9 +93,15 @@ Rules, in the rx_clk domain:
   differs, or when anything in the frame went wrong (below).
 * SHOT_START inside an open frame does not close it. The frame is marked bad,
   keeps running, and the next SHOT_END closes it with the newer shot number.
-  One false shot start therefore costs one shot, and never adds a pass.
+  One false shot start therefore costs one shot, and never adds a pass. The
+  newer shot-start entry is written to the FIFO, and the core side takes its
+  number for the open frame.
+* Loss of alignment closes an open frame with a bad shot end.
+* While the link is disabled the rx side ignores frame words, and still
+  passes configuration words.
 * SHOT_END outside a frame (its SHOT_START was lost) writes a bad shot end
-  whose number is the previous frame's plus one.
+  whose number is the previous frame's plus one (0 for the first frame after
+  a reset).
 * EVENT outside a frame is dropped and counted in the next shot end's dropped
   field. An illegal word inside a frame marks it bad.
 * Configuration words are passed through with their inside-a-frame flag. The
@@ -117,8 +125,8 @@ the shot start and shot end entries. It forwards events and shot ends to its
 slice, and configuration entries of link 0 to the configuration unit.
 
 * Events and shot ends are dropped until the first shot start read after every
-  slice reports ready (``sts_ready``), and again after a link reset, until the
-  next shot start. Configuration entries of link 0 are never held back once
+  slice reports ready (``sts_ready``), and again after a link reset, a disable
+  or a stopped clock, until the next shot start. Configuration entries of link 0 are never held back once
   link 0 is aligned and the core domain is out of reset.
 * An event whose pixel bits [9:8] differ from the link number is dropped.
 * The tracker inserts a bad shot end, numbered as the open frame, when a frame
@@ -180,9 +188,12 @@ Each slice has a staging set and two pending sets. Each pending set holds the
 values written, a written-mask and its shot number. At a commit word the
 staging set merges into the pending set with the same shot number, or else
 into a free one. Before delivering a packet the configuration unit checks
-``sts_cfg_full`` of every slice whose link is enabled, and drops and counts
-the whole packet when any of them has both sets in use. A slice whose link is
-disabled and that has no free set drops the commit and counts it.
+``sts_cfg_full`` of every slice whose link is running (enabled, aligned and
+with rx_clk present), and drops and counts the whole packet when any of them
+has both sets in use. A slice whose link is not running and that has no free
+set drops the commit and counts it. Packets that the configuration unit drops
+are counted in slice 0's status byte, together with slice 0's own dropped
+commits.
 
 At the start of a pass for a good shot end, each pending set whose shot number
 the marker's is at or past is loaded into the active parameters (older number

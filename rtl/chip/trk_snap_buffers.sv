@@ -1,0 +1,261 @@
+// Snapshot buffers, capture bookkeeping, frame start and status counts.
+module trk_snap_buffers (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // from the slices, snap_* from the slice pins, the rest registered at the top
+  input  logic [3:0]       snap_valid,
+  input  logic [3:0][7:0]  snap_addr,
+  input  logic [3:0][47:0] snap_data,
+  input  logic [3:0]       pass_done,
+  input  logic [3:0][15:0] pass_shot,
+  input  logic [3:0]       pass_capture,
+  input  logic [3:0]       snap_skip,
+  input  logic [3:0]       cfg_drop,
+  output logic [3:0]       snap_take,
+
+  input  logic [3:0]       link_enable,
+  input  logic [3:0]       link_running,
+  input  logic [1:0]       packet_drops,    // from the configuration unit
+
+  // host transmitter
+  input  logic             divider,         // tx_clk_div rises at the next edge when low
+  input  logic             frame_active,
+  input  logic [2:0]       read_slice,      // slice of the next buffer read, 4 when done
+  input  logic             read_enable,
+  input  logic [9:0]       read_address,
+  output logic [47:0]      read_data,
+  output logic             frame_start,     // two core cycles around one tx_clk_div edge
+  output logic             stat_clear,
+  output logic [15:0]      frame_shot,
+  output logic [3:0]       frame_fresh,
+  output logic [3:0]       frame_written,
+  output logic [3:0][7:0]  skip_count,
+  output logic [3:0][7:0]  cfg_drop_count
+);
+
+  // A pass that sampled snap_take just before it fell shows its first snapshot word within this time.
+  localparam int GUARD_CYCLES = 32;
+  localparam logic [10:0] WAIT_LAST = 11'd2047;
+
+  typedef enum logic [1:0] {
+    FRAME_IDLE,
+    FRAME_HOLD,
+    FRAME_SEND
+  } frame_state_t;
+
+  // BUFFERS
+  logic [3:0][47:0] buffer_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_buffer
+    logic read_this;
+
+    assign read_this = read_enable && (read_address[9:8] == 2'(k));
+
+    trk_sram_256x48 u_buffer (
+      .clk          (clk),
+      .write_enable (snap_valid[k] && !read_this),
+      .read_enable  (read_this),
+      .address      (read_this ? read_address[7:0] : snap_addr[k]),
+      .write_data   (snap_data[k]),
+      .read_data    (buffer_data[k])
+    );
+  end
+
+  assign read_data = buffer_data[read_address[9:8]];
+
+  // BUFFER CONTENTS
+  // A buffer is fresh for shot s when its last finished capture was s.
+  logic [3:0]       capturing;
+  logic [3:0]       written;
+  logic [3:0][15:0] buffer_shot;
+  logic [3:0]       finished;
+
+  assign finished = pass_done & pass_capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capturing <= 4'h0;
+      written   <= 4'h0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (pass_done[k]) begin
+          capturing[k] <= 1'b0;
+        end else if (snap_valid[k]) begin
+          capturing[k] <= 1'b1;
+        end
+        if (finished[k]) begin
+          written[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (finished[k]) begin
+        buffer_shot[k] <= pass_shot[k];
+      end
+    end
+  end
+
+  // FIRST CAPTURE OF A NEW SHOT
+  logic        pending;
+  logic [15:0] pending_shot;
+  logic [10:0] wait_count;
+  logic        sent_once;
+  logic [15:0] last_shot;
+  logic        new_shot;
+  logic [15:0] new_shot_number;
+
+  always_comb begin
+    new_shot        = 1'b0;
+    new_shot_number = pass_shot[0];
+    for (int k = 3; k >= 0; k--) begin
+      if (finished[k] && (!sent_once || (pass_shot[k] != last_shot))) begin
+        new_shot        = 1'b1;
+        new_shot_number = pass_shot[k];
+      end
+    end
+  end
+
+  // FRAME START RULE
+  frame_state_t frame_state;
+  logic [3:0]   shot_done;
+  logic         all_done;
+  logic         due;
+  logic [4:0]   guard_count;
+  logic         start_now;
+
+  for (genvar k = 0; k < 4; k++) begin : g_done
+    assign shot_done[k] = written[k] && (buffer_shot[k] == pending_shot);
+  end
+
+  assign all_done  = &(shot_done | ~(link_enable & link_running));
+  assign due       = pending && (all_done || (wait_count == WAIT_LAST));
+  assign start_now = (frame_state == FRAME_HOLD)
+                  && (guard_count == 5'd0)
+                  && (capturing == 4'h0)
+                  && divider;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending     <= 1'b0;
+      wait_count  <= 11'd0;
+      sent_once   <= 1'b0;
+      frame_state <= FRAME_IDLE;
+      guard_count <= 5'd0;
+      frame_start <= 1'b0;
+      stat_clear  <= 1'b0;
+    end else begin
+      frame_start <= start_now || (frame_start && !divider);
+      stat_clear  <= start_now;
+
+      if (pending && (wait_count != WAIT_LAST)) begin
+        wait_count <= wait_count + 11'd1;
+      end
+
+      if (!pending && new_shot) begin
+        pending    <= 1'b1;
+        wait_count <= 11'd0;
+      end
+
+      case (frame_state)
+        FRAME_IDLE: begin
+          if (due) begin
+            guard_count <= 5'(GUARD_CYCLES - 1);
+            frame_state <= FRAME_HOLD;
+          end
+        end
+        FRAME_HOLD: begin
+          if (guard_count != 5'd0) begin
+            guard_count <= guard_count - 5'd1;
+          end
+          if (start_now) begin
+            pending     <= 1'b0;
+            sent_once   <= 1'b1;
+            frame_state <= FRAME_SEND;
+          end
+        end
+        FRAME_SEND: begin
+          if (!frame_active && !frame_start) begin
+            frame_state <= FRAME_IDLE;
+          end
+        end
+        default: begin
+          frame_state <= FRAME_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pending && new_shot) begin
+      pending_shot <= new_shot_number;
+    end
+    if (start_now) begin
+      last_shot <= pending_shot;
+    end
+  end
+
+  // Header fields, held for the transmitter until the next frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_shot    <= 16'h0000;
+      frame_fresh   <= 4'h0;
+      frame_written <= 4'h0;
+    end else if (start_now) begin
+      frame_shot    <= pending_shot;
+      frame_fresh   <= shot_done;
+      frame_written <= written;
+    end
+  end
+
+  // SNAP TAKE
+  // A buffer stays busy until the transmitter has issued its last read.
+  logic [3:0] buffer_busy;
+
+  for (genvar k = 0; k < 4; k++) begin : g_take
+    assign buffer_busy[k] = (frame_state == FRAME_HOLD)
+                         || ((frame_state == FRAME_SEND) && !(frame_active && (read_slice > 3'(k))));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_take <= 4'hF;
+    end else begin
+      snap_take <= ~buffer_busy;
+    end
+  end
+
+  // STATUS COUNTS
+  // The counts are taken at the end of the stat_clear cycle and restart there.
+  for (genvar k = 0; k < 4; k++) begin : g_count
+    logic [1:0] drop_increment;
+    logic [8:0] drop_sum;
+
+    if (k == 0) begin : g_link0
+      assign drop_increment = 2'(cfg_drop[k]) + packet_drops;
+    end else begin : g_other
+      assign drop_increment = 2'(cfg_drop[k]);
+    end
+
+    assign drop_sum = 9'(cfg_drop_count[k]) + 9'(drop_increment);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skip_count[k]     <= 8'd0;
+        cfg_drop_count[k] <= 8'd0;
+      end else if (stat_clear) begin
+        skip_count[k]     <= 8'(snap_skip[k]);
+        cfg_drop_count[k] <= 8'(drop_increment);
+      end else begin
+        if (snap_skip[k] && (skip_count[k] != 8'hFF)) begin
+          skip_count[k] <= skip_count[k] + 8'd1;
+        end
+        cfg_drop_count[k] <= drop_sum[8] ? 8'hFF : drop_sum[7:0];
+      end
+    end
+  end
+
+endmodule
