@@ -74,9 +74,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_chip +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_link",
+      "+test=reset_sweep",
+      "+test=link_errors",
+      "+test=clock_stop",
+      "+test=link0_disable",
+      "+test=config_phase",
+      "+test=config_rules",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/plan.rst",

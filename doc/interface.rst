@@ -83,3 +83,123 @@ pass bound count. A marker that finds the previous pass still running waits
 in the holding register, and its cycle 0 is when the pass starts. The time a
 marker spends in the skid buffer behind queued events is at most 16 cycles
 and is part of the chip's 540-cycle bound, not the slice's.
+
+Registers
+---------
+
+Registers are written only by configuration packets on link 0 and cannot be
+read back. Their effect shows in the host frames.
+
+=========  =============  =======  ==========================================
+Address    Name           Reset    Effect
+=========  =============  =======  ==========================================
+0x00       LINK_ENABLE    0x000F   bit k enables link k, at commit
+0x01       LINK_RESET     0x0000   bit k requests a reset of link k, at commit
+0x10       R_MEAS         64       measurement variance of one photon,
+                                   unsigned Q12.4 bins^2
+0x11       Q_DEPTH        4        depth process noise, Q.4 bins^2 (11 bits)
+0x12       Q_VEL          1        velocity process noise, Q.4 (9 bits)
+0x13       GATE_MIN       16       least gate half-width, bins (14 bits)
+0x14       GATE_MAX       256      largest gate half-width, bins (14 bits)
+0x15       ACQ_THRESH     3        search-bin count that acquires (4 bits,
+                                   0 is taken as 1)
+0x16       MISS_LIMIT     4        empty shots that revert to search (3 bits,
+                                   0 is taken as 1)
+0x17       SNAP_N         32       snapshot period in shots, values below 32
+                                   are taken as 32
+0x18       P_INIT         1024     depth variance at acquisition, Q7.4 (11
+                                   bits)
+=========  =============  =======  ==========================================
+
+Writes to other addresses are ignored, and values wider than a field keep
+their low bits. LINK_ENABLE and LINK_RESET act at the packet's commit.
+LINK_RESET bits are requests and read as zero afterwards. The slice
+parameters (0x10 to 0x18) reach every slice as ``cfg_addr`` 0 to 8 and are
+applied by shot number through the pending sets. Within a slice a newly
+loaded SNAP_N already applies to the capture decision of the pass that
+loads it.
+
+Configuration port of the slice
+-------------------------------
+
+``cfg_valid`` with ``cfg_addr`` 0 to 8 writes the staging set and marks the
+field written. ``cfg_addr`` 0xF commits the staging set with the shot number in
+``cfg_data``. It merges into the pending set with that number, or else takes a
+free one, and otherwise is dropped with a pulse on ``sts_cfg_drop``. A commit
+with nothing staged still takes a pending set. Other addresses are ignored.
+``sts_cfg_full`` shows a commit within 8 cycles.
+
+Status port of the slice
+------------------------
+
+``sts_pass_done`` pulses for one cycle after the last write of every pass.
+``sts_pass_shot``, ``sts_pass_bad``, ``sts_pass_capture`` and
+``sts_pass_cycles`` are valid in that cycle and hold until the next pass ends.
+``sts_snap_skip`` pulses at cycle 0 of a pass whose capture was due while
+``snap_take`` was low. The first snapshot word leaves the slice within 24
+cycles of cycle 0.
+
+Host status
+-----------
+
+The per-slice status bytes of each host frame give the counts since the
+previous frame.
+
+=================  ===========================================================
+Field              Counted
+=================  ===========================================================
+longest pass       core cycles from the marker's last byte at the pins to
+                   ``sts_pass_done`` at the top, the longest of the period
+dropped events     events outside a frame, with another link's pixel, held
+                   back after reset or a link reset, or lost to a full FIFO
+bad frames         bad shot ends, from the receiver or inserted on the core
+                   side
+skipped captures   captures that were due while the buffer was being sent
+dropped packets    slice 0: configuration packets dropped for any reason and
+                   slice 0's dropped commits. Other slices: their dropped
+                   commits
+=================  ===========================================================
+
+The longest-pass figure is measured on the core side from the cycle the
+shot-end entry is read out of the FIFO, plus a fixed offset of 4 cycles: the
+6 cycles from the last byte at the pins to the FIFO read (2 rx_clk cycles to
+the FIFO write, then up to one core cycle of phase and two synchronizer
+stages, rounded up) less the 2 return registers of ``sts_pass_done``. Time
+that an entry waits in the FIFO behind a stalled slice is not counted.
+
+Requests that meet
+------------------
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+Same pixel in back-to-back events           The second event takes the first one's result
+                                            register (bypass), so both are counted.
+Same pixel last in shot n-1, first in       No bypass. The bypass needs the previous read in
+shot n+1                                    the same datapath exactly two cycles earlier and is
+                                            cleared at every swap.
+Event right behind a marker                 It goes to the other bank in the next cycle. The
+                                            marker is accepted only after the events ahead of
+                                            it have been read, and the pass reads pixel 0 at
+                                            cycle 3, after their last write.
+Marker while a pass runs                    It waits in the one-entry holding register. Events
+                                            behind it wait at the port.
+Commit word and pass start in one cycle     The pass loads first, then the commit is merged.
+                                            A set committed at cycle 0 applies from the next
+                                            pass whose shot is at or past its number.
+Two packets for one shot number             They merge into one pending set, the later value
+                                            of each field winning.
+Configuration packet while the previous     It waits for the delivery to finish. A third
+one is still delivered                      packet during that wait is dropped and counted.
+Capture while its buffer is sent            ``snap_take`` is low, so the capture is skipped and
+                                            counted. The buffer keeps its old contents.
+Host frame due while a capture runs         The frame waits for the capture to end.
+Link reset while an entry crosses the FIFO  The read side stays in reset until the acknowledge
+                                            returns, so both pointers restart together and the
+                                            entry is lost. An open frame is closed with a bad
+                                            shot end on the core side.
+rst_n during a host frame                   The frame stops at once and tx_data returns to
+                                            0x00. Buffers are stale after reset.
+rst_n during an event transfer              The slice refuses words until its clear sweep has
+                                            ended. Words in flight are lost.
+==========================================  ===================================================

@@ -77,14 +77,16 @@ A frame is SHOT_START, any number of EVENT and IDLE words, and SHOT_END. The
 receiver keeps the frame state in the rx_clk domain and writes these entries
 into the link's event FIFO:
 
-==========  =====  ========================================================
+==========  =======  ======================================================
 Entry       [31:30]  Fields
-==========  =====  ========================================================
-event       00     [23:14] pixel, [13:0] timestamp
-shot start  01     [15:0] shot number
-shot end    10     [15:0] shot number, [16] bad, [28:17] dropped events (saturating)
-config      11     [27:24] kind, [23:0] word bits [23:0], [29] inside a frame
-==========  =====  ========================================================
+==========  =======  ======================================================
+event       00       [23:14] pixel, [13:0] timestamp
+shot start  01       [15:0] shot number
+shot end    10       [15:0] shot number, [16] bad, [28:17] dropped events
+                     (saturating)
+config      11       [27:24] kind, [23:0] word bits [23:0], [29] inside a
+                     frame
+==========  =======  ======================================================
 
 Rules, in the rx_clk domain:
 
@@ -146,39 +148,11 @@ number of data words differs from n, or a CFG_DATA or CFG_END arrives with no
 CFG_HEAD. A CFG_HEAD during a packet drops the old packet and starts a new
 one. A packet with a good CRC is committed on its CFG_END as one set.
 
-Registers
-~~~~~~~~~
+The registers are listed in the interface description. Top registers take
+effect at commit. Slice parameters are delivered to every slice on its
+configuration port, followed by a commit word with the packet's shot number.
 
-=========  =============  =======  ==========================================
-Address    Name           Reset    Effect
-=========  =============  =======  ==========================================
-0x00       LINK_ENABLE    0x000F   bit k enables link k, at commit
-0x01       LINK_RESET     0x0000   bit k requests a reset of link k, at commit
-0x10       R_MEAS         64       measurement variance of one photon,
-                                   unsigned Q12.4 bins^2
-0x11       Q_DEPTH        4        depth process noise, Q.4 bins^2 (11 bits)
-0x12       Q_VEL          1        velocity process noise, Q.4 (9 bits)
-0x13       GATE_MIN       16       least gate half-width, bins (14 bits)
-0x14       GATE_MAX       256      largest gate half-width, bins (14 bits)
-0x15       ACQ_THRESH     3        search-bin count that acquires (4 bits,
-                                   0 is taken as 1)
-0x16       MISS_LIMIT     4        empty shots that revert to search (3 bits,
-                                   0 is taken as 1)
-0x17       SNAP_N         32       snapshot period in shots, values below 32
-                                   are taken as 32
-0x18       P_INIT         1024     depth variance at acquisition, Q7.4 (11
-                                   bits)
-=========  =============  =======  ==========================================
-
-Writes to other addresses are ignored. Values wider than a field are cut to
-the field's low bits.
-
-Top registers (0x00, 0x01) take effect at commit. Slice parameters
-(0x10 to 0x18) are delivered to every slice on the slice's configuration port
-(``cfg_addr`` is the address's low four bits), followed by a commit word
-(``cfg_addr`` 0xF, ``cfg_data`` the packet's shot number).
-
-Shot numbers compare by serial arithmetic. Shot s is at or past a of
+Shot numbers compare by serial arithmetic. Shot s is at or past a when
 ``((s - a) mod 65536) < 32768``.
 
 Pending sets

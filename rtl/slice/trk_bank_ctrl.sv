@@ -214,9 +214,9 @@ module trk_bank_ctrl (
   end
 
   // A bank never sees an event access and a pass access in one cycle.
-  bank0_exclusive: assert property (@(posedge clk)
+  bank0_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     !((evt_read0 || evt_write0) && !pass_bank && (pass_read || pass_write)));
-  bank1_exclusive: assert property (@(posedge clk)
+  bank1_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
     !((evt_read1 || evt_write1) && pass_bank && (pass_read || pass_write)));
 
 endmodule

@@ -65,6 +65,6 @@ module trk_evt_skid (
   end
 
   // A sender that honours evt_ready never finds the buffer full.
-  no_overflow: assert property (@(posedge clk) !(push && count == 4'(DEPTH) && !pop_stored));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 4'(DEPTH) && !pop_stored));
 
 endmodule

@@ -105,7 +105,7 @@ module trk_pass_seq #(
     end
   end
 
-  latency_odd: assert property (@(posedge clk) (KALMAN_LATENCY % 2) == 1);
-  last_write_time: assert property (@(posedge clk) !last_write || (pass_count == 10'(LAST_WRITE - 1)));
+  latency_odd: assert property (@(posedge clk) disable iff (!rst_n) (KALMAN_LATENCY % 2) == 1);
+  last_write_time: assert property (@(posedge clk) disable iff (!rst_n) !last_write || (pass_count == 10'(LAST_WRITE - 1)));
 
 endmodule

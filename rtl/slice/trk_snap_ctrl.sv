@@ -109,6 +109,6 @@ module trk_snap_ctrl (
     end
   end
 
-  decided_in_time: assert property (@(posedge clk) !(result_valid && dividing));
+  decided_in_time: assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && dividing));
 
 endmodule
