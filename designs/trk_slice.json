@@ -39,9 +39,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=track",
+      "+test=gain",
+      "+test=config",
+      "+test=snapshot",
+      "+test=random1",
+      "+test=random2"
     ]
   },
   "spec": "doc/plan.rst",
