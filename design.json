@@ -92,7 +92,8 @@
   "model": "model/trk_link_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "trk_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -32,12 +32,12 @@ module trk_chip #(
   logic            pad_tx_clk;
   logic [7:0]      pad_tx_data;
 
-  // Pad supply pins join the ring by abutment, so they stay open here.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Supply pads join the ring by abutment and have no signal pins.
+  /* verilator lint_off PINMISSING */
 
   // West edge, south to north: link 0, then link 1
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_w0 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_w0 ();
   trk_pad_in  u_pad_rx_data0_0 (.pad(rx_data0[0]), .core(pad_rx_data[0][0]));
   trk_pad_in  u_pad_rx_data0_1 (.pad(rx_data0[1]), .core(pad_rx_data[0][1]));
   trk_pad_in  u_pad_rx_data0_2 (.pad(rx_data0[2]), .core(pad_rx_data[0][2]));
@@ -47,8 +47,8 @@ module trk_chip #(
   trk_pad_in  u_pad_rx_data0_5 (.pad(rx_data0[5]), .core(pad_rx_data[0][5]));
   trk_pad_in  u_pad_rx_data0_6 (.pad(rx_data0[6]), .core(pad_rx_data[0][6]));
   trk_pad_in  u_pad_rx_data0_7 (.pad(rx_data0[7]), .core(pad_rx_data[0][7]));
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w0 ();
   trk_pad_in  u_pad_rx_data1_0 (.pad(rx_data1[0]), .core(pad_rx_data[1][0]));
   trk_pad_in  u_pad_rx_data1_1 (.pad(rx_data1[1]), .core(pad_rx_data[1][1]));
   trk_pad_in  u_pad_rx_data1_2 (.pad(rx_data1[2]), .core(pad_rx_data[1][2]));
@@ -58,12 +58,12 @@ module trk_chip #(
   trk_pad_in  u_pad_rx_data1_5 (.pad(rx_data1[5]), .core(pad_rx_data[1][5]));
   trk_pad_in  u_pad_rx_data1_6 (.pad(rx_data1[6]), .core(pad_rx_data[1][6]));
   trk_pad_in  u_pad_rx_data1_7 (.pad(rx_data1[7]), .core(pad_rx_data[1][7]));
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_w1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_w1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_w1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_w1 ();
 
   // North edge, west to east: link 2, then link 3
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_n0 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_n0 ();
   trk_pad_in  u_pad_rx_data2_0 (.pad(rx_data2[0]), .core(pad_rx_data[2][0]));
   trk_pad_in  u_pad_rx_data2_1 (.pad(rx_data2[1]), .core(pad_rx_data[2][1]));
   trk_pad_in  u_pad_rx_data2_2 (.pad(rx_data2[2]), .core(pad_rx_data[2][2]));
@@ -73,8 +73,8 @@ module trk_chip #(
   trk_pad_in  u_pad_rx_data2_5 (.pad(rx_data2[5]), .core(pad_rx_data[2][5]));
   trk_pad_in  u_pad_rx_data2_6 (.pad(rx_data2[6]), .core(pad_rx_data[2][6]));
   trk_pad_in  u_pad_rx_data2_7 (.pad(rx_data2[7]), .core(pad_rx_data[2][7]));
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n0 ();
   trk_pad_in  u_pad_rx_data3_0 (.pad(rx_data3[0]), .core(pad_rx_data[3][0]));
   trk_pad_in  u_pad_rx_data3_1 (.pad(rx_data3[1]), .core(pad_rx_data[3][1]));
   trk_pad_in  u_pad_rx_data3_2 (.pad(rx_data3[2]), .core(pad_rx_data[3][2]));
@@ -84,8 +84,8 @@ module trk_chip #(
   trk_pad_in  u_pad_rx_data3_5 (.pad(rx_data3[5]), .core(pad_rx_data[3][5]));
   trk_pad_in  u_pad_rx_data3_6 (.pad(rx_data3[6]), .core(pad_rx_data[3][6]));
   trk_pad_in  u_pad_rx_data3_7 (.pad(rx_data3[7]), .core(pad_rx_data[3][7]));
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_n1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_n1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_n1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_n1 ();
 
   // East edge, south to north: host link
   trk_pad_out u_pad_tx_data_0 (.core(pad_tx_data[0]), .pad(tx_data[0]));
@@ -97,12 +97,12 @@ module trk_chip #(
   trk_pad_out u_pad_tx_data_5 (.core(pad_tx_data[5]), .pad(tx_data[5]));
   trk_pad_out u_pad_tx_data_6 (.core(pad_tx_data[6]), .pad(tx_data[6]));
   trk_pad_out u_pad_tx_data_7 (.core(pad_tx_data[7]), .pad(tx_data[7]));
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_e1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_e1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e0 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_e0 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_e0 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_e1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_e1 ();
 
   // South edge, west to east: scan inputs, clock and reset, scan outputs
   trk_pad_in  u_pad_scan_in_0 (.pad(scan_in[0]), .core(pad_scan_in[0]));
@@ -111,19 +111,19 @@ module trk_chip #(
   trk_pad_in  u_pad_scan_in_3 (.pad(scan_in[3]), .core(pad_scan_in[3]));
   trk_pad_in  u_pad_scan_en (.pad(scan_en), .core(pad_scan_en));
   trk_pad_in  u_pad_scan_mode (.pad(scan_mode), .core(pad_scan_mode));
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_s0 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_s0 ();
   trk_pad_in  u_pad_core_clk (.pad(core_clk), .core(clk));
   trk_pad_in  u_pad_rst_n (.pad(rst_n), .core(pad_rst_n));
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s0 ();
   trk_pad_out u_pad_scan_out_0 (.core(pad_scan_out[0]), .pad(scan_out[0]));
   trk_pad_out u_pad_scan_out_1 (.core(pad_scan_out[1]), .pad(scan_out[1]));
   trk_pad_out u_pad_scan_out_2 (.core(pad_scan_out[2]), .pad(scan_out[2]));
   trk_pad_out u_pad_scan_out_3 (.core(pad_scan_out[3]), .pad(scan_out[3]));
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_s1 (.iovdd(), .iovss(), .vdd(), .vss());
-  (* keep *) sg13g2_IOPadVss u_pad_vss_s1 (.iovdd(), .iovss(), .vdd(), .vss());
-  /* verilator lint_on PINCONNECTEMPTY */
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_s1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_s1 ();
+  /* verilator lint_on PINMISSING */
 
   // CORE RESET
   logic core_rst_n;

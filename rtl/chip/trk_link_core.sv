@@ -263,17 +263,21 @@ module trk_link_core #(
 
   // PASS TELEMETRY
   logic        pop;
-  logic [15:0] stamp_in;
   logic [15:0] stamp_old;
   logic [15:0] stamp_new;
+  logic        timed_in;
+  logic        timed_old;
+  logic        timed_new;
   logic        elapsed_valid;
   logic [15:0] elapsed;
   logic [16:0] pass_sum;
   logic [15:0] pass_length;
 
   // At most two markers are outstanding: one in a pass and one held at the slice.
+  // An inserted bad end has no marker at the pins, so its pass keeps its place in
+  // the queue and is left out of the longest-pass figure.
   assign pop      = pass_done && outstanding != 2'd0;
-  assign stamp_in = insert ? timer : head_stamp;
+  assign timed_in = !insert;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -289,14 +293,30 @@ module trk_link_core #(
     end
   end
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timed_old <= 1'b0;
+      timed_new <= 1'b0;
+    end else begin
+      if (pop) begin
+        timed_old <= timed_new;
+      end
+      if (issue_marker && (outstanding == 2'd0 || (outstanding == 2'd1 && pop))) begin
+        timed_old <= timed_in;
+      end else if (issue_marker) begin
+        timed_new <= timed_in;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (pop) begin
       stamp_old <= stamp_new;
     end
     if (issue_marker && (outstanding == 2'd0 || (outstanding == 2'd1 && pop))) begin
-      stamp_old <= stamp_in;
+      stamp_old <= head_stamp;
     end else if (issue_marker) begin
-      stamp_new <= stamp_in;
+      stamp_new <= head_stamp;
     end
   end
 
@@ -304,7 +324,7 @@ module trk_link_core #(
     if (!core_rst_n) begin
       elapsed_valid <= 1'b0;
     end else begin
-      elapsed_valid <= pop;
+      elapsed_valid <= pop && timed_old;
     end
   end
 

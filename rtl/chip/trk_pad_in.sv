@@ -4,16 +4,18 @@ module trk_pad_in (
   output logic core
 );
 
-  // Pad supply pins join the ring by abutment, so they stay open here.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // The cell's pad pin is inout, so it is tied to a net of its own driven from the
+  // input port. Joined straight to the port, Verilator would drive the input back.
+  wire pad_net;
+
+  assign pad_net = pad;
+
+  // Pad supply pins join the ring by abutment, so they are not connected here.
+  /* verilator lint_off PINMISSING */
   sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
-    .pad   (pad),
+    .pad   (pad_net),
     .p2c   (core)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -4,16 +4,12 @@ module trk_pad_out (
   output wire  pad
 );
 
-  // Pad supply pins join the ring by abutment, so they stay open here.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // Pad supply pins join the ring by abutment, so they are not connected here.
+  /* verilator lint_off PINMISSING */
   sg13g2_IOPadOut16mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (core)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+  /* verilator lint_on PINMISSING */
 
 endmodule

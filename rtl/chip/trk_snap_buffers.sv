@@ -119,6 +119,23 @@ module trk_snap_buffers (
     end
   end
 
+  // EXPECTED SLICES
+  // The set is taken when the first capture of a shot begins. A link enabled or
+  // restarted later holds its markers until the next shot start, so its slice
+  // cannot capture that shot and is not waited for.
+  logic [3:0] expected;
+  logic       capture_begins;
+
+  assign capture_begins = !pending && (capturing == 4'h0) && (snap_valid != 4'h0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= 4'h0;
+    end else if (capture_begins) begin
+      expected <= link_enable & link_running;
+    end
+  end
+
   // FRAME START RULE
   frame_state_t frame_state;
   logic [3:0]   shot_done;
@@ -131,7 +148,7 @@ module trk_snap_buffers (
     assign shot_done[k] = written[k] && (buffer_shot[k] == pending_shot);
   end
 
-  assign all_done  = &(shot_done | ~(link_enable & link_running));
+  assign all_done  = &(shot_done | ~(expected & link_enable & link_running));
   assign due       = pending && (all_done || (wait_count == WAIT_LAST));
   assign start_now = (frame_state == FRAME_HOLD)
                   && (guard_count == 5'd0)

@@ -1,7 +1,10 @@
 // Event dispatch, marker hold, bank swap, clear sweep and memory port selection.
 module trk_bank_ctrl (
   input  logic        clk,
+  // The only synchronous use of rst_n is the disable of the assertions.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // Event queue head
   input  logic        head_valid,
@@ -14,7 +17,6 @@ module trk_bank_ctrl (
   output logic        evt_req_valid1,
   output logic [7:0]  evt_req_pixel,
   output logic [13:0] evt_req_ts,
-  output logic        swap,
   input  logic        evt_read0,
   input  logic        evt_write0,
   input  logic [7:0]  evt_addr0,
@@ -107,7 +109,6 @@ module trk_bank_ctrl (
   assign accept = (hold_valid || marker_at_head) && can_accept;
   assign accept_shot = hold_valid ? hold_shot : head_entry[15:0];
   assign accept_bad = hold_valid ? hold_bad : head_entry[16];
-  assign swap = accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

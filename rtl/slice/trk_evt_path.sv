@@ -6,7 +6,6 @@ module trk_evt_path (
   input  logic        req_valid,
   input  logic [7:0]  req_pixel,
   input  logic [13:0] req_ts,
-  input  logic        swap,           // bank swap, clears the bypass
   input  logic [63:0] read_word,      // bank data register
   output logic        mem_read,
   output logic        mem_write,
@@ -53,12 +52,15 @@ module trk_evt_path (
       read_valid    <= request_valid;
       update_valid  <= read_valid;
       result_valid  <= update_valid;
-      bypass        <= read_valid && result_valid && (read_pixel == result_pixel) && !swap;
+      bypass        <= read_valid && result_valid && (read_pixel == result_pixel);
     end
   end
 
   // The bypass is set when the event now read and the result about to be written are for
   // the same pixel, so the read at t+2 sees the word before the write at t+3 lands.
+  // It takes no swap term. Reads of one datapath on the two sides of a swap are a whole pass
+  // apart, so the two-cycle match never crosses a swap, while the last pair ahead of a
+  // marker is matched in the very cycle the marker is accepted and must keep its bypass.
 
   // STAGE DATA
   always_ff @(posedge data_clk) begin

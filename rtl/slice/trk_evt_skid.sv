@@ -1,7 +1,10 @@
 // Event port skid buffer with the registered evt_ready.
 module trk_evt_skid (
   input  logic        clk,
+  // The only synchronous use of rst_n is the disable of the assertions.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        ready_allow,    // low while the clear sweep runs
   input  logic        in_valid,       // port register
   input  logic [22:0] in_entry,

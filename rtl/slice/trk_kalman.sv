@@ -1,7 +1,10 @@
 // Per-pixel Kalman update, acquisition and gate write-back of the update pass.
 module trk_kalman (
   input  logic        clk,
+  // The only synchronous use of rst_n is the disable of the assertion.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        in_valid,
   input  logic [7:0]  in_pixel,
   input  logic [63:0] in_track,
@@ -51,11 +54,7 @@ module trk_kalman (
 
   // The shared multipliers and operand registers need in_valid low in the
   // cycle after every pixel.
-  always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      assert (!in_valid);
-    end
-  end
+  pixel_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(valid[1] && in_valid));
 
   // EFFECTIVE PARAMETERS
   logic [3:0]  acq_thresh;

@@ -3,7 +3,10 @@ module trk_pass_seq #(
   parameter int KALMAN_LATENCY = 11
 ) (
   input  logic        clk,
+  // The only synchronous use of rst_n is the disable of the assertions.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        accept,
   input  logic [15:0] accept_shot,
   input  logic        accept_bad,

@@ -1,7 +1,10 @@
 // Tracker slice: 256 pixels, event accumulation into two banks and the update pass.
 module trk_slice (
   input  logic        core_clk,
+  // The only synchronous use of rst_n is the disable of the assertions.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,      // used once the chain is stitched
@@ -107,7 +110,6 @@ module trk_slice (
   logic        evt_req_valid1;
   logic [7:0]  evt_req_pixel;
   logic [13:0] evt_req_ts;
-  logic        swap;
   logic        evt_read0;
   logic        evt_write0;
   logic [7:0]  evt_addr0;
@@ -156,7 +158,6 @@ module trk_slice (
     .evt_req_valid1   (evt_req_valid1),
     .evt_req_pixel    (evt_req_pixel),
     .evt_req_ts       (evt_req_ts),
-    .swap             (swap),
     .evt_read0        (evt_read0),
     .evt_write0       (evt_write0),
     .evt_addr0        (evt_addr0),
@@ -243,7 +244,6 @@ module trk_slice (
     .req_valid      (evt_req_valid0),
     .req_pixel      (evt_req_pixel),
     .req_ts         (evt_req_ts),
-    .swap           (swap),
     .read_word      (bank0_read_data),
     .mem_read       (evt_read0),
     .mem_write      (evt_write0),
@@ -258,7 +258,6 @@ module trk_slice (
     .req_valid      (evt_req_valid1),
     .req_pixel      (evt_req_pixel),
     .req_ts         (evt_req_ts),
-    .swap           (swap),
     .read_word      (bank1_read_data),
     .mem_read       (evt_read1),
     .mem_write      (evt_write1),

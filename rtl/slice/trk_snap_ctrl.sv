@@ -1,7 +1,10 @@
 // Snapshot capture decision and snapshot word output.
 module trk_snap_ctrl (
   input  logic        clk,
+  // The only synchronous use of rst_n is the disable of the assertions.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   input  logic        accept,
   input  logic        snap_take,      // port register
