@@ -26,8 +26,8 @@ First review
        520 cycles, and about 60 events a shot are lost.
      - No event hold-off. Shot n+1 goes to the other bank. Only the next
        marker waits, in a one-entry holding register.
-     - chip:workload (link_events_per_us), slice:markers (two markers 11
-       cycles apart)
+     - chip:workload (link_events_per_us), slice:backpressure (two markers
+       11 cycles apart)
    * - R2
      - high
      - The SRAMs power up random. The first event reads an unwritten bank
@@ -36,21 +36,22 @@ First review
      - A clear sweep of all three macros after every reset release, with
        evt_ready low. Snapshot buffers start stale. Receivers hold back events
        and markers until the first shot start after all slices are ready.
-     - slice:reset, chip:reset, gate simulation from random starts
+     - slice:reset, chip:reset_chip (random start), gate simulation from
+       random starts (not run yet)
    * - R3
      - high
      - A pixel acquires at pass 100 while the other bank still holds search
        bins for shot 101, which pass 101 would decode as a count and sum.
      - A format bit in every bank word. A mode and format mismatch gives a
        predict-only update that is not a miss.
-     - slice:acquire (acquisition and revert in consecutive shots)
+     - slice:track (acquisition and revert in consecutive shots)
    * - R4
      - high
      - A multi-word configuration reaches slices at different phases of their
        passes and is applied half old, half new, at different shots.
      - Packets carry a CRC, are staged and committed as one set with a shot
        number. Slices load sets by shot number at pass start.
-     - slice:config, chip:config
+     - slice:config, chip:config_phase
    * - R5
      - high
      - A stopped rx_clk or a disabled link leaves slice 2 without markers for
@@ -58,8 +59,8 @@ First review
      - An rx_clk activity monitor, a bad shot end inserted on the core side,
        link reset by request and acknowledge with the read side held, and
        configuration decoding on link 0 that never stops.
-     - chip:link_faults (rx_clk stopped mid-frame, link reset in each cycle
-       of a transfer), chip:config (link 0 disabled and re-enabled)
+     - chip:clock_stop (rx_clk stopped mid-frame), chip:reset_sweep (link
+       reset in each cycle of a transfer), chip:link0_disable
    * - R6
      - high
      - The pass budget left out the receiver and crossing latency, and the
@@ -67,13 +68,14 @@ First review
      - 540 cycles from the marker's last byte at the pins: at most 10 to the
        slice port, 530 in the slice, first read at cycle 3.
      - slice pass_cycles (at most 530), chip pass_cycles (at most 540),
-       slice:edges (last event before a marker for pixel 0)
+       slice:saturation (last event before a marker for pixel 0)
    * - R7
      - medium
      - A FIFO depth of 24 makes the Gray pointer wrap with three bits
        changing.
      - EVENT_FIFO_DEPTH is 8, 16 or 32 only, checked by an assertion.
-     - chip:link_faults (FIFO full and wrap), crossings
+     - chip:workload (pointer wrap), the crossings check (not run yet). The
+       FIFO full case is driven only in the receiver's own short test.
    * - R8
      - medium
      - The snapshot buffers' supply pins are vertical Metal4 shapes that the
@@ -87,7 +89,7 @@ First review
        pixel. A bypass keyed on the pixel alone writes back stale counts.
      - Bypass only when the previous read in that datapath was exactly two
        cycles earlier, cleared at every swap.
-     - slice:edges
+     - slice:track (same pixel last in shot n-1 and first in shot n+1)
    * - R10
      - medium
      - With evt_ready registered on both sides, the top learns of a stall two
@@ -100,24 +102,24 @@ First review
        reads that buffer.
      - Capture by shot number, N of at least 32, a capture into a buffer
        being sent is skipped and counted.
-     - slice:snapshot, chip:snapshot
+     - slice:snapshot, chip:snapshot (N changes and a link reset)
    * - R12
      - low
      - The 16th event in one search bin wraps it to zero.
      - Bins, counts, sums and counters saturate, covariance is bounded, the
        gate is clamped.
-     - slice:saturate
+     - slice:saturation, slice:track
    * - R13
      - low
      - A window with one marker in it reads 498 events per 1,000 cycles.
      - Both throughput windows are defined in the specification.
-     - slice:saturate, chip:workload
+     - slice:saturation, chip:workload
    * - R14
      - low
      - The falling-edge tx_clk flop placed after a rising-edge flop in a
        chain loses a bit in shift.
      - That flop heads its chain. Status counts are kept on the core side.
-     - scan shift simulation, crossings
+     - scan shift simulation and the crossings check (neither run yet)
 
 Second review
 -------------
@@ -140,14 +142,15 @@ Second review
      - A shot start inside an open frame marks the frame bad and does not
        close it. The next shot end closes it with one predict-only pass. A
        frame that lost a FIFO entry is bad.
-     - chip:link_faults (false shot start)
+     - chip:link_errors (false shot start)
    * - S2
      - high
      - A bad frame's corrupted shot number loads a configuration set 999
        shots early in one slice, or starts a capture.
      - A pass for a bad shot end loads no configuration and takes no
        capture. The set stays pending for the next good shot.
-     - slice:bad, chip:config
+     - slice:snapshot (bad markers at capture shots), chip:snapshot
+       (corrupted shot number in a bad frame)
    * - S3
      - high
      - Nothing says when a host frame starts. Started while slice 0 still
@@ -163,7 +166,7 @@ Second review
      - Two pending sets per slice, each with its shot number. Equal numbers
        merge. A packet that finds a running slice full is dropped for all and
        counted.
-     - slice:config, chip:config
+     - slice:config, chip:config_phase
    * - S5
      - medium
      - A configuration sent after reset but before the first shot is dropped
@@ -171,4 +174,4 @@ Second review
      - The start-up rule holds back only events and shot markers.
        Configuration is taken once link 0 is aligned and the core domain is
        out of reset.
-     - chip:config (packet before the first shot)
+     - chip:reset_chip (packet after release, before the first shot)

@@ -9,6 +9,7 @@ module trk_slice_tb;
   localparam int MAX_ERRORS = 10;
   localparam int STALL_LIMIT = 20000;
   localparam int SWEEP_LIMIT = 2000;
+  localparam int SKID_ENTRIES = 8;          // interface: event port skid buffer
   localparam real CLOCK_TO_Q_NS = 0.05;     // reset synchronizer output delay
 
   // COMMAND CODES
@@ -129,7 +130,8 @@ module trk_slice_tb;
   int unsigned     done_passes;
 
   int          cycles_seen;
-  longint      longest_pass;
+  longint      longest_pass;        // from cycle 0, as sts_pass_cycles gives it
+  longint      longest_port_span;   // from the marker at the pins
   bit          window_open;
   longint unsigned window_start;
   longint unsigned window_events;
@@ -284,14 +286,24 @@ module trk_slice_tb;
     end else begin
       span = longint'(cycle) - longint'(marker_cycle.pop_front());
       held = marker_held.pop_front();
+      // A pass counts from its cycle 0, when the marker leaves the skid buffer. From the
+      // pins that is one cycle for the input register plus two cycles for each of at most
+      // eight events queued ahead of it, so the port span brackets sts_pass_cycles.
       if (!held) begin
         if (span < longint'(sts_pass_cycles) + 2) begin
           fail($sformatf("pass done %0d cycles after its marker, sts_pass_cycles %0d",
                          span, sts_pass_cycles));
         end
-        if (span - 1 > longest_pass) begin
-          longest_pass = span - 1;
+        if (span > longint'(sts_pass_cycles) + 2 + 2 * SKID_ENTRIES) begin
+          fail($sformatf("pass done %0d cycles after its marker, more than the skid buffer explains for sts_pass_cycles %0d",
+                         span, sts_pass_cycles));
         end
+        if (span - 1 > longest_port_span) begin
+          longest_port_span = span - 1;
+        end
+      end
+      if (longint'(sts_pass_cycles) > longest_pass) begin
+        longest_pass = longint'(sts_pass_cycles);
       end
     end
     done_passes++;
@@ -485,6 +497,7 @@ module trk_slice_tb;
     skid_words[2] = 0;
     cycles_seen = -1;
     longest_pass = -1;
+    longest_port_span = -1;
     window_open = 1'b0;
     window_events = 0;
     window_start = 0;
@@ -576,8 +589,8 @@ module trk_slice_tb;
     $display("words sent with ready low in the cycle before: %0d, in the two cycles before: %0d, markers held: %0d",
              skid_words[1], skid_words[2], held_markers);
     if (longest_pass >= 0) begin
-      $display("pass length: sts_pass_cycles %0d, marker taken to last write %0d",
-               cycles_seen, longest_pass);
+      $display("pass length: sts_pass_cycles %0d, marker at the pins to last write %0d",
+               cycles_seen, longest_port_span);
       $display("FIGURE pass_cycles %0d", longest_pass);
     end
     if (window_measured) begin
