@@ -17,6 +17,7 @@ WORD_TIME = 40000
 SHOT_PERIOD = 4000000
 CORE_PERIOD = 7273
 MIN_RESET = 40000
+RESET_LEAD_CYCLES = 8
 
 OP_WORD = 0
 OP_IDLE = 1
@@ -38,6 +39,7 @@ HEADER_FRAME_START = 24
 MAX_FRAMES = 16
 
 FLAG_WORKLOAD = 1
+FLAG_SPACED = 2
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                      "tests", "cases")
@@ -221,7 +223,8 @@ class Run:
     # MODEL
     def evaluate(self):
         chip = Chip(CORE_PERIOD)
-        chip.add_chip_reset(1000, 1000 + self.initial_reset)
+        lead = RESET_LEAD_CYCLES * CORE_PERIOD - CORE_PERIOD // 2
+        chip.add_chip_reset(lead, lead + self.initial_reset)
         for start, end in self.resets:
             chip.add_chip_reset(start, end)
         for link, start, end in self.stops:
@@ -258,7 +261,8 @@ class Run:
             header[HEADER_WINDOW_END] = stop // 1000
         for stream in self.links:
             header[HEADER_PHASE + stream.link] = stream.phase
-        header[HEADER_FLAGS] = FLAG_WORKLOAD if self.workload else 0
+        header[HEADER_FLAGS] = (FLAG_WORKLOAD if self.workload else 0) \
+            | (FLAG_SPACED if self.chip.spacing_met else 0)
         if len(frames) > MAX_FRAMES:
             raise ValueError(f"{self.name}: too many frames")
         for number, frame in enumerate(frames):

@@ -48,6 +48,8 @@ BYTE_CRC = 0x300
 RX_PERIOD = 10000
 CORE_LATENCY = 80000
 PASS_CYCLES = 540
+PASS_LEAST_CYCLES = 500
+SHOT_END_SPACING = 550
 FRAME_TIMEOUT_CYCLES = 2048
 CLEAR_CYCLES = 300
 STOP_CYCLES = 20
@@ -344,18 +346,18 @@ def snapshot_bytes(words):
 def host_frame(count, shot, fresh, status, snapshots):
     """Expected frame codes: a byte, BYTE_DONT_CARE, BYTE_PASS_LENGTH or BYTE_CRC.
 
-    status[k] = (pass length or None, dropped, bad, skipped, cfg drops),
-    snapshots[k] = list of 256 snapshot words or None when unknown.
+    status[k] = (pass length bound, dropped, bad, skipped, cfg drops),
+    snapshots[k] = list of 256 snapshot words or None when unknown. The
+    pass-length field is coded as BYTE_PASS_LENGTH with the bytes of its
+    upper bound.
     """
     codes = [0xA5, 0x5A]
     codes += list((count & 0xFFFF).to_bytes(2, "big"))
     codes += list((shot & 0xFFFF).to_bytes(2, "big"))
     codes.append(fresh & 0xF)
-    for pass_length, dropped, bad, skipped, cfg_drops in status:
-        if pass_length is None:
-            codes += [BYTE_PASS_LENGTH, BYTE_PASS_LENGTH]
-        else:
-            codes += list(pass_length.to_bytes(2, "big"))
+    for pass_bound, dropped, bad, skipped, cfg_drops in status:
+        codes += [BYTE_PASS_LENGTH | byte
+                  for byte in min(pass_bound, 0xFFFF).to_bytes(2, "big")]
         if dropped is None:
             codes += [BYTE_DONT_CARE, BYTE_DONT_CARE]
         else:
@@ -398,6 +400,7 @@ class Chip:
         self.cores = [CoreLink(link) for link in range(LINKS)]
         self.config = ConfigUnit()
         self.log = []
+        self.spacing_met = True
         self._chip_reset(0)
         self.in_reset = False
         self.generation = 0
@@ -440,6 +443,8 @@ class Chip:
         self.counts = []
         self.last_frame_end = 0
         self.markers = [[] for _ in range(LINKS)]
+        self.last_pass = [None] * LINKS
+        self.passes = []
         self.commits = []
         self.fuzzy_drops = set()
 
@@ -503,9 +508,9 @@ class Chip:
             if abs(time - self.ready_time) < SHOT_START_MARGIN:
                 raise TimingHazard(f"link {link} shot start near slice ready")
         for item in self.cores[link].entry(entry, ready):
-            self._deliver(time, link, item)
+            self._deliver(time, link, item, time - CORE_LATENCY)
 
-    def _deliver(self, time, link, item):
+    def _deliver(self, time, link, item, pin_time=None):
         kind = item[0]
         if kind == "event":
             self.slices[link].event(item[1], item[2])
@@ -513,6 +518,7 @@ class Chip:
         elif kind == "drop":
             self._count(time, link, 1, item[1])
         elif kind == "marker":
+            self._pass_bound(time, link, pin_time)
             self._marker(time, link, item[1], item[2])
         elif kind == "config":
             self._config(time, item[1])
@@ -538,6 +544,33 @@ class Chip:
                     < CAPTURE_MARGIN:
                 hazard = "capture near a host frame time-out"
         return busy, hazard
+
+    def _pass_bound(self, time, link, pin_time):
+        """Bound of the longest-pass figure for a shot end read at time.
+
+        The figure counts from the last byte at the pins and leaves out the
+        bad shot ends inserted on the core side (pin_time None). A shot end
+        that comes less than a pass after the previous one waits for that
+        pass, so its bound grows by the wait. An inserted one is taken as
+        if its last byte were at the pins when it is inserted.
+        """
+        start = time if pin_time is None else pin_time
+        bound = PASS_CYCLES
+        previous = self.last_pass[link]
+        if previous is not None:
+            previous_start, previous_bound = previous
+            gap = start - previous_start
+            wait = previous_bound - gap // self.period
+            bound += max(0, wait)
+            # Pin times are known to one rx_clk period, so the 4 us shot
+            # period counts as 550 core cycles.
+            if gap < SHOT_END_SPACING * self.period - RX_PERIOD:
+                self.spacing_met = False
+        self.last_pass[link] = (start, bound)
+        if pin_time is not None:
+            self.passes.append(
+                (time + PASS_LEAST_CYCLES * self.period,
+                 pin_time + bound * self.period, link, bound))
 
     def _marker(self, time, link, shot, bad):
         slice_model = self.slices[link]
@@ -617,9 +650,18 @@ class Chip:
             else:
                 remaining.append(record)
         self.counts = remaining
+        bounds = [PASS_CYCLES] * LINKS
+        remaining = []
+        for record in self.passes:
+            earliest, latest, link, bound = record
+            if earliest < start + COUNTER_MARGIN:
+                bounds[link] = max(bounds[link], bound)
+            if latest > start - COUNTER_MARGIN:
+                remaining.append(record)
+        self.passes = remaining
         for link in range(LINKS):
             dropped = None if link in self.fuzzy_drops else totals[link][1]
-            status.append((None, dropped, totals[link][2],
+            status.append((bounds[link], dropped, totals[link][2],
                            totals[link][3], totals[link][4]))
         self.fuzzy_drops = set()
         end = start + FRAME_BYTES * 2 * self.period

@@ -25,7 +25,7 @@ module trk_chip_tb;
 
   localparam logic [31:0] IDLE_WORD = 32'hF5A5_C33C;
   localparam int PASS_LEAST = 514;
-  localparam int PASS_MOST = 540;
+  localparam int RESET_LEAD_CYCLES = 8;
 
   // DUT
   logic       core_clk = 1'b0;
@@ -160,6 +160,9 @@ module trk_chip_tb;
     logic [11:0] code;
     logic [15:0] crc;
     int          pass_length;
+    int          pass_bound;
+    logic [11:0] bound_high;
+    logic [11:0] bound_low;
     base = frames_seen * FRAME_BYTES;
     shown = 0;
     if (frames_seen >= frames_expected) begin
@@ -191,14 +194,20 @@ module trk_chip_tb;
       fail($sformatf("frame %0d CRC %04x, computed %04x", frames_seen,
                      {frame[6183], frame[6184]}, crc));
 
+    // PASS LENGTH
     for (int slice = 0; slice < 4; slice++) begin
       pass_length = int'({frame[7 + 8 * slice], frame[8 + 8 * slice]});
+      bound_high = expected[base + 7 + 8 * slice];
+      bound_low = expected[base + 8 + 8 * slice];
+      pass_bound = int'({bound_high[7:0], bound_low[7:0]});
       if (pass_length > pass_longest)
         pass_longest = pass_length;
-      if ((frame[6][slice] || pass_length != 0)
-          && (pass_length < PASS_LEAST || pass_length > PASS_MOST))
-        fail($sformatf("frame %0d slice %0d pass length %0d", frames_seen,
-                       slice, pass_length));
+      if (bound_high[11:8] != 4'h2 || bound_low[11:8] != 4'h2 || pass_bound < PASS_LEAST)
+        fail($sformatf("frame %0d slice %0d has no pass-length bound", frames_seen, slice));
+      else if ((frame[6][slice] || pass_length != 0)
+               && (pass_length < PASS_LEAST || pass_length > pass_bound))
+        fail($sformatf("frame %0d slice %0d pass length %0d, expected %0d to %0d",
+                       frames_seen, slice, pass_length, PASS_LEAST, pass_bound));
     end
     if (frame_start - real'(stimulus[HEADER_FRAME_START + frames_seen]) > START_TOLERANCE_NS
         || real'(stimulus[HEADER_FRAME_START + frames_seen]) - frame_start > START_TOLERANCE_NS)
@@ -271,11 +280,13 @@ module trk_chip_tb;
     $display("test %s: %0d frames expected, %0d us", test_name,
              frames_expected, end_ns / 1000);
 
-    // Release rst_n at time zero so that its fall resets every flop.
+    // Hold rst_n high for a few core cycles first, so that the reset
+    // synchronizers leave their random start state and the reset arrives
+    // as an edge. Flops with an asynchronous reset see no reset otherwise.
     rst_n = 1'b1;
     fork
       begin
-        #1.0;
+        repeat (RESET_LEAD_CYCLES) @(posedge core_clk);
         reset_pulse(longint'(stimulus[HEADER_INITIAL_RESET]));
       end
     join_none
@@ -306,7 +317,11 @@ module trk_chip_tb;
       if (errors != 0)
         lowest = 0.0;
       $display("FIGURE link_events_per_us %0.2f", lowest);
-      $display("FIGURE pass_cycles %0d", pass_longest);
+
+      // The 540-cycle figure holds only while every shot end reaches the pins
+      // at least 550 core cycles after the previous one of its link.
+      if (stimulus[HEADER_FLAGS][1])
+        $display("FIGURE pass_cycles %0d", pass_longest);
     end
 
     if (errors == 0)
