@@ -1,6 +1,6 @@
 // Horizon-TRK die: pad ring, link receivers, configuration, snapshot, host link and slices.
 module trk_chip #(
-  parameter int EVENT_FIFO_DEPTH = 16   // 8, 16 or 32 only
+  parameter int EVENT_FIFO_DEPTH = 8    // 8, 16 or 32 only
 ) (
   input  wire       core_clk,
   input  wire       rst_n,

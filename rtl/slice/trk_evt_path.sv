@@ -114,10 +114,14 @@ module trk_evt_path (
   assign bin_value = word[{bin_index, 2'b00} +: 4];
   assign bin_next = (bin_value == 4'd15) ? bin_value : bin_value + 4'd1;
 
+  // Each bin is written through a constant select. A variable-offset write reaches the
+  // flattened netlist as a part-select with a negative offset, which Verilator takes as zero.
   always_comb begin
     search_word = word;
-    if (bin_index != 4'd15) begin
-      search_word[{bin_index, 2'b00} +: 4] = bin_next;
+    for (int bin = 0; bin < 15; bin++) begin
+      if (bin_index == 4'(bin)) begin
+        search_word[4 * bin +: 4] = bin_next;
+      end
     end
   end
 
