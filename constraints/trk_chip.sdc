@@ -1,0 +1,111 @@
+source /opt/signoff/sdc.tcl
+
+# Sign-off names the mode. The flow runs without it and then times the functional clocks with
+# scan_mode and scan_en left free, so that shift paths get hold repair too.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+set shift [expr {$mode eq "shift"}]
+set links {0 1 2 3}
+
+# CORE CLOCK
+create_clock -name core_clk -period [expr {$shift ? 40.0 : 7.273}] [get_ports core_clk]
+set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# LINK CLOCKS
+foreach k $links {
+  create_clock -name rx_clk$k -period [expr {$shift ? 40.0 : 10.0}] [get_ports rx_clk$k]
+  set_clock_uncertainty -setup 0.3 [get_clocks rx_clk$k]
+  set_clock_uncertainty -hold 0.05 [get_clocks rx_clk$k]
+}
+
+# HOST CLOCKS
+# tx_clk_div is defined on the clock mux after the divider register, since the tree builder
+# stops on a clock defined on the register's own output. In shift the mux passes core_clk.
+# tx_clk rises on the core_clk fall that follows the tx_clk_div fall, so data launched on
+# tx_clk_div changes half a core period after the forwarded rise.
+set tx_clock_mux u_host.u_clock_mux.u_cell
+if {!$shift} {
+  create_generated_clock -name tx_clk_div -source [get_ports core_clk] -divide_by 2 [get_pins $tx_clock_mux/X]
+  set_clock_uncertainty -setup 0.4 [get_clocks tx_clk_div]
+  set_clock_uncertainty -hold 0.05 [get_clocks tx_clk_div]
+  create_generated_clock -name tx_clk -source [get_ports core_clk] -edges {4 6 8} [get_ports tx_clk]
+  set_clock_uncertainty -setup 0.4 [get_clocks tx_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODES
+# Sign-off holds the scan controls in each mode. The flow leaves them free.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$shift} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 8.0 [all_outputs]
+
+# SENSOR LINKS
+# Data changes 0.8 to 6.5 ns after the launching rx_clk rise at the pins.
+foreach k $links {
+  set_input_delay -clock rx_clk$k -max 6.5 [get_ports "rx_data$k\[*\]"]
+  set_input_delay -clock rx_clk$k -min 0.8 [get_ports "rx_data$k\[*\]"]
+}
+
+# HOST LINK
+if {!$shift} {
+  set_output_delay -clock tx_clk -max 6.5 [get_ports {tx_data[*]}]
+  set_output_delay -clock tx_clk -min -1.0 [get_ports {tx_data[*]}]
+
+  # The tx_clk port carries the forwarded clock itself. Its path is the latency of tx_clk, which
+  # the tx_data checks above include, so the port needs no check of its own as a data output.
+  set_false_path -to [get_ports tx_clk]
+} else {
+  set outside [at_mean_arrival core_clk]
+  set_output_delay {*}$outside -max 10.0 [get_ports {tx_clk tx_data[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {tx_clk tx_data[*]}]
+}
+
+# RESET AND SCAN PORTS
+set outside [at_mean_arrival core_clk]
+set control_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max [expr {$shift ? 10.0 : 2.0}] $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max [expr {$shift ? 10.0 : 1.0}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# rst_n is asynchronous to the link clocks. Bound its wire to the link domains' reset
+# synchronizers (and to every link flop through the scan bypass), with no removal check there.
+set link_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
+set_false_path -hold -from [get_ports rst_n] -to $link_clocks
+
+# CROSSINGS
+foreach k $links {
+  # Every signal between the link's two clocks passes a two-flop synchronizer (FIFO pointers,
+  # link enable and reset handshake, aligned flag, activity toggle). Bound the wire to the first
+  # stage to one core period, so that a Gray code arrives whole, with no hold check.
+  set first_stages [get_pins "u_link$k.*u_sync_*.meta*/D"]
+  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks rx_clk$k] -to $first_stages
+  set_false_path -hold -from [get_clocks rx_clk$k] -to $first_stages
+  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+  set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+
+  # FIFO storage is read in core_clk only behind the synchronized write pointer, so each entry
+  # has been stable for two core cycles. Bound the read path to one core period, with no hold check.
+  set storage [get_cells "u_link$k.u_fifo.storage*"]
+  set_max_delay 7.0 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+  set_false_path -hold -from $storage -to [get_clocks core_clk]
+}

@@ -1,0 +1,62 @@
+export DESIGN_NAME = trk_chip
+export DESIGN_NICKNAME = trk_chip
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+CHIP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+CHIP_FLOW = $(CHIP_ROOT)/flow/chip
+CHIP_RTL_DIR ?= $(CHIP_ROOT)/rtl/chip
+SLICE_VIEWS ?= $(CHIP_ROOT)/build/flow/trk_chip/slice_standin
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIBS = $(CHIP_ROOT)/build/flow/trk_chip/sram_views
+
+export SDC_FILE = $(CHIP_ROOT)/constraints/trk_chip.sdc
+export CHIP_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7273
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(CHIP_RTL_DIR)/*.sv)) $(sort $(wildcard $(CHIP_ROOT)/rtl/common/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = trk_slice
+export ABC_AREA = 1
+# The pads' outside pins are inout, so a port seems undriven to Yosys. Buffers inserted there
+# would sit between pad and port, outside the pad ring.
+export SYNTH_INSBUF = 0
+export DONT_USE_CELLS = sg13g2_IOPad*
+# The buffers' Liberty gives A_DOUT a max_capacitance in farads under a pF unit, which stops the
+# resizer (RSZ-0169). chip.mk writes run-time copies with the limit in pF (0.064).
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SLICE_VIEWS)/trk_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(SLICE_VIEWS)/trk_slice_typ.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib $(SLICE_VIEWS)/trk_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/trk_slice_fast.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The die, core and strip sizes are derived in flow/chip/floorplan.tcl.
+export CHIP_SOUTH_STRIP = 321.3
+export DIE_AREA = 0 0 2796.0 3118.5
+export CORE_AREA = 370.08 370.44 2425.92 2748.06
+export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(CHIP_FLOW)/capture.tcl
+export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
+export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(CHIP_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_report.tcl
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.03
+export SKIP_REPORT_METRICS = 0
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
