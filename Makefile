@@ -7,7 +7,7 @@ PYTHON     := python3
 
 LEVELS     := trk_slice trk_chip
 
-.PHONY: all ci cases bench signoff-quick early floorplan-check clean
+.PHONY: all ci cases bench mutants early clean
 
 all: cases bench
 
@@ -22,6 +22,8 @@ bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
 
+mutants: $(addprefix mutants-,$(LEVELS))
+
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
@@ -30,9 +32,14 @@ mutants-%:
 -include flow/chip/chip.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench slice-gpl-check early floorplan-check
+# slice-gpl-check also holds the placed slice to its floorplan and scan targets.
+ci: bench mutants slice-gpl-check early
 
-early:
+# The slice is judged on its globally placed database, the chip on its netlist.
+SLICE_EARLY_DB = $(SLICE_RESULTS)/3_3_place_gp.odb
+CHIP_EARLY_DB = $(CHIP_RESULTS)/1_2_yosys.v
+
+early: slice-gpl-check chip-synth
 	$(SIGNOFF) run signoff/trk_slice.toml --early $(SLICE_EARLY_DB) --out $(BUILD)/signoff/trk_slice.early
 	$(SIGNOFF) run signoff/trk_chip.toml --early $(CHIP_EARLY_DB) --out $(BUILD)/signoff/trk_chip.early
 

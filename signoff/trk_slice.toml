@@ -15,6 +15,17 @@ sdc = ["constraints/trk_slice.sdc"]
 name = "shift"
 sdc = ["constraints/trk_slice.sdc"]
 
+# PORT BUDGETS
+# Every slice port is registered on both sides, so 45% of the period is left to the
+# top's register and wire on the far side of each port.
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 3.273]
+output_ns = [0.0, 3.273]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

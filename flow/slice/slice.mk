@@ -1,0 +1,79 @@
+# SLICE FLOW
+# Each stage reruns when the hash of its inputs changes. A .hash file is rewritten only when its
+# content differs, so make's date check on it follows content, never a touched source.
+include $(dir $(lastword $(MAKEFILE_LIST)))sources.mk
+
+SLICE_FLOW_DIR := $(SLICE_ROOT)/flow/slice
+SLICE_WORK := $(SLICE_ROOT)/build/flow/trk_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/trk_slice/$(SLICE_VARIANT)
+SLICE_LOGS = $(SLICE_WORK)/logs/ihp-sg13g2/trk_slice/$(SLICE_VARIANT)
+SLICE_STAMPS = $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
+             WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT)
+
+SLICE_SETTINGS = $(SLICE_FLOW_DIR)/config.mk $(SLICE_FLOW_DIR)/sources.mk $(SLICE_ROOT)/constraints/trk_slice.sdc
+SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) $(SLICE_SETTINGS)
+SLICE_FLOORPLAN_INPUTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) \
+  $(addprefix $(SLICE_FLOW_DIR)/,size_core.tcl tracks.tcl scan_replace.tcl macros.tcl rows.tcl pdn.tcl)
+SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan.hash $(SLICE_SETTINGS) \
+  $(addprefix $(SLICE_FLOW_DIR)/,scan_stitch.tcl pins.tcl connect_supplies.tcl repair_placed.tcl)
+
+# $(1) stamp, $(2) inputs: the names and contents of the inputs, hashed together
+define slice_hash
+	@mkdir -p $(dir $(1))
+	@( echo $(2) ; cat $(2) ) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: slice-synth slice-floorplan slice-place slice-gpl-check slice-check-floorplan FORCE
+
+# SYNTHESIS
+$(SLICE_STAMPS)/synth.hash: FORCE
+	$(call slice_hash,$@,$(SLICE_SYNTH_INPUTS))
+
+$(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.hash
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/size_core.tcl RUN_LOG_NAME_STEM=1_4_size_core
+	touch $@
+
+slice-synth: $(SLICE_STAMPS)/synth.done
+
+# FLOORPLAN
+$(SLICE_STAMPS)/floorplan.hash: $(SLICE_STAMPS)/synth.done FORCE
+	$(call slice_hash,$@,$(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.hash
+	$(SLICE_ORFS) do-floorplan
+	touch $@
+
+slice-floorplan: $(SLICE_STAMPS)/floorplan.done
+
+# PLACEMENT
+$(SLICE_STAMPS)/place.hash: $(SLICE_STAMPS)/floorplan.done FORCE
+	$(call slice_hash,$@,$(SLICE_PLACE_INPUTS))
+
+$(SLICE_STAMPS)/gpl.done: $(SLICE_STAMPS)/place.hash
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/gpl.done
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place \
+	  SLICE_REPORT_ODB=3_5_place_dp.odb
+	touch $@
+
+slice-place: $(SLICE_STAMPS)/place.done
+
+# CHECKS
+# Through global placement: constraints, unconstrained endpoints, macros and supplies. The SDC
+# is read in the floorplan stage and again, from the source tree, by the check itself.
+slice-gpl-check: $(SLICE_STAMPS)/gpl.done
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_7_gpl_check \
+	  SLICE_REPORT_ODB=3_3_place_gp.odb SLICE_STRICT=1
+	@! grep -HE "STA-[0-9]+.*(not found|no matches|matched nothing)" \
+	  $(SLICE_LOGS)/2_1_floorplan.log $(SLICE_LOGS)/3_7_gpl_check.log \
+	  || { echo "slice-gpl-check: a constraint matches nothing"; exit 1; }
+	python3 $(SLICE_ROOT)/scripts/check_floorplan.py --global $(SLICE_RESULTS)/3_3_place_gp.odb
+
+slice-check-floorplan: $(SLICE_STAMPS)/place.done
+	python3 $(SLICE_ROOT)/scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.odb
