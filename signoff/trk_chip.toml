@@ -32,6 +32,54 @@ sdc = ["constraints/trk_chip.sdc"]
 name = "shift"
 sdc = ["constraints/trk_chip.sdc"]
 
+# PORT BUDGETS
+# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out
+# against the pad, since they only matter while scan_mode is low for reset.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 8000
+
+# Shift at 25 MHz: a quarter of the period on each side of every pin.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.8, 6.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
