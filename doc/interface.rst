@@ -165,7 +165,11 @@ shot-end entry is read out of the FIFO, plus a fixed offset of 4 cycles: the
 6 cycles from the last byte at the pins to the FIFO read (2 rx_clk cycles to
 the FIFO write, then up to one core cycle of phase and two synchronizer
 stages, rounded up) less the 2 return registers of ``sts_pass_done``. Time
-that an entry waits in the FIFO behind a stalled slice is not counted.
+that an entry waits in the FIFO behind a stalled slice is not counted. A bad
+shot end inserted on the core side has no byte at the pins, so its pass is
+left out of the figure, although it still delays the pass after it. A shot
+end that arrives less than 540 cycles after the previous one waits for that
+pass, and the wait is part of its figure.
 
 Requests that meet
 ------------------
