@@ -35,6 +35,8 @@ HEADER_WINDOW_START = 11
 HEADER_WINDOW_END = 12
 HEADER_PHASE = 13
 HEADER_FLAGS = 17
+HEADER_SCAN_START = 18
+HEADER_SCAN_END = 19
 HEADER_FRAME_START = 24
 MAX_FRAMES = 16
 
@@ -154,6 +156,7 @@ class Run:
         self.resets = []
         self.stops = []
         self.window = None
+        self.scan = None
         self.workload = workload
         self.base = 0
 
@@ -261,6 +264,14 @@ class Run:
             header[HEADER_WINDOW_END] = stop // 1000
         for stream in self.links:
             header[HEADER_PHASE + stream.link] = stream.phase
+        if self.scan:
+            start, stop = self.scan
+            if not any(frame["start"] < start and frame["end"] > stop
+                       for frame in self.chip.cut_frames):
+                raise link_model.TimingHazard(
+                    f"{self.name}: no host frame across the shift window")
+            header[HEADER_SCAN_START] = start // 1000
+            header[HEADER_SCAN_END] = stop // 1000
         header[HEADER_FLAGS] = (FLAG_WORKLOAD if self.workload else 0) \
             | (FLAG_SPACED if self.chip.spacing_met else 0)
         if len(frames) > MAX_FRAMES:
@@ -332,9 +343,11 @@ def run_reset_chip():
     run.shots(0, 62, 30)
     run.shots(30, 126, 6)
 
-    # second reset while the frame of shot 128 is on the host link
+    # second reset while the frame of shot 128 is on the host link, after a
+    # microsecond in shift mode
     run.links[0].idle(60)
-    run.chip_reset()
+    start, _ = run.chip_reset()
+    run.scan = (start - 1500000, start - 500000)
     run.links[0].idle(9)
     run.packet(158, [(0x10, 32), (0x17, 16)])
     release = run.resets[-1][1]
@@ -432,6 +445,13 @@ def run_link_errors():
                 start = shot_start_word(shot, 0xABC)
                 body = [start] + [event_word(p, t, 0x7) for p, t in events]
                 words = body + [shot_end_word(words_crc(body), 0x5A5)]
+            elif case == (58, 1):
+                stream.send([event_word(256 + p, 4000 + 10 * p)
+                             for p in range(4)])
+                words = frame_words(shot, scene.events())
+            elif case == (60, 1):
+                words = frame_words(shot, scene.events())
+                words.insert(14, 0x40000000)
             elif case == (57, 0):
                 stream.send([0x40000000, 0x70000000, 0x00000000])
                 words = frame_words(shot, scene.events())
@@ -451,7 +471,10 @@ def run_link_errors():
 
 
 def run_clock_stop():
-    run = Run("clock_stop", 606, targets=14, noise=8)
+    # Link 2 starts one rx_clk period later, so that its clock stops after
+    # an odd number of edges, and link 3 after an even number.
+    run = Run("clock_stop", 606, phases=[0, 2300, 14700, 7100], targets=14,
+              noise=8)
     run.start_at(3000000)
     run.shots(0, 30, 3)
     index = 3
@@ -600,7 +623,29 @@ def run_snapshot():
             run.packet(129, [(0x01, 0x8)])
         elif shot == 136:
             run.packet(150, [(0x13, 40), (0x10, 16)])
-    run.idle_all_until(run.links[3].time + 1000000)
+
+    # Captures of shot 2240 that do not overlap, with link 2 enabled between
+    # the first and the last, and two pending sets for shot numbers with bit
+    # 11 set, the later committed one due first
+    run.idle_all_until(max(stream.time for stream in run.links) + 100000000)
+    run.offsets = [0, 5000000, 300000, 600000]
+    run.start_at(max(stream.time for stream in run.links) + 1000000)
+    for index, shot in enumerate(range(2234, 2243)):
+        for link in range(LINKS):
+            run.frame(link, index, shot)
+        if shot == 2235:
+            run.packet(2239, [(0x10, 16), (0x14, 4)],
+                       at=run.shot_time(index, 0) + 3000000)
+        elif shot == 2236:
+            run.packet(2237, [(0x10, 0x0830), (0x12, 0)],
+                       at=run.shot_time(index, 0) + 3000000)
+        elif shot == 2239:
+            run.packet(2240, [(0x00, 0xB)],
+                       at=run.shot_time(index + 1, 0) - 700000)
+        elif shot == 2240:
+            run.packet(2241, [(0x00, 0xF)],
+                       at=run.shot_time(index, 0) + 3300000)
+    run.idle_all_until(run.links[1].time + 1000000)
     return run
 
 

@@ -585,6 +585,15 @@ def run_track():
         case.event(pixel, (pixel % 15) * 1024 + 362)
         case.marker(number(shot))
         case.wait_done()
+
+    # Predictions whose p00 sum passes 4096 before the limit to 2047.
+    case.packet(number(80), {"Q_DEPTH": 2047, "Q_VEL": 511, "MISS_LIMIT": 7,
+                             "ACQ_THRESH": 1, "P_INIT": 1024})
+    for pixel in range(128, 192):
+        case.event(pixel, (pixel % 15) * 1024 + 700)
+    for shot in range(80, 85):
+        case.marker(number(shot))
+        case.wait_done()
     case.write()
 
 
@@ -724,6 +733,25 @@ def run_config():
         case.wait_done()
         case.check()
         shot = (shot + step_size) & 0xFFFF
+
+    # A later set written while the earlier one is pending leaves it alone.
+    case.reset(2)
+    case.snap_take(1)
+    case.wait_ready()
+    shot = 32 * 100
+    feed()
+    case.marker(shot)
+    case.wait_done()
+    case.packet(shot + step_size, {"R_MEAS": 40, "ACQ_THRESH": 15, "SNAP_N": 32})
+    case.packet(shot + 2 * step_size, {"R_MEAS": 60000, "ACQ_THRESH": 1,
+                                       "SNAP_N": 64})
+    case.check()
+    for _ in range(3):
+        feed(200)
+        shot += step_size
+        case.marker(shot)
+        case.wait_done()
+        case.check()
     case.write()
 
 

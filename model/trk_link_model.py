@@ -392,6 +392,7 @@ class Chip:
         self.queue = []
         self.sequence = 0
         self.frames = []
+        self.cut_frames = []
         self.accepted = [[] for _ in range(LINKS)]
         self.words = [[] for _ in range(LINKS)]
         self.hazard_windows = [[] for _ in range(LINKS)]
@@ -468,6 +469,7 @@ class Chip:
         for frame in self.frames:
             if abs(frame["end"] - time) < COUNTER_MARGIN:
                 raise TimingHazard("chip reset near the end of a host frame")
+        self.cut_frames += [frame for frame in self.frames if frame["end"] > time]
         self.frames = [frame for frame in self.frames if frame["end"] <= time]
         self._chip_reset(time)
         for link in range(LINKS):

@@ -12,6 +12,8 @@ module trk_chip_tb;
   localparam int HEADER_WINDOW_END = 12;
   localparam int HEADER_PHASE = 13;
   localparam int HEADER_FLAGS = 17;
+  localparam int HEADER_SCAN_START = 18;
+  localparam int HEADER_SCAN_END = 19;
   localparam int HEADER_FRAME_START = 24;
   localparam real START_TOLERANCE_NS = 3000.0;
   localparam int STIMULUS_DEPTH = 1 << 17;
@@ -257,6 +259,42 @@ module trk_chip_tb;
     end
   end
 
+  // SHIFT MODE
+  // In shift mode the host byte registers run on core_clk, so tx_data may
+  // change only at a rising edge of core_clk. The frame on the host link is
+  // cut by the chip reset that follows, so it is not judged.
+  realtime core_rise;
+  bit      shift_check = 1'b0;
+  int      shift_changes = 0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  always @(tx_data) begin
+    if (shift_check) begin
+      shift_changes++;
+      if (core_clk !== 1'b1 || $realtime - core_rise > period_ns / 4.0)
+        fail($sformatf("tx_data changed to %02x %0.3f ns after a core_clk rise in shift mode",
+                       tx_data, $realtime - core_rise));
+    end
+  end
+
+  task automatic shift_window(input longint start_ns, input longint end_ns);
+    #(real'(start_ns) - $realtime);
+    @(negedge core_clk);
+    judging = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_check = 1'b1;
+    #(real'(end_ns) - $realtime);
+    shift_check = 1'b0;
+    if (shift_changes == 0)
+      fail("no tx_data change in shift mode");
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+  endtask
+
   // RUN
   initial begin
     longint end_ns;
@@ -290,6 +328,13 @@ module trk_chip_tb;
         reset_pulse(longint'(stimulus[HEADER_INITIAL_RESET]));
       end
     join_none
+
+    if (stimulus[HEADER_SCAN_START] != 0) begin
+      fork
+        shift_window(longint'(stimulus[HEADER_SCAN_START]),
+                     longint'(stimulus[HEADER_SCAN_END]));
+      join_none
+    end
 
     fork
       drive_link(0);

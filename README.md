@@ -28,8 +28,8 @@ commit `53f27f5`.
 | Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | same, run `saturation` |
 | Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `signoff run signoff/trk_chip.toml --only bench`, run `workload` |
 | Chip pass length from the marker's last byte at the pins | at most 540 cycles | 535 | same, run `workload` |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `make mutants-trk_slice` |
-| Mutants caught, chip | 26 of 30, 14 of 20 in control | 24 of 30 (open) | `make mutants-trk_chip` |
+| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make mutants-trk_slice` |
+| Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants-trk_chip` |
 | Slice placed setup slack, slow corner, core_clk | no worse than -0.36 ns | +0.426 ns (WNS), TNS 0 | `make slice-place` |
 | Chip placed setup slack, slow corner, core_clk | no worse than -0.36 ns | not placed yet (open) | `make chip-place` |
 | Slice utilization | 52% | 51.95% | `make slice-place`, `scripts/check_floorplan.py` |
@@ -50,14 +50,14 @@ Closed:
   and the review table (`doc/design_review.rst`).
 * A bit-exact reference model and generated cases (`model/`, `tests/cases/`).
 * The RTL of both levels at full size, lint-clean.
-* Self-checking benches of both levels: 10 runs each, all passing.
+* Self-checking benches of both levels: 10 runs each, all passing, and
+  mutants caught above the bar at both levels.
 * Constraints of both modes at both levels, passing early sign-off.
 * The slice placed on its designed floorplan within the timing bound, with
   scan flops and clock gates.
 
 Open:
 
-* Chip mutants: 24 of 30 caught, 26 needed (`signoff/pending`).
 * Chip placement: timing-driven global placement aborts inside the rebuffer.
 * Top strips re-sized for `EVENT_FIFO_DEPTH` 8.
 * Everything from the clock tree on: routing, GDS, views, the full sign-off
