@@ -7,7 +7,7 @@ PYTHON     := python3
 
 LEVELS     := trk_slice trk_chip
 
-.PHONY: all ci cases bench mutants early clean
+.PHONY: all ci cases bench coverage mutants early clean
 
 all: cases bench
 
@@ -22,6 +22,11 @@ bench: $(addprefix bench-,$(LEVELS))
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.bench
 
+coverage: $(addprefix coverage-,$(LEVELS))
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage --out $(BUILD)/signoff/$*.coverage
+
 mutants: $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
@@ -33,7 +38,7 @@ mutants-%:
 
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets.
-ci: bench mutants slice-gpl-check early
+ci: bench coverage mutants slice-gpl-check early
 
 # The slice is judged on its globally placed database, the chip on its netlist.
 SLICE_EARLY_DB = $(SLICE_RESULTS)/3_3_place_gp.odb

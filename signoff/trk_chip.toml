@@ -106,3 +106,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "trk_count_recip"
+reason = "a table with an entry for every count from 1 to 255; the slice's own bench reaches every entry, and the chip's workload sees counts below 30 only"
+
+[[coverage.exclude]]
+module = "trk_recip_table"
+reason = "a table with an entry for every mantissa; the slice's own bench reaches every entry"

@@ -30,6 +30,8 @@ commit `53f27f5`.
 | Chip pass length from the marker's last byte at the pins | at most 540 cycles | 535 | same, run `workload` |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make mutants-trk_slice` |
 | Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants-trk_chip` |
+| Line and branch coverage, slice | 90% each | 98.9%, 99.0% | `make coverage-trk_slice` |
+| Line and branch coverage, chip | 90% each | 97.2%, 95.1% (the slice's two reciprocal tables excluded, covered by the slice bench) | `make coverage-trk_chip` |
 | Slice placed setup slack, slow corner, core_clk | no worse than -0.36 ns | +0.426 ns (WNS), TNS 0 | `make slice-place` |
 | Chip placed setup slack, slow corner, core_clk | no worse than -0.36 ns | not placed yet (open) | `make chip-place` |
 | Slice utilization | 52% | 51.95% | `make slice-place`, `scripts/check_floorplan.py` |
@@ -69,8 +71,8 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts (`FLOW_HOME`), Yosys, Verilator, Python 3 and the
 IHP SG13G2 kit under `PDK_ROOT`.
 
-The test command is `make ci`, which `.ci/run` calls: both benches and their
-mutants, the slice through global placement with its floorplan check, and
+The test command is `make ci`, which `.ci/run` calls: both benches, their
+coverage and mutants, the slice through global placement with its floorplan check, and
 early sign-off of both levels. Other targets:
 
 | Target | Does |
