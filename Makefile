@@ -7,7 +7,7 @@ PYTHON     := python3
 
 LEVELS     := trk_slice trk_chip
 
-.PHONY: all ci cases bench coverage mutants early clean
+.PHONY: all ci cases bench coverage mutants early checks clean
 
 all: cases bench
 
@@ -36,9 +36,15 @@ mutants-%:
 -include flow/slice/slice.mk
 -include flow/chip/chip.mk
 
+# PROJECT CHECKS
+# Four-state reset check of the chip RTL, and a shift through the slice's chain.
+checks: slice-gpl-check
+	$(PYTHON) scripts/xcheck.py
+	$(PYTHON) scripts/scan_shift.py $(SLICE_RESULTS)/3_3_place_gp.odb
+
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets.
-ci: bench coverage mutants slice-gpl-check early
+ci: bench coverage mutants slice-gpl-check early checks
 
 # The slice is judged on its globally placed database, the chip on its netlist.
 SLICE_EARLY_DB = $(SLICE_RESULTS)/3_3_place_gp.odb
