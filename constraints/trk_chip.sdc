@@ -45,6 +45,11 @@ if {$mode eq "func"} {
 } elseif {$shift} {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Sign-off holds both scan controls in each mode, so their setup and recovery paths exist only
+  # in the flow, where they would be timed at the functional period and, into the link domains,
+  # against an rx_clk edge. Their hold paths stay, for repair of the shift paths.
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # DERATES
@@ -77,6 +82,11 @@ if {!$shift} {
   set_output_delay {*}$outside -max 10.0 [get_ports {tx_clk tx_data[*]}]
   set_output_delay {*}$outside -min 0.0 [get_ports {tx_clk tx_data[*]}]
 }
+
+# SNAPSHOT BUFFERS
+# Bits [5:0] of every snapshot word are zero, so the slice drives them as constants and its view
+# has no arc for them. Hold them at 0, so that the buffers' A_DIN[5:0] are constant endpoints.
+set_case_analysis 0 [get_pins {u_slice*/snap_data[0] u_slice*/snap_data[1] u_slice*/snap_data[2] u_slice*/snap_data[3] u_slice*/snap_data[4] u_slice*/snap_data[5]}]
 
 # RESET AND SCAN PORTS
 set outside [at_mean_arrival core_clk]

@@ -1,46 +1,121 @@
-Chip placement bring-up
-=======================
+Chip placement
+==============
 
-The first run of the chip flow on the chip RTL passed synthesis and the floorplan (pad ring,
-slices, snapshot buffers, capture flops, rows and power grid) and stopped in timing-driven global
-placement. No placed database or placement slack exists yet.
+The chip is placed with the real RTL (``EVENT_FIFO_DEPTH`` = 8), scan flops in place of every
+flop and the slice views written from the slice's placed database. Global placement is timing
+and routability driven. Repair (``repair_design``, then ``repair_timing -setup``) runs with the
+slow and fast corners loaded, ahead of detailed placement. Hold repair waits for the clock tree.
 
-What ran
---------
+.. code-block:: text
 
-* Synthesis with trk_slice as a black box (stand-in abstract, 950.88 x 952.56 um): 23,442 top
-  cells, 419,055 um2, 5,008 flops.
-* Floorplan: die 2796.0 x 3118.5 um, core 2055.84 x 2377.62 um, 57 signal pads and 24 supply pads
-  in the plan's order (see runs/chip_floorplan.rst for the sizing), scan_replace on every flop,
-  capture flops fixed opposite their data pads, core ring and straps on TopMetal1 and TopMetal2,
-  Metal5 grid over the snapshot buffers.
-* Global placement, timing-driven, with the slow and fast corners loaded.
+   make chip-slice-views      # build/views/trk_slice: LEF, and one Liberty view per session
+   make chip-place            # synthesis, floorplan and placement, hash-stamped
+   make chip-place-judge      # func mode, one corner a session: build/flow/trk_chip/reports/3_judge_*.rpt
+   make chip-place-image      # doc/images/trk_chip_place.png
+   signoff run signoff/trk_chip.toml --early build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base/3_place.odb \
+     -j 4 --out build/signoff/trk_chip.early
 
-Failures and fixes
-------------------
+.. image:: ../doc/images/trk_chip_place.png
 
-=====================================================  ==============================================
-Seen                                                   Cause and fix
-=====================================================  ==============================================
-``RSZ-0169 Max cap for driver ... A_DOUT[9] ...        The buffer Liberty gives max_capacitance
-unreasonably small 0.000pF``                           6.4e-14 under a pF unit. chip.mk writes
-                                                       run-time copies with 0.064 pF.
-Exceptions written with an empty ``-from`` and         scan_replace builds new instances, so the
-``-to`` after the floorplan step                       exceptions lost their pins and some widened to
-                                                       a whole clock. The floorplan step now hands on
-                                                       the constraints file itself.
-pdngen ran for 30 minutes at ``Inserting grid: core``  The grid script called pdngen, and the stage
-                                                       calls it again. The script no longer does.
-``Assertion '__n < this->size()' failed`` in           Open. OpenSTA aborts in rebuffering during the
-``sta::RequiredCmp::requiredsSave`` from               first timing-driven iteration (12,600 of
-``rsz::Rebuffer::fullyRebuffer`` (signal 6)            21,956 nets repaired).
-=====================================================  ==============================================
+Slice views
+-----------
+
+``flow/chip/slice_views.tcl`` reads the latest slice database from ``3_place.odb`` onwards and
+writes ``trk_slice.lef`` (``write_abstract_lef -bloat_occupied_layers``) and the slow, typical
+and fast Liberty views (``write_timing_model``), each in a session of its own. The driving cell
+is dropped from the slice SDC for the views. A placed slice has no clock tree, and
+``write_timing_model`` turned its unbuffered clock net into a clock insertion of 6.57 to 9.49 ns
+at the slow corner, which put the top's paths into the slices 7 ns short. The script drops the
+clock tree arcs while the source is a placed database. The stand-in views are used only when no
+slice database exists.
+
+Timing-driven placement abort
+-----------------------------
+
+OpenSTA aborted in ``RequiredCmp::requiredsSave`` from ``Rebuffer::fullyRebuffer`` during the
+first timing-driven iteration. We reproduced it in one thread, and with virtual repair
+(``-keep_resize_below_overflow 0``) as well, so neither a race nor kept repair is the cause. A
+short reproduction places the floorplan database to an overflow of 0.63 without timing, then
+runs ``repair_design`` and ``rsz::fully_rebuffer NULL``. It aborts at the same pin count
+(12,600 of 21,956) as the flow.
+
+==============================================================  ==============
+SDC read in the reproduction                                    Result
+==============================================================  ==============
+trk_chip.sdc                                                    abort
+without set_max_delay and set_false_path                        abort
+without the derates                                             abort
+without tx_clk_div                                              abort
+without tx_clk and the tx_data delays                           completes
+trk_chip.sdc, ``set_dont_touch`` on the net into tx_clk's pad   completes
+==============================================================  ==============
+
+tx_clk is a generated clock on its output port, so the net from the tx_clk register to its pad
+lies on a clock's source path while the timer treats it as data. Rebuffering that net leaves
+stale path tags, and the next required-time update indexes past them. ``forwarded_clock.tcl``
+(``PRE_GLOBAL_PLACE_TCL``) sets ``dont_touch`` on that one net, which is a single register
+output into a pad input. Timing-driven placement stays on, and no constraint changes for it.
+
+Other faults on the way
+-----------------------
+
+* ``PDN-0179`` (unable to repair channels) on the 7.7 um row fragment between the two snapshot
+  buffer columns. The columns now stand 10.08 um apart, so no row is left between them.
+* ``DPL-0036`` on 36 repair buffers of slice 3's east-edge outputs, with the array flush with the
+  core's east edge. The floorplan now has a 39.84 um east strip (``runs/chip_floorplan.rst``).
+* The resize stage erases ``SETUP_SLACK_MARGIN``, so ``place_repair.tcl`` reads
+  ``CHIP_SETUP_MARGIN``.
+* In the flow's mode (scan controls free), scan_mode reached the link domains' reset pins
+  through the reset bypass and was timed against an rx_clk edge (-8.0 ns recovery). Sign-off
+  holds both scan controls in each mode, so the flow's SDC now sets ``set_false_path -setup``
+  from them in the flow's mode alone. Their hold paths stay timed.
+
+Results
+-------
+
+Func mode, 5% derates, setup uncertainty 0.2 ns (0.3 ns rx, 0.4 ns tx), ideal clocks,
+placement parasitics, one corner a session (``place_judge.tcl``), on ``3_place.odb``.
+
+=====================  ==================  ==================  ==================
+Group                  Setup WNS slow      Hold WNS slow       Hold WNS fast
+=====================  ==================  ==================  ==================
+core_clk, registers    -0.261 ns           +0.031 ns           +0.070 ns
+core_clk, scan_out     -1.972 ns
+rx_data0 to 3          +1.765 ns           +1.336 ns           +0.990 ns
+tx_data                -0.810 ns           +6.578 ns           +4.056 ns
+=====================  ==================  ==================  ==================
+
+Setup TNS at the slow corner is -10.71 ns, of which -4.91 ns is on the four scan_out ports.
+Before the fix, no placed database existed.
+
+* The worst register path runs from ``u_link3.u_fifo.rd_gray[0]`` to
+  ``u_link3.u_core.head_entry[19]`` (FIFO empty compare into the head register load) through 7
+  logic stages and 10 buffers: 6.852 ns of arrival against 6.592 ns required. The buffers and
+  their wires take 4.5 ns of it, because link 3's read side is spread between the north strip, the east
+  strip and the south strip.
+* scan_out[1] starts at the slice's scan_out pin (about 3.0 ns clock-to-output in the placed
+  slice's view), then a buffer and the output pad into 8 pF (about 4.3 ns), against an output
+  delay of 1.0 ns.
+* tx_data is timed before the tree, with no latency on the forwarded tx_clk. Its source path adds
+  the tx_clk register (0.554 ns slow, 0.233 ns fast) and its pad (4.141 ns slow, 1.748 ns fast),
+  so the setup check gains about 4.7 ns and the hold check loses about 2.0 ns once the clocks are
+  propagated.
+
+Early sign-off
+--------------
+
+The first early run failed ``constrained``: the buffers' A_DIN[5:0] (24 endpoints in each mode)
+were unconstrained, because the slice drives bits [5:0] of the snapshot word as constant zero and
+its view has no arc for them. The SDC now holds ``u_slice*/snap_data[5:0]`` at 0. The run then
+gives SIGNOFF PARTIAL: lock, sdc (26 items), exceptions and constrained (19 items) pass, and the
+tap rule does not apply to this kit.
 
 Open items
 ----------
 
-* The timing-driven global placement abort above. Next tries are a single thread (the abort is
-  under ``BfsIterator::visitParallel``) and GPL_KEEP_OVERFLOW, before any change of the design.
-* Placement slack, port slack and hold at placement are not measured yet.
-* The slice figures rest on the stand-in abstract, so the floorplan is an estimate until the
-  slice's own abstract replaces it.
+* The scan_out ports miss by up to 1.97 ns in the func mode: a flop at the top ahead of each
+  scan_out pad, or a shift-mode-only budget for scan_out, is needed.
+* Link 3's read side needs its cells kept together (a region or a wider north strip).
+* The views come from the slice's placed database without a clock tree. They are written again
+  from the slice's clock-tree or routed database once it exists.
+* Clock tree, hold repair and the scan chains (stitched after placement) are next.

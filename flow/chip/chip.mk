@@ -2,26 +2,55 @@ CHIP_WORK = build/flow/trk_chip
 CHIP_STAMPS = $(CHIP_WORK)/stamps
 CHIP_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/base
 CHIP_RTL_DIR ?= rtl/chip
-SLICE_ABSTRACT = build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base
-SLICE_VIEWS ?= $(if $(wildcard $(SLICE_ABSTRACT)/trk_slice.lef),$(SLICE_ABSTRACT),$(CHIP_WORK)/slice_standin)
+CHIP_EARLY_DB = $(CHIP_RESULTS)/3_place.odb
+
+# Slice views come from the latest placed or later slice database, or from the stand-in until one exists.
+CHIP_SLICE_RESULTS = build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base
+CHIP_SLICE_DB = $(firstword $(wildcard $(addprefix $(CHIP_SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+CHIP_SLICE_VIEW_DIR = build/views/trk_slice
+CHIP_SLICE_VIEWS = $(if $(CHIP_SLICE_DB),$(CHIP_SLICE_VIEW_DIR),$(CHIP_WORK)/slice_standin)
 
 CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/chip/config.mk) WORK_HOME=$(abspath $(CHIP_WORK)) \
-  CHIP_ROOT=$(abspath .) CHIP_RTL_DIR=$(abspath $(CHIP_RTL_DIR)) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+  CHIP_ROOT=$(abspath .) CHIP_RTL_DIR=$(abspath $(CHIP_RTL_DIR)) SLICE_VIEWS=$(abspath $(CHIP_SLICE_VIEWS))
 
 CHIP_SYNTH_INPUTS = $(wildcard $(CHIP_RTL_DIR)/*.sv) $(wildcard rtl/common/*.sv) constraints/trk_chip.sdc \
-  flow/chip/config.mk $(SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
-CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(SLICE_VIEWS)/trk_slice.lef \
-  $(wildcard $(SLICE_VIEWS)/trk_slice_slow.lib $(SLICE_VIEWS)/trk_slice_fast.lib) \
+  flow/chip/config.mk $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
+CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SLICE_VIEWS)/trk_slice.lef \
+  $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
-CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/place_repair.tcl flow/chip/place_report.tcl
+CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/place_repair.tcl \
+  flow/chip/place_report.tcl
 
 .PHONY: chip-synth chip-floorplan chip-place chip-clean FORCE
 chip-synth: $(CHIP_STAMPS)/synth.done
 chip-floorplan: $(CHIP_STAMPS)/floorplan.done
 chip-place: $(CHIP_STAMPS)/place.done
 
-# Stand-in slice views until the slice abstract exists
+# SLICE VIEWS
+# One openroad session for each view, since several loaded corners give every view the slow
+# corner's clock-to-output.
+CHIP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_SLICE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
+CHIP_SLICE_LIBS_slow = $(CHIP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHIP_SLICE_SRAM)_slow_1p08V_125C.lib
+CHIP_SLICE_LIBS_typ = $(CHIP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(CHIP_SLICE_SRAM)_typ_1p20V_25C.lib
+CHIP_SLICE_LIBS_fast = $(CHIP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CHIP_SLICE_SRAM)_fast_1p32V_m55C.lib
+CHIP_SLICE_VIEW_RUN = SLICE_DB=$(abspath $(CHIP_SLICE_DB)) SLICE_VIEW_DIR=$(abspath $(CHIP_SLICE_VIEW_DIR)) \
+  SLICE_SDC=$(abspath constraints/trk_slice.sdc) PLATFORM_DIR=$(CHIP_PLATFORM) \
+  openroad -exit -no_init -no_splash -threads 2 flow/chip/slice_views.tcl
+
+.PHONY: chip-slice-views
+chip-slice-views: $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_typ.lib trk_slice_fast.lib)
+
+$(CHIP_SLICE_VIEW_DIR)/trk_slice.lef: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl
+	mkdir -p $(@D)
+	SLICE_VIEW=lef $(CHIP_SLICE_VIEW_RUN) > $(@D)/trk_slice_lef.log
+
+$(CHIP_SLICE_VIEW_DIR)/trk_slice_%.lib: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl constraints/trk_slice.sdc
+	mkdir -p $(@D)
+	SLICE_VIEW=$* SLICE_VIEW_LIBS="$(CHIP_SLICE_LIBS_$*)" $(CHIP_SLICE_VIEW_RUN) > $(@D)/trk_slice_$*.log
+
+# Stand-in slice views until a slice database exists
 $(CHIP_WORK)/slice_standin/trk_slice.lef $(CHIP_WORK)/slice_standin/trk_slice_typ.lib: flow/chip/slice_standin.py
 	mkdir -p $(@D)
 	python3 $< $(@D)
@@ -40,7 +69,7 @@ $(CHIP_STAMPS)/%.sha256: FORCE
 	@sha256sum $(CHIP_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "chip: $* inputs changed"; fi
 
-$(CHIP_STAMPS)/synth.sha256: $(SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
+$(CHIP_STAMPS)/synth.sha256: $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
 
 $(CHIP_STAMPS)/synth.done: $(CHIP_STAMPS)/synth.sha256
 	$(CHIP_ORFS) clean_synth
@@ -59,3 +88,22 @@ $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.
 
 chip-clean:
 	rm -rf $(CHIP_WORK)
+
+# PLACED TIMING AND PICTURE
+# Placed timing in the func mode, one corner a session, and the layout picture for the documents.
+CHIP_IO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io
+CHIP_JUDGE_LIBS_slow = $(CHIP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHIP_WORK)/sram_views/$(CHIP_SRAM)_slow_1p08V_125C.lib $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_IO_LIB)_slow_1p08V_3p0V_125C.lib
+CHIP_JUDGE_LIBS_fast = $(CHIP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHIP_WORK)/sram_views/$(CHIP_SRAM)_fast_1p32V_m55C.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib $(CHIP_IO_LIB)_fast_1p32V_3p6V_m40C.lib
+
+.PHONY: chip-place-judge chip-place-image
+chip-place-judge: $(CHIP_STAMPS)/place.done
+	$(foreach corner,slow fast,SIGNOFF_MODE=func CHIP_CORNER=$(corner) CHIP_DB=$(CHIP_RESULTS)/3_place.odb \
+	  CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_LIBS="$(CHIP_JUDGE_LIBS_$(corner))" \
+	  openroad -exit -no_init -no_splash -threads 2 flow/chip/place_judge.tcl > $(CHIP_WORK)/reports/3_judge_$(corner).rpt &&) true
+
+chip-place-image: $(CHIP_STAMPS)/place.done
+	CHIP_DB=$(CHIP_RESULTS)/3_place.odb OUT=$(CHIP_WORK)/reports/3_place_instances.txt \
+	  openroad -exit -no_init -no_splash flow/chip/place_image.tcl > /dev/null
+	python3 flow/chip/place_image.py $(CHIP_WORK)/reports/3_place_instances.txt doc/images/trk_chip_place.png

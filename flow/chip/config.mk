@@ -36,8 +36,9 @@ export CORNERS = slow fast
 # FLOORPLAN
 # The die, core and strip sizes are derived in flow/chip/floorplan.tcl.
 export CHIP_SOUTH_STRIP = 321.3
-export DIE_AREA = 0 0 2796.0 3118.5
-export CORE_AREA = 370.08 370.44 2425.92 2748.06
+export CHIP_EAST_STRIP = 39.84
+export DIE_AREA = 0 0 2783.04 3095.82
+export CORE_AREA = 370.08 370.44 2412.96 2725.38
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
@@ -50,9 +51,11 @@ export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_report.tcl
 export SETUP_SLACK_MARGIN = 0.0
+export CHIP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS = 0
 

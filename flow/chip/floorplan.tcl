@@ -1,13 +1,14 @@
 # FLOORPLAN
-# The slices form a 2 x 2 array above the south strip, flush with the core's east edge. Receivers 0
+# The slices form a 2 x 2 array above the south strip, with an east strip between the array and the
+# core's east edge for the buffers of the slices' east-edge outputs, clock and reset. Receivers 0
 # and 1 take the west strip and receivers 2 and 3 the north strip. The south strip holds the snapshot
 # buffers and the host transmitter toward the east, and configuration, reset and scan to the west.
 #
 # Utilization counts the top's standard cells after synthesis and scan over the core area less the
 # slice and snapshot-buffer outlines. With A that cell area, w the west strip, n = w the north strip,
-# s = 321.3 um the south strip, 950.88 x 952.56 um slices with channels of 39.84 um (x) and 37.8 um (y),
-# and four 596.48 x 118.78 um buffers:
-#   free = (w + 1941.6) (s + 1942.92 + n) - 4 (950.88 x 952.56) - 4 (596.48 x 118.78)
+# s = 321.3 um the south strip, e = 39.84 um the east strip, 954.24 x 971.46 um slices with channels
+# of 39.84 um (x) and 37.8 um (y), and four 596.48 x 118.78 um buffers:
+#   free = (w + e + 1948.32) (s + 1980.72 + n) - 4 (954.24 x 971.46) - 4 (596.48 x 118.78)
 #   free = 2 A for 50%
 # The south strip is set by the buffers (two rows facing across a 50 um channel, and a gap below the
 # slices). The receivers need the remaining area, which sets w. The figures for the current netlist
@@ -57,7 +58,7 @@ set slice_width [expr {[$master getWidth] / double($dbu)}]
 set slice_height [expr {[$master getHeight] / double($dbu)}]
 set channel_x [expr {83 * $site_width}]
 set channel_y [expr {10 * $row_height}]
-set array_left [expr {$core_right - 2 * $slice_width - $channel_x}]
+set array_left [expr {$core_right - $::env(CHIP_EAST_STRIP) - 2 * $slice_width - $channel_x}]
 set array_bottom [expr {$core_bottom + $::env(CHIP_SOUTH_STRIP)}]
 set east_column [expr {$array_left + $slice_width + $channel_x}]
 set north_row [expr {$array_bottom + $slice_height + $channel_y}]
@@ -84,7 +85,9 @@ set buffers [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist]
 set master [[lindex $buffers 0] getMaster]
 set buffer_width [expr {[$master getWidth] / double($dbu)}]
 set buffer_height [expr {[$master getHeight] / double($dbu)}]
-set buffer_gap 20.16
+# The columns stand closer than two row halos, so no row fragment is left between them that the
+# core straps would miss (PDN-0179).
+set buffer_gap 10.08
 set buffer_channel 50.0
 set columns [list [expr {$core_right - 2 * $buffer_width - $buffer_gap}] [expr {$core_right - $buffer_width}]]
 set upper_row [expr {$core_bottom + $buffer_height + $buffer_channel}]

@@ -128,7 +128,7 @@ place_run IO_WEST [expr {$centre1 - $link_length / 2.0}] [link_pads 1]
 
 # NORTH EDGE, west to east
 # Link 3 is centred on slice 2 as far as the corner allows, and link 2 follows to its west.
-set centre3 [expr {$core_right - $slice_width / 2.0}]
+set centre3 [expr {$core_right - $::env(CHIP_EAST_STRIP) - $slice_width / 2.0}]
 set end_pairs [concat {*}[lrange [core_pairs n] 1 end]]
 set link3_start [expr {min($centre3 - $link_length / 2.0, $row_end_x - 30.0 - [run_length $end_pairs] - $link_length)}]
 set io_start [expr {$link3_start - 10.0 - [run_length [io_supplies n]]}]

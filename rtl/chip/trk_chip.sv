@@ -27,6 +27,7 @@ module trk_chip #(
   logic            pad_scan_mode;
   logic [3:0]      pad_scan_in;
   logic [3:0]      pad_scan_out;
+  logic [3:0]      slice_scan_out;
   logic [3:0]      pad_rx_clk;
   logic [3:0][7:0] pad_rx_data;
   logic            pad_tx_clk;
@@ -201,6 +202,13 @@ module trk_chip #(
     pass_shot <= sts_pass_shot;
   end
 
+  // SCAN OUTPUTS
+  // A register in front of each scan_out pad, because the path from a slice's last chain
+  // flop through the 8 pF pad does not fit a core_clk cycle. It adds one bit to each chain.
+  always_ff @(posedge clk) begin
+    pad_scan_out <= slice_scan_out;
+  end
+
   // Links 1 to 3 carry no configuration entries, and pass telemetry comes from the links.
   /* verilator lint_off PINCONNECTEMPTY */
 
@@ -242,7 +250,7 @@ module trk_chip #(
     .scan_en          (pad_scan_en),
     .scan_mode        (pad_scan_mode),
     .scan_in          (pad_scan_in[0]),
-    .scan_out         (pad_scan_out[0]),
+    .scan_out         (slice_scan_out[0]),
     .evt_valid        (evt_valid[0]),
     .evt_ready        (evt_ready[0]),
     .evt_marker       (evt_marker[0]),
@@ -306,7 +314,7 @@ module trk_chip #(
     .scan_en          (pad_scan_en),
     .scan_mode        (pad_scan_mode),
     .scan_in          (pad_scan_in[1]),
-    .scan_out         (pad_scan_out[1]),
+    .scan_out         (slice_scan_out[1]),
     .evt_valid        (evt_valid[1]),
     .evt_ready        (evt_ready[1]),
     .evt_marker       (evt_marker[1]),
@@ -370,7 +378,7 @@ module trk_chip #(
     .scan_en          (pad_scan_en),
     .scan_mode        (pad_scan_mode),
     .scan_in          (pad_scan_in[2]),
-    .scan_out         (pad_scan_out[2]),
+    .scan_out         (slice_scan_out[2]),
     .evt_valid        (evt_valid[2]),
     .evt_ready        (evt_ready[2]),
     .evt_marker       (evt_marker[2]),
@@ -434,7 +442,7 @@ module trk_chip #(
     .scan_en          (pad_scan_en),
     .scan_mode        (pad_scan_mode),
     .scan_in          (pad_scan_in[3]),
-    .scan_out         (pad_scan_out[3]),
+    .scan_out         (slice_scan_out[3]),
     .evt_valid        (evt_valid[3]),
     .evt_ready        (evt_ready[3]),
     .evt_marker       (evt_marker[3]),

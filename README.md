@@ -33,9 +33,10 @@ commit `53f27f5`.
 | Line and branch coverage, slice | 90% each | 98.9%, 99.0% | `make coverage-trk_slice` |
 | Line and branch coverage, chip | 90% each | 97.2%, 95.1% (the slice's two reciprocal tables excluded, covered by the slice bench) | `make coverage-trk_chip` |
 | Slice placed setup slack, slow corner, core_clk | no worse than -0.36 ns | +0.426 ns (WNS), TNS 0 | `make slice-place` |
-| Chip placed setup slack, slow corner, core_clk | no worse than -0.36 ns | not placed yet (open) | `make chip-place` |
+| Chip placed setup slack, slow corner, core_clk registers | no worse than -0.36 ns | -0.261 ns (WNS) | `make chip-place chip-place-judge` |
+| Chip placed port slack, slow corner | positive | rx_data +1.765 ns; tx_data -0.810 ns with an ideal tx_clk; scan_out -1.972 ns before the output register below | same |
 | Slice utilization | 52% | 51.95% | `make slice-place`, `scripts/check_floorplan.py` |
-| Top utilization | 50% | 50.1% planned at FIFO depth 16, to be re-sized for depth 8 (open) | `make chip-floorplan` |
+| Top utilization | 50% | 50.2% | `make chip-floorplan` |
 | Slice size | about 15,000 cells | 19,644 standard cells at synthesis | `make slice-synth` |
 | Top's own size | about 17,000 cells | 15,370 at `EVENT_FIFO_DEPTH` 8 | runs: Event FIFO depth |
 | Early sign-off (constraints) | SIGNOFF PARTIAL, no failure | PARTIAL at both levels | `make early` |
@@ -55,13 +56,14 @@ Closed:
 * Self-checking benches of both levels: 10 runs each, all passing, and
   mutants caught above the bar at both levels.
 * Constraints of both modes at both levels, passing early sign-off.
-* The slice placed on its designed floorplan within the timing bound, with
-  scan flops and clock gates.
+* Both levels placed on their designed floorplans within the timing bound,
+  with scan flops and clock gates.
 
 Open:
 
-* Chip placement: timing-driven global placement aborts inside the rebuffer.
-* Top strips re-sized for `EVENT_FIFO_DEPTH` 8.
+* Chip placement of the new scan_out registers: the placed figures above are
+  from the run before them.
+* tx_data port slack with the forwarded clock propagated, after the tree.
 * Everything from the clock tree on: routing, GDS, views, the full sign-off
   and the project's own checks.
 
