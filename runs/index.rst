@@ -16,6 +16,7 @@ slice, detailed placement    3_5          +0.426      0         -0.020     n/a  
 chip, first synthesis        synthesis    n/a         n/a       n/a        n/a       n/a    419,055
 chip, FIFO depth sweep       synthesis    n/a         n/a       n/a        n/a       n/a    see record
 chip, first placement        3_3          aborted     n/a       n/a        n/a       n/a    n/a
+chip, placement, depth 8     3_5          -0.261      -10.71    +0.031     0.194     n/a    411,571
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -27,8 +28,10 @@ Records
 * Slice placement: timing at both placement stages and the checks through
   global placement.
 * Event FIFO depth: the top's size at depths 8, 16 and 32 and the choice of 8.
-* Chip floorplan and chip placement: the pad ring, strip sizing and the
-  placement bring-up.
+* Chip floorplan and chip placement: the pad ring, strip sizing, the
+  placer's abort on the forwarded clock net and the placed timing. The chip's
+  TNS includes -4.91 ns on the scan_out ports, which now have registers of
+  their own, and tx_data timed with an ideal tx_clk.
 
 The chip's first synthesis was at depth 16 (23,531 instances). Hold before the
 clock tree is shown as the placer leaves it. Routing and DRC have not run at
