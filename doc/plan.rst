@@ -507,13 +507,26 @@ Chip
   own cells reach 50% utilization.
 * Utilization is standard-cell area after synthesis and scan insertion over
   the core area less the macro and slice outlines.
+* At EVENT_FIFO_DEPTH 8 the top's cells take 411,571 um2 after scan
+  replacement. The south strip (321.3 um) is set by the two facing rows of
+  snapshot buffers, and an east strip of 39.84 um gives the slices' east-edge
+  outputs room for their buffers. The west and north strips then come to
+  54.72 and 52.92 um for 50.2% utilization: core 2042.88 x 2354.94 um, die
+  2783.04 x 3095.82 um. Because the receiver strips are this narrow, most of
+  the receivers' read-side logic sits in the south strip.
 
 Slice
 ~~~~~
 
-* About 0.95 x 0.95 mm at 52% utilization. Bank 0 along the top edge (R0,
-  pins down), the track-state macro in the middle (R0, pins down), bank 1
-  along the bottom edge (MX, pins up).
+* Bank 0 along the top edge (R0, pins down), the track-state macro in the
+  middle (R0, pins down), bank 1 along the bottom edge (MX, pins up).
+* The core is the macro width plus two 80 um channels (944.64 um wide). Its
+  height follows from the cell area after scan replacement: 327,817 um2 at
+  52% plus the macros' 279,542 um2 gives 963.90 um (255 rows), for 51.95%
+  utilization. The die is 954.24 x 971.46 um.
+* Event and configuration inputs are on the west edge, snapshot and status
+  outputs on the east edge, clock and reset midway up the east edge, and the
+  scan pins on the south edge beside the end of bank 1.
 * The band between bank 0 and the track macro holds bank 0's event datapath.
   The larger band between the track macro and bank 1 holds bank 1's datapath
   and the update pipeline.
