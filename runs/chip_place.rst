@@ -74,48 +74,79 @@ Results
 -------
 
 Func mode, 5% derates, setup uncertainty 0.2 ns (0.3 ns rx, 0.4 ns tx), ideal clocks,
-placement parasitics, one corner a session (``place_judge.tcl``), on ``3_place.odb``.
+placement parasitics, one corner a session (``place_judge.tcl``), on ``3_place.odb``. The first
+column is the run before the scan_out registers, the others are the current RTL.
 
-=====================  ==================  ==================  ==================
-Group                  Setup WNS slow      Hold WNS slow       Hold WNS fast
-=====================  ==================  ==================  ==================
-core_clk, registers    -0.261 ns           +0.031 ns           +0.070 ns
-core_clk, scan_out     -1.972 ns
-rx_data0 to 3          +1.765 ns           +1.336 ns           +0.990 ns
-tx_data                -0.810 ns           +6.578 ns           +4.056 ns
-=====================  ==================  ==================  ==================
+=====================  ==============  ==================  ==================  ==================
+Group                  Setup slow,     Setup WNS slow      Hold WNS slow       Hold WNS fast
+                       before
+=====================  ==============  ==================  ==================  ==================
+core_clk, registers    -0.261 ns       -0.670 ns           +0.013 ns           +0.060 ns
+core_clk, scan_out     -1.972 ns       -0.105 ns
+rx_data0 to 3          +1.765 ns       +1.765 ns           +1.336 ns           +0.990 ns
+tx_data                -0.810 ns       -0.746 ns           +6.568 ns           +4.053 ns
+asynchronous                           +2.260 ns
+=====================  ==============  ==================  ==================  ==================
 
-Setup TNS at the slow corner is -10.71 ns, of which -4.91 ns is on the four scan_out ports.
-Before the fix, no placed database existed.
+Setup TNS at the slow corner is -6.48 ns (before: -10.71 ns): -5.06 ns on the eight tx_data ports
+and -1.42 ns on six core_clk endpoints, which include the scan_out ports. The floorplan is
+unchanged, so utilization stays at 50.2%.
 
-* The worst register path runs from ``u_link3.u_fifo.rd_gray[0]`` to
-  ``u_link3.u_core.head_entry[19]`` (FIFO empty compare into the head register load) through 7
-  logic stages and 10 buffers: 6.852 ns of arrival against 6.592 ns required. The buffers and
-  their wires take 4.5 ns of it, because link 3's read side is spread between the north strip, the east
-  strip and the south strip.
-* scan_out[1] starts at the slice's scan_out pin (about 3.0 ns clock-to-output in the placed
-  slice's view), then a buffer and the output pad into 8 pF (about 4.3 ns), against an output
-  delay of 1.0 ns.
+* The worst register path runs from ``u_link3.u_fifo.rd_gray[2]`` to
+  ``u_link3.u_core.head_entry[2]`` (FIFO empty compare into the head register load): five logic
+  stages (xor2, nor4, nor4, nand2, inv), then the load enable tree and the head multiplexer,
+  7.246 ns of arrival against 6.576 ns required. About 4.5 ns of it is buffers and wire. The read
+  pointer and the synchronized write pointer stand in the east strip near y = 1900 um, with most
+  of the storage (342 of 496 cells) between y = 1600 and 2720 um, while 346 of the 365 core-side flops stand in the south
+  strip below slice 0, so the path crosses to the south strip, back to the storage at the
+  north-east corner (the head multiplexer), and south again.
+* The recovery group meets by 2.26 ns. Its worst path is the core reset from
+  ``u_reset_sync.released`` through a chain of nine buffers to the snapshot counters.
 * tx_data is timed before the tree, with no latency on the forwarded tx_clk. Its source path adds
   the tx_clk register (0.554 ns slow, 0.233 ns fast) and its pad (4.141 ns slow, 1.748 ns fast),
-  so the setup check gains about 4.7 ns and the hold check loses about 2.0 ns once the clocks are
-  propagated.
+  so the setup check gains about 4.7 ns (to about +3.9 ns) and the hold check loses about 2.0 ns
+  (to about +4.6 ns slow and +2.1 ns fast) once the clocks are propagated.
+
+Link 3 region
+-------------
+
+We tried to hold link 3 in one place: a region in the south strip (x = 770.4 to 1209.92 um,
+the full strip height) at the mouth of the channel that leads to slice 3's event port, holding
+every cell of the link except its capture flops. The event port and the ready return are
+registered at both ends, and the capture-to-align wires end in flops or in the CRC, so those
+are the wires that can run the length of the die. Named cells join the group by name, and
+unnamed logic joins when more of its named neighbours are members than not (4,321 cells and
+74,902 um2 in 141,218 um2). A power domain owns the group, since global placement keeps other
+cells out of a region only then. Neither attempt placed:
+
+* With the strip box alone, the global placer diverged (``GPL-0305``). It counts 151,052 um2 of
+  fixed cells against every region, whatever the region's outline, so the region's free area was
+  negative and its target density came out at -7.77.
+* With a second box up the channel (soft-blocked, so it holds no cells) the outline grew to
+  602,801 um2 and the region's density was 0.60, but the first timing-driven iteration stopped in
+  the rebuffering of a net (``RSZ-2008``, wire step options empty).
+
+The flow is therefore unchanged, and ``3_place.odb`` is the placement of the table above. The
+next attempt places the region without timing-driven global placement, to find out whether
+``RSZ-2008`` comes from the region.
 
 Early sign-off
 --------------
 
 The first early run failed ``constrained``: the buffers' A_DIN[5:0] (24 endpoints in each mode)
 were unconstrained, because the slice drives bits [5:0] of the snapshot word as constant zero and
-its view has no arc for them. The SDC now holds ``u_slice*/snap_data[5:0]`` at 0. The run then
-gives SIGNOFF PARTIAL: lock, sdc (26 items), exceptions and constrained (19 items) pass, and the
-tap rule does not apply to this kit.
+its view has no arc for them. The SDC now holds ``u_slice*/snap_data[5:0]`` at 0. The run on the
+current placement (``build/signoff/trk_chip.early2``) gives SIGNOFF PARTIAL: lock (2 items),
+constrained (19), sdc (26) and exceptions (2) pass, and the tap rule does not apply to this kit.
 
 Open items
 ----------
 
-* The scan_out ports miss by up to 1.97 ns in the func mode: a flop at the top ahead of each
-  scan_out pad, or a shift-mode-only budget for scan_out, is needed.
-* Link 3's read side needs its cells kept together (a region or a wider north strip).
+* Link 3's read side needs its cells kept together (see Link 3 region), so that core_clk
+  setup meets -0.36 ns or better.
+* scan_out misses by 0.105 ns behind its new register, which must stand next to its pad.
+* ``chip.mk`` can hash the floorplan inputs before the synthesis stamp is rewritten, so a
+  synthesis change reaches the floorplan only at the next make.
 * The views come from the slice's placed database without a clock tree. They are written again
   from the slice's clock-tree or routed database once it exists.
 * Clock tree, hold repair and the scan chains (stitched after placement) are next.
