@@ -161,10 +161,11 @@ dropped packets    slice 0: configuration packets dropped for any reason and
 =================  ===========================================================
 
 The longest-pass figure is measured on the core side from the cycle the
-shot-end entry is read out of the FIFO, plus a fixed offset of 4 cycles: the
-6 cycles from the last byte at the pins to the FIFO read (2 rx_clk cycles to
-the FIFO write, then up to one core cycle of phase and two synchronizer
-stages, rounded up) less the 2 return registers of ``sts_pass_done``. Time
+shot-end entry is read out of the FIFO, plus a fixed offset of 5 cycles: the
+7 cycles from the last byte at the pins to the FIFO read (2 rx_clk cycles to
+the FIFO write, then up to one core cycle of phase, two synchronizer stages
+and the registered empty flag, rounded up) less the 2 return registers of
+``sts_pass_done``. Time
 that an entry waits in the FIFO behind a stalled slice is not counted. A bad
 shot end inserted on the core side has no byte at the pins, so its pass is
 left out of the figure, although it still delays the pass after it. A shot

@@ -150,3 +150,27 @@ Open items
 * The views come from the slice's placed database without a clock tree. They are written again
   from the slice's clock-tree or routed database once it exists.
 * Clock tree, hold repair and the scan chains (stitched after placement) are next.
+
+Registered FIFO empty flag
+--------------------------
+
+The worst paths ran from the read pointer of link 3's FIFO through the empty compare to the
+load enable of the reader's head register, five logic stages and 4.5 ns of wire between the
+strips. ``trk_async_fifo`` now registers its empty flag, computed from the pointer after the
+cycle's read against the write pointer seen in that cycle, so the compare leaves that path. The
+flag can be a cycle late and never early, and the pass telemetry offset grows from 4 to 5
+cycles. All ten chip bench runs pass (pass_cycles 536), the reset check passes, and the chip
+mutants catch 29 of 30 (19 of 20 in control logic).
+
+The same flow then placed the chip at:
+
+=====================  ==================  ==================  ==================
+Group                  Setup WNS slow      Hold WNS slow       Hold WNS fast
+=====================  ==================  ==================  ==================
+core_clk               -0.295 ns           +0.021 ns           +0.061 ns
+rx_data0 to 3          +1.765 ns           +1.336 ns           +0.990 ns
+tx_data                -0.636 ns           +6.569 ns
+=====================  ==================  ==================  ==================
+
+Setup TNS at the slow corner is -5.44 ns, most of it on tx_data, which is timed against an
+ideal tx_clk before the tree. Utilization stays at 50.2%.

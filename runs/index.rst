@@ -17,6 +17,8 @@ chip, first synthesis        synthesis    n/a         n/a       n/a        n/a  
 chip, FIFO depth sweep       synthesis    n/a         n/a       n/a        n/a       n/a    see record
 chip, first placement        3_3          aborted     n/a       n/a        n/a       n/a    n/a
 chip, placement, depth 8     3_5          -0.261      -10.71    +0.031     0.194     n/a    411,571
+chip, scan_out registers     3_5          -0.670      -6.48     +0.013     n/a       n/a    411,571
+chip, registered FIFO empty  3_5          -0.295      -5.44     +0.021     n/a       n/a    411,571
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

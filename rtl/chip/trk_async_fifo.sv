@@ -73,18 +73,31 @@ module trk_async_fifo #(
   end
 
   // READ SIDE
-  assign rd_empty       = rd_gray == wr_gray_at_rd;
-  assign rd_take        = rd_en && !rd_empty;
+  // Empty is registered, from the pointer after this cycle's read against the write
+  // pointer seen now, so it can only be late by a cycle, never early. That keeps the
+  // pointer compare off the path into the reader's head register.
+  logic [ADDR_BITS:0] rd_gray_next;
+  logic [ADDR_BITS:0] rd_gray_after;
+  logic               empty_q;
+
+  assign rd_empty       = empty_q;
+  assign rd_take        = rd_en && !empty_q;
   assign rd_binary_next = rd_binary + 1'b1;
+  assign rd_gray_next   = rd_binary_next ^ (rd_binary_next >> 1);
+  assign rd_gray_after  = rd_take ? rd_gray_next : rd_gray;
   assign rd_data        = storage[rd_binary[ADDR_BITS-1:0]];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= '0;
       rd_gray   <= '0;
-    end else if (rd_take) begin
-      rd_binary <= rd_binary_next;
-      rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+      empty_q   <= 1'b1;
+    end else begin
+      empty_q <= rd_gray_after == wr_gray_at_rd;
+      if (rd_take) begin
+        rd_binary <= rd_binary_next;
+        rd_gray   <= rd_gray_next;
+      end
     end
   end
 

@@ -33,10 +33,11 @@ module trk_link_core #(
   output logic [15:0] stat_pass_max
 );
 
-  // The FIFO read is taken as the start of a pass. Pin to read is at most 6 cycles
+  // The FIFO read is taken as the start of a pass. Pin to read is at most 7 cycles
   // (two rx_clk cycles to the write, one cycle of phase, two synchronizer stages with
-  // one lost to metastability), less 2 return registers on sts_pass_done.
-  localparam logic [15:0] PASS_OFFSET = 16'd4;
+  // one lost to metastability, the registered empty flag), less 2 return registers on
+  // sts_pass_done.
+  localparam logic [15:0] PASS_OFFSET = 16'd5;
   localparam logic [1:0]  LINK_BITS   = 2'(LINK);
 
   // CONTROL INPUTS

@@ -27,14 +27,14 @@ commit `53f27f5`.
 | Slice pass length, marker accepted to last write | at most 530 cycles | 526 | `signoff run signoff/trk_slice.toml --only bench` |
 | Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | same, run `saturation` |
 | Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `signoff run signoff/trk_chip.toml --only bench`, run `workload` |
-| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 535 | same, run `workload` |
+| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | same, run `workload` |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make mutants-trk_slice` |
 | Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `make mutants-trk_chip` |
 | Line and branch coverage, slice | 90% each | 98.9%, 99.0% | `make coverage-trk_slice` |
 | Line and branch coverage, chip | 90% each | 97.2%, 95.1% (the slice's two reciprocal tables excluded, covered by the slice bench) | `make coverage-trk_chip` |
 | Slice placed setup slack, slow corner, core_clk | no worse than -0.36 ns | +0.426 ns (WNS), TNS 0 | `make slice-place` |
-| Chip placed setup slack, slow corner, core_clk registers | no worse than -0.36 ns | -0.261 ns (WNS) | `make chip-place chip-place-judge` |
-| Chip placed port slack, slow corner | positive | rx_data +1.765 ns; tx_data -0.810 ns with an ideal tx_clk; scan_out -1.972 ns before the output register below | same |
+| Chip placed setup slack, slow corner, core_clk | no worse than -0.36 ns | -0.295 ns (WNS) | `make chip-place chip-place-judge` |
+| Chip placed port slack, slow corner | positive | rx_data +1.765 ns; tx_data -0.636 ns against an ideal tx_clk, before its 4.7 ns of register and pad count | same |
 | Slice utilization | 52% | 51.95% | `make slice-place`, `scripts/check_floorplan.py` |
 | Top utilization | 50% | 50.2% | `make chip-floorplan` |
 | Slice size | about 15,000 cells | 19,644 standard cells at synthesis | `make slice-synth` |
@@ -61,8 +61,6 @@ Closed:
 
 Open:
 
-* Chip placement of the new scan_out registers: the placed figures above are
-  from the run before them.
 * tx_data port slack with the forwarded clock propagated, after the tree.
 * Everything from the clock tree on: routing, GDS, views, the full sign-off
   and the project's own checks.
