@@ -20,7 +20,7 @@ the event port, grey the rest.
 
 FIGURE values come from the sign-off command's bench runs, timing from the
 flow's own reports before the clock tree. Source of every figure below:
-commit `53f27f5`.
+commit `8c55097`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
