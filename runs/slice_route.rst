@@ -138,9 +138,9 @@ again. That reroute fell quickly and then stopped falling:
    [INFO DRT-0199]   Number of violations = 55.
 
 The 58 left after the sixth pass were shorts (44) and spacing (14), spread over Metal2 to
-Metal5. Two guide-tile passes left 55, and the router then went on to its stubborn-tile passes,
-each slower than the last. The stage writes no database until routing and antenna repair end,
-so these markers cannot be placed yet.
+Metal5. Two guide-tile passes left 55, and the first stubborn-tile pass cleared them all. The
+antenna check then found 5 nets again (``[INFO ANT-0002] Found 5 net violations.``), and a
+second round of diodes and routing began.
 
 Results
 -------
@@ -181,5 +181,5 @@ Not done yet
 ------------
 
 The routed database, fill, the final report, the GDS, the views and the sign-off run wait for
-the detailed route to end. The skew at global route (0.66 ns at the slow corner) is above the
+the second antenna round of the detailed route to end. The skew at global route (0.66 ns at the slow corner) is above the
 0.6 ns the plan allows a level, and is judged again on the extracted layout.

@@ -25,7 +25,8 @@ define slice_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-gpl-check slice-check-floorplan FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views \
+  slice-gpl-check slice-check-floorplan FORCE
 
 # SYNTHESIS
 $(SLICE_STAMPS)/synth.hash: FORCE
@@ -63,6 +64,64 @@ $(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/gpl.done
 	touch $@
 
 slice-place: $(SLICE_STAMPS)/place.done
+
+# CLOCK TREE
+SLICE_BACKEND_SETTINGS = $(SLICE_SETTINGS) $(SLICE_FLOW_DIR)/backend.mk
+SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_backend.tcl
+SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_BACKEND_SETTINGS) \
+  $(addprefix $(SLICE_FLOW_DIR)/,repair_clocked.tcl)
+
+$(SLICE_STAMPS)/cts.hash: $(SLICE_STAMPS)/place.done FORCE
+	$(call slice_hash,$@,$(SLICE_CTS_INPUTS))
+
+$(SLICE_STAMPS)/cts.done: $(SLICE_STAMPS)/cts.hash
+	$(SLICE_ORFS) do-cts
+	$(SLICE_REPORT) RUN_LOG_NAME_STEM=4_2_report_cts SLICE_REPORT_ODB=4_cts.odb
+	touch $@
+
+slice-cts: $(SLICE_STAMPS)/cts.done
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow (GRT stops on it) and
+# with setup nearly met.
+SLICE_GRT_MIN_SETUP_SLACK ?= -0.1
+SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/cts.hash $(SLICE_BACKEND_SETTINGS) \
+  $(SLICE_FLOW_DIR)/route_layers.tcl
+
+$(SLICE_STAMPS)/route.hash: $(SLICE_STAMPS)/cts.done FORCE
+	$(call slice_hash,$@,$(SLICE_ROUTE_INPUTS))
+
+$(SLICE_STAMPS)/grt.done: $(SLICE_STAMPS)/route.hash
+	$(SLICE_ORFS) do-5_1_grt
+	$(SLICE_REPORT) RUN_LOG_NAME_STEM=5_1_report_grt SLICE_REPORT_ODB=5_1_grt.odb \
+	  SLICE_MIN_SETUP_SLACK=$(SLICE_GRT_MIN_SETUP_SLACK)
+	touch $@
+
+$(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/grt.done
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+slice-route: $(SLICE_STAMPS)/route.done
+
+# FINISHING
+$(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(SLICE_REPORT) RUN_LOG_NAME_STEM=6_2_report_final SLICE_REPORT_ODB=6_final.odb
+	touch $@
+
+slice-final: $(SLICE_STAMPS)/final.done
+
+# VIEWS
+# Each view is written in a session of its own, so that every Liberty file has only its own
+# corner loaded.
+SLICE_VIEW_DIR = $(SLICE_ROOT)/build/views/trk_slice.routed
+SLICE_VIEWS = lef slow typ fast
+
+slice-views: $(SLICE_STAMPS)/final.done
+	@mkdir -p $(SLICE_VIEW_DIR)
+	$(foreach view,$(SLICE_VIEWS),$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/write_views.tcl \
+	  RUN_LOG_NAME_STEM=7_view_$(view) SLICE_VIEW=$(view) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) &&) true
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEW_DIR)/trk_slice.gds
 
 # CHECKS
 # Through global placement: constraints, unconstrained endpoints, macros and supplies. The SDC
