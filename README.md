@@ -62,8 +62,14 @@ Closed:
 Open:
 
 * tx_data port slack with the forwarded clock propagated, after the tree.
-* Everything from the clock tree on: routing, GDS, views, the full sign-off
-  and the project's own checks.
+* The slice back end: the clock tree (+0.321 ns setup, hold met at both
+  corners) and global route (+0.141 ns, no overflow) are done, and detailed
+  routing reached 0 markers once; fill, GDS, views and the full sign-off of
+  the slice have not run to the end. Slow-corner clock skew at global route
+  is 0.66 ns against 0.6 ns.
+* The chip from the clock tree on, its four scan chains, and the remaining
+  own checks (flat timing, per-lane table, insertion and skew, IR drop and
+  current density, TopMetal2 spacing).
 
 ## Building
 
