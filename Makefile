@@ -42,6 +42,29 @@ checks: slice-gpl-check
 	$(PYTHON) scripts/xcheck.py
 	$(PYTHON) scripts/scan_shift.py $(SLICE_RESULTS)/3_3_place_gp.odb
 
+# SIGN-OFF
+# The slice is routed and its views written first. The chip's flow takes the routed slice's views
+# only once they exist, so the chip is made by a make of its own. Every check runs even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-chip own-checks
+
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) chip-final chip-fill
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-chip || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-slice:
+	$(SIGNOFF) run signoff/trk_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trk_slice
+
+signoff-chip:
+	$(SIGNOFF) run signoff/trk_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trk_chip
+
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets.
 ci: bench coverage mutants slice-gpl-check early checks

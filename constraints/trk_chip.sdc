@@ -50,6 +50,13 @@ if {$mode eq "func"} {
   # in the flow, where they would be timed at the functional period and, into the link domains,
   # against an rx_clk edge. Their hold paths stay, for repair of the shift paths.
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+  # With scan_mode free the host registers are also clocked by core_clk through the clock mux,
+  # which pairs tx_data with tx_clk in a way that neither mode has. Hold at those pins is judged
+  # in func alone.
+  if {[llength [get_clocks -quiet tx_clk]]} {
+    set_false_path -hold -to [get_ports {tx_data[*]}]
+  }
 }
 
 # DERATES
@@ -98,9 +105,29 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous to the link clocks. Bound its wire to the link domains' reset
 # synchronizers (and to every link flop through the scan bypass), with no removal check there.
+# The bound counts from the pin's arrival, which includes core_clk's mean insertion of about
+# 3.5 ns, so one rx_clk period leaves about 4.5 ns for pad and wire across the core.
 set link_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
 set_false_path -hold -from [get_ports rst_n] -to $link_clocks
+
+# SCAN PATHS BETWEEN CLOCKS
+# Chain k enters at scan_in[k], whose budget counts from core_clk, and runs through receiver k's
+# rx_clk flops to a lockup latch and on to core_clk flops. Chain 3 enters at the falling-edge
+# tx_clk flop, ahead of receiver 3. These paths end only at scan inputs, which are used in shift
+# alone, where every clock comes in phase from its pad at 25 MHz. In the other modes they are
+# cut for setup, and the lockup latches also for hold, since there the clocks are unrelated.
+# The cells exist from scan stitching on.
+if {!$shift} {
+  set lockups [get_cells -quiet {u_link*.scan_lockup}]
+  if {[llength $lockups]} {
+    set tx_clock_flop [get_cells {u_host.tx_clk*_DFF_N_*}]
+    set_false_path -from $lockups
+    set_false_path -from $tx_clock_flop -to [get_clocks rx_clk3]
+    set_false_path -setup -from [get_ports {scan_in[*]}] -to $link_clocks
+    set_false_path -setup -from [get_ports {scan_in[3]}] -to $tx_clock_flop
+  }
+}
 
 # CROSSINGS
 foreach k $links {

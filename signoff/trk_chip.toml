@@ -107,6 +107,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched after placement"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["u_link*.scan_lockup"]
+reason = "each scan chain passes a lockup latch, open while rx_clk is low, where it leaves the receiver's rx_clk flops for the core_clk flops"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trk_count_recip"

@@ -6,6 +6,7 @@ CHIP_EARLY_DB = $(CHIP_RESULTS)/3_place.odb
 
 # Slice views come from the latest placed or later slice database, or from the stand-in until one exists.
 CHIP_SLICE_RESULTS = build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base
+CHIP_SLICE_FINAL = $(wildcard $(CHIP_SLICE_RESULTS)/6_final.odb)
 CHIP_SLICE_DB = $(firstword $(wildcard $(addprefix $(CHIP_SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 CHIP_SLICE_VIEW_DIR = build/views/trk_slice
 CHIP_SLICE_VIEWS = $(if $(CHIP_SLICE_DB),$(CHIP_SLICE_VIEW_DIR),$(CHIP_WORK)/slice_standin)
@@ -14,12 +15,13 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/chip/config.mk) WORK_HOME=$(abspath $(CHIP_WORK)) \
   CHIP_ROOT=$(abspath .) CHIP_RTL_DIR=$(abspath $(CHIP_RTL_DIR)) SLICE_VIEWS=$(abspath $(CHIP_SLICE_VIEWS))
 
+# The slice is a black box to synthesis, whose netlist does not depend on the slice's timing view.
 CHIP_SYNTH_INPUTS = $(wildcard $(CHIP_RTL_DIR)/*.sv) $(wildcard rtl/common/*.sv) constraints/trk_chip.sdc \
-  flow/chip/config.mk $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
+  flow/chip/config.mk $(CHIP_SRAM_LIBS)
 CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SLICE_VIEWS)/trk_slice.lef \
   $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
-CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/place_repair.tcl \
+CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/place_repair.tcl \
   flow/chip/place_report.tcl
 
 .PHONY: chip-synth chip-floorplan chip-place chip-clean FORCE
@@ -42,6 +44,12 @@ CHIP_SLICE_VIEW_RUN = SLICE_DB=$(abspath $(CHIP_SLICE_DB)) SLICE_VIEW_DIR=$(absp
 .PHONY: chip-slice-views
 chip-slice-views: $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_typ.lib trk_slice_fast.lib)
 
+ifneq ($(CHIP_SLICE_FINAL),)
+# The routed slice's views come from the slice flow, with its extracted parasitics.
+$(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_typ.lib trk_slice_fast.lib): \
+  $(SLICE_STAMPS)/views.done
+	test -s $@
+else
 $(CHIP_SLICE_VIEW_DIR)/trk_slice.lef: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl
 	mkdir -p $(@D)
 	SLICE_VIEW=lef $(CHIP_SLICE_VIEW_RUN) > $(@D)/trk_slice_lef.log
@@ -49,6 +57,7 @@ $(CHIP_SLICE_VIEW_DIR)/trk_slice.lef: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl
 $(CHIP_SLICE_VIEW_DIR)/trk_slice_%.lib: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl constraints/trk_slice.sdc
 	mkdir -p $(@D)
 	SLICE_VIEW=$* SLICE_VIEW_LIBS="$(CHIP_SLICE_LIBS_$*)" $(CHIP_SLICE_VIEW_RUN) > $(@D)/trk_slice_$*.log
+endif
 
 # Stand-in slice views until a slice database exists
 $(CHIP_WORK)/slice_standin/trk_slice.lef $(CHIP_WORK)/slice_standin/trk_slice_typ.lib: flow/chip/slice_standin.py
@@ -70,6 +79,9 @@ $(CHIP_STAMPS)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "chip: $* inputs changed"; fi
 
 $(CHIP_STAMPS)/synth.sha256: $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
+ifneq ($(CHIP_SLICE_DB),)
+$(CHIP_STAMPS)/floorplan.sha256: $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_fast.lib)
+endif
 
 $(CHIP_STAMPS)/synth.done: $(CHIP_STAMPS)/synth.sha256
 	$(CHIP_ORFS) clean_synth
@@ -84,6 +96,41 @@ $(CHIP_STAMPS)/floorplan.done: $(CHIP_STAMPS)/floorplan.sha256 $(CHIP_STAMPS)/sy
 $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.done
 	$(CHIP_ORFS) clean_place
 	$(CHIP_ORFS) place
+	touch $@
+
+# CLOCK TREE AND ROUTING
+# Each stage is judged in func mode at both corners, one corner a session, into reports/.
+CHIP_CTS_INPUTS = $(CHIP_STAMPS)/place.sha256 flow/chip/backend.mk flow/chip/clock_tree.tcl \
+  flow/chip/repair_clocked.tcl
+CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/backend.mk flow/chip/route_layers.tcl \
+  flow/chip/antenna_margin.tcl
+CHIP_JUDGE = $(foreach corner,slow fast,SIGNOFF_MODE=func CHIP_CORNER=$(corner) CHIP_DB=$(CHIP_RESULTS)/$(1).odb \
+  CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_LIBS="$(CHIP_JUDGE_LIBS_$(corner))" \
+  openroad -exit -no_init -no_splash -threads 4 flow/chip/stage_judge.tcl > $(CHIP_WORK)/reports/$(1)_judge_$(corner).rpt &&) true
+
+.PHONY: chip-cts chip-grt chip-route chip-final
+chip-cts: $(CHIP_STAMPS)/cts.done
+chip-grt: $(CHIP_STAMPS)/grt.done
+chip-route: $(CHIP_STAMPS)/route.done
+chip-final: $(CHIP_STAMPS)/final.done
+
+$(CHIP_STAMPS)/cts.done: $(CHIP_STAMPS)/cts.sha256 $(CHIP_STAMPS)/place.done
+	$(CHIP_ORFS) do-cts
+	$(call CHIP_JUDGE,4_cts)
+	touch $@
+
+$(CHIP_STAMPS)/grt.done: $(CHIP_STAMPS)/route.sha256 $(CHIP_STAMPS)/cts.done
+	$(CHIP_ORFS) do-5_1_grt
+	$(call CHIP_JUDGE,5_1_grt)
+	touch $@
+
+$(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
+	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(CHIP_STAMPS)/final.done: $(CHIP_STAMPS)/route.done
+	$(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call CHIP_JUDGE,6_final)
 	touch $@
 
 chip-clean:

@@ -52,14 +52,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl
+# Chains are stitched after global placement, which the pad ring leaves as the first placement.
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_report.tcl
-export SETUP_SLACK_MARGIN = 0.0
-export CHIP_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-export HOLD_SLACK_MARGIN = 0.03
+export CHIP_SETUP_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 0
 
-# CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+include $(CHIP_FLOW)/backend.mk

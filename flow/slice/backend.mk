@@ -21,6 +21,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/antenna_margin.tcl
 
 # DETAILED ROUTE
 # Fillers follow routing, so that the antenna repair after it still finds room for diodes.

@@ -86,7 +86,7 @@ slice-cts: $(SLICE_STAMPS)/cts.done
 # with setup nearly met.
 SLICE_GRT_MIN_SETUP_SLACK ?= -0.1
 SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/cts.hash $(SLICE_BACKEND_SETTINGS) \
-  $(SLICE_FLOW_DIR)/route_layers.tcl
+  $(SLICE_FLOW_DIR)/route_layers.tcl $(SLICE_FLOW_DIR)/antenna_margin.tcl
 
 $(SLICE_STAMPS)/route.hash: $(SLICE_STAMPS)/cts.done FORCE
 	$(call slice_hash,$@,$(SLICE_ROUTE_INPUTS))
@@ -114,14 +114,17 @@ slice-final: $(SLICE_STAMPS)/final.done
 # VIEWS
 # Each view is written in a session of its own, so that every Liberty file has only its own
 # corner loaded.
-SLICE_VIEW_DIR = $(SLICE_ROOT)/build/views/trk_slice.routed
+SLICE_VIEW_DIR = $(SLICE_ROOT)/build/views/trk_slice
 SLICE_VIEWS = lef slow typ fast
 
-slice-views: $(SLICE_STAMPS)/final.done
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/final.done $(SLICE_FLOW_DIR)/write_views.tcl
 	@mkdir -p $(SLICE_VIEW_DIR)
 	$(foreach view,$(SLICE_VIEWS),$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/write_views.tcl \
 	  RUN_LOG_NAME_STEM=7_view_$(view) SLICE_VIEW=$(view) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) &&) true
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEW_DIR)/trk_slice.gds
+	touch $@
+
+slice-views: $(SLICE_STAMPS)/views.done
 
 # CHECKS
 # Through global placement: constraints, unconstrained endpoints, macros and supplies. The SDC
