@@ -107,9 +107,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # synchronizers (and to every link flop through the scan bypass), with no removal check there.
 # The bound counts from the pin's arrival, which includes core_clk's mean insertion of about
 # 3.5 ns, so one rx_clk period leaves about 4.5 ns for pad and wire across the core.
+# In shift the synchronizers pass rst_n through and every clock is in phase with the tester, so
+# there its recovery and removal are timed like any other input.
 set link_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
-set_false_path -hold -from [get_ports rst_n] -to $link_clocks
+if {!$shift} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
+  set_false_path -hold -from [get_ports rst_n] -to $link_clocks
+}
 
 # SCAN PATHS BETWEEN CLOCKS
 # Chain k enters at scan_in[k], whose budget counts from core_clk, and runs through receiver k's

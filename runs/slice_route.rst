@@ -138,9 +138,28 @@ again. That reroute fell quickly and then stopped falling:
    [INFO DRT-0199]   Number of violations = 55.
 
 The 58 left after the sixth pass were shorts (44) and spacing (14), spread over Metal2 to
-Metal5. Two guide-tile passes left 55, and the first stubborn-tile pass cleared them all. The
-antenna check then found 5 nets again (``[INFO ANT-0002] Found 5 net violations.``), and a
-second round of diodes and routing began.
+Metal5. Two guide-tile passes left 55, and the first stubborn-tile pass cleared them all.
+
+That run ended with the session. The run that completed (``make slice-views``) adds a second
+antenna repair after global routing with 30% margin on the ratio
+(``flow/slice/antenna_margin.tcl``). It found nothing to repair, since the guides already passed
+at the kit's ratio, and the detailed route met the same 34 nets. Four rounds of diodes followed,
+each a further detailed route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 34 antenna violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 5 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 1:32:39[h:]min:sec. CPU time: user 17879.42 sys 72.93 (322%).
+
+The routed slice has 90 antenna diodes and no routing marker. Fill, the final report with
+extraction (``6_2_report_final``), the GDS and the views followed.
 
 Results
 -------
@@ -152,23 +171,25 @@ detailed placement, ideal clocks   +0.426 ns    0         -0.020 ns    -0.002 ns
 clock tree, repaired               +0.321 ns    0         +0.173 ns    +0.100 ns    n/a
 global route, 30% held back        n/a          n/a       n/a          n/a          1,673
 global route, 10% held back        +0.141 ns    0         +0.240 ns    +0.101 ns    0
+routed, extracted                  +0.227 ns    0         +0.135 ns    +0.074 ns    n/a
 =================================  ===========  ========  ===========  ===========  =========
 
-Setup at the fast corner is +2.1 ns at both stages. Clock latency and skew of the register
-tree, from ``report_clock_latency``:
+Setup at the fast corner is +2.1 ns after the tree and +2.34 ns routed. Clock latency and skew
+of the register tree, from ``report_clock_latency``:
 
 =================================  =====================  ==========  =====================  ==========
 Stage                              Latency slow           Skew slow   Latency fast           Skew fast
 =================================  =====================  ==========  =====================  ==========
 clock tree (placement estimate)    1.292 to 1.677 ns      0.386 ns    0.620 to 0.864 ns      0.244 ns
 global route                       1.344 to 2.003 ns      0.660 ns    0.624 to 1.077 ns      0.453 ns
+routed, extracted                  1.245 to 1.759 ns      0.514 ns    0.564 to 0.874 ns      0.309 ns
 =================================  =====================  ==========  =====================  ==========
 
-The skew grows at global route because the clock nets of the upper band must detour through
-the channels beside the track macro, which the placement estimate crosses in a straight line.
-The latest register is in bank 0's event datapath (``u_evt0.mem_write_data[61]``). Cell area is
-664,428 um2 at global route (73% of the core with the macros), with 2,661 buffers, 519 delay
-cells and 25 antenna diodes.
+The skew at global route came from clock nets of the upper band detouring through the channels
+beside the track macro, which the placement estimate crosses in a straight line. Extracted, the
+latest register is in the update pipeline (``u_kalman.s9_state[30]``) and the skew is within the
+0.6 ns that the plan allows a level. Cell area is 664,782 um2 (73% of the core with the macros),
+with 2,661 buffers, 519 delay cells and 90 antenna diodes.
 
 The detailed-route gate was seen to stop on a bound above the slack (run on ``5_1_grt.odb``
 with ``SLICE_MIN_SETUP_SLACK=1.0``):
@@ -176,10 +197,3 @@ with ``SLICE_MIN_SETUP_SLACK=1.0``):
 .. code-block:: text
 
    [ERROR FLW-0930] setup WNS 0.141 ns is below 1.0 ns after 5_1_grt
-
-Not done yet
-------------
-
-The routed database, fill, the final report, the GDS, the views and the sign-off run wait for
-the second antenna round of the detailed route to end. The skew at global route (0.66 ns at the slow corner) is above the
-0.6 ns the plan allows a level, and is judged again on the extracted layout.

@@ -30,6 +30,17 @@ against = "mean"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["snap_data[0]", "snap_data[1]", "snap_data[2]", "snap_data[3]", "snap_data[4]", "snap_data[5]"]
+reason = "bits 5 to 0 of every snapshot word are zero by the word's format, so the slice drives them as constants"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice's chain shifts on scan_en alone and the slice has no reset synchronizer or clock mux, so scan_mode, which the slice interface carries, is read by nothing inside it"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,11 +1,12 @@
 # RECEIVE CLOCK BRANCHES
-# Each rx_clk pad drives its eight capture flops directly, on a spine along the core edge that
-# the capture placement made symmetric about the clock pad. A buffer beside the pad takes the rest
-# of the receiver onto a net of its own, on which the tree builder works. The spine is left out
-# of the tree builder's nets, since a tree on it would move clock insertion away from the data
-# lanes' delay, and the hook after the tree checks that it still has its nine loads.
+# Each rx_clk pad drives two buffers beside it. The spine buffer drives the eight capture flops on
+# a spine along the core edge, which the capture placement made symmetric about the clock pad. The
+# branch buffer takes the rest of the receiver onto a net of its own, on which the tree builder
+# works. The spine is left out of the tree builder's nets, since a tree on it would move clock
+# insertion away from the data lanes' delay, and the hook after the tree checks its loads.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set spine_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc pad_output {block pad} {
   set inst [$block findInst $pad]
@@ -35,15 +36,26 @@ foreach k {0 1 2 3} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
 
+  set capture_net [odb::dbNet_create $block "u_link$k.rx_clk_capture"]
+  set driver [odb::dbInst_create $block $spine_master "u_link$k.rx_clk_spine"]
+  [$driver findITerm A] connect $spine
+  [$driver findITerm X] connect $capture_net
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+
   set moved 0
   foreach iterm [$spine getITerms] {
     set inst [$iterm getInst]
-    if {$inst eq $buffer || $inst in $capture || [$iterm isOutputSignal]} continue
+    if {$inst eq $buffer || $inst eq $driver || [$iterm isOutputSignal]} continue
     $iterm disconnect
-    $iterm connect $tree
-    incr moved
+    if {$inst in $capture} {
+      $iterm connect $capture_net
+    } else {
+      $iterm connect $tree
+      incr moved
+    }
   }
-  puts "link $k: 8 capture flops on [$spine getName], $moved pins on [$tree getName]"
+  puts "link $k: 8 capture flops on [$capture_net getName], $moved pins on [$tree getName]"
 }
 
 # The new buffers are legalized with the other cells after the tree is built.

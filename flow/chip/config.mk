@@ -1,7 +1,7 @@
 export DESIGN_NAME = trk_chip
 export DESIGN_NICKNAME = trk_chip
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 CHIP_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 CHIP_FLOW = $(CHIP_ROOT)/flow/chip

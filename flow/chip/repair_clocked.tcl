@@ -1,7 +1,7 @@
 # RECEIVE SPINES
-# The tree builder's wire repair buffers the long spines too. Those buffers are taken out again,
-# so that the pad drives its capture flops as placed. The spine must then hold the eight capture
-# flops and the branch buffer, with any copies that the tree builder cloned from it.
+# The tree builder's wire repair buffers the pad nets and spines too. Those buffers are taken out
+# again. The pad net must then drive the spine buffer and the branch buffer, with any copies that
+# the tree builder cloned from the latter, and the spine exactly the eight capture flops.
 set block [ord::get_db_block]
 foreach k {0 1 2 3} {
   set spine [[[$block findInst u_pad_rx_clk$k.u_cell] findITerm p2c] getNet]
@@ -17,6 +17,7 @@ foreach k {0 1 2 3} {
         if {[$iterm isOutputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm X] getNet]
         if {[string match *rx_clk_branch [$inst getName]]} continue
+        if {[string match *rx_clk_spine [$inst getName]]} continue
         if {$output ne "NULL"} {
           foreach load [$output getITerms] {
             if {[$load getInst] eq $inst} continue
@@ -33,6 +34,10 @@ foreach k {0 1 2 3} {
         foreach iterm [$net getITerms] {
           set inst [$iterm getInst]
           if {[$iterm isOutputSignal] || [string match *rx_clk_branch [$inst getName]]} continue
+          if {[string match *rx_clk_spine [$inst getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+            continue
+          }
           if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} { lappend nets $output }
@@ -41,15 +46,49 @@ foreach k {0 1 2 3} {
       }
     }
   }
-  set capture 0
   foreach iterm [$spine getITerms] {
     set name [[$iterm getInst] getName]
     if {[$iterm isOutputSignal] || [string match *rx_clk_branch $name]} continue
-    if {[string match "u_link$k.u_capture.*" $name]} { incr capture; continue }
-    utl::error FLW 932 "rx_clk$k spine [$spine getName] drives $name"
+    if {$name eq "u_link$k.rx_clk_spine"} continue
+    utl::error FLW 932 "rx_clk$k pad net [$spine getName] drives $name"
   }
-  if {$capture != 8} { utl::error FLW 933 "rx_clk$k spine [$spine getName] drives $capture capture flops" }
+  set capture 0
+  foreach iterm [[$block findNet u_link$k.rx_clk_capture] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} continue
+    if {[string match "u_link$k.u_capture.*" $name]} { incr capture; continue }
+    utl::error FLW 933 "rx_clk$k spine drives $name"
+  }
+  if {$capture != 8} { utl::error FLW 933 "rx_clk$k spine drives $capture capture flops" }
 }
+
+# HOST CLOCK DIVIDER
+# tx_clk_div leaves the divider register, passes the clock mux and a tree of its own, so a divider
+# on a leaf of the core tree clocked the host registers about 2 ns after the core registers that
+# feed them. The divider is moved to the root of the core tree, the pad's own output, which
+# brings the divided clock's insertion close to the core registers'.
+set mux [$block findInst u_host.u_clock_mux.u_cell]
+set net [[$mux findITerm A0] getNet]
+set divider ""
+while {$divider eq ""} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set divider [$iterm getInst] }
+  }
+  if {$divider ne "" && [string match sg13g2_buf* [[$divider getMaster] getName]]} {
+    set net [[$divider findITerm A] getNet]
+    set divider ""
+  } elseif {$divider eq ""} {
+    break
+  }
+}
+if {$divider eq "" || ![[$divider getMaster] isSequential]} {
+  utl::error FLW 934 "no divider register drives the host clock mux"
+}
+set core_root [[[$block findInst u_pad_core_clk.u_cell] findITerm p2c] getNet]
+set clock_pin [$divider findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect $core_root
+puts "Moved [$divider getName] to [$core_root getName]"
 
 # REBUFFER CHAINS
 # Setup repair at placement strung chains of small buffers on some side paths, which now lie on
@@ -59,6 +98,7 @@ set chains [lmap inst [$block getInsts] {
   $inst getName
 }]
 if {[llength $chains]} {
+  estimate_parasitics -placement
   remove_buffers {*}$chains
 }
 puts "Removed [llength $chains] rebuffer cells"

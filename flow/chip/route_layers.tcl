@@ -1,6 +1,4 @@
 # ROUTING RESOURCES
-# Metal2 carries the cells' pin access and most short wires, and crowding it slows detailed
-# routing most, so more of it is held back than of the upper layers.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Every layer keeps 15% back. At 50% on Metal2 and 35% on Metal3 the channels between the slices
+# lost the capacity that their nets need (overflow 20,296 against 14,301 at 15%).
+set_global_routing_layer_adjustment Metal2-TopMetal2 0.15
