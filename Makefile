@@ -60,10 +60,37 @@ signoff:
 	exit $$status
 
 signoff-slice:
-	$(SIGNOFF) run signoff/trk_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trk_slice
+	$(SIGNOFF) run signoff/trk_slice.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/trk_slice
 
 signoff-chip:
-	$(SIGNOFF) run signoff/trk_chip.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/trk_chip
+	$(SIGNOFF) run signoff/trk_chip.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/trk_chip
+
+# PROJECT CHECKS AFTER LAYOUT
+# What the sign-off command does not measure, on the final databases of both levels. The slice's
+# parasitics come from its sign-off run where that run exists.
+SLICE_FINAL = $(SLICE_RESULTS)/6_final
+CHIP_FINAL = $(CHIP_RESULTS)/6_final
+
+.PHONY: timing-checks
+timing-checks:
+	$(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).v
+	$(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).v
+
+.PHONY: physical-checks scan-checks
+physical-checks:
+	$(PYTHON) scripts/utilization.py --slice-final $(SLICE_FINAL).odb --chip-final $(CHIP_FINAL).odb
+	$(PYTHON) scripts/channels.py $(CHIP_FINAL).odb
+	$(PYTHON) scripts/power_check.py --slice $(BUILD)/signoff/trk_slice --chip $(BUILD)/signoff/trk_chip
+	$(PYTHON) scripts/tm2_spacing.py $(CHIP_FINAL).gds
+	$(PYTHON) scripts/tm2_spacing.py $(SLICE_FINAL).gds
+
+# Four-state reset check of the chip RTL, and a shift through every chain of both levels
+scan-checks:
+	$(PYTHON) scripts/xcheck.py
+	$(PYTHON) scripts/scan_shift.py $(SLICE_FINAL).odb --work $(BUILD)/scan_check/trk_slice
+	$(PYTHON) scripts/scan_shift.py $(CHIP_FINAL).odb --slice $(SLICE_FINAL).v --work $(BUILD)/scan_check/trk_chip
+
+own-checks: timing-checks physical-checks scan-checks
 
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets.

@@ -1,11 +1,16 @@
 Project checks
 ==============
 
+These checks measure what the sign-off command does not. ``make own-checks`` runs all of them
+on the final databases of both levels (``timing-checks``, ``physical-checks`` and
+``scan-checks``), and ``make signoff`` runs them after the sign-off runs of both levels. Each
+check was seen to fail on a bad input, as its section records.
+
 Reset and scan checks
 ---------------------
 
 Two short checks cover what the sign-off runs do not measure: that every control output
-leaves reset with a known value, and that the placed slice shifts its scan chain. Both run
+leaves reset with a known value, and that each level shifts its scan chains. Both run
 Icarus Verilog with the PDK's cell, SRAM and pad models and write only under ``build/``.
 
 Four-state reset check
@@ -45,31 +50,522 @@ checked sample and never toggles. With the reset of ``pend_valid`` removed from 
 Scan shift check
 ~~~~~~~~~~~~~~~~
 
-``scripts/scan_shift.py`` takes a placed database or a Verilog netlist. For a database it
-writes the netlist with OpenROAD into ``build/scan_check/<name>/``. It counts the scan flops
-(cells with SCD and SCE) and traces each chain from its ``scan_out`` bit back to a ``scan_in``
-bit through scan flops, buffers, inverters and lockup latches. Every clock gate's test enable
-must come from ``scan_en``.
+``scripts/scan_shift.py`` takes a placed database or a Verilog netlist of either level. For a
+database it writes the netlist with OpenROAD into ``build/scan_check/<name>/`` (``--work``
+chooses another folder). The chip netlist holds each slice as a black box, so for the chip the
+runner also reads the slice's own netlist. ``--slice`` names it as a netlist or a database, and
+by default the slice flow's latest result is taken, in the order ``6_final.v``, ``6_final.odb``,
+``5_route.odb``, ``5_1_grt.odb``, ``4_cts.odb`` and ``3_place.odb``.
+
+Each chain is traced from its ``scan_out`` bit back to its ``scan_in`` bit through scan flops,
+lockup latches, buffers, inverters and pad cells. A slice instance on the way is replaced by
+the slice's own chain, traced once in the slice netlist, with its clock mapped onto the clock
+pin of the instance. The clock of every flop and latch is traced to a clock port through
+buffers, inverters, pads, clock gates and clock muxes. In shift mode a clock gate passes its
+clock and a mux passes the input that scan_mode selects. The trace must meet these rules:
+
+- chain k runs from ``scan_in[k]`` to ``scan_out[k]``
+- the chain lengths add up to the number of scan flops, which for the chip counts the top's
+  flops and those of every slice instance, and no flop is without scan
+- every SCE and every clock gate's test enable comes from ``scan_en`` without inversion, in
+  the top and in the slice, and so does the ``scan_en`` pin of each slice instance
+- two consecutive flops on different clocks with the same active edge have a lockup latch
+  between them
+- a lockup latch is clocked by the flop ahead of it and is open in the phase after that flop's
+  edge, so it holds the bit for half a period, and its RESET_B is tied high
+- no chain leaves the top or a slice (through a pad or a slice pin) from the first stage of a
+  synchronizer
+- each chain shifts in as many cycles as it holds flops
+
+A falling-edge flop followed by a rising-edge flop on another clock needs no latch, because
+the two edges are half a period apart. This is the case at the head of chain 3, where the
+tx_clk flop (on core_clk through an inverter) is followed by receiver 3's rx_clk3 flops. The
+first stage of a synchronizer is found from ``trk_sync2.sv`` and ``trk_reset_sync.sv``
+as the register that no other register feeds (``meta`` in both). The flattened netlist keeps
+that name in the flop's instance name, and the chip check fails if no flop carries it.
 
 The generated testbench holds scan_mode, scan_en and rst_n high, ties other inputs low and
-drives every clock input at 25 MHz. Each chain is loaded with a pseudo-random pattern of its
-length plus 16 bits, followed by enough further bits to flush it. Inputs change and outputs
-are sampled at the falling edge. Every pattern bit must appear at ``scan_out`` exactly the
-traced number of cycles after it entered, and the traced lengths must add up to the number
-of scan flops. The runner fails on a mismatch, on a broken trace, on a length that differs
-from the flop count, on a clock gate without scan_en, on a build error and on a missing
-file. It handles any number of chains through the widths of ``scan_in`` and ``scan_out``.
+drives every clock input from one 25 MHz clock, so the chip's clock pads (core_clk and rx_clk0
+to rx_clk3) run in phase. It reads the netlists with the PDK's cell, SRAM and pad models. Pad
+cells without a model (bond pads) get an empty module when they share no net with logic.
+Inputs change and outputs are sampled a quarter period after the falling edge, so a
+falling-edge flop at the head of a chain takes its bit at the end of the same cycle. Each chain
+is loaded with a pseudo-random pattern of its length plus 16 bits, followed by enough further
+bits to flush it, and all chains shift at once. Every pattern bit must appear at ``scan_out``
+exactly the traced number of cycles after it entered.
 
-=====================================  ==========  =================================
-Input                                  Result      Detail
-=====================================  ==========  =================================
-slice ``3_place.odb``                  pass        one chain of 2,649 flops, 502 of
-                                                   them behind 6 clock gates
-copy with one SCD tied low             fail        trace broken, 1,338 of 2,665 bits
-                                                   differ
-copy with two SCD connections swapped  fail        chain holds 2,648 of 2,649 flops
-copy split into two chains             pass        chains of 1,000 and 1,649 flops
-=====================================  ==========  =================================
+The cell models have no delays. A flop whose clock passes more buffers than the clock of the
+flop ahead of it would then sample a bit that has already changed, which happens at every
+boundary between the top's clock tree and a slice's. Without a remedy every chip chain came out
+one cycle short. The runner therefore wraps every flop and latch in a copy of the netlist with
+a 0.1 ns output delay. The shift then depends only on the order of clock edges, as with ideal
+clocks. Note that a missing lockup latch shifts correctly
+under ideal clocks, so that fault is found by the trace alone, and hold between clock domains
+is left to the sign-off timing in shift mode.
 
-A slice run takes about 40 s. The chip's chains are not stitched yet, so the chip has not been
-run through this check.
+The runner fails on a mismatch, on a broken trace, on a broken rule above, on a build error,
+on a simulation that does not reach its end and on a missing file. It handles any number of
+chains through the widths of ``scan_in`` and ``scan_out``. The chip is checked with:
+
+.. code-block:: make
+
+   $(PYTHON) scripts/scan_shift.py $(CHIP_RESULTS)/6_final.odb --slice $(SLICE_RESULTS)/6_final.v --work $(BUILD)/scan_check/trk_chip
+
+We ran the check on both levels and on faulty copies. The faulty chip inputs are copies of the
+placed chip database with the four chains stitched in the chip flow's order and one fault
+each.
+
+===============================================  ======  ============================================
+Input                                            Result  Detail
+===============================================  ======  ============================================
+slice ``3_3_place_gp.odb``                       pass    one chain of 2,649 flops, 502 of them behind
+                                                         6 clock gates
+slice ``6_final.v``                              pass    as above
+slice copy, one SCD tied low                     fail    trace broken, 1,338 of 2,665 bits differ
+slice copy, two SCD connections swapped          fail    chain holds 2,648 of 2,649 flops
+slice copy split into two chains                 pass    chains of 1,000 and 1,649 flops
+chip ``3_place.odb`` with slice ``5_1_grt.odb``  pass    chains of 3,653, 3,644, 3,642 and 3,645
+                                                         flops, 14,584 in all (3,988 in the top and
+                                                         2,649 in each slice)
+chip ``4_cts.odb`` with slice ``6_final.v``      pass    as above, 2,008 flops behind 24 clock gates
+chip copy without chain 1's lockup latch         fail    no lockup latch between the last rx_clk1
+                                                         flop and the first core_clk flop, while
+                                                         the shift itself passes
+chip copy, chain 3's lockup latch on core_clk    fail    the latch does not hold the rx_clk3 flop
+chip copy, a first stage ahead of u_slice2       fail    chain 2 leaves the top from a synchronizer
+                                                         first stage
+chip copy, one SCD left open                     fail    trace broken, all 3,662 bits of chain 0
+                                                         differ
+===============================================  ======  ============================================
+
+Every chain shifts in exactly as many cycles as it holds flops. Chain 3 includes the tx_clk
+flop, and the lockup latch in each chip chain adds no cycle. The chip databases are the chip
+flow's, with the chains it stitches. A slice run takes 70 to 80 s, and a chip run takes 14 to
+16 minutes, nearly all of it in the simulation of 7,322 shift cycles.
+
+Timing checks
+-------------
+
+The chip's sign-off times each slice by its Liberty view, so it sees neither the paths inside
+a slice nor the clock tree under the slice's clock pin. Two checks cover that. Both read the
+chip netlist and the slice's gate netlist into one OpenSTA session, so the design is flat and
+every slice flop is timed with its own parasitics. They run one session per mode and corner,
+two at a time with one thread each, and write only under ``build/timing_checks/``.
+
+Flat design
+~~~~~~~~~~~
+
+A session reads the Liberty files of its corner for the standard cells, the pads and both
+SRAMs, never the slice's timing view. The chip netlist instantiates ``trk_slice`` as u_slice0
+to u_slice3, and the slice netlist read after it gives each instance its gates before
+``trk_chip`` is linked. The chip SPEF is read once and the slice SPEF once for each instance
+(``read_spef -path u_sliceK``). The chip SDC follows with SIGNOFF_MODE set and
+``::clock_tree_built`` at 1, so every clock is propagated.
+
+==================  =============================================  ==========================================
+Argument            Default                                        Also accepts
+==================  =============================================  ==========================================
+``--chip``          chip ``6_final.odb``                           a netlist
+``--chip-spef``     chip ``6_final.spef``                          ``{corner}`` in the name, ``estimate``
+``--slice``         slice ``6_final.v``                            a database
+``--slice-spef``    ``parasitics/{corner}.spef`` of the slice's    ``estimate``
+                    sign-off run ``build/signoff/trk_slice``     
+                    when it exists, else slice ``6_final.spef``
+``--sdc``           ``constraints/trk_chip.sdc``
+``--corners``       ``slow,fast``
+==================  =============================================  ==========================================
+
+For a database the runner writes the netlist with OpenROAD under
+``build/timing_checks/netlists/``. With ``estimate`` it also writes parasitics estimated from
+placement with the platform's layer RC. This serves databases that have not been extracted
+yet, and its figures are estimates. ``{corner}`` stands for ``slow_1p08V_125C`` or
+``fast_1p32V_m40C``, the names of the sign-off run's extracted files.
+
+Every line of the tool's output must be a record of the script or one of three expected
+messages, which are counted and printed:
+
+* black boxes for the pad-ring cells that have no timing view (bond pads, corners, fillers)
+* no common period between core_clk and the asynchronous link clocks
+* a slice output that the chip leaves open (sts_pass_bad), whose SPEF pin has no outer net
+
+A check also fails when a slice is not linked from its netlist, when a net with loads has no
+parasitics, on any other message, on a missing input, on a crash and on a time-out (30 minutes
+a session, ``--timeout``). Nets at the chip's ports are exempt from the parasitics rule and
+counted, because the placement estimate leaves them out.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.py`` runs the func and shift modes at the slow and fast corners. For
+each capture clock it reports the setup and hold WNS, the TNS and the number of failing
+endpoints. The setup side includes recovery and the max_delay bounds, the hold side removal.
+For each slice and each direction it gives the worst setup and hold path through the slice's
+pins and the number of failing endpoints behind them. It also lists the worst paths of each
+side and marks those that start and end on different levels.
+
+Any negative slack fails the check, and so does a clock that captures no path or a slice
+boundary that no path crosses. The tables are written to ``groups.csv`` and ``boundary.csv``
+and the full paths to ``<mode>_<corner>_paths.rpt`` in ``build/timing_checks/flat/``.
+``--ideal-clocks`` keeps the clocks ideal, for a chip database without a clock tree.
+
+Link lanes and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_checks.py`` runs the func mode at the slow and fast corners on the same flat
+design. For each of the 32 receive lanes and the 8 transmit lanes it gives the setup slack,
+the hold slack and the clock-to-data offset, and writes them to
+``build/timing_checks/clocks/lanes.csv``.
+
+* The receive offset is the clock insertion from the rx_clk pin to the capture flop less the
+  delay from the data pin to D, as the setup check sees them (clock early, data late). The
+  setup slack is then about 3.5 ns plus the offset, less setup time and uncertainty.
+* The transmit offset is the data arrival at the tx_data pad less the arrival at the tx_clk pad
+  of the rise before the capturing one (data late, clock early). By design it is half a core
+  period (3.64 ns) plus the mismatch of the two paths.
+
+A lane that reaches more than one endpoint fails. Insertion is the late arrival at the clock
+edge that triggers a flop, less the time of that edge at the clock pin, so it includes the pad
+and the SDC's driving cell. Skew is the largest insertion less the smallest in a set of flops.
+Memories and the tx_clk_div flops are listed without a limit.
+
+==============================================================  =======
+Figure                                                          Limit
+==============================================================  =======
+clock-to-data spread over a link's 8 capture flops              0.4 ns
+rx_clk insertion at every flop of its link                      3.5 ns
+core_clk insertion at every flop, slice flops included          5.9 ns
+core_clk skew within the top's own flops                        0.6 ns
+core_clk skew within one slice's flops                          0.6 ns
+core_clk skew over every core_clk flop of the chip              0.8 ns
+==============================================================  =======
+
+Each limit has an argument of its own (``--spread-limit``, ``--rx-insertion-limit``,
+``--core-insertion-limit``, ``--top-skew-limit``, ``--slice-skew-limit``,
+``--chip-skew-limit``).
+
+The clock-pin slew is held to a limit only where an SDC sets ``set_max_transition`` on
+clocks. The runner reads ``constraints/trk_chip.sdc`` and ``constraints/trk_slice.sdc``. Neither
+sets one, so it prints N/A with that reason. When one is set, the shift mode is timed as well
+and the slew at every register clock pin is held to the smallest limit in both modes at both
+corners. An SDC that cannot be read fails the check, and so does a limit that is not a number.
+
+Results
+~~~~~~~
+
+The figures below come from databases before routing, with parasitics estimated from
+placement for both levels, so they are estimates. The chip was taken after clock tree
+synthesis and the slice after global routing. The runs on the final databases replace them.
+
+==========================================  ==============================  ======  ===========
+Run                                         Databases                       Result  Time
+==========================================  ==============================  ======  ===========
+flat timing, func and shift, slow and fast  chip ``4_cts``, slice           fail    3 min 16 s
+                                            ``5_1_grt``
+flat timing, func at fast, ideal clocks     chip ``3_place``, slice         pass    51 s
+                                            ``4_cts``
+flat timing, all four, ideal clocks         chip ``3_place``, slice         fail    1 min 55 s
+                                            ``4_cts``
+clock checks                                chip ``4_cts``, slice           fail    54 s
+                                            ``5_1_grt``
+==========================================  ==============================  ======  ===========
+
+On the clock-tree database the flat run finds these failures:
+
+* func at slow: core_clk setup WNS -1.725 ns over 71 endpoints, tx_clk_div hold WNS
+  -1.897 ns over 242 endpoints, and one boundary path at -0.186 ns (u_slice2 snap_valid to
+  the top's u_snap.expected[2])
+* func at fast: core_clk hold WNS -0.276 ns over 69 endpoints, among them the event and
+  configuration inputs of u_slice0 (-0.206 ns) and u_slice1 (-0.276 ns), and tx_clk_div hold
+  WNS -1.005 ns
+* shift at both corners: 126 flops of each link fail the 7.0 ns bound from rst_n (-8.010 ns
+  at slow), because the SDC gives rst_n an input delay of 10 ns in shift
+
+The link clocks meet setup and hold in func at both corners (least hold 0.077 ns at fast), as
+does tx_clk. The slice boundary paths not listed above meet, the least setup slack on a
+slice input being 2.82 ns at slow.
+
+The clock checks give these figures on the same databases:
+
+=====================================  ================  ================  =======
+Figure                                 Slow              Fast              Limit
+=====================================  ================  ================  =======
+least receive setup / hold slack       2.376 / 0.086 ns  2.864 / 0.426 ns
+least transmit setup / hold slack      2.299 / 2.295 ns  3.373 / 2.020 ns
+receive offset                         -0.756 to         -0.238 to
+                                       -0.096 ns         0.020 ns
+transmit offset                        5.463 to          4.281 to
+                                       5.629 ns          4.412 ns
+spread, links 0 / 1 / 2                0.018 / 0.050 /   0.017 / 0.047 /   0.4 ns
+                                       0.071 ns          0.067 ns
+spread, link 3                         0.660 ns          0.258 ns          0.4 ns
+rx_clk insertion, largest              3.126 ns          1.886 ns          3.5 ns
+core_clk insertion, largest            5.221 ns          2.857 ns          5.9 ns
+core_clk skew, top's own flops         1.993 ns          1.203 ns          0.6 ns
+core_clk skew, each slice              0.246 to          0.175 to          0.6 ns
+                                       0.249 ns          0.177 ns
+core_clk skew, chip-wide               1.993 ns          1.203 ns          0.8 ns
+=====================================  ================  ================  =======
+
+The check fails on link 3's spread at slow, where the data of lanes 0 to 2 reaches its
+capture flops about 0.55 ns later against the clock than that of lanes 3 to 7, and on the
+top's skew, which carries the chip-wide skew. The slices' own trees are within 0.25 ns. The
+largest core_clk insertion is at the falling-edge flop that drives tx_clk. The transmit
+offset is about 1.8 ns above the 3.64 ns of the design at slow, largely because the
+tx_clk_div flops see their clock 6.5 ns after the core_clk pin, against 5.2 ns at the flop
+that drives tx_clk. With the spread limit at 0.7 ns and both skew limits at 2.0 ns the same
+run passes, so nothing else fails. The largest clock-pin slew is 1.59 ns, at the rx_clk3
+capture flops, which no limit covers.
+
+Each check was also run on a bad input. The flat runs with a changed SDC or SPEF used the
+placed database with ideal clocks in func at fast (the passing run above), and the clock runs
+with a changed limit or SDC used the clock-tree database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input and command
+     - Failing line
+   * - core_clk at 5 ns in a copy of the SDC,
+       ``flat_timing.py ... --sdc trk_chip_period5.sdc``
+     - ``FLAT_TIMING FAIL: func/fast: tx_clk setup WNS -1.3855 ns``
+   * - missing slice SPEF, ``flat_timing.py ... --slice-spef missing.spef``
+     - ``FLAT_TIMING FAIL: missing slice SPEF build/timing_checks/bad/missing.spef``
+   * - slice SPEF of another netlist,
+       ``flat_timing.py ... --slice slice_grt.v --slice-spef slice_cts_estimate.spef``
+     - ``FLAT_TIMING FAIL: func/fast: unparsed line: Warning 1651: ... _22857_ not connected
+       to net u_slice0/_01658_. (and 1527 more)``
+   * - spread limit of 10 ps, ``clock_checks.py ... --spread-limit 0.01``
+     - ``CLOCK_CHECKS FAIL: slow: link 0 clock-to-data spread 0.018 ns above 0.01 ns
+       (and 11 more)``
+   * - rx_data input delay of 9.0 ns in a copy of the SDC,
+       ``clock_checks.py ... --sdc trk_chip_rx_late.sdc``
+     - ``CLOCK_CHECKS FAIL: slow: lane rx_data0[0] setup slack -0.102 ns (and 23 more)``
+   * - ``set_max_transition 0.5 -clock_path [all_clocks]`` added to a copy of the SDC,
+       ``clock_checks.py ... --sdc trk_chip_clock_slew.sdc``
+     - ``func/slow: clock slew 1.590 ns at u_link3.u_capture.rx_byte[0]$_DFF_P_/CLK, above
+       0.5 ns``, one of 9 problems, with the same at shift and at fast
+   * - missing slice SDC, ``clock_checks.py ... --slice-sdc missing.sdc``
+     - ``CLOCK_CHECKS FAIL: cannot read build/timing_checks/bad/missing.sdc: No such file or
+       directory``
+   * - 10 s time-out, ``clock_checks.py ... --timeout 10``
+     - ``CLOCK_CHECKS FAIL: func/slow: sta ended with time-out (and 83 more)``
+
+The bad copies of the SDC are under ``build/timing_checks/bad/``. A flat run takes about
+one minute a session, and a clock run in func takes under one minute, at two sessions at a
+time.
+
+Physical checks
+---------------
+
+Four checks measure physical facts of the two levels that the sign-off runs do not judge:
+utilization by the plan's definition, the channels between the slices, the IR drop of both
+levels together with the current density of the supply grid, and the TopMetal2 wide-line
+spacing TM2.bR. Each runner reads databases or GDS files of the flow, or the output of a
+sign-off run, and writes only under ``build/physical_checks/``. It prints a table and ends on
+one line, ``<CHECK> PASS`` or ``<CHECK> FAIL: reason``, with exit status 1 on a failure. A
+missing file or report item, a line that cannot be parsed, a crash and a time-out all fail.
+OpenROAD runs with two threads.
+
+Utilization
+~~~~~~~~~~~
+
+``scripts/utilization.py`` measures both levels. Utilization is the standard-cell area after
+synthesis and scan insertion over the core area less the outlines of the macros (SRAMs and,
+at the top, the slices). The figure is taken from ``2_1_floorplan.odb``, in which the
+floorplan hook has already replaced every flop by its scan twin, while no fill has been added.
+The kit has no tap cells, so ``2_floorplan.odb`` holds the same cells. Cells of LEF class
+CORE count, except spacers (fill and decap), well taps, end caps and antenna diodes. Pads,
+corner and filler pads and bond pads stand outside the core and are not counted.
+
+=========  ======  =========
+Level      Target  Tolerance
+=========  ======  =========
+trk_slice  52%     2 points
+trk_chip   50%     2 points
+=========  ======  =========
+
+The check fails outside the tolerance and on a floorplan database with no scan flop. For
+information it also gives two figures from ``6_final.odb``: the same cell classes, and every
+standard cell including fill, decap, tap and antenna cells. A missing final database fails.
+``--levels`` limits the run to one level, and ``--slice-target``, ``--chip-target`` and
+``--tolerance`` change the limits.
+
+=========  ==================  ======  ===========  ===========  ===========  ===========
+Level      Database            Cells   Cell area    Free core    Measured     From target
+=========  ==================  ======  ===========  ===========  ===========  ===========
+trk_slice  2_1_floorplan.odb   21,110  327,817 um2  630,997 um2  51.95%       -0.05
+trk_chip   2_1_floorplan.odb   22,127  411,992 um2  819,436 um2  50.28%       +0.28
+trk_slice  6_final.odb         24,419  384,751 um2  630,997 um2  60.98%
+=========  ==================  ======  ===========  ===========  ===========  ===========
+
+The slice die is 954.24 x 971.46 um with a core of 944.64 x 963.90 um less 279,542 um2 of
+SRAM outlines. The chip die is 2783.04 x 3095.82 um with a core of 2042.88 x 2354.94 um less
+3,991,424 um2 of slice and snapshot-buffer outlines. In the final slice every standard cell,
+fill included, covers 581,922 um2 (92.22%). The chip has no final database yet, so a run of both
+levels fails on the missing file until it exists.
+
+Slice channels
+~~~~~~~~~~~~~~
+
+``scripts/channels.py`` reads a chip database (the final one by default) and finds the four
+trk_slice instances. Each must sit in its corner of the 2 x 2 array (u_slice0 south-west,
+u_slice1 north-west, u_slice2 north-east, u_slice3 south-east). The gap between the outlines
+of every adjacent pair must be positive and at most 40 um (``--limit``). The table also counts
+the standard cells placed in each channel and lists the gap from a slice to every other macro
+that faces it with no macro in between. Neither of these is judged.
+
+On the chip's ``4_cts.odb`` the two north-south channels are 39.84 um wide and the two
+east-west channels 37.80 um, all within the limit. The clock tree and the repair have placed
+150 and 157 cells in the north-south channels and 28 and 55 in the east-west ones. The
+snapshot buffers 0 and 1 face u_slice0 and u_slice3 across 33.74 um.
+
+Power
+~~~~~
+
+``scripts/power_check.py`` reads the sign-off runs of both levels
+(``build/signoff/trk_slice`` and ``build/signoff/trk_chip`` unless named).
+
+The static IR drop of each rail is taken from the ``ir`` check of each run's
+``report.json`` (items ``drop/VDD`` and ``drop/VSS``). The worst drop inside the slice and
+the worst drop of the top are added, although they occur at different places, so the sum is
+an upper bound. It must stay within 3% of 1.2 V (36 mV) on each rail. The split of the plan,
+1.0% inside a slice and 2.0% at the top, is held by the sign-off runs themselves.
+
+Current density is judged on every segment of the power-grid model, against the technology
+LEF's ``DCCURRENTDENSITY AVERAGE``, read as mA per um of width on a routing layer and mA per
+cut on a cut layer.
+
+=====================  ===============
+Layer                  DC limit
+=====================  ===============
+Metal1                 1 mA/um
+Metal2 to Metal5       2 mA/um
+TopMetal1              15 mA/um
+TopMetal2              16 mA/um
+Via1 to Via4           0.4 mA/cut
+TopVia1                1.4 mA/cut
+TopVia2                10 mA/cut
+=====================  ===============
+
+The segment currents come from the sign-off run's ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``. Widths and cut counts come from the database that the run judged,
+which is found among the run's inputs and must still have the hash recorded there. The width
+of a straight segment is the width across it of the widest supply shape (wire, via
+enclosure, port or cell pin) that holds both of its ends. The solver links a cell's pin node
+to the rail by a slanted segment, which is given the width of the widest shape at either end.
+A via segment takes the cut count of the nearest via on its cut layer within 2 um. A segment
+or via that cannot be matched gets the layer's minimum width or one cut, and is counted in
+the column "assumed".
+
+When a run folder holds no current files, the check runs ``analyze_power_grid`` itself
+(``scripts/power_check.tcl``) on the final database with typical Liberty (1.2 V, 25 C), the
+func mode of the constraints, the SPEF beside the database (else placement estimates) and
+the default switching activity. At the top each slice then draws the power_mw of the slice's
+sign-off run. ``--density-share`` scales the limits, and ``--ir-limit`` the IR limit.
+
+The slice's sign-off run (``build/signoff/trk_slice``, on ``6_final.odb`` at 51.9 mW) gives
+the figures below. The chip has no sign-off run yet, so the sum is not formed and the check
+fails on the missing report.
+
+=====  ===========  ========  ============================================
+Rail   Slice drop   Share     Worst point
+=====  ===========  ========  ============================================
+VDD    1.67 mV      0.139%    hold8783 (464.356, 559.755)
+VSS    2.25 mV      0.187%    clkbuf_6_55__f_core_clk_regs (647.28, 563.609)
+=====  ===========  ========  ============================================
+
+=========  ================  ================  ==========
+Layer      Worst VDD         Worst VSS         Limit
+=========  ================  ================  ==========
+Metal1     0.328 mA/um       0.374 mA/um       1 mA/um
+Via1-Via4  0.019 mA/cut      0.024 mA/cut      0.4 mA/cut
+Metal4     0.013 mA/um       0.017 mA/um       2 mA/um
+Metal5     0.010 mA/um       0.010 mA/um       2 mA/um
+TopVia1    0.046 mA/cut      0.060 mA/cut      1.4 mA/cut
+TopMetal1  0.000 mA/um       0.000 mA/um       15 mA/um
+=========  ================  ================  ==========
+
+Every segment of the slice matched a drawn shape or via. TopMetal1 carries no current in this
+model, since its straps are the pins that feed the grid. The own analysis of the same
+database at the default activity draws 119 mW. There the Metal1 rails beside the easternmost
+TopMetal1 strap reach 1.31 mA/um on VDD and 1.60 mA/um on VSS (5 and 7 segments over). The
+rails therefore keep a margin of about 2.7 at the workload's power and none at that higher
+power.
+
+TopMetal2 wide-line spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TM2.bR is a recommended rule of the kit (``rule_decks/beol/5_25_topmetal2.drc`` and the rule
+table of the DRC documentation): TopMetal2 lines keep 5 um apart where one of them is wider
+than 5 um and they run in parallel for more than 50 um. Lines inside an inductor (IND) are not
+checked. The core ring and straps of the chip are on TopMetal2, so we check this rule on
+every final GDS.
+
+``scripts/tm2_spacing.py`` takes a GDS (the chip's ``6_final.gds`` by default) and reads only
+TopMetal2 and IND with the KLayout Python module. The values come from the kit's
+``sg13g2_tech_default.json`` and the layer numbers from ``layers_def.drc``. The check repeats
+the deck's expression: the TopMetal2 shapes less IND are sized down and up by half the width
+limit, and every TopMetal2 edge closer than 5 um to such a wide part, over a projection of
+more than 50 um, is a marker. The runner stops if that expression changes in a new kit.
+
+The deck's two-layer check is shielded by the wide line's own copy, so it never flags two wide
+lines that face each other. The check therefore adds a spacing check of the wide parts among
+themselves ("wide pair" in the table). Markers are listed with their centre, space and run,
+and written to ``build/physical_checks/tm2_spacing/<name>.lyrdb`` for KLayout.
+``--add-shape LEFT BOTTOM RIGHT TOP`` adds a TopMetal2 box (um) before the check, to try a
+change without editing the GDS.
+
+The sign-off run's DRC also executes TM2.bR as part of the kit's deck. This check adds the
+case of two wide lines, lists the markers by place, and runs in about a second.
+
+On a test layout of seven cases (widths of 4, 6 and 10 um, spaces of 3 to 5.1 um, runs of 40
+to 100 um, one case under IND) the kit's deck run with ``tables=topmetal2`` and this check
+gave the same two markers. The check also flagged the pair of 10 um lines 4 um apart.
+
+The slice's ``6_final.gds`` has no TopMetal2, so it passes with no marker. The chip's final
+GDS does not exist yet.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check was run on a bad input and failed as below (paths shortened, ``$S`` and ``$C``
+being the slice and chip result folders).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Last line
+   * - ``utilization.py --levels trk_chip --tolerance 0.2``
+     - ``UTILIZATION FAIL: trk_chip utilization 50.28% is +0.28 points from 50% (and 1 more)``
+   * - ``utilization.py --levels trk_slice --slice-floorplan truncated.odb`` (the first 3 MB of
+       ``2_1_floorplan.odb``)
+     - ``UTILIZATION FAIL: trk_slice: openroad could not read truncated.odb (exit -6: terminate
+       called after throwing an instance of 'std::ios_base::failure[abi:cxx11]')``
+   * - ``channels.py $C/4_cts.odb --limit 38``
+     - ``CHANNELS FAIL: channel u_slice0 - u_slice3 is 39.84 um wide, over 38 um (and 1 more)``
+   * - ``power_check.py``
+     - ``POWER FAIL: trk_chip: no sign-off report at build/signoff/trk_chip/report.json (and 1
+       more)``
+   * - ``power_check.py --density-share 30``
+     - ``fail: trk_slice VSS Metal1: 1 segment over 0.3 mA/um, worst 0.374 mA/um at (439.22,
+       563.08)``
+   * - ``power_check.py --slice bad_run`` (a copy with one line of ``VSS.current.csv`` spoilt)
+     - ``fail: trk_slice: unparsed line 1000 of bad_run/ir/VSS.current.csv``
+   * - ``tm2_spacing.py $S/6_final.gds --add-shape 100 100 200 110 --add-shape 100 113 200 115``
+     - ``TM2_SPACING FAIL: 1 TM2.bR violation, first at (150.000, 111.500) um with 3.000 um
+       space``
+
+Run times
+~~~~~~~~~
+
+==============================================  ======
+Run                                             Time
+==============================================  ======
+utilization.py, both levels                     2.5 s
+channels.py on the chip                         1 s
+power_check.py from the slice's sign-off run    8 s
+power_check.py, own analysis of the slice       60 s
+tm2_spacing.py on the slice GDS                 1 s
+==============================================  ======

@@ -555,3 +555,24 @@ chains. Chain k runs through receiver k's rx_clk flops, then top core_clk
 flops, then slice k's own chain. A lockup latch sits at each change of clock
 domain. The falling-edge flop that drives tx_clk heads its chain, and no chain
 ends on the first stage of a synchronizer.
+
+The chains are stitched after global placement (``flow/chip/scan_stitch.tcl``).
+Receiver k's flops are ordered in a serpentine over 40 um bands, and a
+``sg13g2_dllrq_1`` lockup latch, open while rx_clk is low, follows them. Each
+core_clk flop joins the chain of its nearest slice while that chain has room,
+which gives 579 to 581 top flops a chain. The scan_out register takes the
+slice's scan_out on both its D and scan inputs. Chain 3 starts at the
+falling-edge tx_clk flop, whose output is the forwarded clock, so the chain
+takes it through a tap buffer. That flop launches on the falling edge and
+receiver 3's first flop captures on the next rising edge, which gives the half
+period that a lockup latch would, so no latch stands between them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8c55097``, the last commit that changed
+``rtl/``. The first full pass through clock trees, routing and sign-off of
+both levels called for no RTL change: its findings are in the floorplan, the
+clock trees and the constraints, and are listed in the README. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.

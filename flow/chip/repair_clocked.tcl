@@ -90,6 +90,39 @@ $clock_pin disconnect
 $clock_pin connect $core_root
 puts "Moved [$divider getName] to [$core_root getName]"
 
+# The divider's output is the source of tx_clk_div, so no repair may delay it. Its scan path to
+# the next flop of the chain, which hold repair must delay by about 2 ns now that the divider is
+# clocked at the root, leaves through a buffer of its own.
+set divided [[$divider findITerm Q] getNet]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "u_host.divider_scan_tap"]
+set tap_net [odb::dbNet_create $block "u_host.divider_scan_q"]
+[$tap findITerm A] connect $divided
+[$tap findITerm X] connect $tap_net
+lassign [$divider getLocation] x y
+$tap setLocation $x $y
+$tap setPlacementStatus PLACED
+set nets [list $divided]
+set source_nets {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend source_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $tap_net
+    } elseif {$inst ne $tap && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+foreach net $source_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "Divider scan output moved to [$tap_net getName], [llength $source_nets] source nets kept"
+
 # REBUFFER CHAINS
 # Setup repair at placement strung chains of small buffers on some side paths, which now lie on
 # critical paths themselves. They are removed before the repair on the tree.
