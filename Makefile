@@ -34,7 +34,9 @@ mutants-%:
 
 # FLOW
 -include flow/slice/slice.mk
+-include flow/slice/eco.mk
 -include flow/chip/chip.mk
+-include flow/chip/fill.mk
 
 # PROJECT CHECKS
 # Four-state reset check of the chip RTL, and a shift through the slice's chain.

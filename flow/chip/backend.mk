@@ -20,21 +20,4 @@ export POST_CTS_TCL = $(CHIP_FLOW)/repair_clocked.tcl
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.08
 
-# GLOBAL ROUTE
-# The slices block Metal1 to TopMetal1, so every net between the strips and the slices' edges
-# passes the 40 um channels and the narrow strips. With Metal2 to Metal5 alone the global route
-# overflowed by 40,693, mostly where it was forced across the slices. TopMetal1 and TopMetal2 are
-# opened to signals as well, TopMetal2 crossing the slices, which halved that. The route is
-# taken on with its overflow, so that this pass reaches a layout and sign-off.
-export MAX_ROUTING_LAYER = TopMetal2
-export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export POST_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_margin.tcl
-
-# DETAILED ROUTE
-# With the global route's overflow the detailed route cannot end clean, so it stops after two
-# passes and leaves its markers for the record. Antenna repair after it would reroute everything
-# again, so it is left to the global route.
-export DETAILED_ROUTE_END_ITERATION = 2
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+include $(CHIP_FLOW)/route.mk

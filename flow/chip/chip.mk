@@ -79,6 +79,12 @@ $(CHIP_STAMPS)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "chip: $* inputs changed"; fi
 
 $(CHIP_STAMPS)/synth.sha256: $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
+
+# Each stage's hash holds the one before it, so the hashes are taken in stage order.
+$(CHIP_STAMPS)/floorplan.sha256: $(CHIP_STAMPS)/synth.sha256
+$(CHIP_STAMPS)/place.sha256: $(CHIP_STAMPS)/floorplan.sha256
+$(CHIP_STAMPS)/cts.sha256: $(CHIP_STAMPS)/place.sha256
+$(CHIP_STAMPS)/route.sha256: $(CHIP_STAMPS)/cts.sha256
 ifneq ($(CHIP_SLICE_DB),)
 $(CHIP_STAMPS)/floorplan.sha256: $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_fast.lib)
 endif
@@ -102,8 +108,7 @@ $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.
 # Each stage is judged in func mode at both corners, one corner a session, into reports/.
 CHIP_CTS_INPUTS = $(CHIP_STAMPS)/place.sha256 flow/chip/backend.mk flow/chip/clock_tree.tcl \
   flow/chip/repair_clocked.tcl
-CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/backend.mk flow/chip/route_layers.tcl \
-  flow/chip/antenna_margin.tcl
+CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/route.mk flow/chip/route_layers.tcl
 CHIP_JUDGE = $(foreach corner,slow fast,SIGNOFF_MODE=func CHIP_CORNER=$(corner) CHIP_DB=$(CHIP_RESULTS)/$(1).odb \
   CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_LIBS="$(CHIP_JUDGE_LIBS_$(corner))" \
   openroad -exit -no_init -no_splash -threads 4 flow/chip/stage_judge.tcl > $(CHIP_WORK)/reports/$(1)_judge_$(corner).rpt &&) true

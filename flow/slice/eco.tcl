@@ -1,0 +1,248 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# LIBRARIES AND DATABASE
+# The typical corner is loaded beside slow and fast, since the clock-pin slew limit is judged there.
+set ::env(CORNERS) "slow typ fast"
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(SLICE_ECO_SOURCE)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# Nets keep the extracted values of the routed database until an edit touches them. The
+# placement estimate comes first, so that the resizer estimates each net it changes afresh.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  lappend spef_files {*}[glob -nocomplain $::env(SLICE_ECO_SPEF_DIR)/${corner}_*.spef]
+}
+if {[llength $spef_files] == [llength $::env(CORNERS)]} {
+  foreach corner $::env(CORNERS) file $spef_files {
+    log_cmd read_spef -corner $corner $file
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_eco_source.spef
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+
+# REPORTS
+proc violators {checks} {
+  sta::redirect_string_begin
+  report_check_types {*}$checks -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line all pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+proc clock_pin_slew {pin corner} {
+  set scene [list [sta::find_scene $corner]]
+  set worst 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 6])}]
+    }
+  }
+  return $worst
+}
+
+proc fast_clock_pins {corner limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_pin_slew $pin $corner] > $limit} { lappend found $pin }
+  }
+  return $found
+}
+
+proc report_state {stage} {
+  puts "ECO $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  puts "ECO $stage: slew violators [llength [violators -max_slew]],\
+    capacitance violators [llength [violators -max_capacitance]],\
+    clock pins over 0.15 ns at typ [llength [fast_clock_pins typ 0.150]]"
+}
+
+report_state before
+
+# FROZEN STATE
+# Every instance and the pins of every net are noted, so that the placer moves only new and
+# resized cells and the router redoes only nets whose pins changed or moved.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set before_master {}
+set before_place {}
+foreach inst [$block getInsts] {
+  dict set before_master [$inst getName] [[$inst getMaster] getName]
+  dict set before_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_pins [$net getName] [net_pins $net]
+}
+
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# CLOCK LEAVES
+# Leaf nets that cross the track macro band reach their far registers with slow edges. Those
+# registers move to a new buffer at their centroid, and the target lies below the 0.15 ns limit
+# because the new nets are judged on estimates until they are routed.
+set clock_slew_target 0.12
+set clock_buffer sg13g2_buf_8
+set split_loads {}
+foreach pin [fast_clock_pins typ $clock_slew_target] {
+  set net [get_nets -of_objects $pin]
+  dict lappend split_loads [get_full_name $net] $pin
+}
+set index 0
+dict for {net_name pins} $split_loads {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set count [llength $pins]
+  set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+  log_cmd insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $pins \
+    -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+  incr index
+}
+puts "ECO split $index clock nets"
+
+# MACRO OUTPUTS
+# Every SRAM output over its 64 fF limit gets a buffer at the pin, so that the macro drives only
+# the buffer and the long wire across the band is driven by a standard cell.
+set macro_buffer sg13g2_buf_4
+set index 0
+foreach pin [violators -max_capacitance] {
+  set pin [get_pins $pin]
+  if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    log_cmd insert_buffer -buffer_cell $macro_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+      -buffer_name eco_doutbuf_$index -net_name eco_doutnet_$index
+    incr index
+  }
+}
+puts "ECO buffered $index macro outputs"
+
+# SLEW AND CAPACITANCE
+log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# The resizer rates each net on its own estimate, which is far below the extracted load on nets
+# detoured around the track macro, so it passes over some of them. Their drivers get a strong
+# buffer instead.
+set drive_buffer sg13g2_buf_8
+set index 0
+set driven {}
+foreach pin [concat [violators -max_slew] [violators -max_capacitance]] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  if {[dict exists $driven [get_full_name $net]]} continue
+  dict set driven [get_full_name $net] 1
+  log_cmd insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] \
+    -buffer_name eco_drvbuf_$index -net_name eco_drvnet_$index
+  incr index
+}
+puts "ECO buffered $index drivers"
+
+# SETUP AND HOLD
+log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+report_state edited
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells are legalized.
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+    dict set moving $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "ECO new or resized cells: [dict size $moving]"
+log_cmd detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before_place $name] 3]
+  }
+}
+check_placement -verbose
+global_connect
+
+# WIRES TO REDO
+# A net is routed again when its pins changed, or when one of its cells is new, resized or moved.
+set dirty {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+    dict set dirty $name 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $moving $inst_name] || [lrange [dict get $before_place $inst_name] 0 2] ne $place} {
+      dict set dirty $name 1
+      break
+    }
+  }
+}
+set destroyed 0
+dict for {name flag} $dirty {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO nets to route: [dict size $dirty], wires destroyed: $destroyed"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+log_cmd detailed_route {*}$route_args
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again, and each round of diodes needs a route.
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  utl::error FLW 931 "The ECO left unrouted nets."
+}
+
+# RESULT
+report_design_area
+log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
