@@ -80,10 +80,6 @@ foreach k $links {
 if {!$shift} {
   set_output_delay -clock tx_clk -max 6.5 [get_ports {tx_data[*]}]
   set_output_delay -clock tx_clk -min -1.0 [get_ports {tx_data[*]}]
-
-  # The tx_clk port carries the forwarded clock itself. Its path is the latency of tx_clk, which
-  # the tx_data checks above include, so the port needs no check of its own as a data output.
-  set_false_path -to [get_ports tx_clk]
 } else {
   set outside [at_mean_arrival core_clk]
   set_output_delay {*}$outside -max 10.0 [get_ports {tx_clk tx_data[*]}]
@@ -103,15 +99,12 @@ set_input_delay {*}$outside -min 0.0 $control_inputs
 set_output_delay {*}$outside -max [expr {$shift ? 10.0 : 1.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous to the link clocks. Bound its wire to the link domains' reset
-# synchronizers (and to every link flop through the scan bypass), with no removal check there.
-# The bound counts from the pin's arrival, which includes core_clk's mean insertion of about
-# 3.5 ns, so one rx_clk period leaves about 4.5 ns for pad and wire across the core.
-# In shift the synchronizers pass rst_n through and every clock is in phase with the tester, so
-# there its recovery and removal are timed like any other input.
+# rst_n is asynchronous to the link clocks. Outside shift, bound its wire to the link domains'
+# reset synchronizers, with no removal check there. In shift the synchronizers pass rst_n
+# through and every clock is in phase with the tester, so there it is timed like any other input.
 set link_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 if {!$shift} {
-  set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
   set_false_path -hold -from [get_ports rst_n] -to $link_clocks
 }
 
