@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base/1_2_yosys.v"
 odb = "build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base/6_final.odb"
-gds = "build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base/6_final.gds"
+gds = "build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base/6_final_filled.gds"
 
 # CORNERS
 [[corner]]

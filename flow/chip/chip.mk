@@ -133,8 +133,13 @@ $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
 	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The GDS takes the cells', pads' and snapshot buffers' layouts from the kit and the slice's from
+# its views.
+CHIP_GDS_FILES = $(addprefix $(CHIP_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
+  $(CHIP_SRAM).gds) $(abspath $(CHIP_SLICE_VIEW_DIR))/trk_slice.gds
+
 $(CHIP_STAMPS)/final.done: $(CHIP_STAMPS)/route.done
-	$(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(CHIP_ORFS) GDS_FILES="$(CHIP_GDS_FILES)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call CHIP_JUDGE,6_final)
 	touch $@
 
