@@ -73,23 +73,41 @@ signoff-chip:
 SLICE_FINAL = $(SLICE_RESULTS)/6_final
 CHIP_FINAL = $(CHIP_RESULTS)/6_final
 
-.PHONY: timing-checks
-timing-checks:
-	$(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).v
-	$(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).v
+.PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks utilization channels \
+  power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
 
-.PHONY: physical-checks scan-checks
-physical-checks:
+# Each check is a target of its own, so that make -k runs every one whatever the others find.
+timing-checks: flat-timing clock-checks
+physical-checks: utilization channels power-check tm2-spacing
+scan-checks: xcheck scan-shift-slice scan-shift-chip
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).odb
+
+clock-checks:
+	$(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).odb
+
+utilization:
 	$(PYTHON) scripts/utilization.py --slice-final $(SLICE_FINAL).odb --chip-final $(CHIP_FINAL).odb
+
+channels:
 	$(PYTHON) scripts/channels.py $(CHIP_FINAL).odb
+
+power-check:
 	$(PYTHON) scripts/power_check.py --slice $(BUILD)/signoff/trk_slice --chip $(BUILD)/signoff/trk_chip
-	$(PYTHON) scripts/tm2_spacing.py $(CHIP_FINAL).gds
+
+tm2-spacing:
+	$(PYTHON) scripts/tm2_spacing.py $(CHIP_FINAL)_filled.gds
 	$(PYTHON) scripts/tm2_spacing.py $(SLICE_FINAL).gds
 
 # Four-state reset check of the chip RTL, and a shift through every chain of both levels
-scan-checks:
+xcheck:
 	$(PYTHON) scripts/xcheck.py
+
+scan-shift-slice:
 	$(PYTHON) scripts/scan_shift.py $(SLICE_FINAL).odb --work $(BUILD)/scan_check/trk_slice
+
+scan-shift-chip:
 	$(PYTHON) scripts/scan_shift.py $(CHIP_FINAL).odb --slice $(SLICE_FINAL).v --work $(BUILD)/scan_check/trk_chip
 
 own-checks: timing-checks physical-checks scan-checks

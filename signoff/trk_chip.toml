@@ -33,22 +33,26 @@ name = "shift"
 sdc = ["constraints/trk_chip.sdc"]
 
 # PORT BUDGETS
-# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out
-# against the pad, since they only matter while scan_mode is low for reset.
+# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out,
+# since they only matter while scan_mode is low for reset. These budgets, and
+# those of shift, count from core_clk's mean arrival, as the SDC sets them.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
+against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
+against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
@@ -59,11 +63,13 @@ load_ff = 8000
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+against = "mean"
 
 [[timing.port]]
 name = "rx_data*"
@@ -74,11 +80,19 @@ input_ns = [0.8, 6.5]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+against = "mean"
 
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+against = "mean"
+
+# OUTPUT PADS
+# The board's 8 pF lies above the output pads' own Liberty limits, though within their tables.
+[[timing.macro_pin]]
+name = ["u_pad_scan_out_*.u_cell/pad", "u_pad_tx_*.u_cell/pad"]
+reason = "each output pad drives the board's 8 pF, beyond the pad's Liberty limit but within its tables"
 
 # MACROS
 [[macro]]
@@ -99,6 +113,17 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is an asynchronous pin, released through one synchronizer per domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.u_activity.toggle", "u_link*.u_align.aligned", "u_link*.u_core.enable_q", "u_link*.u_core.read_hold", "u_link*.u_fifo.rd_gray", "u_link*.u_fifo.wr_gray", "u_link*.u_sync_reset_request.q", "u_link1.u_fifo.wr_binary[3]", "u_link2.u_fifo.wr_binary[3]", "u_link3.u_fifo.wr_binary[3]"]
+reason = "each link's two-flop synchronizers: activity toggle, aligned flag, enable and reset handshake, and the FIFO's Gray pointers; wr_binary[3] is the Gray pointer's top bit, which synthesis merged with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link*.u_fifo.storage"]
+to = ["u_link*.u_core.head_entry"]
+reason = "FIFO words, read in core_clk only behind the synchronized write pointer, so each has been stable for two core cycles"
 
 # SCAN
 [[inserted]]
