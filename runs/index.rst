@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every run below was made from the commit named in the README. Slack is at the
-slow corner (1.08 V, 125 C) with 5% derates and the specification's
-uncertainty, ideal clocks and estimated parasitics before the clock tree. Hold
-is the worst of the slow and fast corners. Overflow is the global placer's
-final density overflow. Area is standard-cell area.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty: ideal clocks and estimated parasitics before the
+clock tree, propagated clocks after it, func mode. Hold is the worst of the
+slow and fast corners. Overflow is the global placer's final density overflow
+before routing and the global router's after. DRC is the detailed router's
+marker count. Area is standard-cell area (* with the macros). The chip's clock
+tree and global route rows are from ``flow/chip/stage_judge.tcl``, the sign-off
+rows from the sign-off command.
 
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 Run                          Stage        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
@@ -19,6 +22,15 @@ chip, first placement        3_3          aborted     n/a       n/a        n/a  
 chip, placement, depth 8     3_5          -0.261      -10.71    +0.031     0.194     n/a    411,571
 chip, scan_out registers     3_5          -0.670      -6.48     +0.013     n/a       n/a    411,571
 chip, registered FIFO empty  3_5          -0.295      -5.44     +0.021     n/a       n/a    411,571
+slice, clock tree            4_cts        +0.321      0         +0.100     n/a       n/a    n/a
+slice, global route          5_1          +0.141      0         +0.101     0         n/a    664,428 *
+slice, routed, flow RC       6_final      +0.227      0         +0.074     n/a       0      664,782 *
+slice, sign-off              6_final      -0.178      -0.386    +0.064     n/a       0      385,241
+slice, routed ECO            5_4 (eco)    stopped     n/a       n/a        n/a       360    n/a
+chip, chains, first tree     4_cts        -1.798      -62.32    -0.795     n/a       n/a    n/a
+chip, divider at root, tap   4_cts        -0.721      -2.11     -0.302     n/a       n/a    n/a
+chip, global route           5_1          -1.808      -49.05    -1.174     20,540    n/a    n/a
+chip, one detailed pass      6_final      -2.851      -161.8    -0.593     n/a       36,584 506,707
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -30,11 +42,16 @@ Records
 * Slice placement: timing at both placement stages and the checks through
   global placement.
 * Event FIFO depth: the top's size at depths 8, 16 and 32 and the choice of 8.
+* Slice clock tree and routing, Slice sign-off, Slice ECO: the tree, the
+  antenna rounds of the detailed route, the sign-off misses and the ECO whose
+  route did not converge.
+* Chip scan, clock trees and routing: the chains, the receive spines, the host
+  divider, the overflowing global route and the sign-off of the first pass.
 * Chip floorplan and chip placement: the pad ring, strip sizing, the
   placer's abort on the forwarded clock net and the placed timing. The chip's
   TNS includes -4.91 ns on the scan_out ports, which now have registers of
   their own, and tx_data timed with an ideal tx_clk.
 
 The chip's first synthesis was at depth 16 (23,531 instances). Hold before the
-clock tree is shown as the placer leaves it. Routing and DRC have not run at
-either level.
+clock tree is shown as the placer leaves it. The sign-off rows' TNS is the sum
+of the failing endpoints' slack, as the command prints it.
