@@ -81,9 +81,8 @@ if {!$shift} {
   set_output_delay -clock tx_clk -max 6.5 [get_ports {tx_data[*]}]
   set_output_delay -clock tx_clk -min -1.0 [get_ports {tx_data[*]}]
 } else {
-  set outside [at_mean_arrival core_clk]
-  set_output_delay {*}$outside -max 10.0 [get_ports {tx_clk tx_data[*]}]
-  set_output_delay {*}$outside -min 0.0 [get_ports {tx_clk tx_data[*]}]
+  set_output_delay -clock core_clk -max 10.0 [get_ports {tx_clk tx_data[*]}]
+  set_output_delay -clock core_clk -min 0.0 [get_ports {tx_clk tx_data[*]}]
 }
 
 # SNAPSHOT BUFFERS
@@ -92,12 +91,11 @@ if {!$shift} {
 set_case_analysis 0 [get_pins {u_slice*/snap_data[0] u_slice*/snap_data[1] u_slice*/snap_data[2] u_slice*/snap_data[3] u_slice*/snap_data[4] u_slice*/snap_data[5]}]
 
 # RESET AND SCAN PORTS
-set outside [at_mean_arrival core_clk]
 set control_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$outside -max [expr {$shift ? 10.0 : 2.0}] $control_inputs
-set_input_delay {*}$outside -min 0.0 $control_inputs
-set_output_delay {*}$outside -max [expr {$shift ? 10.0 : 1.0}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max [expr {$shift ? 10.0 : 2.0}] $control_inputs
+set_input_delay -clock core_clk -min 0.0 $control_inputs
+set_output_delay -clock core_clk -max [expr {$shift ? 10.0 : 1.0}] [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # rst_n is asynchronous to the link clocks. Outside shift, bound its wire to the link domains'
 # reset synchronizers, with no removal check there. In shift the synchronizers pass rst_n

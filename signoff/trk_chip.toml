@@ -33,26 +33,22 @@ name = "shift"
 sdc = ["constraints/trk_chip.sdc"]
 
 # PORT BUDGETS
-# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out,
-# since they only matter while scan_mode is low for reset. These budgets, and
-# those of shift, count from core_clk's mean arrival, as the SDC sets them.
+# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out
+# against the pad, since they only matter while scan_mode is low for reset.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
@@ -63,13 +59,11 @@ load_ff = 8000
 name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
-against = "mean"
 
 [[timing.port]]
 name = "rx_data*"
@@ -80,13 +74,11 @@ input_ns = [0.8, 6.5]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 [[timing.port]]
 name = "tx_*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-against = "mean"
 
 # OUTPUT PADS
 # The board's 8 pF lies above the output pads' own Liberty limits, though within their tables.
