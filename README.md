@@ -99,8 +99,11 @@ Open (each sign-off miss has a row in `signoff/pending`):
   next floorplan must give those nets room: snapshot buffers beside their
   slices, slices 2 and 3 mirrored toward the east strip, or a layer kept free
   over the slices. Record: runs, Chip scan, clock trees and routing.
-* **Chip timing** after the global route without its repairs, and the top's
-  core_clk skew.
+* **Chip timing** after the global route without its repairs, the top's
+  core_clk skew, and the reset and scan pins, whose budgets the SDC now sets
+  at the pin edge (the lock refuses a mean-arrival reference): against about
+  3.4 ns of core_clk insertion their removal, hold and output setup miss by up
+  to 2.98 ns (`--only` run in runs, Chip scan, clock trees and routing).
 * **Slice setup, slew, capacitance and clock slew** at sign-off. The routed
   ECO (`make slice-eco`) clears them in its own timing but its detailed route
   did not converge (runs, Slice ECO).
