@@ -189,7 +189,12 @@ antennas fail on the unfinished route. Two failures were the configuration's:
   insertion the pins' own paths then miss: scan_out output setup -2.979 ns, rst_n removal at
   the core reset synchronizer -2.578 ns, scan_in hold at the first receiver flops -1.661 ns.
 
-The output pads' 8 pF board load is listed under ``[[timing.macro_pin]]``. The whole run has
-not been repeated after these changes. ``gatesim`` stops every run at 4 ns on the slice's
+The output pads' 8 pF board load is listed under ``[[timing.macro_pin]]``. The whole run, made
+again with these changes and every miss listed in ``signoff/pending`` (34 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN trk_chip (not signed off): 18 passed; open: gatesim, equiv, rtl, routing, antenna,
+   drc, lvs, slack, clocks, electrical, constrained, levels ``gatesim`` stops every run at 4 ns on the slice's
 assertion ``bank1_exclusive`` (``trk_bank_ctrl.sv:220``) in ``u_slice0``, from seed 1 and from
 an all-ones power-up, which is not yet diagnosed.

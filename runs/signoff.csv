@@ -6,11 +6,11 @@ trk_chip,core_area_um2,4.81086e+06
 trk_chip,die_area_um2,8.61579e+06
 trk_chip,excepted_endpoints,733
 trk_chip,exceptions,17
-trk_chip,hold_slack_ns,-0.59327
+trk_chip,hold_slack_ns,-2.57763
 trk_chip,max_delays_ns,7
 trk_chip,period_ns,7.273
 trk_chip,power_mw,269.409
-trk_chip,setup_slack_ns,-2.85053
+trk_chip,setup_slack_ns,-2.97906
 trk_chip,synth_cells,18888
 trk_chip,timed_endpoints,19564
 trk_chip,wire_length_um,2.84013e+06

@@ -25,8 +25,9 @@ commit `cac4e1b`, except that the chip's layout was built with the SDC of
 `7bf13d8` (a 10 ns rst_n bound, now 7 ns; runs, Chip scan, clock trees and
 routing). Sign-off figures are from `make signoff-slice` and `make
 signoff-chip`, also in `runs/signoff.csv`. Sign-off verdicts: slice SIGNOFF
-FAIL (26 passed; slack, clocks, electrical failed), chip SIGNOFF FAIL (16
-passed). Every miss has a row in `signoff/pending`.
+FAIL (26 passed; slack, clocks, electrical failed, run before their rows were
+listed), chip SIGNOFF OPEN (18 passed; every failure on the pending list).
+Every miss has a row in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
