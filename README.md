@@ -43,7 +43,7 @@ Every miss has a row in `signoff/pending`.
 | Slice clock skew, slow corner | at most 0.6 ns | 0.514 ns (latency 1.245 to 1.759 ns) | `make slice-final`, final report |
 | Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean, clean, clean, VDD 0.139% and VSS 0.187% | slice sign-off |
 | Slice electrical and clock slew | no violation | slew on 11 pins, capacitance on 13, clock pin slew 239.88 ps at typ (limit 150) | slice sign-off |
-| Chip setup and hold | no violation | setup -2.851 ns on 255 of 8,438 endpoints, hold -0.593 ns; flat timing of both levels -2.080 ns (`make flat-timing`) | chip sign-off, slack |
+| Chip setup and hold | no violation | register paths: setup -2.851 ns on 255 of 8,438 endpoints, hold -0.593 ns; the reset and scan pins: -2.979 ns (scan_out output setup), -2.578 ns (rst_n removal); flat timing of both levels -2.080 ns (`make flat-timing`) | chip sign-off, slack |
 | Chip global route | no overflow | overflow 20,540 (Metal2 to TopMetal2) | `make chip-grt` |
 | Chip DRC, LVS | clean | DRC 28 of 31 rules fail, LVS 910 shorts, both from the unfinished route | chip sign-off |
 | Utilization after scan, by the plan's definition | slice 52%, top 50% | 51.95%, 50.28% | `scripts/utilization.py` |
