@@ -198,3 +198,14 @@ again with these changes and every miss listed in ``signoff/pending`` (34 minute
    drc, lvs, slack, clocks, electrical, constrained, levels ``gatesim`` stops every run at 4 ns on the slice's
 assertion ``bank1_exclusive`` (``trk_bank_ctrl.sv:220``) in ``u_slice0``, from seed 1 and from
 an all-ones power-up, which is not yet diagnosed.
+
+Fill and density
+----------------
+
+``make chip-fill-check`` runs the kit's density deck on the filled GDS. Every global rule except
+Metal2 passes with the committed ``flow/chip/fill.py`` (sign-off reads M2.j at 34.73% against 35%).
+A denser Metal2 pattern, tried in a separate run but neither committed nor signed off, brings Metal2
+to 36.07% globally. It still leaves 69 markers in 800 um windows over the slices (M2Fil.h 20,
+M3Fil.h 10, M4Fil.h 20, M5Fil.h 19), since the slice alone holds only 17 to 24% on Metal2 to
+Metal5 and the chip's fill stays out of it. The slice's own GDS needs fill on Metal1 to Metal5
+(TopMetal2 kept free for the chip's straps) and a sign-off run of its own.
