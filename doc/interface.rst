@@ -15,7 +15,8 @@ scan_en        in     1      scan shift enable
 scan_mode      in     1      scan mode: clocks from pads, reset synchronizers
                              bypassed
 scan_in        in     4      scan chain inputs
-scan_out       out    4      scan chain outputs
+scan_out       out    4      scan chain outputs, held low while scan_mode is
+                             low
 rx_clk0..3     in     1      forwarded clock of sensor link k, 100 MHz
 rx_data0..3    in     8      data lanes of sensor link k
 tx_clk         out    1      forwarded host clock, core_clk / 2

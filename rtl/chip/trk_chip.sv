@@ -205,9 +205,14 @@ module trk_chip #(
   // SCAN OUTPUTS
   // A register in front of each scan_out pad, because the path from a slice's last chain
   // flop through the 8 pF pad does not fit a core_clk cycle. It adds one bit to each chain.
+  // scan_mode holds the pads low outside scan, which leaves scan_out no functional path.
+  logic [3:0] chain_end;
+
   always_ff @(posedge clk) begin
-    pad_scan_out <= slice_scan_out;
+    chain_end <= slice_scan_out;
   end
+
+  assign pad_scan_out = chain_end & {4{pad_scan_mode}};
 
   // Links 1 to 3 carry no configuration entries, and pass telemetry comes from the links.
   /* verilator lint_off PINCONNECTEMPTY */

@@ -124,7 +124,7 @@ module trk_host_tx (
   end
 
   // BUFFER READS
-  // Each read is held for one divided period and lands in the read register three periods before its word is loaded.
+  // Each read is held for one divided period, and its word is loaded three periods later.
   logic [10:0] read_next;
   logic        issue_read;
 

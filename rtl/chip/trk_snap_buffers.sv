@@ -45,24 +45,70 @@ module trk_snap_buffers (
   } frame_state_t;
 
   // BUFFERS
-  logic [3:0][47:0] buffer_data;
+  // A read crosses the die through one pipeline register in each direction, because buffers 0 and 1
+  // stand about 2 mm from the host transmitter. Every buffer has the same stages, so a word reaches
+  // read_data five core cycles after its read is issued, one cycle ahead of the host's load.
+  logic [3:0][47:0] pipe_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
-    logic read_this;
+    logic        read_this;
+    logic        read_pipe_enable;
+    logic [7:0]  read_pipe_address;
+    logic        read_request_enable;     // at the buffer's pins
+    logic [7:0]  read_request_address;
+    logic [47:0] buffer_data;
+    logic [47:0] read_pipe_data;
 
+    // Request stages
     assign read_this = read_enable && (read_address[9:8] == 2'(k));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_pipe_enable    <= 1'b0;
+        read_request_enable <= 1'b0;
+      end else begin
+        read_pipe_enable    <= read_this;
+        read_request_enable <= read_pipe_enable;
+      end
+    end
+
+    // The address stages load only for their own buffer. Synthesis would otherwise merge the four
+    // equal copies into one register, which cannot stand beside every buffer.
+    always_ff @(posedge clk) begin
+      if (read_this) begin
+        read_pipe_address <= read_address[7:0];
+      end
+      if (read_pipe_enable) begin
+        read_request_address <= read_pipe_address;
+      end
+    end
 
     trk_sram_256x48 u_buffer (
       .clk          (clk),
-      .write_enable (snap_valid[k] && !read_this),
-      .read_enable  (read_this),
-      .address      (read_this ? read_address[7:0] : snap_addr[k]),
+      .write_enable (snap_valid[k] && !read_request_enable),
+      .read_enable  (read_request_enable),
+      .address      (read_request_enable ? read_request_address : snap_addr[k]),
       .write_data   (snap_data[k]),
-      .read_data    (buffer_data[k])
+      .read_data    (buffer_data)
     );
+
+    // Data stage
+    always_ff @(posedge clk) begin
+      read_pipe_data <= buffer_data;
+    end
+
+    assign pipe_data[k] = read_pipe_data;
   end
 
-  assign read_data = buffer_data[read_address[9:8]];
+  // READ SELECT
+  // The buffer number follows each read through the five stages that its data takes.
+  logic [4:0][1:0] read_select;
+
+  always_ff @(posedge clk) begin
+    read_select <= {read_select[3:0], read_address[9:8]};
+  end
+
+  assign read_data = pipe_data[read_select[4]];
 
   // BUFFER CONTENTS
   // A buffer is fresh for shot s when its last finished capture was s.
