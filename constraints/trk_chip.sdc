@@ -42,14 +42,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
+
+  # With scan_en low, scan_in reaches only scan inputs that no flop selects, so its value never
+  # matters in func. Holding it removes those paths, which would otherwise cross into rx_clk.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 } elseif {$shift} {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # Sign-off holds both scan controls in each mode, so their setup and recovery paths exist only
-  # in the flow, where they would be timed at the functional period and, into the link domains,
-  # against an rx_clk edge. Their hold paths stay, for repair of the shift paths.
-  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  # The scan pins are timed in shift alone, so their setup paths exist only in the flow, where
+  # they would be timed at the functional period and, into the link domains, against an rx_clk
+  # edge. Their hold paths stay, for repair of the shift paths (scan_in gets its delay here).
+  set_false_path -setup -from [get_ports {scan_en scan_mode scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 
   # With scan_mode free the host registers are also clocked by core_clk through the clock mux,
   # which pairs tx_data with tx_clk in a way that neither mode has. Hold at those pins is judged
@@ -90,37 +95,55 @@ if {!$shift} {
 # has no arc for them. Hold them at 0, so that the buffers' A_DIN[5:0] are constant endpoints.
 set_case_analysis 0 [get_pins {u_slice*/snap_data[0] u_slice*/snap_data[1] u_slice*/snap_data[2] u_slice*/snap_data[3] u_slice*/snap_data[4] u_slice*/snap_data[5]}]
 
-# RESET AND SCAN PORTS
-set control_inputs [get_ports {rst_n scan_en scan_mode scan_in[*]}]
-set_input_delay -clock core_clk -max [expr {$shift ? 10.0 : 2.0}] $control_inputs
-set_input_delay -clock core_clk -min 0.0 $control_inputs
-set_output_delay -clock core_clk -max [expr {$shift ? 10.0 : 1.0}] [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+# RESET
+# rst_n has the tester's own budget against the pad, 2 ns outside shift and a quarter period in it.
+set_input_delay -clock core_clk -max [expr {$shift ? 10.0 : 2.0}] [get_ports rst_n]
+set_input_delay -clock core_clk -min 0.0 [get_ports rst_n]
 
-# rst_n is asynchronous to the link clocks. Outside shift, bound its wire to the link domains'
-# reset synchronizers, with no removal check there. In shift the synchronizers pass rst_n
-# through and every clock is in phase with the tester, so there it is timed like any other input.
+# rst_n is asynchronous to every clock. Outside shift, bound its wire to each domain's reset
+# synchronizer, with no removal check there. The tester holds rst_n high while it shifts, so in
+# shift it is a constant. The flow, with the scan controls free, would otherwise time its
+# removal through the synchronizers' scan bypass against the whole tree's insertion and fill the
+# reset tree with hold buffers, so there its hold paths are cut as in both sign-off modes.
 set link_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+if {$shift} {
+  set_case_analysis 1 [get_ports rst_n]
+} elseif {$mode ne "func"} {
+  set_false_path -hold -from [get_ports rst_n]
+}
 if {!$shift} {
+  set core_reset_sync [get_pins {u_reset_sync.*/RESET_B}]
+  set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+  set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
   set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n] -to $link_clocks
   set_false_path -hold -from [get_ports rst_n] -to $link_clocks
 }
 
+# SCAN PORTS
+# In func scan_out is held low behind scan_mode, and the other scan pins are held by case
+# analysis, so they have no functional budget. Shift gives a quarter period on each side.
+if {$mode ne "func"} {
+  set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+  set_input_delay -clock core_clk -max 10.0 $scan_inputs
+  set_input_delay -clock core_clk -min 0.0 $scan_inputs
+  set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
+  set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+}
+
 # SCAN PATHS BETWEEN CLOCKS
-# Chain k enters at scan_in[k], whose budget counts from core_clk, and runs through receiver k's
-# rx_clk flops to a lockup latch and on to core_clk flops. Chain 3 enters at the falling-edge
-# tx_clk flop, ahead of receiver 3. These paths end only at scan inputs, which are used in shift
-# alone, where every clock comes in phase from its pad at 25 MHz. In the other modes they are
-# cut for setup, and the lockup latches also for hold, since there the clocks are unrelated.
-# The cells exist from scan stitching on.
+# Each chain leaves receiver k's rx_clk flops through a lockup latch to core_clk flops, and
+# chain 3 enters receiver 3 from the falling-edge tx_clk flop. These paths end only at scan
+# inputs, which are used in shift alone, where every clock comes in phase from its pad at 25 MHz.
+# In the other modes the clocks are unrelated, so the wires are bounded like any crossing, with
+# no hold check. The cells exist from scan stitching on.
 if {!$shift} {
   set lockups [get_cells -quiet {u_link*.scan_lockup}]
   if {[llength $lockups]} {
     set tx_clock_flop [get_cells {u_host.tx_clk*_DFF_N_*}]
-    set_false_path -from $lockups
-    set_false_path -from $tx_clock_flop -to [get_clocks rx_clk3]
-    set_false_path -setup -from [get_ports {scan_in[*]}] -to $link_clocks
-    set_false_path -setup -from [get_ports {scan_in[3]}] -to $tx_clock_flop
+    set_max_delay 7.0 -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
+    set_max_delay 7.0 -ignore_clock_latency -from $tx_clock_flop -to [get_clocks rx_clk3]
+    set_false_path -hold -from $tx_clock_flop -to [get_clocks rx_clk3]
   }
 }
 

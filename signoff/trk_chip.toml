@@ -33,22 +33,13 @@ name = "shift"
 sdc = ["constraints/trk_chip.sdc"]
 
 # PORT BUDGETS
-# Reset and scan pins in func: the tester's own budget, 2 ns in and 1 ns out
-# against the pad, since they only matter while scan_mode is low for reset.
+# rst_n in func: the tester's own budget of 2 ns against the pad. The scan pins have no
+# functional budget, because func holds scan_en, scan_mode and scan_in by case analysis
+# and scan_out stays low behind scan_mode.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_out*"
@@ -80,6 +71,11 @@ name = "tx_*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# RECEIVE CAPTURE
+[[timing.offset]]
+name = ["u_link*.u_capture.rx_byte*"]
+reason = "each link's eight capture flops hang on a shallow spine of their own ahead of the receiver's tree, so that the lanes meet the 4.3 ns receive window at the pins"
+
 # OUTPUT PADS
 # The board's 8 pF lies above the output pads' own Liberty limits, though within their tables.
 [[timing.macro_pin]]
@@ -108,7 +104,7 @@ reason = "rst_n is an asynchronous pin, released through one synchronizer per do
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link*.u_activity.toggle", "u_link*.u_align.aligned", "u_link*.u_core.enable_q", "u_link*.u_core.read_hold", "u_link*.u_fifo.rd_gray", "u_link*.u_fifo.wr_gray", "u_link*.u_sync_reset_request.q", "u_link1.u_fifo.wr_binary[3]", "u_link2.u_fifo.wr_binary[3]", "u_link3.u_fifo.wr_binary[3]"]
+from = ["u_link*.u_activity.toggle", "u_link*.u_align.aligned", "u_link*.u_core.enable_q", "u_link*.u_core.read_hold", "u_link*.u_fifo.rd_gray", "u_link*.u_fifo.wr_gray", "u_link*.u_sync_reset_request.q", "u_link*.u_fifo.wr_binary[3]"]
 reason = "each link's two-flop synchronizers: activity toggle, aligned flag, enable and reset handshake, and the FIFO's Gray pointers; wr_binary[3] is the Gray pointer's top bit, which synthesis merged with the binary count's"
 
 [[crossing]]
@@ -123,6 +119,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched after placement"
+
+[[inserted]]
+hold = { "u_slice*/scan_in" = 0 }
+stage = "layout"
+reason = "stitching moves each slice's scan_in from its pad to the last core flop of the chain's share; with scan_en low it carries only scan data"
 
 # LOCKUP LATCHES
 [[allow]]
