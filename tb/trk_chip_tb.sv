@@ -262,7 +262,9 @@ module trk_chip_tb;
   // SHIFT MODE
   // In shift mode the host byte registers run on core_clk, so tx_data may
   // change only at a rising edge of core_clk. The frame on the host link is
-  // cut by the chip reset that follows, so it is not judged.
+  // cut by the chip reset that follows, so it is not judged. The shift leaves
+  // scan data in every register, so rst_n falls while scan_mode still takes
+  // it straight to every flop, and stays low until that reset releases it.
   realtime core_rise;
   bit      shift_check = 1'b0;
   int      shift_changes = 0;
@@ -290,6 +292,7 @@ module trk_chip_tb;
     shift_check = 1'b0;
     if (shift_changes == 0)
       fail("no tx_data change in shift mode");
+    rst_n = 1'b0;
     @(negedge core_clk);
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -318,12 +321,20 @@ module trk_chip_tb;
     $display("test %s: %0d frames expected, %0d us", test_name,
              frames_expected, end_ns / 1000);
 
-    // Hold rst_n high for a few core cycles first, so that the reset
-    // synchronizers leave their random start state and the reset arrives
-    // as an edge. Flops with an asynchronous reset see no reset otherwise.
+    // rst_n falls before the first core_clk edge while scan_mode bypasses the
+    // reset synchronizers, because they power up at random. Every flop then
+    // sees the fall as an edge, including those on tx_clk_div, which stops in
+    // reset, and no slice runs or is checked on its power-up state. The release
+    // stays at RESET_LEAD_CYCLES edges plus the case's reset, where the model
+    // expects it.
     rst_n = 1'b1;
+    scan_mode = 1'b1;
     fork
       begin
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        #(period_ns / 8.0);
+        scan_mode = 1'b0;
         repeat (RESET_LEAD_CYCLES) @(posedge core_clk);
         reset_pulse(longint'(stimulus[HEADER_INITIAL_RESET]));
       end
