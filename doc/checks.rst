@@ -150,15 +150,18 @@ The chip's sign-off times each slice by its Liberty view, so it sees neither the
 a slice nor the clock tree under the slice's clock pin. Two checks cover that. Both read the
 chip netlist and the slice's gate netlist into one OpenSTA session, so the design is flat and
 every slice flop is timed with its own parasitics. They run one session per mode and corner,
-two at a time with one thread each, and write only under ``build/timing_checks/``.
+two at a time with one thread each, and write only under ``build/checks/``. For the hand-off,
+``doc/lanes.rst`` is generated from the same sessions as the clock check, and
+``doc/pin_order.rst`` from the final databases.
 
 Flat design
 ~~~~~~~~~~~
 
 A session reads the Liberty files of its corner for the standard cells, the pads and both
-SRAMs, never the slice's timing view. The chip netlist instantiates ``trk_slice`` as u_slice0
-to u_slice3, and the slice netlist read after it gives each instance its gates before
-``trk_chip`` is linked. The chip SPEF is read once and the slice SPEF once for each instance
+SRAMs, never the slice's timing view. Every instance of ``trk_slice`` in the chip netlist is a
+slice (``--slice-module``), wherever the floorplan puts it and however many there are. The
+slice netlist read after the chip netlist gives each instance its gates before ``trk_chip`` is
+linked. The chip SPEF is read once and the slice SPEF once for each instance
 (``read_spef -path u_sliceK``). The chip SDC follows with SIGNOFF_MODE set and
 ``::clock_tree_built`` at 1, so every clock is propagated.
 
@@ -166,20 +169,27 @@ to u_slice3, and the slice netlist read after it gives each instance its gates b
 Argument            Default                                        Also accepts
 ==================  =============================================  ==========================================
 ``--chip``          chip ``6_final.odb``                           a netlist
-``--chip-spef``     chip ``6_final.spef``                          ``{corner}`` in the name, ``estimate``
-``--slice``         slice ``6_final.v``                            a database
-``--slice-spef``    ``parasitics/{corner}.spef`` of the slice's    ``estimate``
-                    sign-off run ``build/signoff/trk_slice``     
-                    when it exists, else slice ``6_final.spef``
+``--chip-spef``     see below                                      a path, ``{corner}`` in the name,
+                                                                   ``estimate``
+``--slice``         slice ``6_final.odb``                          a netlist
+``--slice-spef``    see below                                      as ``--chip-spef``
 ``--sdc``           ``constraints/trk_chip.sdc``
 ``--corners``       ``slow,fast``
 ==================  =============================================  ==========================================
 
-For a database the runner writes the netlist with OpenROAD under
-``build/timing_checks/netlists/``. With ``estimate`` it also writes parasitics estimated from
-placement with the platform's layer RC. This serves databases that have not been extracted
-yet, and its figures are estimates. ``{corner}`` stands for ``slow_1p08V_125C`` or
-``fast_1p32V_m40C``, the names of the sign-off run's extracted files.
+By default each level takes the SPEF that its sign-off run extracted
+(``build/signoff/trk_chip/parasitics/{corner}.spef`` and the same under ``trk_slice``), with
+maximum RC at slow and minimum RC at fast. It does so only when that run's ``report.json``
+lists the database among its inputs with the hash the file still has. Otherwise it takes the
+SPEF beside the database (``6_final.spef``), which the flow extracts once for all corners.
+``--chip-signoff`` and ``--slice-signoff`` name other runs. The first lines of every run name
+the SPEF files it read.
+
+For a database the runner writes the netlist with OpenROAD under ``build/checks/netlists/``.
+With ``estimate`` it also writes parasitics estimated from placement with the platform's layer
+RC. This serves databases that have not been extracted yet, and its figures are estimates.
+``{corner}`` stands for ``slow_1p08V_125C`` or ``fast_1p32V_m40C``, the names of the sign-off
+run's extracted files.
 
 Every line of the tool's output must be a record of the script or one of three expected
 messages, which are counted and printed:
@@ -188,10 +198,10 @@ messages, which are counted and printed:
 * no common period between core_clk and the asynchronous link clocks
 * a slice output that the chip leaves open (sts_pass_bad), whose SPEF pin has no outer net
 
-A check also fails when a slice is not linked from its netlist, when a net with loads has no
-parasitics, on any other message, on a missing input, on a crash and on a time-out (30 minutes
-a session, ``--timeout``). Nets at the chip's ports are exempt from the parasitics rule and
-counted, because the placement estimate leaves them out.
+A check also fails when no slice is found or a slice is not linked from its netlist, when a net
+with loads has no parasitics, on any other message, on a missing input, on a crash and on a
+time-out (30 minutes a session, ``--timeout``). Nets at the chip's ports are exempt from the
+parasitics rule and counted, because the placement estimate leaves them out.
 
 Flat timing
 ~~~~~~~~~~~
@@ -205,43 +215,76 @@ side and marks those that start and end on different levels.
 
 Any negative slack fails the check, and so does a clock that captures no path or a slice
 boundary that no path crosses. The tables are written to ``groups.csv`` and ``boundary.csv``
-and the full paths to ``<mode>_<corner>_paths.rpt`` in ``build/timing_checks/flat/``.
+and the full paths to ``<mode>_<corner>_paths.rpt`` in ``build/checks/flat/``.
 ``--ideal-clocks`` keeps the clocks ideal, for a chip database without a clock tree.
 
-Link lanes and clocks
-~~~~~~~~~~~~~~~~~~~~~
+Link lanes
+~~~~~~~~~~
 
 ``scripts/clock_checks.py`` runs the func mode at the slow and fast corners on the same flat
 design. For each of the 32 receive lanes and the 8 transmit lanes it gives the setup slack,
 the hold slack and the clock-to-data offset, and writes them to
-``build/timing_checks/clocks/lanes.csv``.
+``build/checks/clocks/lanes.csv``.
 
-* The receive offset is the clock insertion from the rx_clk pin to the capture flop less the
-  delay from the data pin to D, as the setup check sees them (clock early, data late). The
-  setup slack is then about 3.5 ns plus the offset, less setup time and uncertainty.
+* The receive offset is the clock-minus-data arrival at the capture flop. It is the clock
+  insertion from the rx_clk pad to the capture flop less the delay from the data pad to D, as
+  the setup check sees them (clock early, data late). The setup slack is then about 3.5 ns plus
+  the offset, less setup time and uncertainty.
 * The transmit offset is the data arrival at the tx_data pad less the arrival at the tx_clk pad
   of the rise before the capturing one (data late, clock early). By design it is half a core
   period (3.64 ns) plus the mismatch of the two paths.
 
-A lane that reaches more than one endpoint fails. Insertion is the late arrival at the clock
-edge that triggers a flop, less the time of that edge at the clock pin, so it includes the pad
-and the SDC's driving cell. Skew is the largest insertion less the smallest in a set of flops.
-Memories and the tx_clk_div flops are listed without a limit.
+A lane must reach exactly one endpoint for setup and one for hold, and a lane that does not is
+reported and fails. The spread of a link is its largest receive offset less its least.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion is the late arrival at the clock edge that triggers a sink, less the time of that
+edge at the clock's source. It therefore includes the pad and the SDC's driving cell. Skew is
+the largest insertion less the smallest in a set of sinks.
+
+The sinks of the core clock are every register and SRAM clock pin of core_clk and of each clock
+generated from it on an inner pin (tx_clk_div), all referred to the core_clk pad. The rules
+are these:
+
+* The register that a generated clock comes from is not a sink. Its clock pin starts the
+  generated clock's tree, so its delay is already part of the insertion of every sink of that
+  clock. For tx_clk_div this is the divider
+  (``u_host.divider``). The runner finds it by tracing back from the generated clock's source
+  pin in the SDC, so no instance name is written into the check. ``--keep-generated-sources``
+  counts it again.
+* A slice's sinks are the slice's own register and SRAM clock pins. Each is timed through the
+  slice's clock pin in the flat design, so its insertion is the top's arrival at that pin plus
+  the slice's own insertion from its netlist and extracted parasitics. The chip's tree is thus
+  judged on the top's sinks against each slice's pin plus its internal insertion.
+* The flop that drives tx_clk is a sink on the falling edge of core_clk.
+* Lockup latches are not edge-triggered and are not sinks.
+
+The timer keeps no arrival on a hierarchical pin, so the runner times each slice's clock pin at
+the cell inputs that the pin drives inside the slice (its first clock buffers), and reports
+that arrival and the insertion from there to the slice's sinks. A register clock pin that no
+clock reaches fails the check, since it would otherwise drop out of the sink set unseen.
+
+The rx_clk insertion is taken over every flop of the link, the capture flops included.
 
 ==============================================================  =======
 Figure                                                          Limit
 ==============================================================  =======
 clock-to-data spread over a link's 8 capture flops              0.4 ns
 rx_clk insertion at every flop of its link                      3.5 ns
-core_clk insertion at every flop, slice flops included          5.9 ns
-core_clk skew within the top's own flops                        0.6 ns
-core_clk skew within one slice's flops                          0.6 ns
-core_clk skew over every core_clk flop of the chip              0.8 ns
+core clock insertion at every sink                              5.9 ns
+skew within the top's own sinks                                 0.6 ns
+skew within one slice's sinks                                   0.6 ns
+skew over every sink of the chip                                0.8 ns
 ==============================================================  =======
 
 Each limit has an argument of its own (``--spread-limit``, ``--rx-insertion-limit``,
 ``--core-insertion-limit``, ``--top-skew-limit``, ``--slice-skew-limit``,
-``--chip-skew-limit``).
+``--chip-skew-limit``). The check fails on a negative lane slack, on a figure above its limit,
+on a generated clock from an inner pin whose source register is not found, on a clock at
+register pins that is neither core_clk, a link clock nor a generated clock, on a slice whose
+clock pin is not timed, and when the slow or the fast corner is not measured.
 
 The clock-pin slew is held to a limit only where an SDC sets ``set_max_transition`` on
 clocks. The runner reads ``constraints/trk_chip.sdc`` and ``constraints/trk_slice.sdc``. Neither
@@ -249,76 +292,113 @@ sets one, so it prints N/A with that reason. When one is set, the shift mode is 
 and the slew at every register clock pin is held to the smallest limit in both modes at both
 corners. An SDC that cannot be read fails the check, and so does a limit that is not a number.
 
+Lane table and pin orders
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/lane_table.py`` writes ``doc/lanes.rst`` for the hand-off. It takes the same design
+arguments and runs the same func sessions as the clock check, through that check's code. The
+table holds all 40 lanes with setup and hold slack and offset at both corners, and each link's
+spread and rx_clk insertion against their limits. Its first lines name the chip and slice
+databases, the SPEF files, the SDC and the commit (``git rev-parse --short HEAD``). A lane or
+link that misses stays in the table, marked MISS, and the runner then ends with
+``LANE_TABLE FAIL``. When a lane, a corner or an input is missing, it fails without writing
+the table.
+
+``scripts/pin_order.py`` writes ``doc/pin_order.rst`` from the final databases of both levels,
+read with OpenROAD.
+
+* Chip pads are the cells of LEF class PAD INPUT, OUTPUT, INOUT and POWER. Each is put on the
+  die edge nearest to it and placed along that edge by its centre, from the west or south end.
+  The signal of a pad is the chip port on its nets, and that of a supply pad is the net on its
+  own supply pin (``iovdd`` on ``sg13g2_IOPadIOVdd``). Corner and filler cells and bond pads
+  are left out. The orientation and origin of each slice instance follow.
+* Slice pins are the signal pins of the slice's own database, with layer and position, on the
+  edge nearest to each pin shape. The interface group comes from the port name (clock and
+  reset, scan, event, configuration, snapshot, status), and a summary of the groups along each
+  edge comes first.
+
+The runner fails on a missing database, a signal pad that does not reach exactly one chip
+port, a supply pad without a net on its own pin, and a slice pin without a shape.
+
 Results
 ~~~~~~~
 
-The figures below come from databases before routing, with parasitics estimated from
-placement for both levels, so they are estimates. The chip was taken after clock tree
-synthesis and the slice after global routing. The runs on the final databases replace them.
+We ran every check on the final databases of both levels, with the parasitics of both sign-off
+runs and the chip SDC of the working tree.
 
-==========================================  ==============================  ======  ===========
-Run                                         Databases                       Result  Time
-==========================================  ==============================  ======  ===========
-flat timing, func and shift, slow and fast  chip ``4_cts``, slice           fail    3 min 16 s
-                                            ``5_1_grt``
-flat timing, func at fast, ideal clocks     chip ``3_place``, slice         pass    51 s
-                                            ``4_cts``
-flat timing, all four, ideal clocks         chip ``3_place``, slice         fail    1 min 55 s
-                                            ``4_cts``
-clock checks                                chip ``4_cts``, slice           fail    54 s
-                                            ``5_1_grt``
-==========================================  ==============================  ======  ===========
+.. code-block:: make
 
-On the clock-tree database the flat run finds these failures:
+   $(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
+   $(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
+   $(PYTHON) scripts/lane_table.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
+   $(PYTHON) scripts/pin_order.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
 
-* func at slow: core_clk setup WNS -1.725 ns over 71 endpoints, tx_clk_div hold WNS
-  -1.897 ns over 242 endpoints, and one boundary path at -0.186 ns (u_slice2 snap_valid to
-  the top's u_snap.expected[2])
-* func at fast: core_clk hold WNS -0.276 ns over 69 endpoints, among them the event and
-  configuration inputs of u_slice0 (-0.206 ns) and u_slice1 (-0.276 ns), and tx_clk_div hold
-  WNS -1.005 ns
-* shift at both corners: 126 flops of each link fail the 7.0 ns bound from rst_n (-8.010 ns
-  at slow), because the SDC gives rst_n an input delay of 10 ns in shift
+====================================  ======  ===========================================
+Run                                   Result  Time
+====================================  ======  ===========================================
+flat timing, func and shift           fail    2 min 21 s, 66 to 72 s a session
+clock checks                          fail    48 s, about 45 s a session
+lane table                            fail    45 s, ``doc/lanes.rst`` written
+pin orders                            pass    2.5 s, ``doc/pin_order.rst`` written
+====================================  ======  ===========================================
 
-The link clocks meet setup and hold in func at both corners (least hold 0.077 ns at fast), as
-does tx_clk. The slice boundary paths not listed above meet, the least setup slack on a
-slice input being 2.82 ns at slow.
+The flat run fails in every mode and corner. In func at slow it finds:
 
-The clock checks give these figures on the same databases:
+* core_clk setup WNS -2.853 ns over 557 endpoints, led by the tx_clk_div to core_clk paths from
+  ``u_host.read_address`` into snapshot buffer 0
+* tx_clk_div setup -1.017 ns, and hold -0.593 ns from the divider to ``u_host.tx_state[4]``
+* hold at the tx_data pins (-0.225 ns) and at link 3's capture flops (-0.180 ns), the same
+  misses as the lane check
+* rx_clk1 setup -1.187 ns over 58 endpoints and rx_clk3 setup -0.265 ns
+* a u_slice2 output at -1.740 ns (snap_valid to the top's ``u_snap.expected[3]``) and a
+  u_slice1 input at -0.809 ns (recovery from the top's reset synchronizer)
 
-=====================================  ================  ================  =======
-Figure                                 Slow              Fast              Limit
-=====================================  ================  ================  =======
-least receive setup / hold slack       2.376 / 0.086 ns  2.864 / 0.426 ns
-least transmit setup / hold slack      2.299 / 2.295 ns  3.373 / 2.020 ns
-receive offset                         -0.756 to         -0.238 to
-                                       -0.096 ns         0.020 ns
-transmit offset                        5.463 to          4.281 to
-                                       5.629 ns          4.412 ns
-spread, links 0 / 1 / 2                0.018 / 0.050 /   0.017 / 0.047 /   0.4 ns
-                                       0.071 ns          0.067 ns
-spread, link 3                         0.660 ns          0.258 ns          0.4 ns
-rx_clk insertion, largest              3.126 ns          1.886 ns          3.5 ns
-core_clk insertion, largest            5.221 ns          2.857 ns          5.9 ns
-core_clk skew, top's own flops         1.993 ns          1.203 ns          0.6 ns
-core_clk skew, each slice              0.246 to          0.175 to          0.6 ns
-                                       0.249 ns          0.177 ns
-core_clk skew, chip-wide               1.993 ns          1.203 ns          0.8 ns
-=====================================  ================  ================  =======
+In func at fast, core_clk hold misses by 0.101 ns on 9 endpoints and tx_clk_div hold by
+0.218 ns. In shift, core_clk hold misses at 1,633 endpoints at slow and 2,129 at fast, led by
+the removal of rst_n (up to 2.578 ns). Hold on the rx clocks misses by up to 1.661 ns, and the
+tx_clk output setup by 1.003 ns at slow.
 
-The check fails on link 3's spread at slow, where the data of lanes 0 to 2 reaches its
-capture flops about 0.55 ns later against the clock than that of lanes 3 to 7, and on the
-top's skew, which carries the chip-wide skew. The slices' own trees are within 0.25 ns. The
-largest core_clk insertion is at the falling-edge flop that drives tx_clk. The transmit
-offset is about 1.8 ns above the 3.64 ns of the design at slow, largely because the
-tx_clk_div flops see their clock 6.5 ns after the core_clk pin, against 5.2 ns at the flop
-that drives tx_clk. With the spread limit at 0.7 ns and both skew limits at 2.0 ns the same
-run passes, so nothing else fails. The largest clock-pin slew is 1.59 ns, at the rx_clk3
-capture flops, which no limit covers.
+The clock checks give these figures:
 
-Each check was also run on a bad input. The flat runs with a changed SDC or SPEF used the
-placed database with ideal clocks in func at fast (the passing run above), and the clock runs
-with a changed limit or SDC used the clock-tree database.
+=====================================  ==================  ===================  =======
+Figure                                 Slow                Fast                 Limit
+=====================================  ==================  ===================  =======
+least receive setup / hold slack       2.449 / -0.179 ns   2.892 / 0.508 ns
+least transmit setup / hold slack      4.512 / -0.225 ns   4.508 / 0.913 ns
+receive offset                         -0.395 to 0.255 ns  -0.173 to -0.017 ns
+transmit offset                        2.962 to 3.245 ns   3.088 to 3.177 ns
+spread, links 0 to 3                   0.004 to 0.018 ns   0.003 to 0.010 ns    0.4 ns
+rx_clk insertion, largest              3.028 ns (link 3)   1.456 ns (link 3)    3.5 ns
+core clock insertion, largest          4.888 ns            2.277 ns             5.9 ns
+slice clock pin, arrival               2.070 to 2.123 ns   0.953 to 1.006 ns
+insertion inside a slice               1.307 to 1.740 ns   0.589 to 0.829 ns
+skew, each slice                       0.409 ns            0.225 ns             0.6 ns
+skew, top's own sinks                  2.788 ns            1.309 ns             0.6 ns
+skew, chip-wide                        2.788 ns            1.309 ns             0.8 ns
+=====================================  ==================  ===================  =======
+
+The check fails on the hold of link 3's eight lanes and of all eight transmit lanes at slow,
+and on the skew of the top, which carries the chip-wide skew. The core clock has 12,938 sinks:
+2,330 in the top (2,190 core_clk flops, 135 tx_clk_div flops, the tx_clk flop and 4 snapshot
+buffers) and 2,652 in each slice (2,649 flops and 3 SRAMs). The divider, which is left out,
+sees the clock at 0.713 ns. Counted as a sink, it would set the top's least insertion, and the
+top's skew would read 4.175 ns.
+
+Three things spread the top's sinks at slow:
+
+* the snapshot buffers' clock pins see the clock at 2.100 to 2.108 ns, 1.1 ns before the
+  earliest top flop
+* the top's flops on the rising edge range from 3.204 ns (``u_link3.u_core``) to 4.457 ns (the
+  tx_clk_div flops behind the divider), 1.25 ns on their own
+* the tx_clk flop sees the falling edge at 4.888 ns
+
+The slices' sinks lie from 3.377 to 3.863 ns, inside the top's range. Insertion stays under
+5.9 ns everywhere, and every link is within its spread and insertion limits.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check was run on a bad input. The bad copies of the SDC are under ``build/checks/bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -326,34 +406,34 @@ with a changed limit or SDC used the clock-tree database.
 
    * - Bad input and command
      - Failing line
-   * - core_clk at 5 ns in a copy of the SDC,
-       ``flat_timing.py ... --sdc trk_chip_period5.sdc``
-     - ``FLAT_TIMING FAIL: func/fast: tx_clk setup WNS -1.3855 ns``
-   * - missing slice SPEF, ``flat_timing.py ... --slice-spef missing.spef``
-     - ``FLAT_TIMING FAIL: missing slice SPEF build/timing_checks/bad/missing.spef``
-   * - slice SPEF of another netlist,
-       ``flat_timing.py ... --slice slice_grt.v --slice-spef slice_cts_estimate.spef``
-     - ``FLAT_TIMING FAIL: func/fast: unparsed line: Warning 1651: ... _22857_ not connected
-       to net u_slice0/_01658_. (and 1527 more)``
-   * - spread limit of 10 ps, ``clock_checks.py ... --spread-limit 0.01``
-     - ``CLOCK_CHECKS FAIL: slow: link 0 clock-to-data spread 0.018 ns above 0.01 ns
-       (and 11 more)``
-   * - rx_data input delay of 9.0 ns in a copy of the SDC,
-       ``clock_checks.py ... --sdc trk_chip_rx_late.sdc``
-     - ``CLOCK_CHECKS FAIL: slow: lane rx_data0[0] setup slack -0.102 ns (and 23 more)``
-   * - ``set_max_transition 0.5 -clock_path [all_clocks]`` added to a copy of the SDC,
-       ``clock_checks.py ... --sdc trk_chip_clock_slew.sdc``
-     - ``func/slow: clock slew 1.590 ns at u_link3.u_capture.rx_byte[0]$_DFF_P_/CLK, above
-       0.5 ns``, one of 9 problems, with the same at shift and at fast
-   * - missing slice SDC, ``clock_checks.py ... --slice-sdc missing.sdc``
-     - ``CLOCK_CHECKS FAIL: cannot read build/timing_checks/bad/missing.sdc: No such file or
-       directory``
-   * - 10 s time-out, ``clock_checks.py ... --timeout 10``
-     - ``CLOCK_CHECKS FAIL: func/slow: sta ended with time-out (and 83 more)``
-
-The bad copies of the SDC are under ``build/timing_checks/bad/``. A flat run takes about
-one minute a session, and a clock run in func takes under one minute, at two sessions at a
-time.
+   * - the divider counted as a sink, ``clock_checks.py --keep-generated-sources``
+     - ``slow: skew 4.175 ns in top, above 0.6 ns, from u_host.divider$_DFF_PN0_/CLK to
+       u_host.tx_clk$_DFF_N_/CLK``
+   * - tx_clk_div removed from a copy of the SDC,
+       ``clock_checks.py --sdc trk_chip_no_divided_clock.sdc``
+     - ``slow: no clock reaches 135 register clock pins, first
+       u_host.byte_position[0]$_DFFE_PN0P_/CLK`` and ``slow: lane tx_data[0] reaches 0 setup
+       endpoints, not 1``, with the divider back among the sinks
+   * - slice skew limit of 0.4 ns, ``clock_checks.py --slice-skew-limit 0.4``
+     - ``slow: skew 0.409 ns in u_slice0, above 0.4 ns``, the same for the other three slices
+   * - one corner, ``clock_checks.py --corners slow``
+     - ``CLOCK_CHECKS FAIL: corner fast not measured (and 18 more)``
+   * - missing chip SPEF, ``clock_checks.py --chip-spef missing_{corner}.spef``
+     - ``CLOCK_CHECKS FAIL: missing chip SPEF build/checks/bad/missing_slow_1p08V_125C.spef``
+   * - missing chip SPEF, ``lane_table.py --chip-spef missing_{corner}.spef``
+     - ``LANE_TABLE FAIL: missing chip SPEF build/checks/bad/missing_slow_1p08V_125C.spef``, and
+       no table is written
+   * - missing slice SPEF, ``flat_timing.py --slice-spef missing.spef``
+     - ``FLAT_TIMING FAIL: missing slice SPEF build/checks/bad/missing.spef``
+   * - core_clk at 3 ns in a copy of the SDC,
+       ``flat_timing.py --modes func --corners fast --sdc trk_chip_period3.sdc``
+     - ``FLAT_TIMING FAIL: func/fast: core_clk setup WNS -0.9933 ns (and 7 more)``, where the
+       good run has +3.280 ns
+   * - missing slice database, ``pin_order.py --slice missing.odb``
+     - ``PIN_ORDER FAIL: no database at build/checks/bad/missing.odb``
+   * - the first 3 MB of the slice database, ``pin_order.py --slice truncated.odb``
+     - ``PIN_ORDER FAIL: openroad could not read build/checks/bad/truncated.odb (exit -6: terminate
+       called after throwing an instance of 'std::ios_base::failure[abi:cxx11]')``
 
 Physical checks
 ---------------

@@ -2,6 +2,8 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
+import json
 import os
 import re
 import signal
@@ -12,13 +14,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
-BUILD = ROOT / "build" / "timing_checks"
+BUILD = ROOT / "build" / "checks"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CHIP_RESULTS = ROOT / "build/flow/trk_chip/results/ihp-sg13g2/trk_chip/base"
 SLICE_RESULTS = ROOT / "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base"
+CHIP_SIGNOFF = ROOT / "build/signoff/trk_chip"
 SLICE_SIGNOFF = ROOT / "build/signoff/trk_slice"
-SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+SLICE_MODULE = "trk_slice"
 
 # LIBERTY PER CORNER
 # Standard cells, pads and both SRAMs. The slice comes from its netlist, never from its view.
@@ -51,21 +54,43 @@ NOTES = [
 ]
 
 
-def default_slice_spef():
-    if (SLICE_SIGNOFF / "parasitics").is_dir():
-        return str(SLICE_SIGNOFF / "parasitics" / "{corner}.spef")
-    return str(SLICE_RESULTS / "6_final.spef")
+def signoff_parasitics(database, run):
+    """The sign-off run's extracted SPEF pattern when that run judged this very database, else None."""
+    database = Path(database)
+    try:
+        inputs = json.loads((Path(run) / "report.json").read_text()).get("inputs", {})
+    except (OSError, ValueError):
+        return None
+    recorded = [digest for path, digest in inputs.items()
+                if path.endswith(".odb") and (ROOT / path).resolve() == database.resolve()]
+    if len(recorded) != 1 or not database.is_file():
+        return None
+    with open(database, "rb") as stream:
+        if hashlib.file_digest(stream, "sha256").hexdigest() != recorded[0]:
+            return None
+    return str(Path(run) / "parasitics" / "{corner}.spef")
+
+
+def default_spef(database, run):
+    """Sign-off's extraction of the database when it exists, else the flow's SPEF beside the database."""
+    found = signoff_parasitics(database, run) if str(database).endswith(".odb") else None
+    return found or str(Path(database).with_suffix(".spef"))
 
 
 def add_design_arguments(parser):
     parser.add_argument("--chip", default=str(CHIP_RESULTS / "6_final.odb"),
                         help="chip database (.odb) or netlist (.v)")
-    parser.add_argument("--chip-spef", default=str(CHIP_RESULTS / "6_final.spef"),
-                        help="chip SPEF, {corner} for one per corner, or 'estimate' from a placed database")
-    parser.add_argument("--slice", default=str(SLICE_RESULTS / "6_final.v"),
+    parser.add_argument("--chip-spef",
+                        help="chip SPEF, {corner} for one per corner, or 'estimate' from a placed database "
+                             "(default: the chip sign-off run's extraction of this database, else the SPEF beside it)")
+    parser.add_argument("--slice", default=str(SLICE_RESULTS / "6_final.odb"),
                         help="slice netlist (.v) or database (.odb)")
-    parser.add_argument("--slice-spef", default=default_slice_spef(),
-                        help="slice SPEF, {corner} for one per corner, or 'estimate' from a database")
+    parser.add_argument("--slice-spef",
+                        help="slice SPEF, {corner} for one per corner, or 'estimate' from a database "
+                             "(default: the slice sign-off run's extraction of this database, else the SPEF beside it)")
+    parser.add_argument("--chip-signoff", default=str(CHIP_SIGNOFF), help="chip sign-off run for the default SPEF")
+    parser.add_argument("--slice-signoff", default=str(SLICE_SIGNOFF), help="slice sign-off run for the default SPEF")
+    parser.add_argument("--slice-module", default=SLICE_MODULE)
     parser.add_argument("--sdc", default=str(ROOT / "constraints/trk_chip.sdc"))
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time, one thread each")
@@ -141,7 +166,7 @@ def resolve_design(args, folder):
     design = {"notes": []}
     for level in ("chip", "slice"):
         source = getattr(args, level)
-        spef = getattr(args, f"{level}_spef")
+        spef = getattr(args, f"{level}_spef") or default_spef(source, getattr(args, f"{level}_signoff"))
         estimate = spef == "estimate"
         if estimate and not source.endswith(".odb"):
             raise CheckFailed(f"{level}: parasitics can be estimated from a database only")
@@ -173,7 +198,7 @@ def session_env(design, args, mode, corner, extra):
     env.update(FLAT_LIBS=" ".join(map(str, corner_libs(corner))), FLAT_CHIP_NETLIST=str(design["chip_netlist"]),
                FLAT_SLICE_NETLIST=str(design["slice_netlist"]), FLAT_CHIP_SPEF=str(design[f"chip_spef_{corner}"]),
                FLAT_SLICE_SPEF=str(design[f"slice_spef_{corner}"]), FLAT_SDC=str(Path(args.sdc).resolve()),
-               FLAT_SLICES=" ".join(SLICES), FLAT_CORNER=corner, SIGNOFF_MODE=mode,
+               FLAT_SLICE_MODULE=args.slice_module, FLAT_CORNER=corner, SIGNOFF_MODE=mode,
                SIGNOFF_CORNER=corner_name(corner), SIGNOFF_ROLE=corner, FLAT_CLOCK_TREE_BUILT="1")
     env.update(extra)
     for path in corner_libs(corner):
@@ -223,16 +248,14 @@ def parse(text, fields):
 LOAD_FIELDS = {"slice": 4, "annotation": 2, "unannotated": 3, "annotation_text": 1, "end": 2}
 
 
-def check_load(records):
-    """Problems of the linked design, and the number of port nets without parasitics."""
+def check_load(records, module=SLICE_MODULE):
+    """Problems of the linked design, the number of port nets without parasitics and the slice instances."""
     problems = []
-    linked = {values[0]: values for values in records["slice"]}
-    for slice in SLICES:
-        if slice not in linked:
-            problems.append(f"{slice} not found")
-            continue
-        _, cell, hierarchical, children = linked[slice]
-        if cell != "trk_slice" or hierarchical != "1" or int(children) == 0:
+    slices = [values[0] for values in records["slice"]]
+    if not slices:
+        problems.append(f"no {module} instance in the chip netlist")
+    for slice, cell, hierarchical, children in records["slice"]:
+        if cell != module or hierarchical != "1" or int(children) == 0:
             problems.append(f"{slice} is not the slice netlist ({cell}, {children} cells)")
     if not records["annotation"]:
         problems.append("no parasitic annotation report")
@@ -242,7 +265,7 @@ def check_load(records):
     if loaded:
         problems.append(f"{len(loaded)} loaded nets without parasitics, first {loaded[0]}")
     ports = sum(1 for name, loads, port in records["unannotated"] if port == "1")
-    return problems, ports
+    return problems, ports, slices
 
 
 def finish(check, problems, shown=40):
@@ -265,9 +288,9 @@ def table(headers, rows):
     return "\n".join(lines)
 
 
-def region(name):
+def region(name, slices):
     head = name.split("/", 1)[0]
-    return head if "/" in name and head in SLICES else "top"
+    return head if "/" in name and head in slices else "top"
 
 
 # FLAT TIMING
@@ -312,7 +335,7 @@ def main():
         if [mode, corner] not in records["end"]:
             problems.append(f"{where}: report incomplete")
             continue
-        found, ports = check_load(records)
+        found, ports, slices = check_load(records, args.slice_module)
         problems += [f"{where}: {problem}" for problem in found]
         if ports:
             print(f"{where}: {ports} port nets without parasitics")
@@ -327,8 +350,8 @@ def main():
             problems += [f"{where}: no {side} report for {clock}" for clock in clocks if clock not in named]
             if not any(values[0] == side for values in records["path"]):
                 problems.append(f"{where}: no worst {side} paths")
-        if len(records["boundary"]) != 4 * len(SLICES):
-            problems.append(f"{where}: {len(records['boundary'])} boundary reports, not {4 * len(SLICES)}")
+        if len(records["boundary"]) != 4 * len(slices):
+            problems.append(f"{where}: {len(records['boundary'])} boundary reports, not {4 * len(slices)}")
 
         setup = {clock: values for side, clock, *values in records["group"] if side == "max"}
         hold = {clock: values for side, clock, *values in records["group"] if side == "min"}
@@ -354,7 +377,7 @@ def main():
                 problems.append(f"{where}: {slice} {direction} {kind} slack {slack} ns, {start} to {end}")
 
         for side, rank, slack, kind, start_clock, end_clock, start, end in records["path"]:
-            crossing = "yes" if region(start) != region(end) else ""
+            crossing = "yes" if region(start, slices) != region(end, slices) else ""
             paths.append([mode, corner, "setup" if side == "max" else "hold", rank, slack, kind,
                           f"{start_clock}>{end_clock}", start, end, crossing])
 

@@ -16,14 +16,17 @@ proc ns {seconds} {
   format %.4f [expr {$seconds * 1e9}]
 }
 
-foreach slice $::env(FLAT_SLICES) {
-  set cell [get_cells $slice]
+# Slices are found by their module, wherever the floorplan puts them.
+set slices {}
+foreach cell [get_cells * -filter "ref_name == $::env(FLAT_SLICE_MODULE)"] {
+  set slice [get_full_name $cell]
+  lappend slices $slice
   emit slice $slice [get_property $cell ref_name] [get_property $cell is_hierarchical] [llength [get_cells $slice/*]]
 }
 
 # PARASITICS
 read_spef $::env(FLAT_CHIP_SPEF)
-foreach slice $::env(FLAT_SLICES) {
+foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
@@ -147,7 +150,7 @@ foreach side {max min} {
 }
 
 # SLICE BOUNDARY
-foreach slice $::env(FLAT_SLICES) {
+foreach slice $slices {
   foreach direction {input output} {
     set pins [get_pins $slice/* -filter "direction == $direction"]
     foreach side {max min} {

@@ -254,6 +254,14 @@ def trace_chain(netlist, output, macro_chains):
             inversion ^= inner["inversion"]
             net = pins.get("scan_in", "")
             continue
+        # The scan_out gate passes the chain while scan_mode is high.
+        gate = re.fullmatch(r"sg13g2_(n?)and2_\d+", cell)
+        if gate and pin in ("X", "Y"):
+            others = [p for p in ("A", "B") if netlist.source(pins.get(p, ""))[::2] != ("scan_mode", None)]
+            if len(others) == 1:
+                net = pins.get(others[0], "")
+                inversion ^= bool(gate[1])
+                continue
         for pattern, input_pin, output_pin, inverts in THROUGH:
             if pattern.fullmatch(cell) and pin == output_pin:
                 net = pins.get(input_pin, "")
