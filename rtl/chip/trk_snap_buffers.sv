@@ -46,9 +46,11 @@ module trk_snap_buffers (
 
   // BUFFERS
   // A read crosses the die through one pipeline register in each direction, because buffers 0 and 1
-  // stand about 2 mm from the host transmitter. Every buffer has the same stages, so a word reaches
-  // read_data five core cycles after its read is issued, one cycle ahead of the host's load.
-  logic [3:0][47:0] pipe_data;
+  // stand about 2 mm from the host transmitter. The data stage is shared by the two buffers of each
+  // strip, south (0 and 3) and north (1 and 2), which halves the read bus that runs along the east
+  // strip to the host. A word reaches read_data five core cycles after its read is issued, one
+  // cycle ahead of the host's load.
+  logic [3:0][47:0] buffer_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
     logic        read_this;
@@ -56,8 +58,6 @@ module trk_snap_buffers (
     logic [7:0]  read_pipe_address;
     logic        read_request_enable;     // at the buffer's pins
     logic [7:0]  read_request_address;
-    logic [47:0] buffer_data;
-    logic [47:0] read_pipe_data;
 
     // Request stages
     assign read_this = read_enable && (read_address[9:8] == 2'(k));
@@ -89,15 +89,8 @@ module trk_snap_buffers (
       .read_enable  (read_request_enable),
       .address      (read_request_enable ? read_request_address : snap_addr[k]),
       .write_data   (snap_data[k]),
-      .read_data    (buffer_data)
+      .read_data    (buffer_data[k])
     );
-
-    // Data stage
-    always_ff @(posedge clk) begin
-      read_pipe_data <= buffer_data;
-    end
-
-    assign pipe_data[k] = read_pipe_data;
   end
 
   // READ SELECT
@@ -108,7 +101,18 @@ module trk_snap_buffers (
     read_select <= {read_select[3:0], read_address[9:8]};
   end
 
-  assign read_data = pipe_data[read_select[4]];
+  // Data stage, one register for each strip's pair of buffers
+  logic [47:0] read_pipe_south;
+  logic [47:0] read_pipe_north;
+  logic        north_selected;
+
+  always_ff @(posedge clk) begin
+    read_pipe_south <= (read_select[3] == 2'd3) ? buffer_data[3] : buffer_data[0];
+    read_pipe_north <= (read_select[3] == 2'd2) ? buffer_data[2] : buffer_data[1];
+  end
+
+  assign north_selected = read_select[4][0] ^ read_select[4][1];
+  assign read_data      = north_selected ? read_pipe_north : read_pipe_south;
 
   // BUFFER CONTENTS
   // A buffer is fresh for shot s when its last finished capture was s.
