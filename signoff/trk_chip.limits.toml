@@ -68,3 +68,8 @@ min = 20.0
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 540
+
+# Outline at 50% starting utilization of the top: 2783.04 x 3095.82 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8700000

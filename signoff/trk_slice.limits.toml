@@ -31,3 +31,8 @@ max = 530
 [[goal]]
 figure = "bench_max_events_per_kcycle"
 min = 500
+
+# Outline at 52% starting utilization: 954.24 x 971.46 um at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 935000
