@@ -73,19 +73,27 @@ signoff-chip:
 SLICE_FINAL = $(SLICE_RESULTS)/6_final
 CHIP_FINAL = $(CHIP_RESULTS)/6_final
 
-.PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks utilization channels \
-  power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
+.PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks lane-table pin-order utilization \
+  channels power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
 
 # Each check is a target of its own, so that make -k runs every one whatever the others find.
-timing-checks: flat-timing clock-checks
-physical-checks: utilization channels power-check tm2-spacing
+timing-checks: flat-timing clock-checks lane-table
+physical-checks: utilization channels power-check tm2-spacing pin-order
 scan-checks: xcheck scan-shift-slice scan-shift-chip
 
+# The timing checks take each level's parasitics from its sign-off run where that run read the
+# same database, and from the flow's own extraction otherwise.
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).odb
+	$(PYTHON) scripts/flat_timing.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
 
 clock-checks:
-	$(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --chip-spef $(CHIP_FINAL).spef --slice $(SLICE_FINAL).odb
+	$(PYTHON) scripts/clock_checks.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
+
+lane-table:
+	$(PYTHON) scripts/lane_table.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
+
+pin-order:
+	$(PYTHON) scripts/pin_order.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
 
 utilization:
 	$(PYTHON) scripts/utilization.py --slice-final $(SLICE_FINAL).odb --chip-final $(CHIP_FINAL).odb
@@ -114,7 +122,16 @@ own-checks: timing-checks physical-checks scan-checks
 
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets.
-ci: bench coverage mutants slice-gpl-check early checks
+ci: bench coverage mutants slice-gpl-check early checks chip-floorplan-check
+
+# The chip's floorplan database against its slice array, buffer and channel rules. With the
+# placed database, the channels' cells are judged too.
+.PHONY: chip-floorplan-check chip-place-check
+chip-floorplan-check: chip-floorplan
+	$(PYTHON) scripts/check_chip_floorplan.py $(CHIP_RESULTS)/2_floorplan.odb
+
+chip-place-check: chip-place
+	$(PYTHON) scripts/check_chip_floorplan.py $(CHIP_RESULTS)/2_floorplan.odb --placed $(CHIP_RESULTS)/3_place.odb
 
 # The slice is judged on its globally placed database, the chip on its netlist.
 SLICE_EARLY_DB = $(SLICE_RESULTS)/3_3_place_gp.odb

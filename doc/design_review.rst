@@ -175,3 +175,178 @@ Second review
        Configuration is taken once link 0 is aligned and the core domain is
        out of reset.
      - chip:reset_chip (packet after release, before the first shot)
+
+Closure review
+--------------
+
+The first full pass reached a layout and sign-off at both levels. Reading
+what landed gave findings F1 to F13, and a reading of the revised floorplan
+against the specification gave R15 to R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - Every slice stood R0 with inputs west and outputs east, so the middle
+       channel had to carry about 300 nets against about 175 tracks while
+       the slices block Metal1 to TopMetal1. Global route overflowed by
+       20,540.
+     - Every slice signal pin on the slice's west edge, instances R0, MX,
+       R180 and MY facing their pins outward, buffers beside their slices'
+       snapshot pins, channels of about 20 um closed to signals, and a read
+       pipeline across the die.
+     - scripts/check_chip_floorplan.py (CI), runs: Chip floorplan rebuild
+   * - F2
+     - high
+     - rst_n carried an input delay toward core_clk (removal -2.578 ns at
+       u_reset_sync), and the scan pins had functional budgets that the
+       function does not have.
+     - rst_n bounded to every synchronizer by a 7 ns max delay with no
+       removal check, held high in shift. Scan pins timed in shift only,
+       held by case analysis in func, scan_out gated low behind scan_mode.
+     - sign-off sdc, constrained and exceptions (runs: Chip floorplan
+       rebuild)
+   * - F3
+     - medium
+     - The port-skew rule failed the rx capture flops (0.906 to 1.403 ns),
+       which hang on their own spine, and 19 lanes missed hold by up to
+       0.097 ns at the fast corner.
+     - The 32 capture flops are listed under [[timing.offset]]. On the
+       revised floorplan's tree the rx lanes have at least 2.36 ns of setup
+       and 0.39 ns of hold at the slow corner; the extracted per-lane table
+       waits for a layout.
+     - sign-off clocks, make lane-table
+   * - F4
+     - medium
+     - The own skew check counted the divider's clock pin (4.039 ns).
+     - The sink set is stated in doc/checks.rst and excludes a generated
+       clock's source. The core trunk is built by hand to four strip taps.
+     - make clock-checks
+   * - F5
+     - medium
+     - Clock-pin slew 239.88 ps (slice) and 781.98 ps (chip) against
+       150 ps at typical.
+     - Leaf clusters of 8 within 50 um and leaf buffers of size 4 or more.
+     - sign-off clocks
+   * - F6
+     - medium
+     - The slice's flow read +0.227 ns where sign-off read -0.178 ns, the
+       track macro's A_DOUT drove 100.4 fF against 64 fF, and the slice
+       GDS had no fill.
+     - The flow's margins and read registers at the macro pins (runs: Slice
+       rebuild). Setup now passes at sign-off; slew and capacitance miss on
+       2 pins each, and the slice GDS has no fill yet.
+     - sign-off slack, electrical and drc of trk_slice
+   * - F7
+     - medium
+     - The chip's detailed route, antennas, DRC, LVS, electrical and slack
+       failed on the overflowing route. Four VDD Metal1 segments carried
+       1.258 mA/um against 1 mA/um.
+     - Follows from F1, then repairs after the tree and an ECO stage.
+     - sign-off of trk_chip, make power-check
+   * - F8
+     - medium
+     - Every chip gate-level run stopped at 4 ns on bank1_exclusive in
+       u_slice0.
+     - The testbench released the slices on the reset synchronizer's
+       power-up state; it now resets through the scan bypass. A stop in the
+       final netlist's scan shift window remains open.
+     - sign-off gatesim of trk_chip (not run again)
+   * - F9
+     - low
+     - The chains rewire each slice's scan_in, which equiv and rtl read as
+       a differing macro input.
+     - [[inserted]] holds u_slice*/scan_in at 0 for the comparison.
+     - sign-off equiv and rtl of trk_chip
+   * - F10
+     - low
+     - The slice's scan_mode port was unread and its comment wrong.
+     - The slice holds its SRAMs' enables inactive while scan_mode is high.
+     - sign-off bench and equiv of trk_slice
+   * - F11
+     - low
+     - The FIFO full flag is unused at chip level, pass telemetry leaves out
+       the FIFO wait, and the strict antenna deck was not run.
+     - Listed in the README with their reasons.
+     - README
+   * - F12
+     - medium
+     - The chip's first-pass layout was built with an older SDC.
+     - Every stage reruns on a change of its inputs' content, SDC included.
+     - flow/chip/chip.mk stamps
+   * - F13
+     - low
+     - Runs that decided something had no record.
+     - A record in runs/ for each.
+     - runs/index.rst
+   * - R15
+     - high
+     - With two buffers in each of the north and south strips the west strip
+       ran at 84% and the north strip at 98%.
+     - Configuration in the south strip, channels of about 20 um, each
+       strip sized from its own cells and nets.
+     - per-strip density after placement (west 59.9%, east 57.4%, south
+       50.8%, north 54.9%)
+   * - R16
+     - high
+     - The east strip's corners must carry 256 to 299 vertical nets in a
+       65 um strip.
+     - East strip of 99.36 um, the read buses halved by a shared data
+       register for each strip's pair of buffers, and TopMetal1 and
+       TopMetal2 opened to signals outside the channels.
+     - global route congestion at both east corners
+   * - R17
+     - low
+     - A mirrored slice puts its macros at MY or R180 on the die.
+     - The chip's floorplan check accepts the four slice orientations.
+     - scripts/check_chip_floorplan.py
+   * - R18
+     - high
+     - The slices' clock and reset pins face the hard-blocked column
+       channel at mid-height, out of reach of the tree builder's buffers.
+     - Three pockets left open in the column channel hold the trunk's own
+       buffers: beside each pair of slice clock pins and at the crossing.
+     - clock tree stage (runs: Chip floorplan rebuild)
+   * - R19
+     - high
+     - The builder cannot balance the top against the slices' 1.1 to 1.5 ns
+       of internal insertion, and it grouped the four snapshot buffers into
+       one cluster 1.9 mm across.
+     - The slices hang on the trunk ahead of the crossing, the top's sinks
+       below four strip taps. Macro clusters are held to 100 um.
+     - make clock-checks
+   * - R20
+     - medium
+     - The east strip's corner count left out slice 2's snapshot port and
+       used a 0.48 um pitch. About 291 nets meet 307 tracks after holdback.
+     - The east strip widened to 99.36 um from the west strip, TopMetal1
+       added. The byte-stream read bus is not built. The remaining overflow
+       lies inside the east pad cells and is not diagnosed.
+     - global route congestion at the east corners
+   * - R21
+     - medium
+     - The utilization counts the channels and row halos as free area. Over
+       legal rows the top reads about 61%.
+     - The plan's definition is kept, since the die-area goal was derived
+       from it. The row-based figure is given beside it.
+     - make utilization
+   * - R22
+     - low
+     - Rows were cut after the capture flops were fixed, so 16 rows ran on
+       under the slices.
+     - Rows are cut in the floorplan script, ahead of the capture flops,
+       with 2 um halos.
+     - scripts/check_chip_floorplan.py
+   * - R23
+     - low
+     - The chip was judged with a stand-in slice whose pins and obstructions
+       differ from the real slice.
+     - The chip's runs use the abstract of the placed slice.
+     - runs: Chip floorplan rebuild

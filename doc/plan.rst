@@ -492,28 +492,71 @@ Floorplan
 Chip
 ~~~~
 
-* Pads: links 0 and 1 on the west edge (link 0 south of link 1), links 2 and
-  3 on the north edge (link 2 west of link 3), the host link on the east edge
-  toward the south, core_clk, rst_n and scan on the south edge. Each link's
-  nine pads are contiguous with the clock pad in the middle, about 0.7 mm of
-  ring. Core and I/O supply pads stand on every edge.
-* Slices in a 2 x 2 array in the middle of the core: u_slice0 south-west,
-  u_slice1 north-west, u_slice2 north-east, u_slice3 south-east, with plain
-  routing channels of at most 40 um between them.
-* Receivers 0 and 1 in a strip along the west edge and 2 and 3 along the
-  north edge, each at its pads. The snapshot buffers (two rows of two, facing
-  each other) and the host transmitter in the south-east. Configuration, reset
-  and scan control along the south. The strips are sized so that the top's
-  own cells reach 50% utilization.
-* Utilization is standard-cell area after synthesis and scan insertion over
-  the core area less the macro and slice outlines.
-* At EVENT_FIFO_DEPTH 8 the top's cells take 411,571 um2 after scan
-  replacement. The south strip (321.3 um) is set by the two facing rows of
-  snapshot buffers, and an east strip of 39.84 um gives the slices' east-edge
-  outputs room for their buffers. The west and north strips then come to
-  54.72 and 52.92 um for 50.2% utilization: core 2042.88 x 2354.94 um, die
-  2783.04 x 3095.82 um. Because the receiver strips are this narrow, most of
-  the receivers' read-side logic sits in the south strip.
+* Pads: links 0 and 1 on the west edge (link 0 south of link 1, each centred
+  on its slice row), links 2 and 3 on the north edge (link 2 west of link 3),
+  the host link in the middle of the east edge, and core_clk, rst_n and scan
+  on the south edge with core_clk under the column channel. Each link's nine
+  pads are contiguous with the clock pad in the middle. Core and I/O supply
+  pads stand on every edge.
+* The slices form a 2 x 2 array: u_slice0 south-west R0, u_slice1 north-west
+  MX, u_slice2 north-east R180 and u_slice3 south-east MY. Every slice signal
+  pin is on the slice's west edge, so mirroring turns the pins of slices 0
+  and 1 toward the west strip and those of slices 2 and 3 toward the east
+  strip. Each slice's snapshot pins then lie at the corner nearest its
+  buffer, and all four clock pins face the column channel at mid-height of
+  their slices.
+* The channels are 20.16 um (column) and 18.90 um (row). Hard placement
+  blockages keep every cell out of them, and the global route closes the row
+  channel and keeps only a tenth of the column channel, which carries the
+  core_clk trunk and the slices' reset. No other signal crosses the array.
+* West strip: receivers 0 and 1 at their pads. North strip: buffers 1 and 2
+  above their slices with their pins up, and receivers 2 and 3 in the band
+  between them and the pads. East strip: the host transmitter at its pads and
+  the events of slices 2 and 3 on their way down from the north strip. South
+  strip: buffers 0 and 3 on the core's south edge with their pins up,
+  configuration between them, reset and scan control at the pads.
+* Each buffer is read through a request register and a data register on the
+  way, so no read path crosses the die in one cycle. Configuration, status
+  and the read buses of buffers 0 and 1 run from west to east through the
+  north and south strips.
+
+The strips are sized from their contents. Cell areas after scan replacement
+come from the floorplan database, with each unnamed gate counted to the unit
+of the register that it drives:
+
+==============================  ============  =================================
+Unit                            Area (um2)    Strip
+==============================  ============  =================================
+receivers 0 and 1               145,222       west
+receivers 2 and 3               141,139       north, spilling east
+snapshot buffers' logic         63,622        beside each buffer, and on the way
+host transmitter                43,988        east
+configuration                   35,031        south
+status registers and others     7,165         near the slices' status pins
+total (A)                       436,167
+==============================  ============  =================================
+
+* West strip, 70.08 um: the two receivers in 70.08 x 2320.92 um would give
+  89% on their own. About a quarter of each receiver (its core-side FIFO read
+  and event registers) is placed toward the south and north strips, and the
+  strip runs at 59.9% after placement.
+* East strip, 99.36 um: sized from its tracks. At its north end it carries
+  the events of slices 2 and 3 (2 x 43 nets), the north pair's read bus with
+  the requests (48 + 2 x 9 nets), slice 2's snapshot port (58) and a slice's
+  status (33), about 290 vertical nets. At 0.42 um pitch the strip has 236
+  Metal2 and 236 Metal4 tracks, 342 of them left after the global route holds
+  back 40% of Metal2 and 15% of Metal4, and TopMetal1 adds about 37 more. A
+  strip of 89.28 um ran at 95% there, and the wider one is taken from the
+  west strip at the same die.
+* South strip, 162.54 um (43 rows): a buffer (118.78 um) on the core edge and
+  a 43.76 um band under the slices for the buffers' pins and registers.
+  Configuration takes the 735.68 um between buffers 0 and 3.
+* North strip, 196.56 um (52 rows): two rows between the slices and the
+  buffers, a buffer, and a 70.2 um band up to the pads for receivers 2 and 3,
+  which also fill the 728 um between the buffers.
+* Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,127 um2, within
+  the goal of 8,700,000 um2). The free area is the core less four slices and
+  four buffers, 878,052 um2, so A gives 49.7% utilization.
 
 Slice
 ~~~~~
@@ -524,9 +567,11 @@ Slice
   height follows from the cell area after scan replacement: 327,817 um2 at
   52% plus the macros' 279,542 um2 gives 963.90 um (255 rows), for 51.95%
   utilization. The die is 954.24 x 971.46 um.
-* Event and configuration inputs are on the west edge, snapshot and status
-  outputs on the east edge, clock and reset midway up the east edge, and the
-  scan pins on the south edge beside the end of bank 1.
+* Every signal pin is on the west edge on Metal3: snapshot and status toward
+  the south end, events in the middle, configuration and scan toward the
+  north end. Only core_clk and rst_n are on the east edge, at mid-height, so
+  that all four mirrored instances at the top present them to the column
+  channel.
 * The band between bank 0 and the track macro holds bank 0's event datapath.
   The larger band between the track macro and bank 1 holds bank 1's datapath
   and the update pipeline.

@@ -31,6 +31,11 @@ chip, chains, first tree     4_cts        -1.798      -62.32    -0.795     n/a  
 chip, divider at root, tap   4_cts        -0.721      -2.11     -0.302     n/a       n/a    n/a
 chip, global route           5_1          -1.808      -49.05    -1.174     20,540    n/a    n/a
 chip, one detailed pass      6_final      -2.851      -161.8    -0.593     n/a       36,584 506,707
+chip, mirrored, ring tree    4_cts        -2.205      n/a       -3.121     n/a       n/a    n/a
+chip, mirrored, own trunk    4_cts        -2.387      -37.68    -0.554     n/a       n/a    n/a
+chip, corner buffers         5_1          -5.306      -249.2    +0.051     3,415     n/a    n/a
+chip, frame registers east   5_1          -2.394      -22.75    +0.080     5,359     n/a    n/a
+chip, east strip 99.36 um    5_1          -0.512      -6.80     +0.082     4,011     n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -47,6 +52,14 @@ Records
   route did not converge.
 * Chip scan, clock trees and routing: the chains, the receive spines, the host
   divider, the overflowing global route and the sign-off of the first pass.
+* Chip floorplan rebuild: the mirrored slices, the channel blockages and
+  pockets, the cells moved off the array, the corner buffers, the clock and
+  reset trunks and the global routes that still overflow. The slack of its
+  global-route rows is from the tree stage's judge (placement parasitics),
+  since the global route stopped on its overflow.
+* Slice rebuild: the slice with every signal pin on its west edge, the read
+  registers at the macro pins, the clock tree moved to its sinks, and its
+  sign-off.
 * Chip floorplan and chip placement: the pad ring, strip sizing, the
   placer's abort on the forwarded clock net and the placed timing. The chip's
   TNS includes -4.91 ns on the scan_out ports, which now have registers of

@@ -54,3 +54,55 @@ foreach k {0 1 2 3} edge {west west north north} {
     place_capture "rx_data$k\[$bit\]" $edge
   }
 }
+
+# HOST READ AND FRAME REGISTERS
+# The host loads each payload word from one of four read buses that arrive from both sides of the
+# array, and the frame start rule compares the shots of all four slices. Placed freely, these
+# registers sat at the middle of the die, over the slices, and were legalized at whichever channel
+# mouth was nearest, so their read buses and compare logic crossed the array and wound around it.
+# They are fixed in the east strip beside the host's pads, with room between them for the
+# resizer's larger flop (sg13g2_sdfrbpq_2 is 0.48 um wider). The per-slice counters and shot
+# copies stay free, near their slices.
+set host_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_host\.word|^u_snap\.read_select} $name]
+      || ([regexp {^u_snap\.} $name] && ![regexp {^u_snap\.(g_buffer|read_pipe|buffer_shot|skip_count|cfg_drop_count)} $name]
+          && [[$inst getMaster] isSequential])} {
+    lappend host_flops $inst
+  }
+}
+set slice_right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "trk_slice"} {
+    set slice_right [expr {max($slice_right, [[$inst getBBox] xMax])}]
+  }
+}
+set middle [expr {([[[$block findInst u_slice0] getBBox] yMax] + [[[$block findInst u_slice1] getBBox] yMin]) / 2}]
+set rows_east {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $slice_right && abs(([$box yMin] + [$box yMax]) / 2 - $middle) < 40 * [$box dy]} {
+    lappend rows_east $row
+  }
+}
+set rows_east [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows_east]
+set spacing [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set next 0
+foreach row $rows_east {
+  set box [$row getBBox]
+  set x [$box xMin]
+  while {$next < [llength $host_flops]} {
+    set inst [lindex $host_flops $next]
+    if {$x + [[$inst getMaster] getWidth] > [$box xMax]} break
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $spacing}]
+    incr next
+  }
+}
+if {$next < [llength $host_flops]} {
+  utl::error FLW 936 "only $next of [llength $host_flops] host registers found room in the east strip"
+}
+puts "Fixed $next host read and frame registers in the east strip"

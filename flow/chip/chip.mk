@@ -22,7 +22,7 @@ CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SLICE_VIEWS)/trk_slic
   $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
 CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/place_repair.tcl \
-  flow/chip/place_report.tcl
+  flow/chip/place_report.tcl flow/chip/array_keepout.tcl flow/chip/ring_buffers.tcl flow/chip/strip_density.tcl
 
 .PHONY: chip-synth chip-floorplan chip-place chip-clean FORCE
 chip-synth: $(CHIP_STAMPS)/synth.done
@@ -159,6 +159,17 @@ chip-place-judge: $(CHIP_STAMPS)/place.done
 	$(foreach corner,slow fast,SIGNOFF_MODE=func CHIP_CORNER=$(corner) CHIP_DB=$(CHIP_RESULTS)/3_place.odb \
 	  CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) CHIP_LIBS="$(CHIP_JUDGE_LIBS_$(corner))" \
 	  openroad -exit -no_init -no_splash -threads 2 flow/chip/place_judge.tcl > $(CHIP_WORK)/reports/3_judge_$(corner).rpt &&) true
+
+# The global route's picture shows its overflowing gcells, from the newer of the routed database
+# and the one that the flow leaves for inspection when the route stops on its overflow.
+CHIP_GRT_DB = $(firstword $(shell ls -t $(wildcard $(CHIP_RESULTS)/5_1_grt.odb $(CHIP_RESULTS)/5_1_grt-failed.odb) 2>/dev/null))
+.PHONY: chip-grt-image
+chip-grt-image:
+	test -n "$(CHIP_GRT_DB)"
+	CHIP_DB=$(CHIP_GRT_DB) OUT=$(CHIP_WORK)/reports/5_1_grt_instances.txt \
+	  openroad -exit -no_init -no_splash flow/chip/place_image.tcl > /dev/null
+	python3 flow/chip/place_image.py $(CHIP_WORK)/reports/5_1_grt_instances.txt doc/images/trk_chip_grt.png \
+	  $(CHIP_WORK)/reports/ihp-sg13g2/trk_chip/base/congestion.rpt
 
 chip-place-image: $(CHIP_STAMPS)/place.done
 	CHIP_DB=$(CHIP_RESULTS)/3_place.odb OUT=$(CHIP_WORK)/reports/3_place_instances.txt \

@@ -58,5 +58,257 @@ foreach k {0 1 2 3} {
   puts "link $k: 8 capture flops on [$capture_net getName], $moved pins on [$tree getName]"
 }
 
+# CORE CLOCK TRUNK
+# The top's registers lie in four strips around the slice array, and a tree built over that ring
+# put its branch points over the slices (5.1 ns of insertion once they were moved out). The trunk
+# is built here instead, up the column channel to its crossing with the row channel, where four
+# arms run to a tap in the middle of each strip at about equal length. The tree builder then works
+# on each tap's net within its strip. The slices hang on the trunk ahead of the crossing, since
+# each slice adds about 1.3 ns of its own insertion. The reset to the slices follows the trunk.
+proc place_fixed_cell {block master name x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return $inst
+    }
+  }
+  utl::error FLW 935 "no row for $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+proc drive {block driver loads net_name} {
+  set net [odb::dbNet_create $block $net_name]
+  [$driver findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
+set boxes [lmap inst $slices {$inst getBBox}]
+set array_left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+set array_right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+set array_bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+set array_top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+set column_left [[lindex $boxes 0] xMax]
+set column_right [[lindex $boxes 3] xMin]
+set crossing_y [expr {([[lindex $boxes 0] yMax] + [[lindex $boxes 1] yMin]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [ord::microns_to_dbu 2.4]
+set clock_pins [lmap inst $slices {$inst findITerm core_clk}]
+set reset_pins [lmap inst $slices {$inst findITerm rst_n}]
+set low_y [lindex [[lindex $clock_pins 0] getAvgXY] 2]
+set high_y [lindex [[lindex $clock_pins 1] getAvgXY] 2]
+set x0 [expr {$column_left + $margin}]
+set step [expr {[[[ord::get_db] findMaster sg13g2_buf_16] getWidth]}]
+
+# The reset synchronizer and its scan bypass move to the column channel's south mouth before the
+# registers are sorted by strip, so that they join the south strip's tree.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf* [[$inst getMaster] getName]]
+}
+
+set reset_root_net [[lindex $reset_pins 0] getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$reset_root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![is_buffer $driver]} break
+  set reset_root_net [[$driver findITerm A] getNet]
+}
+if {$driver eq ""} { utl::error FLW 937 "the slices' reset has no driver" }
+
+set mouth_x [expr {($column_left + $column_right) / 2 + 4 * $step}]
+set reset_cells {}
+set pending [list $driver]
+set depth 0
+while {[llength $pending] && $depth < 12} {
+  set next {}
+  foreach inst $pending {
+    if {$inst in $reset_cells} continue
+    lappend reset_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        set cell [$source getInst]
+        if {![$source isOutputSignal] || [[$cell getMaster] isPad] || [[$cell getMaster] isSequential]} continue
+        lappend next $cell
+      }
+    }
+  }
+  set pending $next
+  incr depth
+}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+foreach inst [lsort -unique $reset_cells] {
+  $inst setLocation $mouth_x [expr {$array_bottom - 4 * $row_height}]
+}
+
+# Sinks by strip
+set pad_net [[[$block findInst u_pad_core_clk.u_cell] findITerm p2c] getNet]
+set sinks [dict create west {} east {} south {} north {}]
+foreach iterm [$pad_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] in $slices} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$x < $array_left} {
+    dict lappend sinks west $iterm
+  } elseif {$x > $array_right} {
+    dict lappend sinks east $iterm
+  } elseif {$y < ($array_bottom + $array_top) / 2} {
+    dict lappend sinks south $iterm
+  } else {
+    dict lappend sinks north $iterm
+  }
+}
+
+# Trunk up the channel
+set mouth_y [expr {$array_bottom - 2 * $row_height}]
+set root [place_fixed_cell $block sg13g2_buf_16 core_clk_trunk_root [expr {($column_left + $column_right) / 2}] $mouth_y]
+[$root findITerm A] connect $pad_net
+set low_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_low $x0 [expr {$low_y - 2 * $row_height}]]
+set up_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_up $x0 [expr {$low_y - $row_height}]]
+set repeater [place_fixed_cell $block sg13g2_buf_16 core_clk_trunk_repeater $x0 $low_y]
+set trunk [drive $block $root {} core_clk_trunk]
+foreach inst [list $low_slices $up_slices $repeater] {
+  [$inst findITerm A] connect $trunk
+}
+set high_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_high $x0 $high_y]
+drive $block $low_slices [list [lindex $clock_pins 0] [lindex $clock_pins 3]] core_clk_slices_low
+drive $block $up_slices [list [$high_slices findITerm A]] core_clk_slices_up
+drive $block $high_slices [list [lindex $clock_pins 1] [lindex $clock_pins 2]] core_clk_slices_high
+
+# Crossing and arms
+set centre [place_fixed_cell $block sg13g2_buf_2 core_clk_centre [expr {$x0 + $step}] [expr {$crossing_y + $row_height}]]
+set arm_west [place_fixed_cell $block sg13g2_buf_16 core_clk_arm_west $x0 [expr {$crossing_y + $row_height}]]
+set arm_east [place_fixed_cell $block sg13g2_buf_16 core_clk_arm_east $x0 $crossing_y]
+set arm_south [place_fixed_cell $block sg13g2_buf_8 core_clk_arm_south $x0 [expr {$crossing_y - $row_height}]]
+set arm_north [place_fixed_cell $block sg13g2_buf_8 core_clk_arm_north [expr {$x0 + [[$arm_south getMaster] getWidth]}] [expr {$crossing_y - $row_height}]]
+drive $block $repeater [list [$centre findITerm A]] core_clk_crossing
+drive $block $centre [lmap inst [list $arm_west $arm_east $arm_south $arm_north] {$inst findITerm A}] core_clk_arms
+set gap [ord::microns_to_dbu 4.0]
+set taps [dict create \
+  west [list [expr {$array_left - $gap - $step}] $crossing_y $arm_west] \
+  east [list [expr {$array_right + $gap}] $crossing_y $arm_east] \
+  south [list [expr {($column_left + $column_right) / 2 - $step}] [expr {$array_bottom - 2 * $row_height}] $arm_south] \
+  north [list [expr {($column_left + $column_right) / 2}] [expr {$array_top + 2 * $row_height}] $arm_north]]
+dict for {strip where} $taps {
+  lassign $where x y arm
+  set tap [place_fixed_cell $block sg13g2_buf_16 core_clk_tap_$strip $x $y]
+  drive $block $arm [list [$tap findITerm A]] core_clk_arm_$strip
+  drive $block $tap [dict get $sinks $strip] core_clk_$strip
+  puts "core_clk_$strip: [llength [dict get $sinks $strip]] sinks"
+}
+
+# CORE RESET
+# The synchronized reset reaches every core register, around the whole ring of strips, within
+# one cycle. The placer's buffer tree for it wound around the array through the corner buffers
+# (recovery -8.6 ns), so it is rebuilt here like the clock: the synchronizer and its scan bypass
+# move to the column channel's south mouth, a root buffer there feeds a buffer for each strip,
+# the north strip's through the pockets, and the slices' pins hang on the pockets. Repair then
+# buffers each strip's net within its strip.
+set reset_sinks {}
+set reset_buffers {}
+set nets [list $reset_root_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend reset_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lappend reset_sinks $iterm
+    }
+  }
+}
+foreach iterm $reset_sinks {
+  $iterm disconnect
+}
+foreach inst $reset_buffers {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+}
+
+set reset_root [place_fixed_cell $block sg13g2_buf_16 core_reset_root $mouth_x [expr {$array_bottom - 2 * $row_height}]]
+[$reset_root findITerm A] connect $reset_root_net
+set reset_trunk [drive $block $reset_root {} core_reset_trunk]
+
+set reset_groups [dict create west {} east {} south {} north {} slices_low {} slices_high {}]
+foreach iterm $reset_sinks {
+  set inst [$iterm getInst]
+  if {$inst in [list [lindex $slices 0] [lindex $slices 3]]} {
+    dict lappend reset_groups slices_low $iterm
+    continue
+  }
+  if {$inst in [list [lindex $slices 1] [lindex $slices 2]]} {
+    dict lappend reset_groups slices_high $iterm
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$x < $array_left} {
+    dict lappend reset_groups west $iterm
+  } elseif {$x > $array_right} {
+    dict lappend reset_groups east $iterm
+  } elseif {$y < ($array_bottom + $array_top) / 2} {
+    dict lappend reset_groups south $iterm
+  } else {
+    dict lappend reset_groups north $iterm
+  }
+}
+
+set width_8 [[[ord::get_db] findMaster sg13g2_buf_8] getWidth]
+set low_reset [place_fixed_cell $block sg13g2_buf_8 slice_reset_low $x0 [expr {$low_y + $row_height}]]
+set low_repeater [place_fixed_cell $block sg13g2_buf_8 core_reset_repeater_low [expr {$x0 + $width_8}] [expr {$low_y + $row_height}]]
+set high_reset [place_fixed_cell $block sg13g2_buf_8 slice_reset_high $x0 [expr {$high_y - $row_height}]]
+set high_repeater [place_fixed_cell $block sg13g2_buf_8 core_reset_repeater_high [expr {$x0 + $width_8}] [expr {$high_y - $row_height}]]
+set reset_taps [dict create \
+  south [list [expr {$mouth_x + $step}] [expr {$array_bottom - 2 * $row_height}]] \
+  west [list [expr {$array_left - $gap - $step}] [expr {$array_bottom - 2 * $row_height}]] \
+  east [list [expr {$array_right + $gap}] [expr {$array_bottom - 2 * $row_height}]] \
+  north [list [expr {($column_left + $column_right) / 2 + 2 * $step}] [expr {$array_top + 2 * $row_height}]]]
+set trunk_loads [list [$low_reset findITerm A] [$low_repeater findITerm A]]
+dict for {strip where} $reset_taps {
+  set tap [place_fixed_cell $block sg13g2_buf_16 core_reset_tap_$strip {*}$where]
+  drive $block $tap [dict get $reset_groups $strip] core_reset_$strip
+  if {$strip eq "north"} {
+    set north_tap $tap
+  } else {
+    lappend trunk_loads [$tap findITerm A]
+  }
+}
+foreach iterm $trunk_loads {
+  $iterm connect $reset_trunk
+}
+drive $block $low_repeater [list [$high_reset findITerm A] [$high_repeater findITerm A]] core_reset_channel
+drive $block $high_repeater [list [$north_tap findITerm A]] core_reset_arm_north
+drive $block $low_reset [dict get $reset_groups slices_low] slice_reset_low
+drive $block $high_reset [dict get $reset_groups slices_high] slice_reset_high
+puts "core reset: [llength $reset_buffers] buffers removed, [llength $reset_sinks] sinks on five taps"
+
+# LEGALIZATION
+# The tree builder still puts some upper branch buffers over the slices. The legalizer after it
+# first moves every such cell to the strip beside the array.
+source [file join [file dirname [info script]] array_keepout.tcl]
+rename ::detailed_placement ::detailed_placement_in_rows
+proc ::detailed_placement {args} {
+  keep_out_of_array
+  ::detailed_placement_in_rows {*}$args
+}
+
 # The new buffers are legalized with the other cells after the tree is built.
 global_connect

@@ -34,11 +34,15 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_V
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The die, core and strip sizes are derived in flow/chip/floorplan.tcl.
-export CHIP_SOUTH_STRIP = 321.3
-export CHIP_EAST_STRIP = 39.84
-export DIE_AREA = 0 0 2783.04 3095.82
-export CORE_AREA = 370.08 370.44 2412.96 2725.38
+# Strips around the slice array and the channels inside it, derived in doc/plan.rst. The north
+# strip takes the rest of the core height.
+export CHIP_WEST_STRIP = 70.08
+export CHIP_EAST_STRIP = 99.36
+export CHIP_SOUTH_STRIP = 162.54
+export CHIP_CHANNEL_X = 20.16
+export CHIP_CHANNEL_Y = 18.9
+export DIE_AREA = 0 0 2838.24 3061.80
+export CORE_AREA = 370.08 370.44 2468.16 2691.36
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_replace.tcl
@@ -55,6 +59,7 @@ export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl
 # Chains are stitched after global placement, which the pad ring leaves as the first placement.
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(CHIP_FLOW)/array_keepout.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_report.tcl
 export CHIP_SETUP_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 0

@@ -120,7 +120,7 @@ set slice_width [expr {[$slice getWidth] / double($dbu)}]
 set slice_height [expr {[$slice getHeight] / double($dbu)}]
 set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
 set centre0 [expr {$core_bottom + $::env(CHIP_SOUTH_STRIP) + $slice_height / 2.0}]
-set centre1 [expr {$centre0 + $slice_height + 10 * [$site getHeight] / double($dbu)}]
+set centre1 [expr {$centre0 + $slice_height + $::env(CHIP_CHANNEL_Y)}]
 place_ends IO_WEST w
 place_run IO_WEST [expr {$centre0 - $link_length / 2.0}] [link_pads 0]
 place_run IO_WEST [expr {($centre0 + $centre1 - [run_length [io_supplies w]]) / 2.0}] [io_supplies w]
@@ -138,7 +138,7 @@ place_run IO_NORTH $io_start [io_supplies n]
 place_run IO_NORTH $link3_start [link_pads 3]
 
 # EAST EDGE, south to north
-# The host link sits toward the south, beside the snapshot buffers and the transmitter.
+# The host link is centred on the channel between the slice rows, halfway between the buffers.
 set host_pads {}
 foreach bit {0 1 2 3} {
   lappend host_pads [pad_of_port "tx_data\[$bit\]"]
@@ -148,19 +148,19 @@ foreach bit {4 5 6 7} {
   lappend host_pads [pad_of_port "tx_data\[$bit\]"]
 }
 place_ends IO_EAST e
-set next [expr {$row_start + 20.0 + [run_length [lindex [core_pairs e] 0]] + 10.0}]
-set next [place_run IO_EAST $next $host_pads]
+set host_centre [expr {$centre0 + $slice_height / 2.0 + $::env(CHIP_CHANNEL_Y) / 2.0}]
+set next [place_run IO_EAST [expr {$host_centre - [run_length $host_pads] / 2.0}] $host_pads]
 place_run IO_EAST [expr {$next + 10.0}] [io_supplies e]
 
 # SOUTH EDGE, west to east
-# core_clk sits in the middle of the edge, under the centre of the core.
+# core_clk sits under the channel between the slice columns, which carries its trunk.
 set scan_inputs {}
 set scan_outputs {}
 foreach bit {0 1 2 3} {
   lappend scan_inputs [pad_of_port "scan_in\[$bit\]"]
   lappend scan_outputs [pad_of_port "scan_out\[$bit\]"]
 }
-set middle [expr {$die_width / 2.0}]
+set middle [expr {$core_left + $::env(CHIP_WEST_STRIP) + $slice_width + $::env(CHIP_CHANNEL_X) / 2.0}]
 set west_group [concat $scan_inputs [list [pad_of_port scan_en] [pad_of_port scan_mode] [pad_of_port rst_n]] [supply_pads s IOVss]]
 set east_group [concat [supply_pads s IOVdd] $scan_outputs]
 place_ends IO_SOUTH s

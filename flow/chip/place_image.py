@@ -1,4 +1,4 @@
-import struct, sys, zlib
+import re, struct, sys, zlib
 import numpy as np
 
 width = 800
@@ -42,6 +42,18 @@ for kind, name, *box in lines[2:]:
 for kind, name, *box in lines[2:]:
     if kind == "CORE":
         fill([int(v) for v in box], module_colour(name))
+
+# GLOBAL ROUTE OVERFLOW
+# A third argument names the global router's congestion report, whose overflowing gcells are drawn
+# over the cells in white.
+if len(sys.argv) > 3:
+    pattern = re.compile(r"overflow:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+    report = open(sys.argv[3]).read()
+    gcells = pattern.findall(report)
+    if "violation type" in report and not gcells:
+        sys.exit(f"no gcell could be read from {sys.argv[3]}")
+    for overflow, x0, y0, x1, y1 in gcells:
+        fill([float(v) * 1000.0 for v in (x0, y0, x1, y1)], (255, 255, 255))
 
 rows = b"".join(b"\x00" + image[r].tobytes() for r in range(height))
 

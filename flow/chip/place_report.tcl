@@ -26,3 +26,7 @@ puts $out "tns slow [format %.3f [total_negative_slack -corner slow -max]]"
 close $out
 
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded > $::env(REPORTS_DIR)/3_chip_worst.rpt
+
+# STRIP DENSITY
+source [file join [file dirname [info script]] strip_density.tcl]
+strip_density $::env(REPORTS_DIR)/3_strip_density.rpt

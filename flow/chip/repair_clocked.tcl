@@ -144,7 +144,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
+# The reset tree was rebuilt with the clock trunk, one unbuffered net for each strip, which
+# repair_design buffers within its strip.
+repair_design
 repair_timing_helper
+source [file join [file dirname [info script]] array_keepout.tcl]
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,9 @@
 # flops, slice k's own chain, then the scan_out register in front of the pad. Chain 3 starts with
 # the falling-edge flop that drives tx_clk. Flops are ordered in a serpentine over bands of the
 # global placement.
+source [file join [file dirname [info script]] array_keepout.tcl]
+source [file join [file dirname [info script]] ring_buffers.tcl]
+
 set block [ord::get_db_block]
 set ::band_height [ord::microns_to_dbu 40.0]
 
@@ -188,7 +191,16 @@ foreach k {0 1 2 3} {
     $cell setPlacementStatus PLACED
   }
 
+  # The chain's last core flop feeds the slice's scan input, so it must not be the first stage of
+  # a synchronizer, whose metastable output would reach the slice in capture.
   set core_chain [serpentine [dict get $shares $k]]
+  set last [llength $core_chain]
+  while {$last > 0 && [string match *.meta* [[lindex $core_chain [expr {$last - 1}]] getName]]} {
+    incr last -1
+  }
+  if {$last == 0} { utl::error FLW 925 "chain $k has no core flop that may end it" }
+  set ending [lindex $core_chain [expr {$last - 1}]]
+  set core_chain [concat [lreplace $core_chain [expr {$last - 1}] [expr {$last - 1}]] [list $ending]]
   foreach inst $core_chain {
     connect_pin $inst SCD $previous
     connect_pin $inst SCE $scan_enable

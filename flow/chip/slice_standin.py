@@ -7,8 +7,8 @@ inputs = [("core_clk", 1), ("rst_n", 1), ("scan_en", 1), ("scan_mode", 1), ("sca
 outputs = [("scan_out", 1), ("evt_ready", 1), ("snap_valid", 1), ("snap_addr", 8), ("snap_data", 48), ("sts_ready", 1),
            ("sts_pass_done", 1), ("sts_pass_shot", 16), ("sts_pass_bad", 1), ("sts_pass_capture", 1),
            ("sts_pass_cycles", 10), ("sts_snap_skip", 1), ("sts_cfg_full", 1), ("sts_cfg_drop", 1)]
-width = 950.88
-height = 952.56
+width = 954.24
+height = 971.46
 
 
 def bits(ports):
@@ -28,14 +28,21 @@ def pin(name, direction, layer, rect):
                 "        RECT %.3f %.3f %.3f %.3f ;" % rect, "    END", f"  END {name}"])
 
 
-y = 300.24
-for name in bits(inputs):
-    pin(name, "INPUT", "Metal3", (0.0, y, 0.5, y + 0.3))
-    y += 4.8
-x = 150.12
-for name in bits(outputs):
-    pin(name, "OUTPUT", "Metal2", (x, 0.0, x + 0.3, 0.5))
-    x += 4.2
+# Signal pins on the west edge: snapshot and status to the south, events in the middle,
+# configuration and scan to the north. Clock and reset at mid-height on the east edge.
+directions = {name: "INPUT" for name in bits(inputs)}
+directions.update({name: "OUTPUT" for name in bits(outputs)})
+groups = [(60.0, ("snap_", "sts_")), (0.45 * height, ("evt_",)), (0.72 * height, ("cfg_", "scan_"))]
+for start, prefixes in groups:
+    y = start
+    for name in directions:
+        if name.startswith(prefixes):
+            pin(name, directions[name], "Metal3", (0.0, y, 0.72, y + 0.2))
+            y += 1.68
+y = 0.5 * height
+for name in ("core_clk", "rst_n"):
+    pin(name, "INPUT", "Metal3", (width - 0.72, y, width, y + 0.2))
+    y += 1.68
 
 # Supply pins on TopMetal1, upright, as the slice grid leaves them.
 for name, use, start in (("VDD", "POWER", 20.0), ("VSS", "GROUND", 57.8)):

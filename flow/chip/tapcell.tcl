@@ -1,3 +1,3 @@
 # ROWS
-# The kit has no tap or end cells. Rows stop short of the slices and the snapshot buffers.
-cut_rows -halo_width_x 6.0 -halo_width_y 6.0
+# The kit has no tap or end cells, and the rows are cut around the slices and buffers in
+# floorplan.tcl, ahead of the capture flops.

@@ -1,0 +1,147 @@
+Chip floorplan rebuild
+======================
+
+The first pass stood every slice R0 with inputs west and outputs east, and its
+global route overflowed by 20,540. The slice now has every signal pin on its
+west edge, the four instances stand R0, MX, R180 and MY, and the strips
+around the array are sized from their contents (doc/plan.rst, Floorplan).
+These runs took the new floorplan from placement to a global route. They used
+the slice's abstract from its placed database and then from its routed one,
+through ``make chip-grt`` with the slice views named on the command line.
+
+Placement
+---------
+
+Per-strip density after detailed placement (``flow/chip/strip_density.tcl``,
+in ``reports/3_strip_density.rpt``), from the run with the host's read and
+frame registers fixed in the east strip:
+
+==============  ======  ==========  =========  =======
+Region          Cells   Cells um2   Free um2   Density
+==============  ======  ==========  =========  =======
+west            5,682   108,634     186,045    58.4%
+east            6,642   119,241     207,212    57.5%
+south           5,086   89,288      171,781    52.0%
+north           7,348   131,874     237,394    55.6%
+column channel  0       0           39,550     0.0%
+row channel     0       0           36,451     0.0%
+==============  ======  ==========  =========  =======
+
+* With soft blockages over the channels the legalizer still put logic there
+  that connects across the array (the host's word register among it), and
+  the tree builder put 47 of its upper branch buffers in the column channel,
+  more than its rows could hold (DPL-0036). The channels are now hard
+  blocked.
+* Global placement then left 163 to 214 cells over the slices, out of the
+  legalizer's reach (DPL-0036 again). ``flow/chip/array_keepout.tcl`` moves
+  each such cell beside the array, to the side nearest the mean of its pins,
+  after global placement, before detailed placement and after the repairs on
+  the tree.
+* The host's word register and its select delay sat at the middle of the
+  die and were legalized at the channel mouths, so every read bus crossed
+  the array from north to south. They are fixed in the east strip beside the
+  host's pads (``flow/chip/capture.tcl``). So are the snapshot unit's frame
+  registers (pending and last shot, frame state, wait and guard counts),
+  whose compare logic was scattered over both mouths (core_clk setup -5.31
+  ns from ``u_snap.last_shot`` to ``u_snap.pending_shot``).
+* Rows were cut after the capture flops were fixed, and cut_rows keeps every
+  row that a fixed cell stands on, so 16 rows ran on under the slices. They
+  are now cut in the floorplan script, with 2 um halos.
+
+Clock tree
+----------
+
+* A tree over the whole ring of strips put its branch points over the slices.
+  Moved out, they gave 5.1 ns of insertion at the top's flops (func, slow,
+  ``reports/4_cts_judge_slow.rpt``), and core_clk setup read -2.205 ns.
+* ``flow/chip/clock_tree.tcl`` now builds the trunk: a root buffer at the
+  column channel's south mouth, a repeater beside the lower slice pins, a
+  centre buffer at the crossing and four arms to taps in the middle of each
+  strip. The slices' clock pins hang on the trunk ahead of the crossing, in
+  two pockets left open in the column channel's blockage, and their reset
+  follows the same pockets. The tree builder works on each strip tap's net.
+  Insertion at the top's flops came to about 3.7 ns at the slow corner.
+* The builder grouped the four snapshot buffers' clock pins into one macro
+  cluster 1.9 mm across. Macro clusters are now held to 100 um.
+* The synchronized core reset reaches 765 registers around the whole ring in
+  one cycle. The placer's buffer tree wound around the array through the
+  corner buffers, and the reset synchronizer stood in the north strip
+  (recovery -8.6 ns). The tree hook now moves the synchronizer and its scan
+  bypass to the column channel's south mouth, removes the placer's 133
+  reset buffers, and drives one net for each strip from a root buffer there,
+  the north strip's through the pockets. repair_design then buffers each
+  strip's net within the strip.
+
+Timing on the tree (func, placement parasitics, ``reports/4_cts_judge_*.rpt``):
+
+======================================  ==============  ================  ===========
+Run                                     core_clk setup  tx_clk_div setup  Worst hold
+======================================  ==============  ================  ===========
+tree over the whole ring                -2.205          +1.999            -3.121
+trunk and strip taps                    -2.387          -0.836            -0.554
+corner buffers, word fixed east         -5.306          -1.057            +0.051
+reset rebuilt, frame registers east     -2.073          -2.394            +0.080
+======================================  ==============  ================  ===========
+
+In the last run the core_clk figure is the recovery check at the host
+divider, which is clocked at the tree's root (0.7 ns against about 3.3 ns at
+the registers), and register paths read about -2.07 ns (a link's status
+counters through a corner buffer). TNS is -22.75 ns at the slow corner, and
+hold is met at both corners. tx_clk_div misses -2.39 ns from the status
+snapshot (``u_host.status``, in the south strip) to the CRC register beside
+the host. The rx lanes have 2.37 ns of setup and 0.38 ns of hold or more at
+the slow corner.
+
+Global route
+------------
+
+=========================================  ========  ==========================================
+Run                                        Overflow  Where
+=========================================  ========  ==========================================
+first pass, every slice R0                 20,540    middle channel, across the slices
+mirrored slices, Metal2 to Metal5          23,770    north to south across the array (word
+                                                     register at the channel mouths)
+word register fixed east, to TopMetal2     3,551     east strip, TopMetal2 and Metal5
+                                                     (30 iterations)
+=========================================  ========  ==========================================
+
+* A net whose sinks lie on the side of the array opposite its driver gets a
+  Steiner point over the slices, and the global router cannot move it out.
+  ``flow/chip/ring_buffers.tcl`` gives each such group of sinks a buffer at
+  the corner of its side nearest the driver. On the same tree database it
+  brought a five-iteration route from 14,182 to 4,673.
+* What remained lay along the east strip, where all four 48-bit read buses
+  ran to the host: about 320 vertical nets at mid-height against about 330
+  tracks. The data stage on the way is now shared by the two buffers of each
+  strip, which halves that bus.
+
+=========================================  ========  ==========================================
+Run (30 iterations unless noted)           Overflow  Where
+=========================================  ========  ==========================================
+corner buffers, pair registers             3,415     TopMetal2 2,384: the east pad row
+reset rebuilt, frame registers east        5,359     TopMetal2 2,497, Metal5 813: the east and
+                                                     south pad rows, over slice 3 at the host
+east strip 99.36 um, west 70.08 um          4,011     TopMetal2 2,822, Metal5 475: the east pad
+                                                     row
+same database, Metal2 to Metal5 only (15)  5,367     Metal3 3,561: the east pad row
+=========================================  ========  ==========================================
+
+The overflow of the last runs lies mostly inside the east pad cells
+(x 2518 to 2698 um), along the whole edge, on about 270 nets between the
+east strip and the south or north strip (for example ``net11256`` from
+(2370, 1513) to (1685, 512)). Widening the east strip by 10 um did not move
+it, and neither did closing the top metals, so the east strip's track count
+is not its cause. The cause is not diagnosed: the pads' obstructions as the
+global router sees them, and the core ring between the strip and the pads,
+are the next things to read.
+The picture of the global route is ``doc/images/trk_chip_grt.png`` (cells by
+unit, overflowing gcells in white). The route was not taken to a detailed
+route, so the chip has no new layout and no new sign-off run.
+
+Timing on the tree of the last run (func, slow): core_clk -0.512 ns, the
+recovery check at the host divider, tx_clk_div -0.258 ns, TNS -6.80 ns, hold
+met at both corners. Strip densities after placement: west 59.9%, east
+57.4%, south 50.8%, north 54.9%.
+
+Not done: a detailed route of the new floorplan, repairs at global route,
+and a sign-off of the chip on it.
