@@ -124,16 +124,23 @@ reset rebuilt, frame registers east        5,359     TopMetal2 2,497, Metal5 813
 east strip 99.36 um, west 70.08 um          4,011     TopMetal2 2,822, Metal5 475: the east pad
                                                      row
 same database, Metal2 to Metal5 only (15)  5,367     Metal3 3,561: the east pad row
+same database, outside the core closed     3,935     the east strip beside the host's fixed
+(15)                                                 registers and at both east corners
 =========================================  ========  ==========================================
 
 The overflow of the last runs lies mostly inside the east pad cells
 (x 2518 to 2698 um), along the whole edge, on about 270 nets between the
 east strip and the south or north strip (for example ``net11256`` from
 (2370, 1513) to (1685, 512)). Widening the east strip by 10 um did not move
-it, and neither did closing the top metals, so the east strip's track count
-is not its cause. The cause is not diagnosed: the pads' obstructions as the
-global router sees them, and the core ring between the strip and the pads,
-are the next things to read.
+it, and neither did closing the top metals. With every layer outside the
+core closed to the router (a probe on the same database, 15 iterations),
+3,935 overflow remains inside the east strip: beside the host's fixed read
+and frame registers, which fill the strip's width for about 200 um, and at
+its north-east and south-east corners. The east side has fewer tracks than
+its nets need, and the router had been taking the pad cells' own layers for
+the rest. The fixes that follow are a byte-stream read bus from a serializer
+at each buffer (about 12 nets for 48), and the fixed registers spread along
+the strip instead of across its width.
 The picture of the global route is ``doc/images/trk_chip_grt.png`` (cells by
 unit, overflowing gcells in white). The route was not taken to a detailed
 route, so the chip has no new layout and no new sign-off run.
