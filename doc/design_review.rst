@@ -292,8 +292,8 @@ against the specification gave R15 to R23.
        ran at 84% and the north strip at 98%.
      - Configuration in the south strip, channels of about 20 um, each
        strip sized from its own cells and nets.
-     - per-strip density after placement (west 59.9%, east 57.4%, south
-       50.8%, north 54.9%)
+     - per-strip density after placement (west 58.5%, east 57.9%, south
+       53.5%, north 53.9%)
    * - R16
      - high
      - The east strip's corners must carry 256 to 299 vertical nets in a

@@ -126,6 +126,8 @@ east strip 99.36 um, west 70.08 um          4,011     TopMetal2 2,822, Metal5 47
 same database, Metal2 to Metal5 only (15)  5,367     Metal3 3,561: the east pad row
 same database, outside the core closed     3,935     the east strip beside the host's fixed
 (15)                                                 registers and at both east corners
+fixed registers two to a row               1,572     TopMetal2 1,121, Metal5 314: the east pad
+                                                     row, less of it
 =========================================  ========  ==========================================
 
 The overflow of the last runs lies mostly inside the east pad cells
@@ -138,17 +140,29 @@ core closed to the router (a probe on the same database, 15 iterations),
 and frame registers, which fill the strip's width for about 200 um, and at
 its north-east and south-east corners. The east side has fewer tracks than
 its nets need, and the router had been taking the pad cells' own layers for
-the rest. The fixes that follow are a byte-stream read bus from a serializer
-at each buffer (about 12 nets for 48), and the fixed registers spread along
-the strip instead of across its width.
+the rest. The fixed registers now stand two to a row, along the strip
+instead of across its width, which brought the overflow to 1,572. The next
+fix is a byte-stream read bus from a serializer at each buffer (about 12
+nets for 48).
+
+That last run's timing on the tree is worse, though: core_clk setup -8.665
+ns at slow (-2.811 ns at fast), TNS -116.43 ns, tx_clk_div -2.067 ns, and
+tx_data output hold -0.081 ns. Its worst path is a link's status counter
+(``u_link1.u_core.stat_bad``) whose increment logic was placed over the
+array and moved to both sides of it, through two corner buffers of 1.75 ns
+each. The global placer ends with about 200 cells over the slices at its
+default overflow target, and moving them out afterwards splits such logic.
+A lower overflow target for the placer, or a fence per receiver, is the
+next step there.
 The picture of the global route is ``doc/images/trk_chip_grt.png`` (cells by
 unit, overflowing gcells in white). The route was not taken to a detailed
 route, so the chip has no new layout and no new sign-off run.
 
-Timing on the tree of the last run (func, slow): core_clk -0.512 ns, the
-recovery check at the host divider, tx_clk_div -0.258 ns, TNS -6.80 ns, hold
-met at both corners. Strip densities after placement: west 59.9%, east
-57.4%, south 50.8%, north 54.9%.
+Timing on the tree of the run with the wider east strip (func, slow):
+core_clk -0.512 ns, the recovery check at the host divider, tx_clk_div
+-0.258 ns, TNS -6.80 ns, hold met at both corners. Strip densities after
+placement in the last run: west 58.5%, east 57.9%, south 53.5%, north
+53.9%.
 
 Not done: a detailed route of the new floorplan, repairs at global route,
 and a sign-off of the chip on it.

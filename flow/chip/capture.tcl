@@ -60,9 +60,10 @@ foreach k {0 1 2 3} edge {west west north north} {
 # array, and the frame start rule compares the shots of all four slices. Placed freely, these
 # registers sat at the middle of the die, over the slices, and were legalized at whichever channel
 # mouth was nearest, so their read buses and compare logic crossed the array and wound around it.
-# They are fixed in the east strip beside the host's pads, with room between them for the
-# resizer's larger flop (sg13g2_sdfrbpq_2 is 0.48 um wider). The per-slice counters and shot
-# copies stay free, near their slices.
+# They are fixed in the east strip beside the host's pads, two to a row so that the strip keeps
+# room for the nets that pass along it, with room between them for the resizer's larger flop
+# (sg13g2_sdfrbpq_2 is 0.48 um wider). The per-slice counters and shot copies stay free, near
+# their slices.
 set host_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -82,7 +83,7 @@ set middle [expr {([[[$block findInst u_slice0] getBBox] yMax] + [[[$block findI
 set rows_east {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $slice_right && abs(([$box yMin] + [$box yMax]) / 2 - $middle) < 40 * [$box dy]} {
+  if {[$box xMin] >= $slice_right && abs(([$box yMin] + [$box yMax]) / 2 - $middle) < 70 * [$box dy]} {
     lappend rows_east $row
   }
 }
@@ -92,9 +93,11 @@ set next 0
 foreach row $rows_east {
   set box [$row getBBox]
   set x [$box xMin]
-  while {$next < [llength $host_flops]} {
+  set in_row 0
+  while {$next < [llength $host_flops] && $in_row < 2} {
     set inst [lindex $host_flops $next]
     if {$x + [[$inst getMaster] getWidth] > [$box xMax]} break
+    incr in_row
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
