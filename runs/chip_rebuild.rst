@@ -128,6 +128,8 @@ same database, outside the core closed     3,935     the east strip beside the h
 (15)                                                 registers and at both east corners
 fixed registers two to a row               1,572     TopMetal2 1,121, Metal5 314: the east pad
                                                      row, less of it
+placer's target overflow 0.03              1,602     TopMetal2 1,252, Metal5 255: the east pad
+                                                     row
 =========================================  ========  ==========================================
 
 The overflow of the last runs lies mostly inside the east pad cells
@@ -152,8 +154,12 @@ tx_data output hold -0.081 ns. Its worst path is a link's status counter
 array and moved to both sides of it, through two corner buffers of 1.75 ns
 each. The global placer ends with about 200 cells over the slices at its
 default overflow target, and moving them out afterwards splits such logic.
-A lower overflow target for the placer, or a fence per receiver, is the
-next step there.
+With the placer's target overflow lowered from 0.1 to 0.03, 23 cells were
+left over the slices instead of about 200. On the tree this run reads
+core_clk -4.282 ns at slow and -0.252 ns at fast, tx_clk_div -2.585 ns, TNS
+-53.33 ns, hold met at both corners; its worst register path is still the
+same status counter (-2.90 ns), through corner buffers that the repairs on
+the tree added. Fences per receiver are the next step there.
 The picture of the global route is ``doc/images/trk_chip_grt.png`` (cells by
 unit, overflowing gcells in white). The route was not taken to a detailed
 route, so the chip has no new layout and no new sign-off run.
@@ -161,8 +167,8 @@ route, so the chip has no new layout and no new sign-off run.
 Timing on the tree of the run with the wider east strip (func, slow):
 core_clk -0.512 ns, the recovery check at the host divider, tx_clk_div
 -0.258 ns, TNS -6.80 ns, hold met at both corners. Strip densities after
-placement in the last run: west 58.5%, east 57.9%, south 53.5%, north
-53.9%.
+placement in the last run: west 58.6%, east 57.8%, south 53.3%, north
+54.0%.
 
 Not done: a detailed route of the new floorplan, repairs at global route,
 and a sign-off of the chip on it.

@@ -37,6 +37,7 @@ chip, corner buffers         5_1          -5.306      -249.2    +0.051     3,415
 chip, frame registers east   5_1          -2.394      -22.75    +0.080     5,359     n/a    n/a
 chip, east strip 99.36 um    5_1          -0.512      -6.80     +0.082     4,011     n/a    n/a
 chip, fixed flops 2 a row    5_1          -8.665      -116.4    -0.081     1,572     n/a    n/a
+chip, placer overflow 0.03   5_1          -4.282      -53.33    +0.080     1,602     n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

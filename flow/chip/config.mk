@@ -53,6 +53,9 @@ export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# At the default target overflow of 0.1 the placer left about 200 cells over the slices, whose
+# logic was then split across the array when they were moved beside it.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl
