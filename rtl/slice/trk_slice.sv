@@ -6,8 +6,8 @@ module trk_slice (
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
+  input  logic        scan_mode,      // holds the SRAMs disabled
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_mode,      // used once the chain is stitched
   input  logic        scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        scan_out,
@@ -196,15 +196,24 @@ module trk_slice (
   );
 
   // MEMORIES
+  // A shift loads random values into the bank controller, so the macro enables are held low in
+  // scan mode to keep the track state and the banks from being written.
+  logic        bank0_access;
+  logic        track_access;
+  logic        bank1_access;
   logic [63:0] track_read_data;
   logic [63:0] bank0_read_data;
   logic [63:0] bank1_read_data;
+
+  assign bank0_access = bank0_enable & ~scan_mode;
+  assign track_access = track_enable & ~scan_mode;
+  assign bank1_access = bank1_enable & ~scan_mode;
 
   trk_sram_256x64 u_bank0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .mem_enable   (bank0_enable),
+    .mem_enable   (bank0_access),
     .write_enable (bank0_write),
     .read_enable  (bank0_read),
     .addr         (bank0_addr),
@@ -216,7 +225,7 @@ module trk_slice (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .mem_enable   (track_enable),
+    .mem_enable   (track_access),
     .write_enable (track_write),
     .read_enable  (track_read),
     .addr         (track_addr),
@@ -228,7 +237,7 @@ module trk_slice (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .mem_enable   (bank1_enable),
+    .mem_enable   (bank1_access),
     .write_enable (bank1_write),
     .read_enable  (bank1_read),
     .addr         (bank1_addr),
