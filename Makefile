@@ -53,7 +53,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-slice signoff-chip own-checks
 
 signoff:
-	$(MAKE) slice-views
+	$(MAKE) slice-eco-views
 	$(MAKE) chip-final chip-fill
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \

@@ -32,9 +32,8 @@ MACROS = {
 
 # die edge of each port group
 PIN_SIDES = [
-    (r"^(evt_.*|cfg_.*|snap_take)$", "west"),
-    (r"^(snap_valid|snap_addr.*|snap_data.*|sts_.*|core_clk|rst_n)$", "east"),
-    (r"^scan_.*$", "south"),
+    (r"^(evt_.*|cfg_.*|snap_.*|sts_.*|scan_.*)$", "west"),
+    (r"^(core_clk|rst_n)$", "east"),
 ]
 
 

@@ -3,8 +3,8 @@ design = "designs/trk_slice.json"
 
 [files]
 synth = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/1_2_yosys.v"
-odb = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.odb"
-gds = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/6_final.gds"
+odb = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/eco/6_final.odb"
+gds = "build/views/trk_slice/trk_slice.gds"
 
 # MODES
 [[mode]]
@@ -26,6 +26,11 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
 
+# LAYOUT
+# The GDS is the view that the chip takes, with the slice's own metal fill.
+[decks]
+density = true
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -35,11 +40,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 what = "constant_output"
 names = ["snap_data[0]", "snap_data[1]", "snap_data[2]", "snap_data[3]", "snap_data[4]", "snap_data[5]"]
 reason = "bits 5 to 0 of every snapshot word are zero by the word's format, so the slice drives them as constants"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the slice's chain shifts on scan_en alone and the slice has no reset synchronizer or clock mux, so scan_mode, which the slice interface carries, is read by nothing inside it"
 
 # SCAN
 [[inserted]]

@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # THREADS
-export NUM_CORES = 4
+# Runs repeat exactly only at a fixed thread count.
+export NUM_CORES = 6
 
 include $(SLICE_FLOW_DIR)/sources.mk
 export VERILOG_FILES = $(SLICE_RTL_FILES)
@@ -22,6 +23,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Wire estimates at sign-off's capacitance scale for each corner
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/corner_rc.tcl
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -47,8 +50,9 @@ export TAPCELL_TCL = $(SLICE_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/read_registers.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -58,6 +62,10 @@ export POST_RESIZE_TCL = $(SLICE_FLOW_DIR)/repair_placed.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
+# Every repair_design of the flow overfixes by these percentages, since nets that detour through
+# the channels beside the track macro come out longer from detailed routing than any estimate.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 
 # CLOCK TREE, ROUTING AND VIEWS

@@ -15,7 +15,7 @@ SLICE_ECO_ORFS = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) \
 SLICE_ECO_INPUTS = $(SLICE_ECO_SOURCE) $(SLICE_BACKEND_SETTINGS) $(SLICE_FLOW_DIR)/eco.tcl \
   $(SLICE_FLOW_DIR)/eco.mk $(wildcard $(SLICE_ECO_SPEF_DIR)/*.spef)
 
-.PHONY: slice-eco
+.PHONY: slice-eco slice-eco-views
 
 # EDITS AND ROUTE
 $(SLICE_ECO_STAMPS)/eco.hash: $(SLICE_STAMPS)/route.done FORCE
@@ -34,3 +34,19 @@ $(SLICE_ECO_STAMPS)/final.done: $(SLICE_ECO_STAMPS)/route.done
 	touch $@
 
 slice-eco: $(SLICE_ECO_STAMPS)/final.done
+
+# METAL FILL AND VIEWS
+# The same fill and views as the base variant's, written over the base views, so that the chip
+# takes the edited slice.
+$(SLICE_ECO_STAMPS)/views.done: $(SLICE_ECO_STAMPS)/final.done $(SLICE_FILL_SCRIPT) $(SLICE_FLOW_DIR)/write_views.tcl
+	klayout -b -r $(SLICE_FILL_SCRIPT) -rd input=$(SLICE_ECO_RESULTS)/6_final.gds \
+	  -rd output=$(SLICE_ECO_RESULTS)/6_final_filled.part.gds -rd layers=$(SLICE_FILL_LAYERS) \
+	  > $(SLICE_WORK)/logs/ihp-sg13g2/trk_slice/$(SLICE_ECO_VARIANT)/6_3_metal_fill.log 2>&1
+	mv $(SLICE_ECO_RESULTS)/6_final_filled.part.gds $(SLICE_ECO_RESULTS)/6_final_filled.gds
+	@mkdir -p $(SLICE_VIEW_DIR)
+	$(foreach view,$(SLICE_VIEWS),$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/write_views.tcl \
+	  RUN_LOG_NAME_STEM=7_view_$(view) SLICE_VIEW=$(view) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) &&) true
+	cp $(SLICE_ECO_RESULTS)/6_final_filled.gds $(SLICE_VIEW_DIR)/trk_slice.gds
+	touch $@
+
+slice-eco-views: $(SLICE_ECO_STAMPS)/views.done

@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # PARASITICS
 # Nets keep the extracted values of the routed database until an edit touches them. The
 # placement estimate comes first, so that the resizer estimates each net it changes afresh.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set spef_files {}
 foreach corner $::env(CORNERS) {
@@ -25,9 +25,7 @@ if {[llength $spef_files] == [llength $::env(CORNERS)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_eco_source.spef
-  }
+  read_corner_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
@@ -94,7 +92,25 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
+# MACRO PIN ROWS
+# The rows beside each macro's pin edge carry its read registers and the wires into the pins, where
+# the base route is densest. They are blocked while new cells are legalized.
+set pin_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set depth [ord::microns_to_dbu 20.0]
+  if {[$inst getOrient] eq "R0"} {
+    lappend pin_rows [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  } else {
+    lappend pin_rows [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  }
+}
+
 log_cmd remove_fillers
+# The incremental route holds back the same share of each layer as the flow's global route. The
+# channels beside the track macro overflow without it.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -start_incremental
 
 # CLOCK LEAVES
@@ -153,18 +169,25 @@ foreach pin [concat [violators -max_slew] [violators -max_capacitance]] {
   set net [get_nets -of_objects [get_pins $pin]]
   if {[dict exists $driven [get_full_name $net]]} continue
   dict set driven [get_full_name $net] 1
-  log_cmd insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] \
-    -buffer_name eco_drvbuf_$index -net_name eco_drvnet_$index
+  if {[catch {insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] \
+         -buffer_name eco_drvbuf_$index -net_name eco_drvnet_$index} message]} {
+    utl::warn FLW 932 "no buffer on [get_full_name $net]: $message"
+    continue
+  }
   incr index
 }
 puts "ECO buffered $index drivers"
 
 # SETUP AND HOLD
-log_cmd repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 report_state edited
 
 # PLACEMENT
+foreach box $pin_rows {
+  odb::dbBlockage_create $block {*}$box
+}
+
 # Unchanged cells are locked, so that only new and resized cells are legalized.
 set moving {}
 foreach inst [$block getInsts] {
@@ -182,6 +205,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus [lindex [dict get $before_place $name] 3]
   }
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 global_connect
@@ -218,7 +244,8 @@ puts "ECO nets to route: [dict size $dirty], wires destroyed: $destroyed"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+# The markers are written every other pass, so that a route that stalls shows where.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -drc_report_iter_step 2 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1

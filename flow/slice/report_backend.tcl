@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SLICE_REPORT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set stage [file rootname $::env(SLICE_REPORT_ODB)]
 
 # PARASITICS
@@ -14,9 +14,7 @@ if {[string match 4_* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/$stage.spef
-  foreach scene {slow fast} {
-    read_spef -corner $scene $::env(OBJECTS_DIR)/$stage.spef
-  }
+  read_corner_spef $::env(OBJECTS_DIR)/$stage.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
@@ -47,6 +45,25 @@ report_checks -scenes slow -path_delay min -group_path_count 3 -endpoint_path_co
 foreach scene {slow fast} {
   report_clock_latency -scenes $scene -digits 3
   report_clock_skew -scenes $scene -digits 3
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 150 ps at the typical corner.
+if {"typ" in $::env(CORNERS)} {
+  set scene [list [sta::find_scene typ]]
+  set worst 0.0
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 6])}]
+      }
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 0.150} { incr over }
+  }
+  puts [format "Clock pin slew at typ: worst %.1f ps, %d pins over 150 ps" [expr {$worst * 1e3}] $over]
 }
 
 # CELLS

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(SLICE_REPORT_ODB)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set strict [expr {[info exists ::env(SLICE_STRICT)] && $::env(SLICE_STRICT)}]
 set global_placement [string match *_gp.odb $::env(SLICE_REPORT_ODB)]

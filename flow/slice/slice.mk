@@ -11,12 +11,13 @@ SLICE_STAMPS = $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
              WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT)
 
-SLICE_SETTINGS = $(SLICE_FLOW_DIR)/config.mk $(SLICE_FLOW_DIR)/sources.mk $(SLICE_ROOT)/constraints/trk_slice.sdc
+SLICE_SETTINGS = $(SLICE_FLOW_DIR)/config.mk $(SLICE_FLOW_DIR)/sources.mk $(SLICE_FLOW_DIR)/corner_rc.tcl \
+  $(SLICE_ROOT)/constraints/trk_slice.sdc
 SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) $(SLICE_SETTINGS)
 SLICE_FLOORPLAN_INPUTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) \
   $(addprefix $(SLICE_FLOW_DIR)/,size_core.tcl tracks.tcl scan_replace.tcl macros.tcl rows.tcl pdn.tcl)
 SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan.hash $(SLICE_SETTINGS) \
-  $(addprefix $(SLICE_FLOW_DIR)/,scan_stitch.tcl pins.tcl connect_supplies.tcl repair_placed.tcl)
+  $(addprefix $(SLICE_FLOW_DIR)/,read_registers.tcl scan_stitch.tcl pins.tcl connect_supplies.tcl repair_placed.tcl)
 
 # $(1) stamp, $(2) inputs: the names and contents of the inputs, hashed together
 define slice_hash
@@ -25,7 +26,7 @@ define slice_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-fill slice-views \
   slice-gpl-check slice-check-floorplan FORCE
 
 # SYNTHESIS
@@ -67,7 +68,8 @@ slice-place: $(SLICE_STAMPS)/place.done
 
 # CLOCK TREE
 SLICE_BACKEND_SETTINGS = $(SLICE_SETTINGS) $(SLICE_FLOW_DIR)/backend.mk
-SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_backend.tcl
+# The report loads the typical corner as well, where sign-off judges the clock pins' slew.
+SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_backend.tcl CORNERS="slow typ fast"
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_BACKEND_SETTINGS) \
   $(addprefix $(SLICE_FLOW_DIR)/,repair_clocked.tcl)
 
@@ -111,17 +113,37 @@ $(SLICE_STAMPS)/final.done: $(SLICE_STAMPS)/route.done
 
 slice-final: $(SLICE_STAMPS)/final.done
 
+# METAL FILL
+# The chip fills around the slices but never inside them, so the slice's GDS carries its own fill
+# on Metal1 to Metal5, from the chip's script. TopMetal1 stays as the grid draws it.
+SLICE_FILL_SCRIPT = $(SLICE_ROOT)/flow/chip/fill.py
+SLICE_FILL_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5
+SLICE_FILLED_GDS = $(SLICE_RESULTS)/6_final_filled.gds
+SLICE_FILL_INPUTS = $(SLICE_RESULTS)/6_final.gds $(SLICE_FILL_SCRIPT) $(SLICE_FLOW_DIR)/slice.mk
+
+$(SLICE_STAMPS)/fill.hash: $(SLICE_STAMPS)/final.done FORCE
+	$(call slice_hash,$@,$(SLICE_FILL_INPUTS))
+
+$(SLICE_STAMPS)/fill.done: $(SLICE_STAMPS)/fill.hash
+	klayout -b -r $(SLICE_FILL_SCRIPT) -rd input=$(SLICE_RESULTS)/6_final.gds \
+	  -rd output=$(SLICE_RESULTS)/6_final_filled.part.gds -rd layers=$(SLICE_FILL_LAYERS) \
+	  > $(SLICE_LOGS)/6_3_metal_fill.log 2>&1
+	mv $(SLICE_RESULTS)/6_final_filled.part.gds $(SLICE_FILLED_GDS)
+	touch $@
+
+slice-fill: $(SLICE_STAMPS)/fill.done
+
 # VIEWS
 # Each view is written in a session of its own, so that every Liberty file has only its own
 # corner loaded.
 SLICE_VIEW_DIR = $(SLICE_ROOT)/build/views/trk_slice
 SLICE_VIEWS = lef slow typ fast
 
-$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/final.done $(SLICE_FLOW_DIR)/write_views.tcl
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/fill.done $(SLICE_FLOW_DIR)/write_views.tcl
 	@mkdir -p $(SLICE_VIEW_DIR)
 	$(foreach view,$(SLICE_VIEWS),$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/write_views.tcl \
 	  RUN_LOG_NAME_STEM=7_view_$(view) SLICE_VIEW=$(view) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) &&) true
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEW_DIR)/trk_slice.gds
+	cp $(SLICE_FILLED_GDS) $(SLICE_VIEW_DIR)/trk_slice.gds
 	touch $@
 
 slice-views: $(SLICE_STAMPS)/views.done

@@ -9,11 +9,14 @@ if {$view eq "lef"} {
 }
 
 # ONE CORNER
+# The corner is named after the view, so that the SPEF is read at its capacitance scale.
+set ::env(CORNERS) $view
+define_corners $view
 foreach lib $::env([string toupper $view]_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner $view $lib
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(LAYER_PARASITICS_FILE)
+read_corner_spef $::env(RESULTS_DIR)/6_final.spef
 
 # CONSTRAINTS
 # The model would count a driving cell into every input arc, the clock's too, so the SDC's

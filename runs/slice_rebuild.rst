@@ -1,0 +1,256 @@
+Slice rebuild
+=============
+
+The chip now places its four slices R0 (south-west), MX (north-west), R180 (north-east) and
+MY (south-east), so that the west edge of every copy faces its own outer strip. We rebuilt the
+slice from synthesis for that pin plan, with one RTL change, and changed the flow where the
+last sign-off found its misses. The die (954.24 x 971.46 um) and the macro stack are unchanged.
+
+Pins
+----
+
+Every signal pin is on the west edge, on Metal3, at the flow's minimum distance of two tracks
+(0.84 um). Only the clock and reset are on the east edge, which faces the channel between the
+slices.
+
+==============================  =====  ======  ===================
+Group                           Pins   Edge    y (um)
+==============================  =====  ======  ===================
+snapshot and status             91     west    273.84 to 349.44
+events                          42     west    422.52 to 456.96
+configuration and scan          25     west    730.80 to 750.96
+``core_clk``, ``rst_n``         2      east    481.32, 482.16
+==============================  =====  ======  ===================
+
+Half the die height is 485.73 um. The configuration and scan pins were first placed beside the
+track macro (625 to 646 um), in the west channel, where global routing then overflowed. They
+moved into the upper band, and global routing now holds back less (see below). ``scripts/check_floorplan.py`` holds the
+placed slice to these sides.
+
+Scan mode and the SRAM enables
+------------------------------
+
+``scan_mode`` was an unread input of the slice. A shift loads random values into the bank
+controller, and the macro enables follow them, so a shift could write random words into the
+track state and the banks. The chip enable of each macro (``A_MEN``) is now the controller's
+enable gated by ``~scan_mode``, one AND gate per macro. Writes and reads are both held off in
+scan mode. ``verilator --lint-only -Wall`` reports only TIMESCALEMOD, which the kit's cell
+models bring in, and Yosys elaborates the slice with ``read_slang`` without a warning. The bench
+and the equivalence of RTL and netlist pass (``--only lock,design,bench,equiv``, 4 of 4). The
+``[[allow]]`` entry for the unread input is gone from ``signoff/trk_slice.toml``, and
+``structure`` passes without it.
+
+Setup gap between flow and sign-off
+-----------------------------------
+
+On the same layout the flow read +0.227 ns of setup and sign-off -0.178 ns. Both sessions
+extract with the same rules and read the same SDC, derates and Liberty files. The SPEF bodies
+are identical, and only the capacitance unit differs: sign-off scales every capacitance by 1.12
+at the slow corner and by 0.88 at the fast one. We read the old ``6_final.odb`` twice in one
+session with the flow's extraction:
+
+.. code-block:: text
+
+   SPEF                            *C_UNIT    worst slack max
+   flow 6_final.spef               1 PF       0.227
+   sign-off slow_1p08V_125C.spef   1.12 PF    -0.178
+
+   u_evt0.update_ts[7]$_DFFE_PP_/Q   268 fF -> 298 fF, 1.276 ns -> 1.382 ns
+   _30876_/Y (sg13g2_inv_1)          214 fF -> 238 fF, 1.756 ns -> 1.944 ns
+
+The whole gap is that scale. The flow now uses it too (``flow/slice/corner_rc.tcl``, set as
+``LAYER_PARASITICS_FILE``). The platform's wire values are set once for each corner at 1.12
+(slow), 1.0 (typical) and 0.88 (fast), so placement, tree and global-route repairs see the
+sign-off loads. An extracted SPEF is read for each corner as a copy whose ``*C_UNIT`` carries
+the scale. The final report, the ECO session and the timing views read it that way.
+
+Read registers
+--------------
+
+The track macro's ``A_DOUT[32]`` drove 100.4 fF against its 64 fF limit, since its read
+register stood far from the pin. ``flow/slice/read_registers.tcl`` now places the register
+that each ``A_DOUT`` pin drives in the two rows just outside the halo, centred on the pin, and
+holds it FIRM through global placement. The pins are 11.24 um apart and the register is 16.8 um
+wide, so neighbours alternate between the rows. The scan chain is stitched after that, so it
+takes the registers in order. ``connect_supplies.tcl`` releases them before legalization.
+
+We tried leaving bank 0's registers to the placer, because its fixed registers draw part of the
+update pipeline into the upper band. The placer then put half of them below the track macro,
+and global routing overflowed by 801 over the macro. All three macros keep their registers at
+the pins.
+
+Repairs overfix by 20% (``CAP_MARGIN`` and ``SLEW_MARGIN``), since nothing repairs after
+detailed routing.
+
+Clock tree
+----------
+
+The 55 clock pins over 150 ps at the typical corner all hung on 13 nets whose buffer stood on
+the far side of the track macro from its registers (for example ``clkbuf_5_17_0_u_evt0.data_clk``
+at y = 563 um driving registers at 805 to 816 um). Branch points of the tree fall over the
+macro and are legalized beside it. ``flow/slice/repair_clocked.tcl`` now handles every clock net
+right after the tree is built. Points are sorted into bands by the macros below them, and a pin
+in the channels beside the macros counts for every band. A clock buffer whose sinks all lie
+across a macro moves to their centroid. Otherwise the far sinks get an ``sg13g2_buf_8`` at their
+centroid. The leaf clusters stay at 8 sinks, which is the kit's fanout limit.
+
+Metal fill
+----------
+
+A make stage after the final GDS (``slice-fill``) fills Metal1 to Metal5 with the chip's script,
+``flow/chip/fill.py -rd layers=Metal1,Metal2,Metal3,Metal4,Metal5``, into
+``6_final_filled.gds``. TopMetal1 keeps the grid's straps. The views stage copies that file to
+``build/views/trk_slice/trk_slice.gds``, and sign-off now reads it with the kit's density rules
+(``[decks] density = true``). The fill takes about half a minute. The figures below are from
+the kit's density deck on the base variant's filled GDS.
+
+===========  ================  ==============  =========
+Layer        Fill, % of die    Global density  Minimum
+===========  ================  ==============  =========
+Metal1       2.60              33.96%          35%
+Metal2       5.66              26.10%          35%
+Metal3       5.12              29.69%          35%
+Metal4       24.69             41.96%          35%
+Metal5       29.10             46.27%          35%
+TopMetal1    none              8.70%           25%
+===========  ================  ==============  =========
+
+Metal1 and Metal3 to Metal5 meet the 25% minimum in every 800 um window. Metal2 misses it in three
+windows (23.91 to 24.61%), since the script keeps Metal2 fill 0.6 um from other Metal2, against
+the 0.42 um of MFil.c. A copy of the script with 0.42 um on Metal2 alone, run on this GDS, lifted
+Metal2 to 29.40% and cleared all three windows. The global minimums (M1.j, M2.j, M3.j, TM1.c,
+TM2.c) are rules for a whole die. The slice alone cannot meet them, because its TopMetal1 is only
+the grid and it has no TopMetal2.
+
+Placement, tree and routes
+--------------------------
+
+The first full run fixed the read registers of all three macros and held back 10% of each
+layer in global routing. The update pipeline then straddled the track macro. Global routing
+estimated -3.36 ns before repair (``u_track.read_data[32]`` to ``u_kalman.s1_state[50]``, four
+nets of 104 to 228 fF across the band, each estimated at 40 to 68 fF in placement), the repair
+added 256 buffers, and the incremental route overflowed by one track in two gcells of the west
+channel. With the configuration and scan pins moved above the track macro and 5% held back
+(``route_layers.tcl``), global routing had no overflow, and its repair took setup from -1.933 ns
+to +0.161 ns with 166 buffers.
+
+.. code-block:: text
+
+   Total           694904        155596           22.39%             0 /  0 /  0
+   [INFO RSZ-0094] Found 218 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 166 buffers.
+   [INFO DRT-0199]   Number of violations = 14077.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 26 antenna violations.
+   [INFO ANT-0002] Found 5 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 36:50.85[h:]min:sec. CPU time: user 8852.11 sys 43.69 (402%).
+
+The detailed route converged in six passes and two rounds of diodes (86 antenna cells in all),
+in 37 minutes on 6 threads. Every figure below is from ``report_backend.tcl`` at sign-off's
+capacitance scale.
+
+=================================  ===========  ===========  ===========  ====================
+Stage                              Setup slow   Hold slow    Hold fast    Clock pins at typ
+=================================  ===========  ===========  ===========  ====================
+detailed placement, ideal clocks   +0.611 ns    +0.010 ns    -0.002 ns    n/a
+clock tree, repaired               +0.429 ns    +0.254 ns    +0.101 ns    56.2 ps, none over
+global route, repaired             +0.061 ns    +0.296 ns    +0.101 ns    63.6 ps, none over
+routed, extracted                  +0.011 ns    +0.255 ns    +0.030 ns    89.0 ps, none over
+=================================  ===========  ===========  ===========  ====================
+
+ECO
+---
+
+The four electrical misses were cleared by the ECO stage (``make slice-eco``) on the base
+``5_route.odb``, with the parasitics of a sign-off run on that layout
+(``SLICE_ECO_SPEF_DIR=build/signoff/trk_slice.pre/parasitics``). Three changes to
+``flow/slice/eco.tcl`` follow from the last ECO, whose route did not converge:
+
+* The incremental global route holds back the same share of each layer as the flow's
+  (``route_layers.tcl``, sourced before ``-start_incremental``).
+* The 20 um beside each macro's pin edge, where the read registers stand, is blocked while new
+  cells are legalized.
+* The router writes its markers every other pass (``-drc_report_iter_step 2``).
+
+A first attempt marked the cells in those rows ``dont_touch``. ``insert_buffer`` then failed on
+``kalman_out_pixel[1]``, whose loads include such cells, so the rows are only blocked now, and a
+failed buffer insertion is a warning. The setup margin of the edit is 0.05 ns, since the flow and
+sign-off now agree.
+
+.. code-block:: text
+
+   ECO before: slew violators 2, capacitance violators 2, clock pins over 0.15 ns at typ 0
+   [INFO RSZ-0038] Inserted 6 buffers in 44 nets.
+   ECO buffered 3 drivers
+   ECO edited: slew violators 0, capacitance violators 0, clock pins over 0.15 ns at typ 0
+   ECO new or resized cells: 13
+   ECO nets to route: 27, wires destroyed: 17
+
+The first routing pass still works over the whole slice (6,852 markers). The markers sat in the
+two channels beside the track macro, mostly where the west channel opens into the lower band.
+The route reached zero after 13 passes in 47 minutes, of which the last pass took 20 minutes on
+one thread. Two rounds of diodes followed (36 nets and 57 diodes, then 5 nets and 11 diodes),
+each a further route of 16 to 18 passes. ``make slice-eco`` took 2 h 27 min on 6 threads. The
+flow's final report of the ``eco`` variant reads +0.011 ns of setup at the slow corner and
++0.054 ns of hold at the fast one.
+
+``make slice-eco-views`` fills the ``eco`` variant's GDS and writes its views over the base
+views in ``build/views/trk_slice``. ``signoff/trk_slice.toml`` now names the ``eco`` variant's
+``6_final.odb``.
+
+Sign-off
+--------
+
+Sign-off ran twice with ``make signoff-slice SIGNOFF_JOBS=4``, first on the base variant (11.6
+minutes) and then on the ``eco`` variant with its filled view GDS, which wrote the figures in
+``runs/signoff.csv``. Both end the same way:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trk_slice (not signed off): 25 passed; failed: drc, slack, clocks; open: electrical
+   fail pending/*: nothing fails under the pending row trk_slice:slack: remove the row
+   fail pending/*: nothing fails under the pending row trk_slice:clocks: remove the row
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold9682/X 302.3 fF (at most 300)
+
+Slack and clocks fail only on their pending rows, under which nothing fails any more. Sign-off's
+setup slack now agrees with the flow's within a picosecond.
+
+=====================================  ====================  ====================  ====================
+Figure                                 Before                Base                  ECO
+=====================================  ====================  ====================  ====================
+Setup slack, slow (func)               -0.178 ns (4 miss)    +0.011 ns             +0.011 ns
+Setup slack, flow's own extraction     +0.227 ns             +0.011 ns             +0.011 ns
+Hold slack, fast (func)                +0.064 ns             +0.030 ns             +0.054 ns
+Hold slack, slow (func)                +0.155 ns             +0.255 ns             +0.251 ns
+Clock-pin slew at typ                  239.88 ps, 55 over    68.5 ps               69.6 ps
+Slew violators, slow                   11                    2                     0
+Capacitance violators, slow            13                    2                     1 (302.3 fF)
+Capacitance violators, typ and fast    6 and 3               0                     0
+Worst ``A_DOUT`` load, fast            80.2 fF               n/a                   9.5 fF
+Port registers from mean arrival       0.214 ns              0.261 ns              0.203 ns
+DRC without density, LVS, antenna      pass                  pass                  pass
+Density rules                          not checked           6 fail                6 fail
+Power                                  51.86 mW              51.67 mW              51.65 mW
+IR drop, worst rail                    0.187%                0.137%                0.137%
+Wire length                            1,132,197 um          1,156,815 um          1,157,202 um
+Die area                               927,006 um2           927,006 um2           927,006 um2
+=====================================  ====================  ====================  ====================
+
+The base missed on ``_32833_`` (``sg13g2_xor2_1`` above the track macro) driving ``_32834_``
+below it through a channel, and on two ``sg13g2_dlygate4sd3_1`` hold cells (``hold9708``,
+``hold9709``) that each drive a long net. The ECO cleared those four. Its route moved other
+nets in the channels, and ``hold9682`` now drives 302.3 fF at the slow corner (271.1 fF at typical).
+
+Open
+----
+
+* ``hold9682/X`` is 2.3 fF over its 300 fF limit at the slow corner. Another ECO round would
+  clear it, at about two and a half hours a round. All three capacitance misses of the two runs
+  are hold cells that drive long nets.
+* Density fails on the global minimums and on Metal2 in three windows, as set out above.
+* The pending rows for slack and clocks must go, and the electrical row needs the new figure.
+* The chip was not rebuilt with the new views, so the chip's windows over the slices were not
+  checked with the slice's fill.
+* The plan's slice floorplan still describes the old pin sides (inputs west, outputs and clock
+  east, scan south).
