@@ -240,9 +240,10 @@ against the specification gave R15 to R23.
      - The slice's flow read +0.227 ns where sign-off read -0.178 ns, the
        track macro's A_DOUT drove 100.4 fF against 64 fF, and the slice
        GDS had no fill.
-     - The flow's margins and read registers at the macro pins (runs: Slice
-       rebuild). Setup now passes at sign-off; slew and capacitance miss on
-       2 pins each, and the slice GDS has no fill yet.
+     - The flow reads parasitics at sign-off's capacitance scale, read
+       registers stand at the macro pins, and the slice GDS carries fill on
+       Metal1 to Metal5 (runs: Slice rebuild). Setup passes at sign-off; one
+       pin's capacitance and the whole-die density minimums remain.
      - sign-off slack, electrical and drc of trk_slice
    * - F7
      - medium
