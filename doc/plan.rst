@@ -605,7 +605,7 @@ The chains are stitched after global placement (``flow/chip/scan_stitch.tcl``).
 Receiver k's flops are ordered in a serpentine over 40 um bands, and a
 ``sg13g2_dllrq_1`` lockup latch, open while rx_clk is low, follows them. Each
 core_clk flop joins the chain of its nearest slice while that chain has room,
-which gives 579 to 581 top flops a chain. The scan_out register takes the
+which gives 649 top flops a chain. The scan_out register takes the
 slice's scan_out on both its D and scan inputs. Chain 3 starts at the
 falling-edge tx_clk flop, whose output is the forwarded clock, so the chain
 takes it through a tap buffer. That flop launches on the falling edge and
@@ -615,9 +615,14 @@ period that a lockup latch would, so no latch stands between them.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8c55097``, the last commit that changed
-``rtl/``. The first full pass through clock trees, routing and sign-off of
-both levels called for no RTL change: its findings are in the floorplan, the
-clock trees and the constraints, and are listed in the README. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL was frozen at commit ``8c55097``. Later changes each name their
+reason in the commit:
+
+* scan_out is held low behind scan_mode, since sign-off found a functional
+  budget on it that the function does not have.
+* Snapshot reads cross the die through a request register at each buffer's
+  pins and a pipeline stage each way, since buffers 0 and 1 stand about 2 mm
+  from the host. The data stage is shared by each strip's pair of buffers,
+  since four 48-bit buses overflowed the east strip.
+* The slice holds its SRAMs' chip enables off while scan_mode is high, since
+  the port was unread and a shift could write random words.
