@@ -556,7 +556,9 @@ total (A)                       436,167
   which also fill the 728 um between the buffers.
 * Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,127 um2, within
   the goal of 8,700,000 um2). The free area is the core less four slices and
-  four buffers, 878,052 um2, so A gives 49.7% utilization.
+  four buffers, 878,052 um2, so A gives 49.7% utilization. With the read
+  data register shared by each strip's pair of buffers the top's cells come
+  to 428,628 um2 after scan, 48.8%.
 
 Slice
 ~~~~~

@@ -38,6 +38,11 @@ chip, frame registers east   5_1          -2.394      -22.75    +0.080     5,359
 chip, east strip 99.36 um    5_1          -0.512      -6.80     +0.082     4,011     n/a    n/a
 chip, fixed flops 2 a row    5_1          -8.665      -116.4    -0.081     1,572     n/a    n/a
 chip, placer overflow 0.03   5_1          -4.282      -53.33    +0.080     1,602     n/a    n/a
+slice, west pins, first GRT  5_1          -3.360      n/a       n/a        failed    n/a    n/a
+slice, bank 0 regs free      5_1          n/a         n/a       n/a        801       n/a    n/a
+slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254
+slice, routed ECO            6_final eco  +0.011      0         +0.054     0         0      389,764
+slice, sign-off (ECO)        6_final eco  +0.0108     0         +0.054     n/a       8      389,764
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -59,6 +64,8 @@ Records
   reset trunks and the global routes that still overflow. The slack of its
   global-route rows is from the tree stage's judge (placement parasitics),
   since the global route stopped on its overflow.
+* Chip gate-level simulation: the 4 ns stop traced to the testbench's
+  power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read
   registers at the macro pins, the clock tree moved to its sinks, and its
   sign-off.

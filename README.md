@@ -32,36 +32,38 @@ recorded sign-off is that of the first pass. Nothing is signed off. The RTL
 was frozen at `8c55097`; the changes since then each name their reason
 (scan_out gated, the snapshot read pipeline and its shared pair registers).
 
-Figures come from the runs named in the tables, with the flow and
-configuration of the commit that carries this README. The slice's sign-off
+Figures come from the runs named in the tables, each made with the flow,
+RTL and configuration of the commit given beside it; later commits change
+only the documents. The slice's sign-off
 figures are from `make signoff-slice`, also in `runs/signoff.csv`; the chip's
 are from the global-route runs in runs, Chip floorplan rebuild.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench |
-| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench |
-| Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `make bench-trk_chip` |
-| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | `make bench-trk_chip` |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | slice sign-off, mutants |
-| Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (first pass) | chip sign-off, mutants |
-| Line and branch coverage, slice | 90% each | 98.9%, 99.0% | slice sign-off, coverage |
-| Line and branch coverage, chip | 90% each | 97.2%, 95.2% | `signoff run --only coverage` |
-| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.011 ns, hold +0.054 ns | slice sign-off, slack |
-| Slice clock pin slew at typical | at most 150 ps | 69.6 ps | slice sign-off, clocks |
-| Slice electrical | no violation | capacitance on 1 pin (302.3 fF against 300), no slew miss | slice sign-off |
-| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | DRC clean but for 8 density markers (whole-die minimums, Metal2 windows); LVS and antennas clean; IR 0.137% | slice sign-off |
-| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off |
-| Chip die area | at most 8,700,000 um2 | 8,690,127 um2 (2838.24 x 3061.80 um) | chip floorplan |
-| Chip global route | no overflow | 1,602 (TopMetal2 1,252, Metal5 255), mostly in the east pad cells where the east strip runs out of tracks | runs, Chip floorplan rebuild |
-| Chip timing on the tree, func, slow | no violation | core_clk -4.282 ns, tx_clk_div -2.585 ns, TNS -53.33 ns; hold met at both corners. An earlier run with overflow 4,011 read -0.512 ns, TNS -6.80 ns | runs, Chip floorplan rebuild |
-| Chip DRC, LVS | clean | no layout of the revised floorplan yet | |
-| Top utilization after scan, by the plan's definition | 50% | 49.67% | `scripts/utilization.py` |
-| Channels between slices | at most 40 um | 20.16 um and 18.90 um | `scripts/check_chip_floorplan.py` |
-| Top's strips after placement | sized from their contents | west 58.6%, east 57.8%, south 53.3%, north 54.0% | runs, Chip floorplan rebuild |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench | `14e68f1` |
+| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench | `14e68f1` |
+| Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `make bench-trk_chip` | `8a3bfa8` |
+| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | `make bench-trk_chip` | `8a3bfa8` |
+| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | slice sign-off, mutants | `14e68f1` |
+| Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (first pass) | chip sign-off, mutants | `e7ec828` |
+| Line and branch coverage, slice | 90% each | 98.9%, 99.0% | slice sign-off, coverage | `14e68f1` |
+| Line and branch coverage, chip | 90% each | 97.2%, 95.2% | `signoff run --only coverage` | `883bd2d` |
+| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.011 ns, hold +0.054 ns | slice sign-off, slack | `14e68f1` |
+| Slice clock pin slew at typical | at most 150 ps | 69.6 ps | slice sign-off, clocks | `14e68f1` |
+| Slice electrical | no violation | capacitance on 1 pin (302.3 fF against 300), no slew miss | slice sign-off | `14e68f1` |
+| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | DRC clean but for 8 density markers (whole-die minimums, Metal2 windows); LVS and antennas clean; IR 0.137% | slice sign-off | `14e68f1` |
+| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off | `14e68f1` |
+| Chip die area | at most 8,700,000 um2 | 8,690,127 um2 (2838.24 x 3061.80 um) | chip floorplan | `1ccdb46` |
+| Chip global route | no overflow | 1,602 (TopMetal2 1,252, Metal5 255), mostly in the east pad cells where the east strip runs out of tracks | runs, Chip floorplan rebuild | `1ccdb46` |
+| Chip timing on the tree, func, slow | no violation | core_clk -4.282 ns, tx_clk_div -2.585 ns, TNS -53.33 ns; hold met at both corners. An earlier run with overflow 4,011 read -0.512 ns, TNS -6.80 ns | runs, Chip floorplan rebuild | `1ccdb46` |
+| Chip DRC, LVS | clean | no layout of the revised floorplan yet | none | |
+| Top utilization after scan, by the plan's definition | 50% | 48.82% | `scripts/utilization.py` | `1ccdb46` |
+| Channels between slices | at most 40 um | 20.16 um and 18.90 um | `scripts/check_chip_floorplan.py` | `1ccdb46` |
+| Top's strips after placement | sized from their contents | west 58.6%, east 57.8%, south 53.3%, north 54.0% | runs, Chip floorplan rebuild | `1ccdb46` |
 
-The project's own checks were rewritten for this pass (`doc/checks.rst`) and
-run on the first pass's databases, since the chip has no new final one:
+The project's own checks were rewritten for this pass (`doc/checks.rst`, at
+`cfa031e`) and run on the first pass's databases (layouts of `e7ec828`), since
+the chip has no new final one:
 
 | Check | Limit | Measured | Result |
 |---|---|---|---|
