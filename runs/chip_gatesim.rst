@@ -33,16 +33,16 @@ registers on the stopped divided clock saw no reset edge. The assertions are
 unchanged. With ``pass_bank`` inverted in a copy of the bank controller the
 fixed bench still stops on ``bank1_exclusive`` at 7.161 us.
 
-====================  ============  ==============  ========
-View                  Bench         Starts          Passed
-====================  ============  ==============  ========
-RTL                   old           seeds 1-30, 1, 0  140 / 320
-RTL                   fixed         seeds 1-30, 1, 0  320 / 320
-synthesis netlist     old           seeds 1-3, 1    20 / 40
-synthesis netlist     fixed         seeds 1-10, 1   110 / 110
-final netlist         old           seeds 1-3, 1    18 / 40
-final netlist         fixed         seeds 1-3, 1    36 / 40
-====================  ============  ==============  ========
+=================  =====  ==========================  =========
+View               Bench  Starts                      Passed
+=================  =====  ==========================  =========
+RTL                old    seeds 1 to 30, ones, zeros  140 / 320
+RTL                fixed  seeds 1 to 30, ones, zeros  320 / 320
+synthesis netlist  old    seeds 1 to 3, ones          20 / 40
+synthesis netlist  fixed  seeds 1 to 10, ones         110 / 110
+final netlist      old    seeds 1 to 3, ones          18 / 40
+final netlist      fixed  seeds 1 to 3, ones          36 / 40
+=================  =====  ==========================  =========
 
 These runs repeat sign-off's own build of the bench on copies of its views,
 outside sign-off, on the first pass's netlists. The chip's gatesim check has
