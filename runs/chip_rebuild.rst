@@ -124,8 +124,8 @@ reset rebuilt, frame registers east        5,359     TopMetal2 2,497, Metal5 813
 east strip 99.36 um, west 70.08 um          4,011     TopMetal2 2,822, Metal5 475: the east pad
                                                      row
 same database, Metal2 to Metal5 only (15)  5,367     Metal3 3,561: the east pad row
-same database, outside the core closed     3,935     the east strip beside the host's fixed
-(15)                                                 registers and at both east corners
+pad rows closed, same database (15)        3,935     the east strip beside the host's fixed
+                                                     registers and at both east corners
 fixed registers two to a row               1,572     TopMetal2 1,121, Metal5 314: the east pad
                                                      row, less of it
 placer's target overflow 0.03              1,602     TopMetal2 1,252, Metal5 255: the east pad
