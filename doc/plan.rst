@@ -110,7 +110,8 @@ Rules, in the rx_clk domain:
   configuration unit drops packets that were inside a frame.
 * When the FIFO is full, an entry is dropped and the open frame is marked bad.
   A shot end that finds the FIFO full waits in a one-entry register on the
-  write side. Later words are dropped and counted until it is written.
+  write side. Until it is written, later events are dropped and counted in its
+  dropped field, and other words are dropped without a count.
 
 Event FIFO
 ~~~~~~~~~~
@@ -466,14 +467,15 @@ slice rst_n          the slice's own reset, driven by the chip's core_clk synchr
 ===================  ===================================================================
 
 While a domain is in reset its ports accept nothing: evt_ready is low, the
-FIFO reads as full to the writer, and the host link sends idle bytes.
+FIFO's write side is held in reset with the receiver, and the host link sends
+idle bytes.
 
 Sizes and margins
 -----------------
 
 * Event rate. A link carries 25 M words/s, 20 M events/s with framing at 250
   kHz shots. A slice takes one event per two cycles (68.75 M/s), so the event
-  path runs at about 30% load, and each 16-entry FIFO drains faster than it
+  path runs at about 30% load, and each 8-entry FIFO drains faster than it
   fills except while a marker waits.
 * Pass length. 256 pixels at two cycles each take 512 issue cycles. The first
   read is at cycle 3 and the last at 513, so with a pipeline of at most 17
@@ -607,7 +609,7 @@ The chains are stitched after global placement (``flow/chip/scan_stitch.tcl``).
 Receiver k's flops are ordered in a serpentine over 40 um bands, and a
 ``sg13g2_dllrq_1`` lockup latch, open while rx_clk is low, follows them. Each
 core_clk flop joins the chain of its nearest slice while that chain has room,
-which gives 649 top flops a chain. The scan_out register takes the
+which gives 625 top flops a chain. The scan_out register takes the
 slice's scan_out on both its D and scan inputs. Chain 3 starts at the
 falling-edge tx_clk flop, whose output is the forwarded clock, so the chain
 takes it through a tap buffer. That flop launches on the falling edge and
