@@ -288,6 +288,10 @@ module trk_chip_tb;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     shift_check = 1'b1;
+
+    // A gate-level top shifts scan data past the slices' ports, and the slices, simulated as
+    // their RTL, do not shift but run on it. Their assertions are off until the window's reset.
+    $assertoff(0, dut);
     #(real'(end_ns) - $realtime);
     shift_check = 1'b0;
     if (shift_changes == 0)
@@ -296,6 +300,7 @@ module trk_chip_tb;
     @(negedge core_clk);
     scan_en = 1'b0;
     scan_mode = 1'b0;
+    $asserton(0, dut);
   endtask
 
   // RUN
