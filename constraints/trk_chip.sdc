@@ -33,6 +33,16 @@ if {!$shift} {
   set_clock_uncertainty -hold 0.05 [get_clocks tx_clk]
 }
 
+# STATUS COPY
+# The host's status copy is loaded on core_clk only while the host is idle (asserted in the host
+# RTL), and the header reads it from its seventh byte on, six divided periods after the frame
+# starts. Its paths to tx_clk_div get two divided periods for setup, with hold at the first edge.
+if {!$shift} {
+  set status_copy [get_cells u_host.status*]
+  set_multicycle_path -setup -end 2 -from $status_copy -to [get_clocks tx_clk_div]
+  set_multicycle_path -hold -end 1 -from $status_copy -to [get_clocks tx_clk_div]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -160,6 +160,10 @@ module trk_host_tx (
     end
   end
 
+  // The constraints give the copy two divided periods to reach tx_data, since the header reads it
+  // from its seventh byte on and a copy is taken only while the host is idle.
+  copy_while_idle: assert property (@(posedge core_clk) disable iff (!rst_n || scan_mode) !stat_clear || (tx_state == TX_IDLE));
+
   // HEADER
   logic [15:0] frame_count;
   logic [7:0]  header_byte;
