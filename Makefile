@@ -37,6 +37,7 @@ mutants-%:
 -include flow/slice/eco.mk
 -include flow/chip/chip.mk
 -include flow/chip/fill.mk
+-include flow/views.mk
 
 # PROJECT CHECKS
 # Four-state reset check of the chip RTL, and a shift through the slice's chain.
