@@ -494,13 +494,18 @@ module trk_chip #(
   );
 
   // SNAPSHOT AND HOST LINK
+  logic             tx_clk_div;
   logic             divider;
   logic             frame_start;
   logic             frame_active;
   logic [2:0]       read_slice;
   logic             read_enable;
   logic [9:0]       read_address;
-  logic [47:0]      read_data;
+  logic             word_load;
+  logic             word_shift;
+  logic             north_selected;
+  logic [7:0]       byte_south;
+  logic [7:0]       byte_north;
   logic [15:0]      frame_shot;
   logic [3:0]       frame_fresh;
   logic [3:0]       frame_written;
@@ -522,12 +527,17 @@ module trk_chip #(
     .link_enable    (link_enable),
     .link_running   (link_running),
     .packet_drops   (packet_drops),
+    .tx_clk_div     (tx_clk_div),
     .divider        (divider),
     .frame_active   (frame_active),
     .read_slice     (read_slice),
     .read_enable    (read_enable),
     .read_address   (read_address),
-    .read_data      (read_data),
+    .word_load      (word_load),
+    .word_shift     (word_shift),
+    .north_selected (north_selected),
+    .byte_south     (byte_south),
+    .byte_north     (byte_north),
     .frame_start    (frame_start),
     .stat_clear     (stat_clear),
     .frame_shot     (frame_shot),
@@ -551,12 +561,17 @@ module trk_chip #(
     .bad            (stat_bad),
     .skip_count     (skip_count),
     .cfg_drop_count (cfg_drop_count),
+    .tx_clk_div     (tx_clk_div),
     .divider        (divider),
     .frame_active   (frame_active),
     .read_slice     (read_slice),
     .read_enable    (read_enable),
     .read_address   (read_address),
-    .read_data      (read_data),
+    .word_load      (word_load),
+    .word_shift     (word_shift),
+    .north_selected (north_selected),
+    .byte_south     (byte_south),
+    .byte_north     (byte_north),
     .tx_clk         (pad_tx_clk),
     .tx_data        (pad_tx_data)
   );

@@ -16,13 +16,21 @@ module trk_host_tx (
   input  logic [3:0][7:0]  skip_count,
   input  logic [3:0][7:0]  cfg_drop_count,
 
-  // snapshot buffer reads
+  // snapshot buffer reads and payload bytes
+  // The attribute keeps this name on the divided clock net after flattening, since the clock tree
+  // and scan stitching look the net up by it.
+  (* keep *)
+  output logic             tx_clk_div,
   output logic             divider,
   output logic             frame_active,
   output logic [2:0]       read_slice,
   output logic             read_enable,
   output logic [9:0]       read_address,
-  input  logic [47:0]      read_data,
+  output logic             word_load,
+  output logic             word_shift,
+  input  logic             north_selected,
+  input  logic [7:0]       byte_south,
+  input  logic [7:0]       byte_north,
 
   output logic             tx_clk,
   output logic [7:0]       tx_data
@@ -40,8 +48,6 @@ module trk_host_tx (
   } tx_state_t;
 
   // CLOCK DIVIDER
-  logic tx_clk_div;
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       divider <= 1'b0;
@@ -192,14 +198,16 @@ module trk_host_tx (
   end
 
   // PAYLOAD WORD
-  logic [47:0] word;
+  // The word itself shifts beside the data stages, and only the pair that holds it is kept here.
+  logic word_from_north;
+
+  assign word_load  = ((tx_state == TX_HEADER) && (header_index == HEADER_LAST))
+                   || ((tx_state == TX_PAYLOAD) && last_byte_of_word);
+  assign word_shift = (tx_state == TX_PAYLOAD) && !last_byte_of_word;
 
   always_ff @(posedge tx_clk_div) begin
-    if (((tx_state == TX_HEADER) && (header_index == HEADER_LAST))
-        || ((tx_state == TX_PAYLOAD) && last_byte_of_word)) begin
-      word <= read_data;
-    end else if (tx_state == TX_PAYLOAD) begin
-      word <= {word[39:0], 8'h00};
+    if (word_load) begin
+      word_from_north <= north_selected;
     end
   end
 
@@ -224,7 +232,7 @@ module trk_host_tx (
         crc_covered = (header_index != 6'd1);
       end
       TX_PAYLOAD: begin
-        next_byte   = word[47:40] & {8{frame_written[word_index[9:8]]}};
+        next_byte   = (word_from_north ? byte_north : byte_south) & {8{frame_written[word_index[9:8]]}};
         crc_covered = 1'b1;
       end
       TX_CRC_HIGH: begin

@@ -19,12 +19,17 @@ module trk_snap_buffers (
   input  logic [1:0]       packet_drops,    // from the configuration unit
 
   // host transmitter
+  input  logic             tx_clk_div,
   input  logic             divider,         // tx_clk_div rises at the next edge when low
   input  logic             frame_active,
   input  logic [2:0]       read_slice,      // slice of the next buffer read, 4 when done
   input  logic             read_enable,
   input  logic [9:0]       read_address,
-  output logic [47:0]      read_data,
+  input  logic             word_load,       // tx_clk_div domain
+  input  logic             word_shift,
+  output logic             north_selected,  // the current word is in the north data stage
+  output logic [7:0]       byte_south,
+  output logic [7:0]       byte_north,
   output logic             frame_start,     // two core cycles around one tx_clk_div edge
   output logic             stat_clear,
   output logic [15:0]      frame_shot,
@@ -47,9 +52,9 @@ module trk_snap_buffers (
   // BUFFERS
   // A read crosses the die through one pipeline register in each direction, because buffers 0 and 1
   // stand about 2 mm from the host transmitter. The data stage is shared by the two buffers of each
-  // strip, south (0 and 3) and north (1 and 2), which halves the read bus that runs along the east
-  // strip to the host. A word reaches read_data five core cycles after its read is issued, one
-  // cycle ahead of the host's load.
+  // strip, south (0 and 3) and north (1 and 2), and a word reaches it five core cycles after its
+  // read is issued, one cycle ahead of the host's load. The payload word is then loaded and shifted
+  // on tx_clk_div beside each data stage, so only its top byte runs along the east strip to the host.
   logic [3:0][47:0] buffer_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
@@ -104,7 +109,6 @@ module trk_snap_buffers (
   // Data stage, one register for each strip's pair of buffers
   logic [47:0] read_pipe_south;
   logic [47:0] read_pipe_north;
-  logic        north_selected;
 
   always_ff @(posedge clk) begin
     read_pipe_south <= (read_select[3] == 2'd3) ? buffer_data[3] : buffer_data[0];
@@ -112,7 +116,24 @@ module trk_snap_buffers (
   end
 
   assign north_selected = read_select[4][0] ^ read_select[4][1];
-  assign read_data      = north_selected ? read_pipe_north : read_pipe_south;
+
+  // PAYLOAD WORDS
+  // Both pairs load at every host load, and the host keeps north_selected from that edge to pick a byte.
+  logic [47:0] word_south;
+  logic [47:0] word_north;
+
+  always_ff @(posedge tx_clk_div) begin
+    if (word_load) begin
+      word_south <= read_pipe_south;
+      word_north <= read_pipe_north;
+    end else if (word_shift) begin
+      word_south <= {word_south[39:0], 8'h00};
+      word_north <= {word_north[39:0], 8'h00};
+    end
+  end
+
+  assign byte_south = word_south[47:40];
+  assign byte_north = word_north[47:40];
 
   // BUFFER CONTENTS
   // A buffer is fresh for shot s when its last finished capture was s.
