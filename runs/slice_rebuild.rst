@@ -254,3 +254,150 @@ Open
   checked with the slice's fill.
 * The plan's slice floorplan still describes the old pin sides (inputs west, outputs and clock
   east, scan south).
+
+Closing round
+-------------
+
+The recorded sign-off of the ``eco`` variant left ``hold9682/X`` at 302.3 fF against its 300 fF
+limit, and the density rules failing on the slice alone.
+
+Capacitance
+~~~~~~~~~~~
+
+``hold9682`` drove 297.3 fF at the slow corner on the base layout, so the first ECO round, which
+buffered only drivers over a limit, left it alone. That round's route then took the net to
+302.3 fF. ``flow/slice/eco.tcl`` now also gives an ``sg13g2_buf_8`` to every driver within a
+margin of its capacitance limit (``SLICE_ECO_LOAD_MARGIN``).
+
+We first reran the whole round from the base route with a 10% margin. It buffered 20 drivers (2
+over the limit, 18 within it) and left 62 nets to route. The route ran far slower than the last
+round's, with 10,722 markers after the first pass against 6,852, and 723 after the tenth, when we
+stopped it at 68 minutes. Two rounds of diodes would still have followed.
+
+The ECO now runs in two rounds (``flow/slice/eco.mk``). The first (``eco``) is the round recorded
+above. The second (``patch``) starts from the first round's ``5_route.odb`` with the parasitics of
+a sign-off run on that layout (``build/signoff/trk_slice.eco/parasitics``) and a 5% margin, which
+takes in ``hold9682`` (302.3 fF) and ``u_kalman.correction_p01[13]`` (291.4 fF). The next driver
+lies at 277.9 fF. The router keeps routed nets as they are in its first three passes, so only the
+12 changed nets were routed again.
+
+.. code-block:: text
+
+   ECO before: slew violators 0, capacitance violators 1, clock pins over 0.15 ns at typ 0, drivers within 5% of their capacitance limit at slow 2
+   [INFO RSZ-0038] Inserted 3 buffers in 38 nets.
+   ECO buffered 2 drivers
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   ECO new or resized cells: 6
+   ECO nets to route: 12, wires destroyed: 7
+   [INFO DRT-0199]   Number of violations = 303.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO GRT-0015] Inserted 4 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+The route took 12.5 minutes and the route after the diodes 3 more. ``make slice-eco`` took 18
+minutes on 6 threads and ``make slice-eco-views`` 5. The session now removes the fillers before it
+reads the parasitics. The first round leaves its fillers with their supply pins connected, and
+removing them after the SPEF was read stopped ``repair_design`` with ``EST-0104 inconsistent
+parasitics state``.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The slice's fill (``SLICE_FILL_ARGS`` in ``flow/slice/slice.mk``) keeps 0.42 um from Metal2 to
+Metal5 shapes, as MFil.c allows, and reaches to 1 um from the slice's edge instead of 10 um. The
+chip's fill keeps 1 um outside the slice, so fill on either side stays 2 um apart. Metal1 fill
+keeps the script's fixed 1 um from Metal1, so only the edge adds to it. The table gives each
+layer's metal and fill together as a share of the die:
+
+===========  ========================  ======================  ==============================
+Layer        ``eco``, script default   ``eco``, 0.42 um        ``patch``, 0.42 um, 1 um edge
+===========  ========================  ======================  ==============================
+Metal1       33.97%                    33.97%                  34.79%
+Metal2       26.02%                    29.88%                  30.91%
+Metal3       29.50%                    30.40%                  31.70%
+Metal4       41.39%                    42.75%                  43.52%
+Metal5       46.04%                    47.27%                  48.41%
+TopMetal1    8.70%                     8.70%                   8.70%
+===========  ========================  ======================  ==============================
+
+``signoff/trk_slice.toml`` now sets ``density = false``, since the density rules are judged on the
+chip's GDS, which holds the slices. We ran the kit's ``density.drc`` once with KLayout on the
+filled view GDS of the ``patch`` variant (2 minutes on 2 threads). It flags only the whole-die
+minimums below, and no 800 um window. The deck reports failing windows alone, so the lowest
+windows come from our own 800 um windows at a 400 um step, clipped to the die, with one more row
+and column flush with the top and right edges.
+
+=========================  ==================  ==================  ========
+Rule                       Figure              Limit               Result
+=========================  ==================  ==================  ========
+M1.j, Metal1 global        34.79%              at least 35%        fail
+M2.j, Metal2 global        30.91%              at least 35%        fail
+M3.j, Metal3 global        31.70%              at least 35%        fail
+M4.j, M5.j global          43.52%, 48.41%      at least 35%        pass
+TM1.c, TopMetal1 global    8.70%               at least 25%        fail
+TM2.c, TopMetal2 global    0.00%               at least 25%        fail
+M1Fil.h to M5Fil.h         30.71%, 28.76%,     at least 25%        pass
+                           29.56%, 39.63%,
+                           47.35% (lowest)
+M1Fil.k to M5Fil.k         54.58% (highest)    at most 75%         pass
+AFil.g, Activ global       35.02%              35% to 55%          pass
+GFil.g, GatPoly global     19.51%              at least 15%        pass
+=========================  ==================  ==================  ========
+
+With the old fill, the same windows put Metal2 at 23.71%. The main and extra DRC rules found no
+marker on the new fill (``signoff run ... --only drc`` on the first round's layout, 24 minutes on
+2 jobs), and the recorded run below found none on the ``patch`` layout.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-slice SIGNOFF_JOBS=4`` on the ``patch`` variant took 11 minutes and wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 142 s
+   FAIL  electrical   19 of 20 items passed, 138 s
+         fail pending/*: nothing fails under the pending row trk_slice:electrical: remove the row
+   FAIL  drc          3 of 4 items passed, 626 s
+         fail pending/*: nothing fails under the pending row trk_slice:drc: remove the row
+   SIGNOFF FAIL trk_slice (not signed off): 27 passed; failed: drc, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Both failures are the pending rows, under which nothing fails any more. Every other check passed.
+With the two rows removed, the same command on the same layout gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS trk_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.13979 hold_slack_ns=0.053753 ... power_mw=51.656
+
+=====================================  ====================  ====================
+Figure                                 ``eco``               ``patch``
+=====================================  ====================  ====================
+Setup slack, slow (flow)               +0.011 ns             +0.140 ns
+Setup slack, slow (sign-off)           +0.011 ns             +0.140 ns
+Setup slack, fast (flow, sign-off)     +2.413, +3.267 ns     +2.426, +3.264 ns
+Hold slack, slow (flow, sign-off)      +0.251, +0.251 ns     +0.251, +0.251 ns
+Hold slack, fast (flow, sign-off)      +0.054, +0.054 ns     +0.054, +0.054 ns
+Clock-pin slew at typ                  69.6 ps               69.6 ps
+Capacitance violators, slow            1 (302.3 fF)          0 (worst 276.1 fF)
+Slew violators, slow                   0                     0
+DRC, LVS, antenna                      pass                  pass
+Density rules in sign-off              6 fail                not run (see above)
+IR drop, worst rail                    0.137%                0.137%
+Power                                  51.65 mW              51.66 mW
+Wire length                            1,157,202 um          1,159,637 um
+=====================================  ====================  ====================
+
+Open
+~~~~
+
+* Metal1 to Metal3 and both top metals stay below their whole-die minimums on the slice alone.
+  Only the chip's GDS can judge them, and the chip was not rebuilt with these views, so its 800 um
+  windows over the slices were not measured with this fill.
+* The first round's stamps are out of date, since ``eco.tcl`` changed after it ran. ``make
+  slice-eco-first`` would route it again from the base route, and the ``patch`` round would then
+  follow its new ``5_route.odb``.
+* After a comment in ``eco.mk`` changed, the ``patch`` round's stamps were written again by hand.
+  The inputs with the old comment give the hash of the run.

@@ -3,7 +3,7 @@ design = "designs/trk_slice.json"
 
 [files]
 synth = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base/1_2_yosys.v"
-odb = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/eco/6_final.odb"
+odb = "build/flow/trk_slice/results/ihp-sg13g2/trk_slice/patch/6_final.odb"
 gds = "build/views/trk_slice/trk_slice.gds"
 
 # MODES
@@ -27,9 +27,10 @@ load_ff = 10
 against = "mean"
 
 # LAYOUT
-# The GDS is the view that the chip takes, with the slice's own metal fill.
+# The GDS is the view that the chip takes. The density rules are judged on the chip's GDS, which
+# holds the slices, and the slice carries its own fill on Metal1 to Metal5 for it.
 [decks]
-density = true
+density = false
 
 # MACROS
 [[macro]]

@@ -11,6 +11,7 @@ tile_um = float(globals().get("tile", 250.0))
 edge_um = float(globals().get("edge", 10.0))
 standard_cell = re.compile(globals().get("std_cells", r"sg13g2_[a-z]"))
 chosen = globals().get("layers", "")
+routing_space = float(globals().get("routing_space", 0.6))
 if not source_gds or not target_gds:
     raise RuntimeError("fill.py: give -rd input=IN.gds -rd output=OUT.gds")
 
@@ -47,8 +48,9 @@ def metal(number, space, trans, sizes):
             "passes": [box_pass(number, width, height, gap) for width, height, gap in sizes]}
 
 
-# Metal fill is kept 1 um from Metal1 and 0.6 um from the routing layers, more than the 0.42 um
-# of MFil.c, to limit the coupling that it adds to signal wires.
+# Metal fill is kept 1 um from Metal1 and by default 0.6 um from the routing layers, more than the
+# 0.42 um of MFil.c, to limit the coupling that it adds to signal wires. A dense block may take
+# the rule's own distance (routing_space) to reach its density.
 METAL_SIZES = [(4.0, 4.0, 1.2), (2.0, 2.0, 0.8), (1.0, 1.0, 0.6)]
 # Metal2 is drawn by no standard cell and holds the least metal, so its open areas take a denser
 # pattern.
@@ -58,10 +60,10 @@ FILLS = {
     "ActivGatPoly": {"layers": [1, 5], "clear": FRONT_CLEAR, "labels": 0.0, "cells": 1.5,
                       "passes": [front_pass(4.0, 4.8, 4.8, 0.84), front_pass(1.6, 2.0, 2.0, 0.84)]},
     "Metal1": metal(8, 1.0, 1.0, METAL_SIZES),
-    "Metal2": metal(10, 0.6, 1.0, METAL2_SIZES),
-    "Metal3": metal(30, 0.6, 1.0, METAL_SIZES),
-    "Metal4": metal(50, 0.6, 1.0, METAL_SIZES),
-    "Metal5": metal(67, 0.6, 1.0, METAL_SIZES),
+    "Metal2": metal(10, routing_space, 1.0, METAL2_SIZES),
+    "Metal3": metal(30, routing_space, 1.0, METAL_SIZES),
+    "Metal4": metal(50, routing_space, 1.0, METAL_SIZES),
+    "Metal5": metal(67, routing_space, 1.0, METAL_SIZES),
     "TopMetal1": metal(126, 3.05, 4.9, TOP_SIZES),
     "TopMetal2": metal(134, 3.05, 4.9, TOP_SIZES),
 }

@@ -8,6 +8,11 @@ log_cmd read_db $::env(SLICE_ECO_SOURCE)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The fillers go before the parasitics are read. Their supply pins are connected in an edited
+# layout, and removing them later leaves the supplies' parasitics out of date, which stops the
+# resizer (EST-0104).
+log_cmd remove_fillers
+
 # PARASITICS
 # Nets keep the extracted values of the routed database until an edit touches them. The
 # placement estimate comes first, so that the resizer estimates each net it changes afresh.
@@ -42,6 +47,20 @@ proc violators {checks} {
   return [lsort -unique $pins]
 }
 
+# Drivers whose load at the corner lies within the margin of their capacitance limit
+proc loaded_drivers {corner margin} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 1000 -digits 4 -scenes [list [sta::find_scene $corner]]
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)} $line all pin limit load]} {
+      if {$load > (1.0 - $margin) * $limit} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
 proc clock_pin_slew {pin corner} {
   set scene [list [sta::find_scene $corner]]
   set worst 0
@@ -68,9 +87,15 @@ proc report_state {stage} {
   report_tns -max
   puts "ECO $stage: slew violators [llength [violators -max_slew]],\
     capacitance violators [llength [violators -max_capacitance]],\
-    clock pins over 0.15 ns at typ [llength [fast_clock_pins typ 0.150]]"
+    clock pins over 0.15 ns at typ [llength [fast_clock_pins typ 0.150]],\
+    drivers within [expr {round($::load_margin * 100)}]% of their capacitance limit at slow\
+    [llength [loaded_drivers slow $::load_margin]]"
 }
 
+# Rerouting moves the loads of nets in the channels by a few percent, and one hold cell went from
+# 297 to 302 fF against its 300 fF limit that way. Drivers within this share of a limit are
+# buffered too.
+set ::load_margin $::env(SLICE_ECO_LOAD_MARGIN)
 report_state before
 
 # FROZEN STATE
@@ -107,7 +132,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-log_cmd remove_fillers
 # The incremental route holds back the same share of each layer as the flow's global route. The
 # channels beside the track macro overflow without it.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -161,12 +185,14 @@ log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # The resizer rates each net on its own estimate, which is far below the extracted load on nets
 # detoured around the track macro, so it passes over some of them. Their drivers get a strong
-# buffer instead.
+# buffer instead, and so do drivers within the load margin.
 set drive_buffer sg13g2_buf_8
 set index 0
 set driven {}
-foreach pin [concat [violators -max_slew] [violators -max_capacitance]] {
-  set net [get_nets -of_objects [get_pins $pin]]
+foreach name [concat [violators -max_slew] [loaded_drivers slow $::load_margin]] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} continue
+  set net [get_nets -of_objects $pin]
   if {[dict exists $driven [get_full_name $net]]} continue
   dict set driven [get_full_name $net] 1
   if {[catch {insert_buffer -buffer_cell $drive_buffer -net [get_full_name $net] \

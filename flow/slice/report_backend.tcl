@@ -66,6 +66,11 @@ if {"typ" in $::env(CORNERS)} {
   puts [format "Clock pin slew at typ: worst %.1f ps, %d pins over 150 ps" [expr {$worst * 1e3}] $over]
 }
 
+# SLEW AND CAPACITANCE
+foreach scene {slow fast} {
+  report_check_types -max_slew -max_capacitance -max_count 3 -digits 4 -scenes [list [sta::find_scene $scene]]
+}
+
 # CELLS
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -118,6 +118,11 @@ slice-final: $(SLICE_STAMPS)/final.done
 # on Metal1 to Metal5, from the chip's script. TopMetal1 stays as the grid draws it.
 SLICE_FILL_SCRIPT = $(SLICE_ROOT)/flow/chip/fill.py
 SLICE_FILL_LAYERS = Metal1,Metal2,Metal3,Metal4,Metal5
+# Fill keeps MFil.c's 0.42 um from the routing layers. At the script's default of 0.6 um, Metal2
+# missed 25% in three of the chip's 800 um windows over the slices. It also reaches to 1 um from
+# the slice's edge, in place of the 10 um kept from a die's edge, because the chip's own fill stays
+# 1 um outside the slice.
+SLICE_FILL_ARGS = -rd layers=$(SLICE_FILL_LAYERS) -rd routing_space=0.42 -rd edge=1.0
 SLICE_FILLED_GDS = $(SLICE_RESULTS)/6_final_filled.gds
 SLICE_FILL_INPUTS = $(SLICE_RESULTS)/6_final.gds $(SLICE_FILL_SCRIPT) $(SLICE_FLOW_DIR)/slice.mk
 
@@ -126,7 +131,7 @@ $(SLICE_STAMPS)/fill.hash: $(SLICE_STAMPS)/final.done FORCE
 
 $(SLICE_STAMPS)/fill.done: $(SLICE_STAMPS)/fill.hash
 	klayout -b -r $(SLICE_FILL_SCRIPT) -rd input=$(SLICE_RESULTS)/6_final.gds \
-	  -rd output=$(SLICE_RESULTS)/6_final_filled.part.gds -rd layers=$(SLICE_FILL_LAYERS) \
+	  -rd output=$(SLICE_RESULTS)/6_final_filled.part.gds $(SLICE_FILL_ARGS) \
 	  > $(SLICE_LOGS)/6_3_metal_fill.log 2>&1
 	mv $(SLICE_RESULTS)/6_final_filled.part.gds $(SLICE_FILLED_GDS)
 	touch $@
