@@ -71,7 +71,7 @@ signoff-chip:
 # PROJECT CHECKS AFTER LAYOUT
 # What the sign-off command does not measure, on the final databases of both levels. The slice's
 # parasitics come from its sign-off run where that run exists.
-SLICE_FINAL = $(SLICE_RESULTS)/6_final
+SLICE_FINAL = $(SLICE_ECO_RESULTS)/6_final
 CHIP_FINAL = $(CHIP_RESULTS)/6_final
 
 .PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks lane-table pin-order utilization \

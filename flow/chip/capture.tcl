@@ -56,20 +56,19 @@ foreach k {0 1 2 3} edge {west west north north} {
 }
 
 # HOST READ AND FRAME REGISTERS
-# The host loads each payload word from one of four read buses that arrive from both sides of the
-# array, and the frame start rule compares the shots of all four slices. Placed freely, these
-# registers sat at the middle of the die, over the slices, and were legalized at whichever channel
-# mouth was nearest, so their read buses and compare logic crossed the array and wound around it.
-# They are fixed in the east strip beside the host's pads, two to a row so that the strip keeps
-# room for the nets that pass along it, with room between them for the resizer's larger flop
-# (sg13g2_sdfrbpq_2 is 0.48 um wider). The per-slice counters and shot copies stay free, near
-# their slices.
+# The frame start rule compares the shots of all four slices, and the read select follows each
+# read to the host. Placed freely, these registers sat at the middle of the die, over the slices,
+# and were legalized at whichever channel mouth was nearest, so their compare logic crossed the
+# array and wound around it. They are fixed in the east strip beside the host's pads, two to a row
+# so that the strip keeps room for the nets that pass along it, with room between them for the
+# resizer's larger flop (sg13g2_sdfrbpq_2 is 0.48 um wider). The payload words stay free beside
+# their pairs' data stages, and the per-slice counters and shot copies near their slices.
 set host_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![[$inst getMaster] isSequential]} continue
   if {[regexp {^u_host\.word|^u_snap\.read_select} $name]
-      || ([regexp {^u_snap\.} $name] && ![regexp {^u_snap\.(g_buffer|read_pipe|buffer_shot|skip_count|cfg_drop_count)} $name]
-          && [[$inst getMaster] isSequential])} {
+      || ([regexp {^u_snap\.} $name] && ![regexp {^u_snap\.(g_buffer|read_pipe|word_|buffer_shot|skip_count|cfg_drop_count)} $name])} {
     lappend host_flops $inst
   }
 }

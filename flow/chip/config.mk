@@ -38,7 +38,7 @@ export CORNERS = slow fast
 # strip takes the rest of the core height.
 export CHIP_WEST_STRIP = 70.08
 export CHIP_EAST_STRIP = 99.36
-export CHIP_SOUTH_STRIP = 162.54
+export CHIP_SOUTH_STRIP = 170.10
 export CHIP_CHANNEL_X = 20.16
 export CHIP_CHANNEL_Y = 18.9
 export DIE_AREA = 0 0 2838.24 3061.80
@@ -50,12 +50,14 @@ export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(CHIP_FLOW)/capture.tcl
 export TAPCELL_TCL = $(CHIP_FLOW)/tapcell.tcl
 export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
+export CHIP_BUFFER_STRAP_PITCH = 36.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 # At the default target overflow of 0.1 the placer left about 200 cells over the slices, whose
-# logic was then split across the array when they were moved beside it.
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.03
+# logic was then split across the array when they were moved beside it. At 0.03 it diverged once
+# (GPL-0305) after its routability phase had inflated the cells by 11%.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.04
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl

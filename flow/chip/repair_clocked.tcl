@@ -90,6 +90,13 @@ $clock_pin disconnect
 $clock_pin connect $core_root
 puts "Moved [$divider getName] to [$core_root getName]"
 
+# Clocked at the root, the divider also takes its reset from the trunk ahead of the strip taps.
+# Hold repair delays the east tap's branch for the late-clocked host registers, and behind it the
+# divider's recovery failed by 0.49 ns.
+set reset_pin [$divider findITerm RESET_B]
+$reset_pin disconnect
+$reset_pin connect [$block findNet core_reset_trunk]
+
 # The divider's output is the source of tx_clk_div, so no repair may delay it. Its scan path to
 # the next flop of the chain, which hold repair must delay by about 2 ns now that the divider is
 # clocked at the root, leaves through a buffer of its own.

@@ -6,7 +6,7 @@
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
