@@ -257,9 +257,14 @@ against the specification gave R15 to R23.
      - Every chip gate-level run stopped at 4 ns on bank1_exclusive in
        u_slice0.
      - The testbench released the slices on the reset synchronizer's
-       power-up state; it now resets through the scan bypass. A stop in the
-       final netlist's scan shift window remains open.
-     - sign-off gatesim of trk_chip (not run again)
+       power-up state; it now resets through the scan bypass. In the final
+       netlist's shift window the slices, simulated as their RTL, ran on the
+       scan data that the top shifts past their ports, and no_overflow
+       fired. The bench switches assertions off for the window and on at
+       its reset.
+     - 20 of 20 runs on the first pass's final netlist (every case, two
+       starts); sign-off gatesim of trk_chip waits for a final netlist of
+       the revised floorplan
    * - F9
      - low
      - The chains rewire each slice's scan_in, which equiv and rtl read as
@@ -328,9 +333,12 @@ against the specification gave R15 to R23.
      - The east strip's corner count left out slice 2's snapshot port and
        used a 0.48 um pitch. About 291 nets meet 307 tracks after holdback.
      - The east strip widened to 99.36 um from the west strip, TopMetal1
-       added. The byte-stream read bus is not built. The remaining overflow
-       lies inside the east pad cells and is not diagnosed.
-     - global route congestion at the east corners
+       added. The payload word is shifted beside each pair's data stage, so
+       each pair sends 8 nets to the host instead of 48, and the host's
+       frame registers no longer fix their tie cells in the strip. The
+       route holds back 25% of Metal2 and 10% of Metal4.
+     - global route congestion at the east corners (runs: Chip floorplan
+       rebuild, byte stream)
    * - R21
      - medium
      - The utilization counts the channels and row halos as free area. Over

@@ -518,9 +518,11 @@ Chip
   strip: buffers 0 and 3 on the core's south edge with their pins up,
   configuration between them, reset and scan control at the pads.
 * Each buffer is read through a request register and a data register on the
-  way, so no read path crosses the die in one cycle. Configuration, status
-  and the read buses of buffers 0 and 1 run from west to east through the
-  north and south strips.
+  way, so no read path crosses the die in one cycle. The payload word that
+  the host sends a byte at a time is loaded and shifted beside each pair's
+  data register, so only its top byte runs to the host. Configuration,
+  status and the read streams of buffers 0 and 1 run from west to east
+  through the north and south strips.
 
 The strips are sized from their contents. Cell areas after scan replacement
 come from the floorplan database, with each unnamed gate counted to the unit
@@ -543,13 +545,16 @@ total (A)                       436,167
   and event registers) is placed toward the south and north strips, and the
   strip runs at 59.9% after placement.
 * East strip, 99.36 um: sized from its tracks. At its north end it carries
-  the events of slices 2 and 3 (2 x 43 nets), the north pair's read bus with
-  the requests (48 + 2 x 9 nets), slice 2's snapshot port (58) and a slice's
-  status (33), about 290 vertical nets. At 0.42 um pitch the strip has 236
-  Metal2 and 236 Metal4 tracks, 342 of them left after the global route holds
-  back 40% of Metal2 and 15% of Metal4, and TopMetal1 adds about 37 more. A
-  strip of 89.28 um ran at 95% there, and the wider one is taken from the
-  west strip at the same die.
+  the events of slices 2 and 3 (2 x 43 nets), the north pair's byte stream
+  with its two strobes and the requests (10 + 2 x 9 nets), slice 2's snapshot
+  port (58) and a slice's status (33), about 250 vertical nets. At 0.42 um
+  pitch the strip has 236 Metal2 and 236 Metal4 tracks, 389 of them left
+  after the global route holds back 25% of Metal2 and 10% of Metal4, and
+  TopMetal1 adds about 37 more. A strip of 89.28 um ran at 95% there, and the
+  wider one is taken from the west strip at the same die. The cells in the
+  strip use part of these tracks, which a strip of 114.72 um taken from the
+  north and south strips did not cure: the south strip's band then
+  overflowed instead (runs, Chip floorplan rebuild).
 * South strip, 162.54 um (43 rows): a buffer (118.78 um) on the core edge and
   a 43.76 um band under the slices for the buffers' pins and registers.
   Configuration takes the 735.68 um between buffers 0 and 3.
@@ -630,3 +635,9 @@ reason in the commit:
   since four 48-bit buses overflowed the east strip.
 * The slice holds its SRAMs' chip enables off while scan_mode is high, since
   the port was unread and a shift could write random words.
+* The host's status copy asserts that it is loaded only while the host is
+  idle, which the constraints' two-period setup on its paths to tx_data
+  relies on.
+* The payload word is shifted beside each pair's data register and sent to
+  the host a byte at a time (8 nets a pair instead of 48), since the read
+  buses still overflowed the east strip.

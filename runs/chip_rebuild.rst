@@ -172,3 +172,107 @@ placement in the last run: west 58.6%, east 57.8%, south 53.3%, north
 
 Not done: a detailed route of the new floorplan, repairs at global route,
 and a sign-off of the chip on it.
+
+Tie cells, status copy and byte stream
+--------------------------------------
+
+These runs went from synthesis to the global route, each on six threads,
+with the routed slice's views of its first ECO round.
+
+* The host's fixed frame registers had taken their tie cells with them:
+  ``capture.tcl`` fixed every cell whose name began ``u_host.word``, and a
+  flop's tie cell carries the flop's name, so 48 tie cells stood in the east
+  strip's rows up to 316 um from their flops (``net1042``: tie at (2390,
+  1570), flop at (2378, 1253)). At the cut across the east strip at y = 1,400
+  um they were 48 of 454 nets. Only sequential cells are fixed now, and each
+  placed tie cell is moved onto its one sink before detailed placement. The
+  first run with the move stopped (``ODB-0359``, a FIRM tie cell), which is
+  how the cause showed.
+* The host's status copy was the start of the worst tx_clk_div paths. It is
+  loaded only while the host is idle, which the host RTL now asserts, and
+  read from the header's seventh byte on, so its paths to tx_data get two
+  divided periods (``STATUS COPY`` in the SDC).
+* Cells left over the array by the placer are moved beside it in groups
+  joined by their nets, so that a counter leaves by one side.
+* A probe route of the third run's tree database with less held back on
+  Metal2 to TopMetal2 (0.25, 0.15, 0.1 against 0.4, 0.25, 0.15) overflowed by
+  2,114 against the run's 6,649. The flow took those values from the fourth
+  run on, and less again (0.15, 0.1, 0.05) in the sixth.
+* The payload word now shifts beside each pair's data stage (RTL, with the
+  bench cycle-exact), so each pair sends the host 8 nets instead of 48.
+
+==================================  ========  ==================  =========  ========================================
+Run                                 Overflow  core_clk, tree (ns)  TNS (ns)   Where the overflow lies
+==================================  ========  ==================  =========  ========================================
+tie cells moved                     stopped   n/a                 n/a        ODB-0359 on a FIRM tie cell
+east strip 114.72 um (die           8,432     -7.324              -228.35    south band and south-west corner: the
+2853.60 x 3046.68 um)                                                        band under the slices had 36.2 um
+strips back, status copy, groups    6,649     -0.426              -1.52      south-west, south pads, east pads
+byte stream, less held back         1,469     -0.492              -2.40      south-west corner (800 of it)
+south strip 170.10 um, divider      570       -0.327              -3.90      south-west corner, both ends of the
+reset from the trunk                                                         south buffers
+same tree, 0.15, 0.1, 0.05, 50      319       -0.327              -3.90      the south-west corner, mostly over
+iterations                                                                   buffer 0 and slice 0's corner
+==================================  ========  ==================  =========  ========================================
+
+The core_clk figure is from ``reports/4_cts_judge_slow.rpt`` (func, slow,
+placement parasitics). In the run with the wider east strip a link status
+counter (``u_link1.u_core.stat_bad``) was split across the array again
+(-7.324 ns). With the strips back its logic stayed together, and core_clk
+read -0.426 ns with tx_clk_div +0.270 ns. The south strip's extra two rows
+came from the north strip, at the same die. In that run the recovery check
+at the host divider (-0.492 ns behind a hold buffer on the east reset tap)
+was gone, since the divider, clocked at the root, now takes its reset from
+the trunk. Every run met hold at both corners on the tree, and the fast
+corner's setup.
+
+The remaining overflow lay where slice 0's snapshot and status ports turn
+from the west strip into the band above buffer 0, and at both ends of the
+south buffers. Over a buffer the router found one horizontal track or none
+in a gcell: the buffer blocks Metal1 to Metal4 and its Metal5 supply stripes
+stood 12 um apart. They now stand 36 um apart. The first run with them
+diverged in global placement (``GPL-0305``, after an 11% routability
+inflation at a target overflow of 0.03), and the target is now 0.04. Two
+runs then went side by side from synthesis, and the rest reused the first
+one's tree:
+
+==================================  ========  ===================  =========  ========================================
+Run                                 Overflow  core_clk, tree (ns)  TNS (ns)   Where the overflow lies
+==================================  ========  ===================  =========  ========================================
+stripes 36 um apart, target 0.04    114       -0.090               -1.07      the band at both ends of the south
+                                                                              buffers (Metal5 65, Metal3 41)
+stripes 12 um, south strip 177.66   154       -0.304               -8.82      the same places
+same tree as the first, 0.15,       2         -0.090               -1.07      the trunk's centre and arms at the
+0.05, 0, 100 iterations                                                       crossing of the channels
+same, crossing left to the column   0         -0.090               -1.07      none
+channel's rule
+==================================  ========  ===================  =========  ========================================
+
+The probe route of the first tree with 0.1, 0 and 0 held back overflowed by
+7: four gcells of the band over by one track each, and the trunk's three
+nets at the crossing, which the row channel's rule had closed to them. The
+crossing is now left to the column channel's rule, as the rest of the trunk
+is. On the tree of that run tx_clk_div missed by 0.528 ns at slow (the
+payload words beside the pairs now hang on its tree), and both corners met
+hold. The global route's wirelength is 3.42 m.
+
+With no overflow the flow went on to its repairs at global route, on
+global-route parasitics, and to five rounds of antenna repair (485, 166, 34,
+18 and 2 violations, then none). ``reports/5_1_grt_judge_*.rpt`` (func):
+
+=============  ===================  ==================
+Corner         Setup (ns)           Hold (ns)
+=============  ===================  ==================
+slow           core_clk +0.028,     +0.122 (rx_clk2)
+               tx_clk_div +0.224,
+               TNS 0
+fast           met                  -0.040 (rx_clk2),
+                                    -0.018 (core_clk),
+                                    TNS -0.06
+=============  ===================  ==================
+
+The repair in the flow's own mode, with the scan controls free, spent its
+iterations on tx_data[0] (-1.169 ns), a pairing of the host registers
+clocked through the clock mux by core_clk with tx_clk that neither
+sign-off mode has. The picture of this route is ``doc/images/trk_chip_grt.png``.
+The detailed route started from this database.

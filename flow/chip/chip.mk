@@ -129,8 +129,12 @@ $(CHIP_STAMPS)/grt.done: $(CHIP_STAMPS)/route.sha256 $(CHIP_STAMPS)/cts.done
 	$(call CHIP_JUDGE,5_1_grt)
 	touch $@
 
+# The detailed route runs on twelve threads, which the machine has free by then. Its result
+# depends on the thread count, so the count is fixed here.
+CHIP_ROUTE_THREADS = 12
+
 $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
-	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The GDS takes the cells', pads' and snapshot buffers' layouts from the kit and the slice's from
@@ -161,15 +165,18 @@ chip-place-judge: $(CHIP_STAMPS)/place.done
 	  openroad -exit -no_init -no_splash -threads 2 flow/chip/place_judge.tcl > $(CHIP_WORK)/reports/3_judge_$(corner).rpt &&) true
 
 # The global route's picture shows its overflowing gcells, from the newer of the routed database
-# and the one that the flow leaves for inspection when the route stops on its overflow.
+# and the one that the flow leaves for inspection when the route stops on its overflow. A route
+# without overflow leaves the last failed route's report in place, so the report is drawn only
+# with the failed database.
 CHIP_GRT_DB = $(firstword $(shell ls -t $(wildcard $(CHIP_RESULTS)/5_1_grt.odb $(CHIP_RESULTS)/5_1_grt-failed.odb) 2>/dev/null))
+CHIP_GRT_CONGESTION = $(if $(findstring -failed,$(CHIP_GRT_DB)),$(CHIP_WORK)/reports/ihp-sg13g2/trk_chip/base/congestion.rpt)
 .PHONY: chip-grt-image
 chip-grt-image:
 	test -n "$(CHIP_GRT_DB)"
 	CHIP_DB=$(CHIP_GRT_DB) OUT=$(CHIP_WORK)/reports/5_1_grt_instances.txt \
 	  openroad -exit -no_init -no_splash flow/chip/place_image.tcl > /dev/null
 	python3 flow/chip/place_image.py $(CHIP_WORK)/reports/5_1_grt_instances.txt doc/images/trk_chip_grt.png \
-	  $(CHIP_WORK)/reports/ihp-sg13g2/trk_chip/base/congestion.rpt
+	  $(CHIP_GRT_CONGESTION)
 
 chip-place-image: $(CHIP_STAMPS)/place.done
 	CHIP_DB=$(CHIP_RESULTS)/3_place.odb OUT=$(CHIP_WORK)/reports/3_place_instances.txt \

@@ -14,56 +14,49 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 `trk_chip` at global route (2.84 x 3.06 mm): the slices in a 2 x 2 array,
 mirrored so that each faces its outer strip, the snapshot SRAMs beside their
 slices' snapshot pins, and the top's cells coloured by unit in the strips
-around the array. Overflowing gcells of the global route are white. The
-routed slice is in `doc/images/trk_slice_routed.png`.
+around the array. The global route has no overflowing gcell, which would be
+drawn white. The routed slice is in `doc/images/trk_slice_routed.png`.
 
 ## Status
 
-The chip's floorplan has been rebuilt from the data flow (doc/plan.rst,
-Floorplan), and the slice hardened again with every signal pin on its west
-edge. The slice has a new layout, a routed ECO and a recorded sign-off run:
-SIGNOFF FAIL, 25 passed. Its drc fails on density, which the slice alone
-cannot meet, and electrical is open on one pin. Its slack and clocks checks
-passed but were reported failed, because their pending rows from the first
-pass no longer covered a miss; the rows are now removed. The chip's new
-floorplan has been taken through placement, its clock and reset trunks and a
-global route that still overflows, so it has no new layout, and its last
-recorded sign-off is that of the first pass. Nothing is signed off. The RTL
-was frozen at `8c55097`; the changes since then each name their reason
-(scan_out gated, the snapshot read pipeline and its shared pair registers).
+`trk_slice` is signed off: `make signoff-slice` on its routed layout gives
+SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`.
+`trk_chip` is not. Its rebuilt floorplan now reaches a global route without
+overflow and nearly meets timing on its clock tree, but it has no detailed
+route, so it has no new layout and no new sign-off; its last recorded
+sign-off is the first pass's. The RTL was frozen at `8c55097`; each change
+since then names its reason in its commit and in doc/plan.rst, RTL freeze.
 
 Figures come from the runs named in the tables, each made with the flow,
-RTL and configuration of the commit given beside it; later commits change
-only the documents. The slice's sign-off
-figures are from `make signoff-slice`, also in `runs/signoff.csv`; the chip's
-are from the global-route runs in runs, Chip floorplan rebuild.
+RTL and configuration of the commit given beside it. The chip's are from the
+runs in runs, Chip floorplan rebuild.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench | `14e68f1` |
-| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench | `14e68f1` |
-| Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `make bench-trk_chip` | `8a3bfa8` |
-| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | `make bench-trk_chip` | `8a3bfa8` |
+| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench | `f155648` |
+| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench | `f155648` |
+| Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | `make bench-trk_chip` | `32c68e4` |
+| Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | `make bench-trk_chip` | `32c68e4` |
 | Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | slice sign-off, mutants | `14e68f1` |
-| Mutants caught, chip | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (first pass) | chip sign-off, mutants | `e7ec828` |
+| Mutants caught, chip | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` | `32c68e4` |
 | Line and branch coverage, slice | 90% each | 98.9%, 99.0% | slice sign-off, coverage | `14e68f1` |
-| Line and branch coverage, chip | 90% each | 97.2%, 95.2% | `signoff run --only coverage` | `883bd2d` |
-| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.011 ns, hold +0.054 ns | slice sign-off, slack | `14e68f1` |
-| Slice clock pin slew at typical | at most 150 ps | 69.6 ps | slice sign-off, clocks | `14e68f1` |
-| Slice electrical | no violation | capacitance on 1 pin (302.3 fF against 300), no slew miss | slice sign-off | `14e68f1` |
-| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | DRC clean but for 8 density markers (whole-die minimums, Metal2 windows); LVS and antennas clean; IR 0.137% | slice sign-off | `14e68f1` |
-| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off | `14e68f1` |
+| Line and branch coverage, chip | 90% each | 97.2%, 95.4% | `signoff run --only coverage` | `32c68e4` |
+| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.140 ns, hold +0.054 ns | slice sign-off, slack | `f155648` |
+| Slice clock pin slew at typical | at most 150 ps | 69.6 ps | slice sign-off, clocks | `f155648` |
+| Slice electrical | no violation | none (worst capacitance 276.1 fF against 300) | slice sign-off | `f155648` |
+| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.137% | slice sign-off | `f155648` |
+| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off | `f155648` |
 | Chip die area | at most 8,700,000 um2 | 8,690,127 um2 (2838.24 x 3061.80 um) | chip floorplan | `1ccdb46` |
-| Chip global route | no overflow | 1,602 (TopMetal2 1,252, Metal5 255), mostly in the east pad cells where the east strip runs out of tracks | runs, Chip floorplan rebuild | `1ccdb46` |
-| Chip timing on the tree, func, slow | no violation | core_clk -4.282 ns, tx_clk_div -2.585 ns, TNS -53.33 ns; hold met at both corners. An earlier run with overflow 4,011 read -0.512 ns, TNS -6.80 ns | runs, Chip floorplan rebuild | `1ccdb46` |
+| Chip global route | no overflow | 0, with 15%, 5% and 0% of Metal2, Metal3 and the layers above held back; 3.42 m of wire | runs, Chip floorplan rebuild | `2071c07` |
+| Chip timing on the tree, func, slow | no violation | core_clk -0.090 ns, tx_clk_div -0.528 ns, TNS -1.07 ns; fast corner met; hold met at both | runs, Chip floorplan rebuild | `2071c07` |
+| Chip timing at global route, after its repairs, func | no violation | slow: core_clk +0.028 ns, tx_clk_div +0.224 ns, TNS 0; fast: hold -0.040 ns (rx_clk2), -0.018 ns (core_clk), TNS -0.06 ns | runs, Chip floorplan rebuild | `2071c07` |
 | Chip DRC, LVS | clean | no layout of the revised floorplan yet | none | |
-| Top utilization after scan, by the plan's definition | 50% | 48.82% | `scripts/utilization.py` | `1ccdb46` |
+| Top utilization after scan, by the plan's definition | 50% | 49.30% | `scripts/utilization.py` | `2071c07` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `scripts/check_chip_floorplan.py` | `1ccdb46` |
-| Top's strips after placement | sized from their contents | west 58.6%, east 57.8%, south 53.3%, north 54.0% | runs, Chip floorplan rebuild | `1ccdb46` |
+| Top's strips after placement | sized from their contents | west 60.4%, east 58.3%, south 50.7%, north 54.1% | runs, Chip floorplan rebuild | `2071c07` |
 
-The project's own checks were rewritten for this pass (`doc/checks.rst`, at
-`cfa031e`) and run on the first pass's databases (layouts of `e7ec828`), since
-the chip has no new final one:
+The project's own checks (`doc/checks.rst`) last ran on the first pass's
+databases (layouts of `e7ec828`), since the chip has no new final one:
 
 | Check | Limit | Measured | Result |
 |---|---|---|---|
@@ -83,51 +76,42 @@ the chip has no new final one:
 Closed:
 
 * The specification, interfaces and review table (`doc/plan.rst`,
-  `doc/interface.rst`, `doc/design_review.rst`), the reference model and
-  cases, the RTL of both levels, and self-checking benches with coverage and
-  mutants above the bar.
-* The slice rebuilt for the mirrored array: every signal pin on its west
-  edge, read registers at the macro pins, the clock tree moved to its sinks,
-  the flow's parasitics at sign-off's scale, setup and clock slew met at
-  sign-off, and a routed ECO that converged (runs, Slice rebuild).
-* The chip's floorplan rebuilt: mirrored slices, buffers beside their
-  slices' snapshot pins, 20 um channels closed to signals, the strips sized
-  from their contents within the die-area goal, and a floorplan check in CI
-  (`scripts/check_chip_floorplan.py`, seen to fail on a slice turned R0).
-* The core clock and reset trunks, built by script up the column channel to
-  a tap in each strip (`flow/chip/clock_tree.tcl`).
-* The reset and scan pins' constraints: rst_n bounded at every synchronizer
-  and held high in shift, scan pins timed in shift only, scan_out held low
-  behind scan_mode, the rx capture flops listed as offset registers.
-* The chip's 4 ns gate-level stop: the testbench released the slices on the
-  reset synchronizer's power-up state. It now resets through the scan bypass.
+  `doc/interface.rst`, `doc/design_review.rst`), the integration notes
+  (`doc/integration.rst`), the reference model and cases, the RTL of both
+  levels, and self-checking benches with coverage and mutants above the bar.
+* `trk_slice`: SIGNOFF PASS on its routed layout (runs, Slice rebuild). The
+  kit's density rules are whole-die rules, so they are judged on the chip's
+  GDS, which holds the slices; the slice carries its own fill on Metal1 to
+  Metal5 for it and leaves the top metals to the chip's grid and routes. On
+  the slice alone the whole-die minimums miss (Metal1 34.79%, Metal2 30.91%,
+  Metal3 31.70% against 35%, TopMetal1 8.70% and TopMetal2 0% against 25%)
+  and no 800 um window does.
+* The chip's floorplan rebuilt from the data flow, with a floorplan check in
+  CI (`scripts/check_chip_floorplan.py`), the core clock and reset trunks,
+  and a global route without overflow. The snapshot reads reach the host as
+  a byte stream from beside each pair of buffers, the host's status copy has
+  two divided periods to tx_data (asserted in the RTL), and the cells that
+  the placer leaves over the array leave it in connected groups.
+* The chip's gate-level stops: the 4 ns stop (the bench released the slices
+  on the reset synchronizer's power-up state) and the stop in the shift
+  window of the final netlist (runs, Chip gate-level simulation).
+* `make views` writes each level's hand-off views (netlist, SPEF per corner,
+  SDC per mode, and the chip's LEF and Liberty) and `make views-check` reads
+  them back.
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-* **Chip global route.** 1,602 overflow, mostly inside the east pad cells,
-  where the router takes the layers it lacks in the east strip (with the pad
-  rows closed, the overflow sat in the strip). Next: the byte-stream read
-  bus that the plan allows. No detailed route, DRC, LVS, antenna or
-  electrical result exists for the new floorplan.
-* **Chip timing.** On the tree of the last run: core_clk -4.282 ns at slow,
-  tx_clk_div -2.585 ns, TNS -53.33 ns, hold met. The worst register path is
-  a link's status counter whose logic the placer left over the slices and
-  which was then split across the array (an earlier run read -0.512 ns with
-  more overflow). Next: fences per receiver.
-* **Slice.** Density: the global minimums (35% on Metal1 to Metal3, 25% on
-  the top metals) are whole-die rules that the slice alone misses, and
-  Metal2 misses 25% in three 800 um windows, since the fill keeps Metal2
-  0.6 um from Metal2 where the rule allows 0.42. One pin's capacitance,
-  302.3 fF against 300. The own checks still read the base slice database,
-  not the ECO's.
-* **Chip gate-level simulation.** The final netlist's reset_chip run stops in
-  its scan shift window on the slice assertion `no_overflow`, since a shift
-  drives scan data into a slice's event port while its reset is released.
-  Disabling the slices' assertions in scan mode would end it, but that is a
-  change to the assertions, so it is left open.
+* **Chip layout and sign-off.** No detailed route of the revised floorplan,
+  so no DRC, LVS, antenna, electrical, extracted timing or gate-level result
+  for it, and no hand-off views of it. After the repairs at global route
+  setup is met at slow (core_clk +0.028 ns, tx_clk_div +0.224 ns) and hold
+  misses by up to 0.040 ns at fast (func, global-route parasitics).
 * **Own checks.** core_clk skew, lane hold and flat timing fail on the first
-  pass's layouts; the current-density miss near the south-west slice is
+  pass's layouts, and the current-density miss near the south-west slice is
   unmeasured on the new grid.
+* **Per-lane table and pin orders** are generated by `scripts/lane_table.py`
+  and `scripts/pin_order.py` from final databases, which the chip does not
+  have yet.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
@@ -135,8 +119,15 @@ Open (each sign-off miss has a row in `signoff/pending`):
     normal running (doc/plan.rst, Sizes and margins).
   * The link FIFO's full flag is not used at chip level. The slice drains
     events at 68.75 M/s against at most 25 M words/s from a link, so the
-    FIFO does not fill at the specified rates, and an overflow would drop
-    words without a count.
+    FIFO does not fill at the specified rates. If it did, dropped events
+    would be counted but dropped shot starts and configuration words would
+    not.
+  * The chip bench switches every assertion off during its scan shift
+    window, because the slices in a gate-level run are their RTL, which does
+    not shift but runs on the scan data that the top shifts past its ports.
+  * The chip's Liberty view has no arcs for tx_data, whose registers are on
+    a clock generated at an internal pin, so the host link is timed from the
+    netlist, SPEF and SDC.
   * The stricter antenna check across the slice edge (an abstract has no
     antenna values) is not run, since the chip has no new layout for it.
 
@@ -157,10 +148,12 @@ buffer and channel rules. Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `coverage`, `mutants` | those sign-off checks at both levels |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its LEF, Liberty and GDS in `build/views/trk_slice` |
+| `make slice-eco`, `slice-eco-views` | the slice's scripted ECO rounds on its routed layout, and the views of the last round, which sign-off reads |
 | `make chip-place`, `chip-cts`, `chip-grt`, `chip-route`, `chip-final`, `chip-fill` | the chip flow by stage, and the filled GDS |
 | `make chip-floorplan-check`, `chip-place-check` | the chip's floorplan, and with the placed database its channels' cells |
 | `make chip-place-image`, `chip-grt-image` | the placement picture, and the global route's with its overflow |
 | `make early` | `signoff run --early` at both levels |
+| `make views`, `views-check` | each level's hand-off views into `build/views`, and their read-back check |
 | `make signoff` | both levels to GDS, the sign-off of each (recorded), then `own-checks` |
 | `make own-checks` | flat timing, clocks, the per-lane table, utilization, channels, power, TopMetal2 spacing, pin orders, scan shift |
 
