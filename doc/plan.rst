@@ -555,17 +555,25 @@ total (A)                       436,167
   strip use part of these tracks, which a strip of 114.72 um taken from the
   north and south strips did not cure: the south strip's band then
   overflowed instead (runs, Chip floorplan rebuild).
-* South strip, 162.54 um (43 rows): a buffer (118.78 um) on the core edge and
-  a 43.76 um band under the slices for the buffers' pins and registers.
-  Configuration takes the 735.68 um between buffers 0 and 3.
-* North strip, 196.56 um (52 rows): two rows between the slices and the
-  buffers, a buffer, and a 70.2 um band up to the pads for receivers 2 and 3,
-  which also fill the 728 um between the buffers.
+* South strip, 170.10 um (45 rows): a buffer (118.78 um) on the core edge and
+  a 51.32 um band under the slices for the buffers' pins and registers.
+  Configuration takes the 735.68 um between buffers 0 and 3. Slice 0's
+  snapshot and status ports turn from the west strip into this band, which
+  only Metal3, Metal5 and TopMetal2 cross flat. At 43.76 um it overflowed at
+  both ends of each south buffer, so it took two rows from the north strip,
+  and the buffers' Metal5 supply stripes stand 36 um apart so that Metal5
+  over the buffers takes part of that traffic.
+* North strip, 189.00 um (50 rows): two rows between the slices and the
+  buffers, a buffer, and a 62.66 um band up to the pads for receivers 2 and
+  3, which also fill the 728 um between the buffers.
 * Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,127 um2, within
   the goal of 8,700,000 um2). The free area is the core less four slices and
-  four buffers, 878,052 um2, so A gives 49.7% utilization. With the read
-  data register shared by each strip's pair of buffers the top's cells come
-  to 428,628 um2 after scan, 48.8%.
+  four buffers, 878,052 um2, so A gives 49.7% utilization. As built, with the
+  byte-stream read and the shared data registers, the top's cells come to
+  49.30% after scan (``make utilization`` on the floorplan database).
+* The global route holds back 15% of Metal2, 5% of Metal3 and nothing above,
+  and routes without overflow. Metal2 keeps the most for the cells' pin
+  access.
 
 Slice
 ~~~~~
@@ -596,8 +604,9 @@ Power
   Metal1 to Metal5.
 * Chip core ring and straps on TopMetal1 and TopMetal2, fed from the supply
   pads and joined to the slice pins from TopMetal2. The snapshot buffers get a
-  horizontal Metal5 macro grid joined to TopMetal1. Wide TopMetal2 lines keep
-  5 um from parallel neighbours.
+  horizontal Metal5 macro grid (2.2 um stripes 36 um apart, crossing each
+  Metal4 supply pin three times) joined to TopMetal1. Wide TopMetal2 lines
+  keep 5 um from parallel neighbours.
 * Static IR drop of 3% per rail is split 1.0% inside a slice and 2.0% from
   the pads to the slice pins and the top's cells.
 
