@@ -242,16 +242,21 @@ against the specification gave R15 to R23.
        GDS had no fill.
      - The flow reads parasitics at sign-off's capacitance scale, read
        registers stand at the macro pins, and the slice GDS carries fill on
-       Metal1 to Metal5 (runs: Slice rebuild). Setup passes at sign-off; one
-       pin's capacitance and the whole-die density minimums remain.
-     - sign-off slack, electrical and drc of trk_slice
+       Metal1 to Metal5 (runs: Slice rebuild). A second ECO round buffered
+       the drivers near their capacitance limit, and the density rules are
+       judged on the chip's GDS. The slice's sign-off passes.
+     - make signoff-slice (SIGNOFF PASS)
    * - F7
      - medium
      - The chip's detailed route, antennas, DRC, LVS, electrical and slack
        failed on the overflowing route. Four VDD Metal1 segments carried
        1.258 mA/um against 1 mA/um.
-     - Follows from F1, then repairs after the tree and an ECO stage.
-     - sign-off of trk_chip, make power-check
+     - Follows from F1, then repairs after the tree and an ECO stage. The
+       global route has no overflow, the repairs there meet setup at slow,
+       and the detailed route cleared every marker twice; its pass after
+       the second antenna repair had not finished.
+     - sign-off of trk_chip (not run on the revised floorplan), make
+       power-check
    * - F8
      - medium
      - Every chip gate-level run stopped at 4 ns on bank1_exclusive in

@@ -276,3 +276,26 @@ iterations on tx_data[0] (-1.169 ns), a pairing of the host registers
 clocked through the clock mux by core_clk with tx_clk that neither
 sign-off mode has. The picture of this route is ``doc/images/trk_chip_grt.png``.
 The detailed route started from this database.
+
+Detailed route
+--------------
+
+The detailed route of that database ran on twelve threads (``make chip-route``,
+``CHIP_ROUTE_THREADS`` in ``flow/chip/chip.mk``). Its first pass began at
+37,043 markers, mostly Metal2 spacing and shorts, and ended at none after 21
+iterations, in about 50 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37043.
+   [INFO DRT-0199]   Number of violations = 4392.     (3rd iteration)
+   [INFO DRT-0199]   Number of violations = 210.      (9th)
+   [INFO DRT-0199]   Number of violations = 0.        (21st, stubborn tiles)
+   Total wire length = 2938946 um.
+   Total number of vias = 224151.
+
+The last markers to clear lay where the global route had been tightest: over
+the ends of the south buffers on Metal5 and at slice 0's south-west corner on
+Metal2. The antenna repair then found 132 violations and put in 216 diodes,
+and the route that followed cleared again, from 9,956 markers to none; a
+second repair found 20 and put in 32 diodes.
