@@ -297,5 +297,60 @@ iterations, in about 50 minutes:
 The last markers to clear lay where the global route had been tightest: over
 the ends of the south buffers on Metal5 and at slice 0's south-west corner on
 Metal2. The antenna repair then found 132 violations and put in 216 diodes,
-and the route that followed cleared again, from 9,956 markers to none; a
-second repair found 20 and put in 32 diodes.
+and the route that followed cleared again, from 9,956 markers to none. Three
+more rounds found 20, 1 and 1 violations and put in 32, 1 and 1 diodes, and
+each route after them ended with no marker; the last check found no antenna
+violation. The whole stage took about 115 minutes; the third round's tail
+was slowest, with one worker on a single tile for several minutes an
+iteration. The routed wire is 2.94 m long.
+
+Routed layout
+-------------
+
+``make chip-final chip-fill`` wrote the GDS and the filled GDS. The flow's
+own judge of the final database (``reports/6_final_judge_*.rpt``, func, the
+platform's extraction at nominal RC) read setup met at both corners (core_clk
++1.751 ns, tx_clk_div +0.936 ns at slow) and hold -0.172 ns at slow and
+-0.115 ns at fast on rx_clk2, from the capture flops of link 2 to its
+aligner, and -0.005 ns on core_clk at fast.
+
+A sign-off run of this layout was made without ``--record``
+(``signoff run signoff/trk_chip.toml -j 12 --out build/signoff/trk_chip.s3``),
+and it was stopped before its drc, lvs and routing checks had ended:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed
+         fail pending/*: nothing fails under the pending row trk_chip:antenna: remove the row
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 8 of 28090 loaded nets have no or partial parasitics (unrouted or open?):
+         slice_reset_high, slice_reset_low, core_clk_slices_low, core_clk_slices_up, core_clk_arm_west and 3 more
+   OPEN  slack        34 of 36 items passed
+         fail recovery/func/slow_1p08V_125C: -0.23477 ns, u_reset_sync.released to u_host.frame_count[7]/RESET_B
+         fail setup/func/slow_1p08V_125C: -0.9012 ns, u_link0.u_align.word[9] to u_link0.u_fifo.storage[3][14]/D
+   OPEN  gatesim      10 of 11 items passed
+         error final/build: ... Cannot add cell `\core_clk_arm_east' because a signal with the same name was
+         already created
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 556.4 ps (at most 150), u_host.divider$_DFF_PN0_/CLK; 33 of 4218 pins over
+   FAIL  constrained  14 of 19 items passed
+         fail clock/func: 1 register clock pins have no clock: u_reset_sync.meta$_DFF_PN0_/CLK
+
+Hold passed in both modes at every corner, and grid, macros, placement,
+corners, sdc and exceptions passed. What it found, for the next round:
+
+* The clock pin of ``u_reset_sync.meta`` is unconnected from the clock-tree
+  stage on (it is on the core_clk pad net in ``3_place.odb`` and on no net in
+  ``4_1_cts.odb``). The trunk script moves the synchronizer to the column
+  channel's south mouth; where the pin is lost is not yet found. The
+  synchronizer's first stage is unclocked, so this is a functional defect.
+* The trunk script gives an instance and a net the same name
+  (``core_clk_arm_east``), which the exported netlist cannot hold apart, so
+  the final netlist does not build for simulation.
+* Eight nets of the trunk, to the slices' clock and reset pins and its arms,
+  read as partly extracted.
+* The divider, which hangs on the core_clk pad net, sees 556.4 ps of slew at
+  typical; setup at slow misses by 0.901 ns inside receiver 0 against the
+  flow's +2.262 ns on the same clock, with the trunk's nets partly extracted.
+* No repair ran after the route: 39 pins over their slew limit and 22 over
+  their capacitance limit at slow.

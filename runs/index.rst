@@ -46,6 +46,8 @@ chip, less held back         5_1          -0.327      -3.90     +0.080     319  
 chip, buffer stripes 36 um   5_1          -0.090      -1.07     +0.050     114       n/a    n/a
 chip, south strip 177.66 um  5_1          -0.304      -8.82     +0.078     154       n/a    n/a
 chip, crossing open          5_1          -0.090      -1.07     +0.050     0         n/a    n/a
+chip, detailed route         6_final      +0.936      0         -0.172     n/a       0      n/a
+chip, sign-off (unrecorded)  6_final      -0.901      -44.51    met        n/a       n/a    n/a
 slice, west pins, first GRT  5_1          -3.360      n/a       n/a        failed    n/a    n/a
 slice, bank 0 regs free      5_1          n/a         n/a       n/a        801       n/a    n/a
 slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254

@@ -15,18 +15,22 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 mirrored so that each faces its outer strip, the snapshot SRAMs beside their
 slices' snapshot pins, and the top's cells coloured by unit in the strips
 around the array. The global route has no overflowing gcell, which would be
-drawn white. The routed slice is in `doc/images/trk_slice_routed.png`.
+drawn white. The routed chip, from its final database, is in
+`doc/images/trk_chip_routed.png`, and the routed slice in
+`doc/images/trk_slice_routed.png`.
 
 ## Status
 
 `trk_slice` is signed off: `make signoff-slice` on its routed layout gives
 SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`.
 `trk_chip` is not. Its rebuilt floorplan now reaches a global route without
-overflow, with setup met at the slow corner after the repairs there. Its
-detailed route cleared every marker in its first pass and again after the
-first antenna repair, but the route after the second antenna repair had not
-finished when these figures were taken, so the chip has no new layout and
-no new sign-off; its last recorded sign-off is the first pass's. The RTL was frozen at `8c55097`; each change
+overflow and a detailed route without markers or antenna violations. An
+unrecorded sign-off run of that layout, stopped before its drc, lvs and
+routing checks ended, found a reset synchronizer flop whose clock pin the
+clock-tree stage leaves unconnected, a name clash that keeps the final
+netlist from simulating, eight trunk nets read as partly extracted, setup
+-0.901 ns inside receiver 0, and no post-route repair of slew and
+capacitance. The chip's last recorded sign-off is still the first pass's. The RTL was frozen at `8c55097`; each change
 since then names its reason in its commit and in doc/plan.rst, RTL freeze.
 
 Figures come from the runs named in the tables, each made with the flow,
@@ -52,8 +56,10 @@ runs in runs, Chip floorplan rebuild.
 | Chip global route | no overflow | 0, with 15%, 5% and 0% of Metal2, Metal3 and the layers above held back; 3.42 m of wire | runs, Chip floorplan rebuild | `2071c07` |
 | Chip timing on the tree, func, slow | no violation | core_clk -0.090 ns, tx_clk_div -0.528 ns, TNS -1.07 ns; fast corner met; hold met at both | runs, Chip floorplan rebuild | `2071c07` |
 | Chip timing at global route, after its repairs, func | no violation | slow: core_clk +0.028 ns, tx_clk_div +0.224 ns, TNS 0; fast: hold -0.040 ns (rx_clk2), -0.018 ns (core_clk), TNS -0.06 ns | runs, Chip floorplan rebuild | `2071c07` |
-| Chip detailed route | no marker | 0 after the first pass (21 iterations, 2.94 m of wire) and after the first antenna repair (216 diodes); the route after the second repair (32 diodes) unfinished | runs, Chip floorplan rebuild | `2071c07` |
-| Chip DRC, LVS | clean | no finished layout of the revised floorplan yet | none | |
+| Chip detailed route | no marker | 0 markers, 0 antenna violations, after five routes and four antenna repairs (250 diodes), 2.94 m of wire | runs, Chip floorplan rebuild | `c071e14` |
+| Chip setup and hold, routed, sign-off | no violation | setup -0.901 ns at slow (func), recovery -0.235 ns; hold met (unrecorded run, trunk nets partly extracted) | runs, Chip floorplan rebuild | `c071e14` |
+| Chip clock pin slew at typical | at most 150 ps | 556.4 ps at the host divider, 33 pins over (unrecorded run) | runs, Chip floorplan rebuild | `c071e14` |
+| Chip DRC, LVS | clean | not run on the routed revised floorplan | none | |
 | Top utilization after scan, by the plan's definition | 50% | 49.30% | `scripts/utilization.py` | `2071c07` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `scripts/check_chip_floorplan.py` | `1ccdb46` |
 | Top's strips after placement | sized from their contents | west 60.4%, east 58.3%, south 50.7%, north 54.1% | runs, Chip floorplan rebuild | `2071c07` |
@@ -104,16 +110,18 @@ Closed:
 
 Open (each sign-off miss has a row in `signoff/pending`):
 
-* **Chip layout and sign-off.** The detailed route of the revised floorplan
-  has not finished (its third pass, after the second antenna repair, was
-  still clearing its last 28 markers), so there is no DRC, LVS, antenna,
-  electrical, extracted timing or gate-level result for it, and no hand-off
-  views of it. The flow's own mode times tx_data from the host registers
-  clocked by core_clk through the clock mux, a pairing that neither
-  sign-off mode has, and its repair at global route spent its iterations
-  there (-1.169 ns); the SDC's flow branch should cut that setup path. After the repairs at global route
-  setup is met at slow (core_clk +0.028 ns, tx_clk_div +0.224 ns) and hold
-  misses by up to 0.040 ns at fast (func, global-route parasitics).
+* **Chip sign-off.** Found on the routed layout by the unrecorded run:
+  `u_reset_sync.meta` has no clock from the clock-tree stage on; the trunk
+  script names an instance and a net `core_clk_arm_east`, so the final
+  netlist does not build for simulation; eight trunk nets read as partly
+  extracted; setup misses by 0.901 ns at slow and recovery by 0.235 ns; the
+  divider on the pad net sees 556.4 ps of clock slew; 39 slew and 22
+  capacitance misses wait for a post-route repair. DRC and LVS were not run
+  on it, and neither were the hand-off views. The flow's own mode also times
+  tx_data from host registers clocked by core_clk through the clock mux, a
+  pairing that neither sign-off mode has, and its repair at global route
+  spent its iterations there (-1.169 ns); the SDC's flow branch should cut
+  that setup path.
 * **Own checks.** core_clk skew, lane hold and flat timing fail on the first
   pass's layouts, and the current-density miss near the south-west slice is
   unmeasured on the new grid.
