@@ -253,8 +253,9 @@ against the specification gave R15 to R23.
        1.258 mA/um against 1 mA/um.
      - Follows from F1, then repairs after the tree and an ECO stage. The
        global route has no overflow, the repairs there meet setup at slow,
-       and the detailed route cleared every marker twice; its pass after
-       the second antenna repair had not finished.
+       and the detailed route ends with no marker or antenna violation.
+       The routed layout's sign-off misses remain (runs: Chip floorplan
+       rebuild, Routed layout).
      - sign-off of trk_chip (not run on the revised floorplan), make
        power-check
    * - F8
