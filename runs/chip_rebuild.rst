@@ -200,6 +200,12 @@ with the routed slice's views of its first ECO round.
   run on, and less again (0.15, 0.1, 0.05) in the sixth.
 * The payload word now shifts beside each pair's data stage (RTL, with the
   bench cycle-exact), so each pair sends the host 8 nets instead of 48.
+* A probe route of the last tree database of the previous stop, with the
+  slices' TopMetal1 obstruction taken out of their abstract so that signals
+  could run upright over them between the slice's own straps, overflowed by
+  1,504 against 1,664 for the same probe with the abstract as it is. The
+  overflow lay in single-track gcells along the east strip that such routes
+  do not reach, so the abstract was left unchanged.
 
 ==================================  ========  ==================  =========  ========================================
 Run                                 Overflow  core_clk, tree (ns)  TNS (ns)   Where the overflow lies

@@ -38,11 +38,14 @@ chip, frame registers east   5_1          -2.394      -22.75    +0.080     5,359
 chip, east strip 99.36 um    5_1          -0.512      -6.80     +0.082     4,011     n/a    n/a
 chip, fixed flops 2 a row    5_1          -8.665      -116.4    -0.081     1,572     n/a    n/a
 chip, placer overflow 0.03   5_1          -4.282      -53.33    +0.080     1,602     n/a    n/a
+chip, tie cells moved        3_4          stopped     n/a       n/a        n/a       n/a    n/a
+chip, TopMetal1 over slices  5_1 probe    n/a         n/a       n/a        1,504     n/a    n/a
 chip, east strip 114.72 um   5_1          -7.324      -228.4    n/a        8,432     n/a    n/a
 chip, status copy, groups    5_1          -0.426      -1.52     +0.080     6,649     n/a    n/a
 chip, byte stream            5_1          -0.492      -2.40     +0.038     1,469     n/a    n/a
 chip, south strip 170.10 um  5_1          -0.327      -3.90     +0.080     570       n/a    n/a
 chip, less held back         5_1          -0.327      -3.90     +0.080     319       n/a    n/a
+chip, stripes 36 um, 0.03    3_3          diverged    n/a       n/a        n/a       n/a    n/a
 chip, buffer stripes 36 um   5_1          -0.090      -1.07     +0.050     114       n/a    n/a
 chip, south strip 177.66 um  5_1          -0.304      -8.82     +0.078     154       n/a    n/a
 chip, crossing open          5_1          -0.090      -1.07     +0.050     0         n/a    n/a
@@ -53,6 +56,7 @@ slice, bank 0 regs free      5_1          n/a         n/a       n/a        801  
 slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254
 slice, routed ECO            6_final eco  +0.011      0         +0.054     0         0      389,764
 slice, sign-off (ECO)        6_final eco  +0.0108     0         +0.054     n/a       8      389,764
+slice, ECO rerun, 10% margin 5_4 (eco)    stopped     n/a       n/a        n/a       723    n/a
 slice, sign-off (patch)      6_final      +0.140      0         +0.054     n/a       0      389,858
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 

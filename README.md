@@ -30,8 +30,9 @@ routing checks ended, found a reset synchronizer flop whose clock pin the
 clock-tree stage leaves unconnected, a name clash that keeps the final
 netlist from simulating, eight trunk nets read as partly extracted, setup
 -0.901 ns inside receiver 0, and no post-route repair of slew and
-capacitance. The chip's last recorded sign-off is still the first pass's. The RTL was frozen at `8c55097`; each change
-since then names its reason in its commit and in doc/plan.rst, RTL freeze.
+capacitance. The chip's last recorded sign-off is still the first pass's.
+The RTL was frozen at `8c55097`; each change since then names its reason in
+its commit and in doc/plan.rst, RTL freeze.
 
 Figures come from the runs named in the tables, each made with the flow,
 RTL and configuration of the commit given beside it. The chip's are from the
@@ -59,6 +60,8 @@ runs in runs, Chip floorplan rebuild.
 | Chip detailed route | no marker | 0 markers, 0 antenna violations, after five routes and four antenna repairs (250 diodes), 2.94 m of wire | runs, Chip floorplan rebuild | `c071e14` |
 | Chip setup and hold, routed, sign-off | no violation | setup -0.901 ns at slow (func), recovery -0.235 ns; hold met (unrecorded run, trunk nets partly extracted) | runs, Chip floorplan rebuild | `c071e14` |
 | Chip clock pin slew at typical | at most 150 ps | 556.4 ps at the host divider, 33 pins over (unrecorded run) | runs, Chip floorplan rebuild | `c071e14` |
+| Chip electrical, routed | no violation | slew on 39 pins and capacitance on 22 at slow, worst 485 fF against 300 (unrecorded run, no post-route repair) | runs, Chip floorplan rebuild | `c071e14` |
+| Chip antennas, routed | no violation | none (unrecorded run; the stricter check across the slice edge not run) | runs, Chip floorplan rebuild | `c071e14` |
 | Chip DRC, LVS | clean | not run on the routed revised floorplan | none | |
 | Top utilization after scan, by the plan's definition | 50% | 49.30% | `scripts/utilization.py` | `2071c07` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `scripts/check_chip_floorplan.py` | `1ccdb46` |
