@@ -22,7 +22,8 @@ CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SLICE_VIEWS)/trk_slic
   $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
 CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/place_repair.tcl \
-  flow/chip/place_report.tcl flow/chip/array_keepout.tcl flow/chip/ring_buffers.tcl flow/chip/strip_density.tcl
+  flow/chip/place_report.tcl flow/chip/array_keepout.tcl flow/chip/ring_buffers.tcl flow/chip/strip_density.tcl \
+  flow/chip/corner_rc.tcl
 
 .PHONY: chip-synth chip-floorplan chip-place chip-clean FORCE
 chip-synth: $(CHIP_STAMPS)/synth.done
@@ -123,7 +124,7 @@ chip-final: $(CHIP_STAMPS)/final.done
 
 # The tree's hold repair leaves paths from core_clk into tx_clk_div to a session with the fast
 # corner alone (hold_fast.tcl), which writes the tree's database back in place.
-CHIP_HOLD_FAST = SIGNOFF_MODE=func CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
+CHIP_HOLD_FAST = SIGNOFF_MODE=func CHIP_CORNER=fast CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
   CHIP_LIBS="$(CHIP_JUDGE_LIBS_fast)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   HOLD_SLACK_MARGIN=0.08 openroad -exit -no_init -no_splash -threads 6 flow/chip/hold_fast.tcl
 
@@ -156,7 +157,7 @@ $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
 # route that the finishing steps read.
 CHIP_ECO_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/eco
 CHIP_ECO_INPUTS = $(CHIP_STAMPS)/route.sha256 flow/chip/eco.tcl flow/chip/eco_place.tcl \
-  flow/chip/eco_route_layers.tcl flow/chip/array_keepout.tcl flow/slice/corner_rc.tcl
+  flow/chip/array_keepout.tcl flow/slice/corner_rc.tcl flow/chip/corner_rc.tcl
 $(CHIP_STAMPS)/eco.sha256: $(CHIP_STAMPS)/route.sha256
 
 .PHONY: chip-eco
@@ -173,7 +174,7 @@ $(CHIP_STAMPS)/eco.done: $(CHIP_STAMPS)/eco.sha256 $(CHIP_STAMPS)/route.done
 	  RUN_LOG_NAME_STEM=5_5_eco_place CHIP_ECO_OUTPUT=$(abspath $(CHIP_ECO_RESULTS))/4_cts.odb
 	test -s $(CHIP_ECO_RESULTS)/4_cts.odb
 	cp $(CHIP_RESULTS)/4_cts.sdc $(CHIP_ECO_RESULTS)/4_cts.sdc
-	$(CHIP_ORFS) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL=$(abspath flow/chip/eco_route_layers.tcl) do-5_1_grt
+	$(CHIP_ORFS) FLOW_VARIANT=eco do-5_1_grt
 	$(call CHIP_JUDGE_IN,$(CHIP_ECO_RESULTS),5_1_grt,eco_5_1_grt)
 	$(CHIP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CHIP_ECO_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_route.odb

@@ -14,6 +14,59 @@ proc pad_output {block pad} {
   return [$inst findITerm p2c]
 }
 
+# The tree builder moves the driver of each net that it builds to the middle of the net's sinks.
+# It took the branch buffers up to 1.6 mm from their pads, whose nets then carried up to 392 fF
+# and 1.09 ns of slew, and link 3's insertion reached 3.58 ns. Each branch buffer therefore stands
+# FIRM on the free site nearest its pad.
+proc place_beside {block inst x y} {
+  set reach [ord::microns_to_dbu 150]
+  set width [[$inst getMaster] getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+    set box [$other getBBox]
+    if {[$box xMax] < $x - 2 * $reach || [$box xMin] > $x + 2 * $reach} continue
+    if {[$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach} continue
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y - $y) > $reach} continue
+    set left [$box xMin]
+    set right [expr {[$box xMax] - $width}]
+    set start [expr {max($left, min($x, $right))}]
+    set start [expr {$left + (($start - $left) / $site_width) * $site_width}]
+    for {set step 0} {$step < 400} {incr step} {
+      set offset [expr {(($step + 1) / 2) * $site_width * (($step % 2) ? 1 : -1)}]
+      set site_x [expr {$start + $offset}]
+      if {$site_x < $left || $site_x > $right} continue
+      set free 1
+      foreach other $taken {
+        lassign $other x0 y0 x1 y1
+        if {$site_x < $x1 && $site_x + $width > $x0 && $row_y < $y1 && [$box yMax] > $y0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $site_x $row_y [$row getOrient]]
+      }
+      break
+    }
+  }
+  if {$best eq ""} { utl::error FLW 939 "no free site near [$inst getName]" }
+  lassign $best distance site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus FIRM
+  return [ord::dbu_to_microns $distance]
+}
+
 foreach k {0 1 2 3} {
   set clock_pin [pad_output $block u_pad_rx_clk$k.u_cell]
   set spine [$clock_pin getNet]
@@ -33,8 +86,7 @@ foreach k {0 1 2 3} {
   [$buffer findITerm A] connect $spine
   [$buffer findITerm X] connect $tree
   lassign [$clock_pin getAvgXY] found x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  set distance [place_beside $block $buffer [expr {int($x)}] [expr {int($y)}]]
 
   set capture_net [odb::dbNet_create $block "u_link$k.rx_clk_capture"]
   set driver [odb::dbInst_create $block $spine_master "u_link$k.rx_clk_spine"]
@@ -55,7 +107,7 @@ foreach k {0 1 2 3} {
       incr moved
     }
   }
-  puts "link $k: 8 capture flops on [$capture_net getName], $moved pins on [$tree getName]"
+  puts "link $k: 8 capture flops on [$capture_net getName], $moved pins on [$tree getName], branch buffer $distance um from the pad"
 }
 
 # CORE CLOCK TRUNK
@@ -106,12 +158,22 @@ set column_left [[lindex $boxes 0] xMax]
 set column_right [[lindex $boxes 3] xMin]
 set crossing_y [expr {([[lindex $boxes 0] yMax] + [[lindex $boxes 1] yMin]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [ord::microns_to_dbu 2.4]
 set clock_pins [lmap inst $slices {$inst findITerm core_clk}]
 set reset_pins [lmap inst $slices {$inst findITerm rst_n}]
 set low_y [lindex [[lindex $clock_pins 0] getAvgXY] 2]
 set high_y [lindex [[lindex $clock_pins 1] getAvgXY] 2]
-set x0 [expr {$column_left + $margin}]
+
+# The trunk's cells stand from the first site of the column channel's rows, which start a halo
+# away from the slices.
+set x0 {}
+set column_middle [expr {($column_left + $column_right) / 2}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$column_middle >= [$box xMin] && $column_middle < [$box xMax] && $low_y >= [$box yMin] && $low_y < [$box yMax]} {
+    set x0 [$box xMin]
+  }
+}
+if {$x0 eq ""} { utl::error FLW 946 "no row in the column channel at the slices' clock pins" }
 set step [expr {[[[ord::get_db] findMaster sg13g2_buf_16] getWidth]}]
 
 # The reset synchronizer and its scan bypass move to the column channel's south mouth before the

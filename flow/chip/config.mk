@@ -53,6 +53,8 @@ export PDN_TCL = $(CHIP_FLOW)/pdn.tcl
 export CHIP_BUFFER_STRAP_PITCH = 36.0
 
 # PLACEMENT
+# Wire estimates at sign-off's capacitance for each corner, from here to the route
+export LAYER_PARASITICS_FILE = $(CHIP_FLOW)/corner_rc.tcl
 export PLACE_DENSITY = 0.60
 # At the default target overflow of 0.1 the placer left about 200 cells over the slices, whose
 # logic was then split across the array when they were moved beside it. At 0.03 it diverged once

@@ -21,12 +21,13 @@ log_cmd remove_fillers
 
 # PARASITICS
 # Sign-off extracts with the kit's nominal rules and scales every capacitance by 1.12 at slow and
-# 0.88 at fast. The slice flow's corner settings do the same for the wire estimates and for the
-# extracted SPEF, so they are read here too. Nets keep their extracted values until an edit
-# touches them; the placement estimate comes first, so that the resizer estimates each net it
-# changes afresh.
+# 0.88 at fast. The slice flow's corner settings scale the extracted SPEF so, and the chip's own
+# set the wire estimates, with the flow's corrected Metal4 and Metal5 values. Nets keep their
+# extracted values until an edit touches them; the placement estimate comes first, so that the
+# resizer estimates each net it changes afresh.
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. slice corner_rc.tcl]
+source [file join $flow_dir corner_rc.tcl]
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -22,6 +22,7 @@ source $::env(RESULTS_DIR)/5_5_eco_state.tcl
 # Routed nets take their extracted values, at the fast corner's capacitance scale; the nets that
 # the first session made or changed have no wires and keep the placement estimate.
 source [file join $flow_dir .. slice corner_rc.tcl]
+source [file join $flow_dir corner_rc.tcl]
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

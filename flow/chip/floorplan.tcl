@@ -135,4 +135,7 @@ if {$north_buffers + $buffer_height > $core_top - 10 * $row_height} {
 # ROWS
 # Rows are cut here, before the capture flops are fixed, since cut_rows keeps every row that a
 # fixed cell stands on, and rows then ran on under the slices. The kit has no tap or end cells.
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# A snapshot buffer's NWell reaches its west edge and a cell's NWell runs 0.29 um past the end of
+# its row, while NW.b1 wants 1.8 um of PWell between them. A row that ended 2.08 um from buffer 3
+# broke the rule, so rows stop at least 2.5 um from a block's side.
+cut_rows -halo_width_x 2.5 -halo_width_y 2.0

@@ -9,7 +9,7 @@ foreach lib $::env(CHIP_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHIP_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -7,7 +7,7 @@ foreach lib $::env(CHIP_LIBS) {
 }
 read_db $::env(CHIP_DB)
 read_sdc $::env(CHIP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 proc worst {side args} {

@@ -235,6 +235,13 @@ source $::env(CHIP_SDC)
 # database's repair, which loads one corner a session. This holds in the flow only, and stays in
 # the SDC that the flow writes from here on: sign-off and the views read the project's SDC.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_div]
+
+# tx_clk, generated on its output pad from core_clk, mixes the corners the other way. With both
+# loaded the transmit lanes read setup -1.2 to -1.8 ns, which the repairs chased with buffers,
+# while one corner a session reads them met by more than 3 ns. The flow's repairs leave the lanes
+# alone. Their hold is repaired at the fast corner alone (hold_fast.tcl and the routed repair's
+# second session), and sign-off times both.
+set_false_path -to [get_ports {tx_data[*]}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

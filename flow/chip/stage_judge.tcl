@@ -7,7 +7,7 @@ foreach lib $::env(CHIP_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHIP_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 set stage [file rootname [file tail $::env(CHIP_DB)]]
 
 # PARASITICS
