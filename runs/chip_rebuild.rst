@@ -121,7 +121,7 @@ Run (30 iterations unless noted)           Overflow  Where
 corner buffers, pair registers             3,415     TopMetal2 2,384: the east pad row
 reset rebuilt, frame registers east        5,359     TopMetal2 2,497, Metal5 813: the east and
                                                      south pad rows, over slice 3 at the host
-east strip 99.36 um, west 70.08 um          4,011     TopMetal2 2,822, Metal5 475: the east pad
+east strip 99.36 um, west 70.08 um         4,011     TopMetal2 2,822, Metal5 475: the east pad
                                                      row
 same database, Metal2 to Metal5 only (15)  5,367     Metal3 3,561: the east pad row
 pad rows closed, same database (15)        3,935     the east strip beside the host's fixed
@@ -498,3 +498,100 @@ through its FIFO's write decode, whose size-1 fanout buffers drive up to
 The routed repair had met setup on the first route's parasitics; the route
 that followed moved those loads. The DRC marker lies between the end of a
 cell row at x 1770.24 and snapshot buffer 3's west edge at x 1772.32.
+
+Wire estimates
+--------------
+
+The failing path of the repaired layout was timed again on its variant's
+global route with the flow's own estimates. Its arrival there was 10.261 ns
+against sign-off's 11.885 ns, on the same cells: the aligner's nand4 drove
+40 fF where sign-off extracted 72 fF, and ``fanout13358`` 246 fF where it
+extracted 326 fF. The flow had judged that route met by 0.995 ns.
+
+We compared the global route's estimate of every net (``estimate_parasitics
+-global_routing -spef_file``) with sign-off's slow SPEF of the routed layout,
+and fitted each net's sign-off capacitance against its guide length on each
+layer. Short nets agreed. Long nets did not, for two reasons. The chip flow
+estimated at the kit's nominal capacitance, while sign-off scales it by 1.12
+at slow. The platform's Metal4 value is also 18% under the extracted one,
+and its Metal5 value about half of it.
+
+.. list-table:: Sign-off capacitance over the flow's estimate, repaired layout, slow
+   :header-rows: 1
+
+   * - Nets or layer
+     - Platform values
+     - Corrected, with corner scale
+   * - nets of 50 to 100 fF (sum)
+     - 1.51
+     - 1.11
+   * - nets of 100 to 200 fF (sum)
+     - 1.43
+     - 1.11
+   * - nets over 200 fF (sum)
+     - 1.38
+     - 1.03
+   * - Metal2 slope (nets over 200 um)
+     - 1.12
+     - 0.99
+   * - Metal3 slope
+     - 1.08
+     - 0.97
+   * - Metal4 slope
+     - 1.32
+     - 1.00
+   * - Metal5 slope
+     - 2.09
+     - 0.97
+
+``flow/chip/corner_rc.tcl`` now sets the wire values for every session of
+the chip flow, the stage judges and the routed repair. Metal4 is raised by
+1.18 and Metal5 by 1.87, and every value takes the corner's scale (1.12 slow,
+0.88 fast). The fit leaves about 16 fF per long net that sign-off sees and
+no per-length value can carry, the detailed route's vias and pin access. On
+the same global route, the failing path then read +0.016 ns, against -0.624
+ns at sign-off.
+
+Three more faults went into the same run:
+
+* The row beside snapshot buffer 3 ended 2.08 um from its west edge, and a
+  cell's NWell runs 0.29 um past the row's end (NW.b1 wants 1.8 um of PWell).
+  Rows now stop 2.5 um from every block. The trunk's cells in the column
+  channel now start at the first site of its rows instead of a fixed 2.4 um
+  margin, which the wider halo broke (FLW-0935 at the first try).
+* The tree builder moves the driver of each net that it builds to the middle
+  of the net's sinks, so each rx_clk branch buffer had stood beside its
+  receiver's cells, up to 1.6 mm from its pad. The pad net of rx_clk3 then
+  carried 392 fF with 1.09 ns of slew, and link 3's insertion reached 3.579
+  ns. The branch buffers now stand FIRM on the free site nearest their pads
+  (57 to 59 um from the pad pin).
+* With the heavier estimates, the repair after the base global route
+  buffered a net over the slice array, and the legalizer stopped (DPL-0036
+  on ``wire13717``). The wrapper that moved such cells beside the array in
+  the repair's route now serves every global route.
+* The two-corner repairs no longer work on the transmit lanes, whose setup
+  they read 1.2 to 1.8 ns short where one corner a session reads it met by
+  over 3 ns. Their hold is repaired with the fast corner alone.
+
+.. list-table:: Chip stage judges, func mode
+   :header-rows: 1
+
+   * - Stage
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - tree, previous estimates
+     - -0.090
+     - +0.08
+   * - tree, corrected estimates
+     - -0.166 (core_clk)
+     - +0.078 (tx_clk_div)
+   * - global route, previous estimates
+     - +0.172
+     - -0.058 (tx_clk_div)
+   * - global route, corrected estimates
+     - +0.182 (core_clk), rx_clk0 +0.247
+     - +0.052 (core_clk), tx_clk_div +0.098
+
+The repair after the global route started at -0.885 ns (a reset recovery
+into link 3's framer) and ended at +0.212 ns with 12 cells resized and no
+buffer, and inserted 82 hold buffers. The route had no overflow.
