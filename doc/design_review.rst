@@ -357,7 +357,8 @@ against the specification gave R15 to R23.
      - Rows were cut after the capture flops were fixed, so 16 rows ran on
        under the slices.
      - Rows are cut in the floorplan script, ahead of the capture flops,
-       with 2 um halos.
+       2.5 um from every block (2 um left an NW.b1 marker beside snapshot
+       buffer 3).
      - scripts/check_chip_floorplan.py
    * - R23
      - low
@@ -426,7 +427,24 @@ its flow, gave L1 to L6.
        read the transmit lanes at -1.2 to -1.8 ns of setup where the
        one-corner judge reads +3.45 ns.
      - The routed repair leaves the lanes out, with the reason in the
-       script. The tree's and global route's repairs still spend iterations
-       on them; cutting the lanes out there as well changes the tree stage,
-       which reruns the route.
-     - open
+       script, and so do the tree's and the global route's repairs. The
+       lanes' hold is repaired with the fast corner alone.
+     - stage judges (tx_data) and sign-off slack of trk_chip
+   * - L7
+     - high
+     - The chip flow estimated wires at the kit's nominal capacitance, and
+       the platform's Metal4 and Metal5 values lie 18% and about half under
+       sign-off's extraction. Long nets read up to 60% light, the repairs
+       left them on size-1 drivers, and a path judged met by 0.995 ns at
+       global route missed by 0.624 ns at sign-off.
+     - Every chip session sets the wire values at sign-off's corner scale,
+       with Metal4 and Metal5 corrected by the measured ratios.
+     - runs: Chip floorplan rebuild, Wire estimates; sign-off slack and
+       electrical of trk_chip
+   * - L8
+     - medium
+     - The tree builder moved each rx_clk branch buffer to its sinks'
+       middle, up to 1.6 mm from its pad. The pad net of rx_clk3 carried
+       392 fF and link 3's insertion reached 3.579 ns against 3.5.
+     - The branch buffers stand FIRM beside their pads.
+     - make lane-table (insertion)

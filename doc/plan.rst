@@ -591,7 +591,10 @@ Chip clock trees and repairs
   two clock sinks that stood on one point.
 * rx_clk: each pad drives a spine buffer for the link's eight capture flops,
   length-matched along the core edge, and a branch buffer for the rest of
-  the receiver, on which the tree builder works.
+  the receiver, on which the tree builder works. The tree builder moves the
+  driver of each net that it builds to the middle of its sinks, so the
+  branch buffer stands FIRM on the free site nearest its pad, about 58 um
+  from the pad pin.
 * tx_clk_div: the divider register is clocked from the core_clk pad's own
   net through a buffer beside it, so its output starts about where the core
   registers' clocks end up, and the tree builder grows tx_clk_div's tree
@@ -608,8 +611,20 @@ Chip clock trees and repairs
   detailed route the routed database is repaired on its extracted
   parasitics, first at three corners (clock-pin slew, slew, capacitance,
   setup, hold) and then at the fast corner alone for the hold left out
-  before, and only the changed nets are routed again
-  (``flow/chip/eco.tcl``, ``flow/chip/eco_route.tcl``).
+  before (``flow/chip/eco.tcl``, ``flow/chip/eco_place.tcl``). The detailed
+  router cannot continue from its own wires at some macro, pad and slice
+  pins, so the repaired database is routed anew from its global route, as
+  the flow variant ``eco``.
+* The two-corner repairs leave the transmit lanes alone: tx_clk is
+  generated on its pad from core_clk, and with both corners loaded its
+  latency mixes them. Their hold is repaired with the fast corner alone.
+* Wire estimates: every session of the chip flow sets the platform's wire
+  values at sign-off's corner scale (1.12 at slow, 0.88 at fast), with
+  Metal4 raised by 1.18 and Metal5 by 1.87 to the values that sign-off's
+  extraction gives on the strips' long nets (``flow/chip/corner_rc.tcl``).
+* Rows stop 2.5 um from every block. A cell's NWell runs 0.29 um past the
+  end of its row and a snapshot buffer's NWell reaches its edge, while NW.b1
+  wants 1.8 um of PWell between them.
 
 Slice
 ~~~~~
