@@ -113,6 +113,19 @@ proc report_state {stage} {
 set ::load_margin 0.05
 report_state before
 
+# A route that meets every limit on its extraction is kept as it is, since a new route moves the
+# loads again. The second session still judges hold at the fast corner alone.
+set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 \
+  && ![llength [violators -max_slew]] && ![llength [violators -max_capacitance]] \
+  && ![llength [fast_clock_pins typ 0.150]]}]
+file delete $::env(RESULTS_DIR)/5_5_eco_clean
+if {$clean} {
+  puts "ECO the route meets every limit, no edit"
+  set marker [open $::env(RESULTS_DIR)/5_5_eco_clean w]
+  puts $marker "setup [worst_slack -max] hold [worst_slack -min]"
+  close $marker
+}
+
 # FROZEN STATE
 # Every instance and the pins of every net are noted, so that the placer moves only new and
 # resized cells and the router redoes only nets whose pins changed or moved.
@@ -132,66 +145,68 @@ foreach net [$block getNets] {
   dict set before_pins [$net getName] [net_pins $net]
 }
 
-# CLOCK LEAVES
-# Registers whose clock pin is over the target at typical move to a new buffer at their centroid.
-# The target lies below the 0.15 ns limit, since the new nets are judged on estimates until routed.
-set clock_slew_target 0.12
-set split_loads {}
-foreach pin [fast_clock_pins typ $clock_slew_target] {
-  set net [get_nets -of_objects $pin]
-  dict lappend split_loads [get_full_name $net] $pin
-}
-set index 0
-dict for {net_name pins} $split_loads {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
+if {!$clean} {
+  # CLOCK LEAVES
+  # Registers whose clock pin is over the target at typical move to a new buffer at their centroid.
+  # The target lies below the 0.15 ns limit, since the new nets are judged on estimates until routed.
+  set clock_slew_target 0.12
+  set split_loads {}
+  foreach pin [fast_clock_pins typ $clock_slew_target] {
+    set net [get_nets -of_objects $pin]
+    dict lappend split_loads [get_full_name $net] $pin
   }
-  set count [llength $pins]
-  set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
-  log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins \
-    -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-  incr index
-}
-puts "ECO split $index clock nets"
-
-# SLEW AND CAPACITANCE
-log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
-
-# The resizer rates each net on its own estimate, which lies below the extracted load on detoured
-# nets, so it passes over some of them. Their drivers get a strong buffer instead, and so do
-# drivers within the load margin.
-set index 0
-set driven {}
-foreach name [concat [violators -max_slew] [violators -max_capacitance] [loaded_drivers slow $::load_margin]] {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} continue
-  if {[$pin is_top_level_port]} continue
-  set net [get_nets -of_objects $pin]
-  if {[llength $net] != 1 || [dict exists $driven [get_full_name $net]]} continue
-  # Clock nets were split above, and pad nets keep their pads' own loads.
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
-  if {[llength [lmap iterm [$db_net getITerms] {
-        if {![[[$iterm getInst] getMaster] isPad]} continue
-        set iterm }]]} continue
-  dict set driven [get_full_name $net] 1
-  if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
-         -buffer_name eco_drvbuf_$index -net_name eco_drvnet_$index} message]} {
-    utl::warn FLW 941 "no buffer on [get_full_name $net]: $message"
-    continue
+  set index 0
+  dict for {net_name pins} $split_loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set count [llength $pins]
+    set location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins \
+      -location $location -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+    incr index
   }
-  incr index
-}
-puts "ECO buffered $index drivers"
+  puts "ECO split $index clock nets"
 
-# SETUP AND HOLD
-log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -hold_margin 0.05 -verbose
-report_state edited
+  # SLEW AND CAPACITANCE
+  log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+  # The resizer rates each net on its own estimate, which lies below the extracted load on detoured
+  # nets, so it passes over some of them. Their drivers get a strong buffer instead, and so do
+  # drivers within the load margin.
+  set index 0
+  set driven {}
+  foreach name [concat [violators -max_slew] [violators -max_capacitance] [loaded_drivers slow $::load_margin]] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[$pin is_top_level_port]} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] != 1 || [dict exists $driven [get_full_name $net]]} continue
+    # Clock nets were split above, and pad nets keep their pads' own loads.
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+    if {[llength [lmap iterm [$db_net getITerms] {
+          if {![[[$iterm getInst] getMaster] isPad]} continue
+          set iterm }]]} continue
+    dict set driven [get_full_name $net] 1
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+           -buffer_name eco_drvbuf_$index -net_name eco_drvnet_$index} message]} {
+      utl::warn FLW 941 "no buffer on [get_full_name $net]: $message"
+      continue
+    }
+    incr index
+  }
+  puts "ECO buffered $index drivers"
+
+  # SETUP AND HOLD
+  log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+  report_state edited
+}
 
 # Nets whose pins changed lose their old wires here, so that the second session estimates them.
 set destroyed 0
