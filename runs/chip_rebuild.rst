@@ -595,3 +595,96 @@ Three more faults went into the same run:
 The repair after the global route started at -0.885 ns (a reset recovery
 into link 3's framer) and ended at +0.212 ns with 12 cells resized and no
 buffer, and inserted 82 hold buffers. The route had no overflow.
+
+Detailed route with the corrected estimates
+-------------------------------------------
+
+The detailed route of that global route (``make chip-route``, flow of
+``201a91a``, 12 threads) took 2 h 38 min, against 84 min for the previous
+tree's route. Its first pass left 36,000 markers (8,504 on the previous
+repair's route), and its guide-tile iterations spent about 50 minutes on a few
+dozen shorts on Metal2 at the south-west corner, between slice 0, snapshot
+buffer 0 and the west strip, before they reached 0. Three antenna repairs
+followed (203, 25 and 2 diodes), each with its own detailed passes, and the
+route ended with no marker.
+
+The routed repair's first session (``make chip-eco``) read this route on its
+extraction at three corners:
+
+.. code-block:: text
+
+   ECO before
+   worst slack max 0.14
+   worst slack min 0.09
+   ECO before: slew violators 24, capacitance violators 16, clock pins over 0.15 ns at typ 0,
+   drivers within 5% of their capacitance limit at slow 22
+
+Twelve of the slew violators and nine of the capacitance violators are the
+output pads' board-side pins, which sign-off holds to the board's budgets
+instead. The session buffered 60 nets (39 buffers, 8 cells resized) and 8
+drivers and needed no setup or hold repair. The second session read hold
++0.09 ns at fast and legalized 54 new or resized cells. The new route of the
+variant was stopped in its first detailed passes (19,198 markers after the
+third): at the base route's pace it would have ended about 2.5 hours later,
+after this stop.
+
+Sign-off of the detailed route, as a probe
+------------------------------------------
+
+The detailed route was finished as it is in a scratch variant (``probe``:
+``5_4_drt.odb`` copied in as its route, then the flow's finishing steps,
+GDS merge and ``flow/chip/fill.py``) and signed off with a copy of the
+sign-off configuration that names those files
+(``signoff run build/signoff_probe5.toml -j 6 --out build/signoff/trk_chip.probe5``).
+The run is not recorded, since that layout is not the flow's final one.
+
+.. code-block:: text
+
+   SIGNOFF FAIL signoff_probe5 (not signed off): 29 passed; failed: electrical, record
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 11 pins over; worst place11474/A 2.723 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 7 pins over; worst
+         u_link0.u_core.cfg_entry[26]$_DFFE_PP_/Q 365.9 fF (at most 300)
+         fail slew/func/typ_1p20V_25C: 3 pins over; worst
+         u_snap.g_buffer[3].u_buffer.u_macro/A_DIN[0] 0.5997 ns (at most 0.476)
+         fail slew/func/fast_1p32V_m40C: 3 pins over; worst
+         u_snap.g_buffer[3].u_buffer.u_macro/A_DIN[0] 0.5301 ns (at most 0.38)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   figures: power_mw=268.51 setup_slack_ns=0.14424 hold_slack_ns=0.089396 wire_length_um=2.9137e+06
+
+The record item fails only because a probe has no row in the runs table.
+The probe layout is drawn in ``doc/images/trk_chip_drt.png``
+(``scripts/layout_picture.py``).
+DRC, LVS, routing, antennas, clocks (worst clock pin 96.6 ps at typical),
+parasitics, constrained, gate-level simulation (20 of 20), IR drop (1.695%)
+and power (268.5 mW) pass. Setup and hold pass in both modes at all three
+corners: setup +0.144 ns at slow, hold +0.089 ns at fast. The NW.b1 marker
+is gone.
+
+What fails are the misses that the routed repair's first session found and
+buffered: weak drivers on long nets at slow, and the first three data inputs
+of snapshot buffer 3, whose slew limit at typical and fast lies under what
+their long nets give. The flow's global-route repair had met the same limits
+on its estimates, which still leave out about 16 fF a net and the detailed
+route's detours.
+
+.. list-table:: Own checks on the probe layout, with the probe's SPEF
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Lane table
+     - pass: every lane meets at both corners, spreads at most 15 ps, link 3's
+       insertion 2.967 ns at slow (3.579 ns before the branch buffers moved)
+   * - Clock checks
+     - fail: core_clk skew 1.915 ns in the top and 2.022 ns chip-wide at slow
+       (snapshot buffer 1's clock pin against the north byte registers on
+       tx_clk_div), 0.771 ns in each slice
+   * - Flat timing, both levels
+     - pass: setup +0.140 ns (core_clk, slow, func), hold +0.054 ns (core_clk,
+       fast), both modes
+   * - Power check
+     - pass: IR drop summed over the levels 1.809% (VDD) and 1.612% (VSS)
+   * - Utilization, channels, TopMetal2 spacing
+     - pass

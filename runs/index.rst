@@ -62,6 +62,13 @@ chip, repair, first GRT      5_1 eco      stopped     n/a       n/a        0    
 chip, repair, global route   5_1 eco      +0.206      0         -0.105     0         n/a    n/a
 chip, sign-off, stale rows   6_final      -0.624      -3.667    +0.004     n/a       0      526,664
 chip, sign-off (repair)      6_final      -0.624      -3.667    +0.004     n/a       0      526,664
+chip, halo 2.5, first tree   4_cts        stopped     n/a       n/a        n/a       n/a    n/a
+chip, wire RC at sign-off    4_cts        -0.166      -0.17     +0.078     n/a       n/a    n/a
+chip, wire RC, first GRT     5_1          stopped     n/a       n/a        0         n/a    n/a
+chip, wire RC, global route  5_1          +0.182      0         +0.052     0         n/a    n/a
+chip, wire RC, routed        5_4 (drt)    +0.14       0         +0.09      n/a       0      n/a
+chip, wire RC, repair route  5_2 eco      stopped     n/a       n/a        n/a       19198  n/a
+chip, probe sign-off         6_final prb  +0.144      0         +0.089     n/a       0      520,811
 slice, west pins, first GRT  5_1          -3.360      n/a       n/a        failed    n/a    n/a
 slice, bank 0 regs free      5_1          n/a         n/a       n/a        801       n/a    n/a
 slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254
@@ -94,7 +101,14 @@ Records
   repaired layout) record the tree stage's fixes, the two tree runs stopped
   on tx_clk_div hold, the partial sign-off of the new tree's route, the
   repair that the router could not route in place, the repair's global
-  routes and the two recorded sign-off runs (SIGNOFF OPEN).
+  routes and the two recorded sign-off runs (SIGNOFF OPEN). Its sections
+  Wire estimates, Detailed route with the corrected estimates and Sign-off
+  of the detailed route, as a probe record the flow's wire values set to
+  sign-off's extraction, the row halo, the branch buffers, the 2 h 38 min
+  detailed route, the repair whose new route was stopped, and the probe
+  sign-off of the detailed route with the own checks on it. The routed
+  row's slack is the routed repair's reading on its extraction at three
+  corners.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

@@ -11,12 +11,13 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 
 <img src="doc/images/trk_chip_routed.png" width="320" alt="trk_chip routed">
 
-`trk_chip` as routed (2.84 x 3.06 mm): the slices in a 2 x 2 array,
+`trk_chip` as routed by the flow of `e79f65a` (2.84 x 3.06 mm): the slices in a 2 x 2 array,
 mirrored so that each faces its outer strip, the snapshot SRAMs beside their
 slices' snapshot pins, and the top's cells coloured by unit in the strips
-around the array, inside the pad ring. The global route's picture, with no
-overflowing gcell, is `doc/images/trk_chip_grt.png`, and the routed slice is
-`doc/images/trk_slice_routed.png`.
+around the array, inside the pad ring. The flow at `201a91a` gives the
+global route in `doc/images/trk_chip_grt.png` (no overflowing gcell) and
+the detailed route of the probe below in `doc/images/trk_chip_drt.png`. The
+routed slice is `doc/images/trk_slice_routed.png`.
 
 ## Status
 
@@ -26,24 +27,31 @@ SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`.
 `trk_chip` is not signed off. Its recorded sign-off
 (`signoff run signoff/trk_chip.toml -j 12 --record`, on the layout that the
 flow of `e79f65a` built) gives **SIGNOFF OPEN, 27 passed, open: drc, slack,
-electrical**. Routing, LVS, antennas, gate-level simulation, clocks,
-parasitics, constraints, IR drop, power and the density rules pass. What is
-open:
+electrical**: one NW.b1 marker beside snapshot buffer 3, setup -0.624 ns
+inside receiver 0, and 10 slew and 7 capacitance misses at slow.
 
-* DRC: one NW.b1 marker, where a row of cells stands 2.08 um from snapshot
-  buffer 3's west edge.
-* Setup -0.624 ns at slow in func, 25 endpoints, inside receiver 0 (its FIFO
-  write decode, driven through size-1 fanout buffers); hold +0.004 ns.
-* Slew on 10 pins and capacitance on 7 at slow.
+The flow now estimates wires at sign-off's capacitance (the platform's
+Metal4 and Metal5 values were 18% and about half under sign-off's
+extraction), stops rows 2.5 um from every block, keeps each rx_clk branch
+buffer beside its pad, and keeps a routed layout that needs no repair
+(runs, Chip floorplan rebuild, Wire estimates). The detailed route of that
+flow (`make chip-route` at `201a91a`), finished as it is in a scratch
+variant, gives in a probe sign-off that is not recorded **29 passed, failed:
+electrical** (and record, which a probe has no row for). DRC, LVS and slack
+pass there: setup +0.144 ns at slow, hold +0.089 ns at fast, in both modes.
+What fails are 11 slew and 7 capacitance misses at slow and the slew at
+three data inputs of snapshot buffer 3 at typical and fast, which the routed
+repair's first session buffered. Its new route (`make chip-eco`) takes about
+2.5 hours at this route's pace and was stopped before it ended, so the
+flow's final layout at this commit has been neither built to the end nor
+signed off.
 
-The chip's layout was built on the slice's timing views from its first ECO
-round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
-round's), while a clean `make` builds it on the final round's views, and the
-stamps of this layout predate a comment-only change to
-`flow/chip/hold_fast.tcl` (`f66f2ba`). No `make signoff` from a clean
-checkout has been run, and there is no release 1.0. The RTL was frozen at
-`8c55097`; each change since then names its reason in its commit and in
-doc/plan.rst, RTL freeze.
+The chip's layouts were built on the slice's timing views from its first
+ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
+round's), while a clean `make` builds them on the final round's views. No
+`make signoff` from a clean checkout has been run, and there is no release
+1.0. The RTL was frozen at `8c55097`; each change since then names its
+reason in its commit and in doc/plan.rst, RTL freeze.
 
 Figures come from the runs named in the tables, each made with the flow,
 RTL and configuration of the commit given beside it. The chip's are from the
@@ -78,6 +86,25 @@ runs in runs, Chip floorplan rebuild.
 | Chip power at the workload, typical | reported | 269.2 mW | chip sign-off, power | `e79f65a` |
 | Top utilization after scan, by the plan's definition | 50% | 49.30% | `make utilization` | `e79f65a` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `make channels` | `e79f65a` |
+
+The detailed route of the flow at `201a91a`, finished without the routed
+repair and signed off as a probe (`signoff run build/signoff_probe5.toml
+-j 6 --out build/signoff/trk_chip.probe5`, not recorded), with the own
+checks run on it with that run's parasitics:
+
+| Target | Specification | Measured on the probe | Run |
+|---|---|---|---|
+| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.144 ns at slow, hold +0.089 ns at fast | probe sign-off, slack |
+| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off |
+| Chip electrical | no violation | slew on 11 pins and capacitance on 7 at slow (worst 2.723 ns against 2.507, 365.9 fF against 300), and slew at snapshot buffer 3's A_DIN[0..2] at typical and fast (0.600 ns against 0.476) | probe sign-off, electrical |
+| Chip clock pin slew at typical | at most 150 ps | 96.6 ps | probe sign-off, clocks |
+| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir |
+| Chip power at the workload, typical | reported | 268.5 mW | probe sign-off, power |
+| Flat timing, both levels | no negative slack | setup +0.140 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe |
+| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.967 ns at slow, the most of the four | `scripts/lane_table.py` on the probe |
+| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets, spread at most 15 ps | `scripts/lane_table.py` on the probe |
+| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 1.915 ns, chip 2.022 ns, each slice 0.771 ns at slow | `scripts/clock_checks.py` on the probe (fail) |
+| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe |
 
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
@@ -128,20 +155,25 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`):
 
-* **Chip sign-off**: one DRC marker (NW.b1 beside snapshot buffer 3), setup
-  -0.624 ns in receiver 0, and 10 slew and 7 capacitance misses. The routed
-  repair met setup and the limits on the first route's extracted
-  parasitics, but the detailed router cannot continue from its own
+* **Chip sign-off**: the recorded run reads one DRC marker (NW.b1 beside
+  snapshot buffer 3), setup -0.624 ns in receiver 0, and 10 slew and 7
+  capacitance misses. The flow now stops rows 2.5 um from every block and
+  estimates wires at sign-off's capacitance, and the probe of its detailed
+  route passes DRC and slack, but that route still has 11 slew, 7
+  capacitance and 3 macro-pin slew misses, and no recorded sign-off has
+  read a layout of this flow.
+* **Routed repair**: the detailed router cannot continue from its own
   database (it reads some of its wires at macro, pad and slice pins back as
-  non-orthogonal), so the repaired database is routed anew and its loads
-  move. Receiver 0's cells are spread along the west and south strips,
-  which is where the remaining setup miss lies.
-* **Own checks**: core_clk skew with tx_clk_div counted (2.054 ns in the
-  top), each slice's 0.771 ns, rx_clk3 insertion 3.579 ns, and flat timing
-  (the same receiver 0 paths, and -0.053 ns on core_clk).
-* The two-corner repairs at the tree and at global route read the transmit
-  lanes with tx_clk's latency of the other corner and spend iterations
-  there (design review L6).
+  non-orthogonal), so the repaired database is routed anew, which takes as
+  long as the first detailed route (2 h 38 min for this flow's) and moves
+  the loads again. The repair's new route
+  was stopped this stop. The repair at global route should meet the
+  electrical limits with margins that cover the detailed route, so that the
+  routed repair keeps the route as it is.
+* **Own checks**: core_clk skew with tx_clk_div counted (1.915 ns in the
+  top on the probe, 2.054 ns on the recorded layout) and each slice's
+  0.771 ns. On the recorded layout also rx_clk3 insertion (3.579 ns) and
+  flat timing, which pass on the probe.
 * No `make signoff` from a clean checkout, and no release 1.0.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
@@ -161,9 +193,10 @@ Open (each miss has a row in `signoff/pending`):
     netlist, SPEF and SDC.
   * The stricter antenna check across the slice edge (an abstract has no
     antenna values) was not run.
-  * The routed repair's first session leaves the transmit lanes out of its
-    repair, and hold into tx_clk_div to its second session, because several
-    loaded corners mix the generated clocks' latencies.
+  * The two-corner repairs (tree, global route, routed repair) leave the
+    transmit lanes out, and hold into tx_clk_div to sessions with the fast
+    corner alone, because several loaded corners mix the generated clocks'
+    latencies.
 
 ## Building
 
@@ -184,7 +217,7 @@ buffer and channel rules. Other targets:
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its LEF, Liberty and GDS in `build/views/trk_slice` |
 | `make slice-eco`, `slice-eco-views` | the slice's scripted ECO rounds on its routed layout, and the views of the last round, which sign-off reads |
 | `make chip-place`, `chip-cts`, `chip-grt`, `chip-route`, `chip-final`, `chip-fill` | the chip flow by stage, and the filled GDS |
-| `make chip-eco` | the repair of the routed chip on its extracted parasitics, routed anew as the variant `eco`; `chip-final` reads its route |
+| `make chip-eco` | the repair of the routed chip on its extracted parasitics, routed anew as the variant `eco`, or the detailed route kept as it is when it meets every limit; `chip-final` reads the result |
 | `make chip-floorplan-check`, `chip-place-check` | the chip's floorplan, and with the placed database its channels' cells |
 | `make chip-place-image`, `chip-grt-image` | the placement picture, and the global route's with its overflow |
 | `make early` | `signoff run --early` at both levels |
