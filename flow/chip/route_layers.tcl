@@ -14,4 +14,12 @@ proc ::detailed_placement {args} {
   ::detailed_placement_in_rows {*}$args
 }
 
+# The repair after the global route meets the slew and capacitance limits with 30% to spare. At
+# no margin, sign-off read 11 slew and 7 capacitance misses at slow on the detailed route, on nets
+# that this repair had estimated just under their limits and that extraction put 9 to 36% higher
+# (the estimates leave out the route's detours and about 16 fF of vias and pin access a net), and
+# three snapshot buffer inputs over their slew limit at typical and fast.
+set ::env(CAP_MARGIN) 30
+set ::env(SLEW_MARGIN) 30
+
 source [file join [file dirname [info script]] route_resources.tcl]
