@@ -688,3 +688,24 @@ route's detours.
      - pass: IR drop summed over the levels 1.809% (VDD) and 1.612% (VSS)
    * - Utilization, channels, TopMetal2 spacing
      - pass
+
+Repair margins at global route
+------------------------------
+
+Timed on the base global route with the same estimates, the nets behind the
+probe's electrical misses read just under their limits: the link 0 flop's
+Q 297 fF (366 fF extracted) against 300, ``place10892`` 282 fF (357 fF),
+``place11679`` 249 fF (338 fF), and the slice-driven snapshot data nets
+that load buffer 3's inputs 288 fF (348 fF). Extraction put them 9 to 36%
+higher. The repair after the global route therefore meets the slew and
+capacitance limits with 30% to spare (``CAP_MARGIN`` and ``SLEW_MARGIN`` set
+in ``flow/chip/route_layers.tcl``, so that only the global route's repair
+takes them).
+
+Its global route (``make chip-grt`` at ``0e40dd1``) had no overflow. The
+repair found 73 slew and 49 capacitance violations within the margin and
+inserted 92 buffers in 100 nets with 20 cells resized, and 1,147 endpoints
+within the hold margin. The judge reads setup +0.172 ns (core_clk) and
++0.244 ns (rx_clk0) at slow, and hold +0.061 ns at fast. The detailed route
+of it was not started this stop, since at the last route's pace it would
+end about 2.6 hours later.

@@ -69,6 +69,7 @@ chip, wire RC, global route  5_1          +0.182      0         +0.052     0    
 chip, wire RC, routed        5_4 (drt)    +0.14       0         +0.09      n/a       0      n/a
 chip, wire RC, repair route  5_2 eco      stopped     n/a       n/a        n/a       19198  n/a
 chip, probe sign-off         6_final prb  +0.144      0         +0.089     n/a       0      520,811
+chip, margins 30% at GRT     5_1          +0.172      0         +0.061     0         n/a    n/a
 slice, west pins, first GRT  5_1          -3.360      n/a       n/a        failed    n/a    n/a
 slice, bank 0 regs free      5_1          n/a         n/a       n/a        801       n/a    n/a
 slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254
@@ -106,7 +107,8 @@ Records
   of the detailed route, as a probe record the flow's wire values set to
   sign-off's extraction, the row halo, the branch buffers, the 2 h 38 min
   detailed route, the repair whose new route was stopped, and the probe
-  sign-off of the detailed route with the own checks on it. The routed
+  sign-off of the detailed route with the own checks on it, and Repair
+  margins at global route the 30% margins and their global route. The routed
   row's slack is the routed repair's reading on its extraction at three
   corners.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's

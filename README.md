@@ -42,9 +42,8 @@ pass there: setup +0.144 ns at slow, hold +0.089 ns at fast, in both modes.
 What fails are 11 slew and 7 capacitance misses at slow and the slew at
 three data inputs of snapshot buffer 3 at typical and fast, which the routed
 repair's first session buffered. Its new route (`make chip-eco`) takes about
-2.5 hours at this route's pace and was stopped before it ended, so the
-flow's final layout at this commit has been neither built to the end nor
-signed off.
+2.5 hours at this route's pace and was stopped before it ended, so no
+final layout of this flow has been built or signed off.
 
 The chip's layouts were built on the slice's timing views from its first
 ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
@@ -166,10 +165,11 @@ Open (each miss has a row in `signoff/pending`):
   database (it reads some of its wires at macro, pad and slice pins back as
   non-orthogonal), so the repaired database is routed anew, which takes as
   long as the first detailed route (2 h 38 min for this flow's) and moves
-  the loads again. The repair's new route
-  was stopped this stop. The repair at global route should meet the
-  electrical limits with margins that cover the detailed route, so that the
-  routed repair keeps the route as it is.
+  the loads again. The repair's new route was stopped this stop. From
+  `0e40dd1` the repair at global route meets the slew and capacitance limits
+  with 30% to spare, so that the detailed route should need no repair and
+  be kept as it is. Its global route was judged (setup +0.172 ns, hold
+  +0.061 ns, no overflow); its detailed route has not been run.
 * **Own checks**: core_clk skew with tx_clk_div counted (1.915 ns in the
   top on the probe, 2.054 ns on the recorded layout) and each slice's
   0.771 ns. On the recorded layout also rx_clk3 insertion (3.579 ns) and
