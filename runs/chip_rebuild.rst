@@ -709,3 +709,9 @@ within the hold margin. The judge reads setup +0.172 ns (core_clk) and
 +0.244 ns (rx_clk0) at slow, and hold +0.061 ns at fast. The detailed route
 of it was not started this stop, since at the last route's pace it would
 end about 2.6 hours later.
+
+A global route that held back more of Metal2 to Metal5, to ease the detailed
+route, was tried in a scratch variant on the same tree (0.45 on Metal2, 0.25
+on Metal3 and 0.1 above, against 0.15, 0.05 and 0): it stopped with an
+overflow of 512 (162 on TopMetal2, 152 on Metal5, 107 on Metal3), so the
+adjustments stay.
