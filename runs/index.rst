@@ -70,6 +70,7 @@ chip, wire RC, routed        5_4 (drt)    +0.14       0         +0.09      n/a  
 chip, wire RC, repair route  5_2 eco      stopped     n/a       n/a        n/a       19198  n/a
 chip, probe sign-off         6_final prb  +0.144      0         +0.089     n/a       0      520,811
 chip, margins 30% at GRT     5_1          +0.172      0         +0.061     0         n/a    n/a
+chip, more held back, GRT    5_1 scratch  stopped     n/a       n/a        512       n/a    n/a
 slice, west pins, first GRT  5_1          -3.360      n/a       n/a        failed    n/a    n/a
 slice, bank 0 regs free      5_1          n/a         n/a       n/a        801       n/a    n/a
 slice, west pins, routed     6_final      +0.011      0         +0.030     0         0      389,254

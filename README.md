@@ -91,35 +91,35 @@ repair and signed off as a probe (`signoff run build/signoff_probe5.toml
 -j 6 --out build/signoff/trk_chip.probe5`, not recorded), with the own
 checks run on it with that run's parasitics:
 
-| Target | Specification | Measured on the probe | Run |
-|---|---|---|---|
-| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.144 ns at slow, hold +0.089 ns at fast | probe sign-off, slack |
-| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off |
-| Chip electrical | no violation | slew on 11 pins and capacitance on 7 at slow (worst 2.723 ns against 2.507, 365.9 fF against 300), and slew at snapshot buffer 3's A_DIN[0..2] at typical and fast (0.600 ns against 0.476) | probe sign-off, electrical |
-| Chip clock pin slew at typical | at most 150 ps | 96.6 ps | probe sign-off, clocks |
-| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir |
-| Chip power at the workload, typical | reported | 268.5 mW | probe sign-off, power |
-| Flat timing, both levels | no negative slack | setup +0.140 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe |
-| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.967 ns at slow, the most of the four | `scripts/lane_table.py` on the probe |
-| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets, spread at most 15 ps | `scripts/lane_table.py` on the probe |
-| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 1.915 ns, chip 2.022 ns, each slice 0.771 ns at slow | `scripts/clock_checks.py` on the probe (fail) |
-| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe |
+| Target | Specification | Measured on the probe | Run | Commit |
+|---|---|---|---|---|
+| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.144 ns at slow, hold +0.089 ns at fast | probe sign-off, slack | `201a91a` |
+| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off | `201a91a` |
+| Chip electrical | no violation | slew on 11 pins and capacitance on 7 at slow (worst 2.723 ns against 2.507, 365.9 fF against 300), and slew at snapshot buffer 3's A_DIN[0..2] at typical and fast (0.600 ns against 0.476) | probe sign-off, electrical | `201a91a` |
+| Chip clock pin slew at typical | at most 150 ps | 96.6 ps | probe sign-off, clocks | `201a91a` |
+| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir | `201a91a` |
+| Chip power at the workload, typical | reported | 268.5 mW | probe sign-off, power | `201a91a` |
+| Flat timing, both levels | no negative slack | setup +0.140 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe | `201a91a` |
+| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.967 ns at slow, the most of the four | `scripts/lane_table.py` on the probe | `201a91a` |
+| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets, spread at most 15 ps | `scripts/lane_table.py` on the probe | `201a91a` |
+| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 1.915 ns, chip 2.022 ns, each slice 0.771 ns at slow | `scripts/clock_checks.py` on the probe (fail) | `201a91a` |
+| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe | `201a91a` |
 
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
 
-| Check | Limit | Measured | Result |
-|---|---|---|---|
-| Scan shift, slice and chip | every chain shifts exactly | chip: 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | pass |
-| Per-lane table, 40 lanes (`doc/lanes.rst`) | no negative slack | every lane meets at both corners | pass |
-| rx clock-minus-data spread at the capture flops | at most 400 ps | at most 8 ps | pass |
-| rx_clk insertion with the pad | at most 3.5 ns | link 3 3.579 ns at slow; links 0 to 2 within | fail |
-| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 2.054 ns, chip 2.075 ns, each slice 0.771 ns at slow | fail |
-| Flat timing, both levels | no negative slack | setup at slow: rx_clk0 -0.624 ns, core_clk -0.053 ns, rx_clk3 -0.013 ns; hold met | fail |
-| Static IR drop, both levels summed | at most 3% | VDD 1.818%, VSS 1.604% | pass |
-| Current density | the LEFs' DC limits | worst 0.711 mA/um on chip Metal1 against 1 | pass |
-| TopMetal2 spacing (TM2.bR) | no marker | none | pass |
-| Utilization, channels | plan's figures | 49.30%; channels as planned, 8 cells in the column channel (trunk) | pass |
+| Check | Limit | Measured | Result | Run | Commit |
+|---|---|---|---|---|---|
+| Scan shift, slice and chip | every chain shifts exactly | chip: 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | pass | `make scan-checks` on the layout of `e79f65a` | `f66f2ba` |
+| Per-lane table, 40 lanes (`doc/lanes.rst`) | no negative slack | every lane meets at both corners | pass | `make lane-table` on the layout of `e79f65a` | `f66f2ba` |
+| rx clock-minus-data spread at the capture flops | at most 400 ps | at most 8 ps | pass | `make lane-table` on the layout of `e79f65a` | `f66f2ba` |
+| rx_clk insertion with the pad | at most 3.5 ns | link 3 3.579 ns at slow; links 0 to 2 within | fail | `make lane-table` on the layout of `e79f65a` | `f66f2ba` |
+| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 2.054 ns, chip 2.075 ns, each slice 0.771 ns at slow | fail | `make clock-checks` on the layout of `e79f65a` | `f66f2ba` |
+| Flat timing, both levels | no negative slack | setup at slow: rx_clk0 -0.624 ns, core_clk -0.053 ns, rx_clk3 -0.013 ns; hold met | fail | `make flat-timing` on the layout of `e79f65a` | `f66f2ba` |
+| Static IR drop, both levels summed | at most 3% | VDD 1.818%, VSS 1.604% | pass | `make power-check` on the layout of `e79f65a` | `f66f2ba` |
+| Current density | the LEFs' DC limits | worst 0.711 mA/um on chip Metal1 against 1 | pass | `make power-check` on the layout of `e79f65a` | `f66f2ba` |
+| TopMetal2 spacing (TM2.bR) | no marker | none | pass | `make tm2-spacing` on the layout of `e79f65a` | `f66f2ba` |
+| Utilization, channels | plan's figures | 49.30%; channels as planned, 8 cells in the column channel (trunk) | pass | `make utilization`, `make channels` on the layout of `e79f65a` | `f66f2ba` |
 
 ## What is closed and what is open
 
