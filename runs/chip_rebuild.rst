@@ -688,6 +688,9 @@ route's detours.
      - pass: IR drop summed over the levels 1.809% (VDD) and 1.612% (VSS)
    * - Utilization, channels, TopMetal2 spacing
      - pass
+   * - Scan shift (``scripts/scan_shift.py``)
+     - pass: 4 chains, 14,811 scan flops, every bit out after exactly its
+       chain's length (7,436 shift cycles at 25 MHz)
 
 Repair margins at global route
 ------------------------------

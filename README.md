@@ -104,6 +104,7 @@ checks run on it with that run's parasitics:
 | Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets, spread at most 15 ps | `scripts/lane_table.py` on the probe | `201a91a` |
 | core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 1.915 ns, chip 2.022 ns, each slice 0.771 ns at slow | `scripts/clock_checks.py` on the probe (fail) | `201a91a` |
 | Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe | `201a91a` |
+| Scan shift, chip | every chain shifts exactly | 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | `scripts/scan_shift.py` on the probe | `201a91a` |
 
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
