@@ -16,6 +16,7 @@ SLICE_ECO_MARGIN_eco = 0
 # from 297 to 302 fF. A margin of 10% on the base route buffered 20 drivers, and the route of its
 # 62 nets still had 723 markers after 68 minutes.
 SLICE_ECO_SOURCE_patch = $(SLICE_WORK)/results/ihp-sg13g2/trk_slice/eco/5_route.odb
+SLICE_ECO_AFTER_patch = $(SLICE_WORK)/stamps/eco/route.done
 SLICE_ECO_SPEF_DIR_patch ?= $(SLICE_ROOT)/build/signoff/trk_slice.eco/parasitics
 SLICE_ECO_MARGIN_patch = 0.05
 
