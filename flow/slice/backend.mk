@@ -3,6 +3,8 @@
 # the trunk gets a buffer every 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Clock nets that reach across the track macro are split before the tree is built.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/clock_bands.tcl
 
 # Timing is repaired in the hook, once the SDC has been read again on the built tree. ORFS drops
 # SDC_FILE after the floorplan, so the hook finds the constraints under a name of its own.

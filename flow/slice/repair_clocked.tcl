@@ -70,6 +70,77 @@ foreach net [$block getNets] {
 }
 puts "Clock nets across the macros: $moved buffers moved to their sinks, $split buffers added"
 
+# LATENCY PADDING
+# The tree builder pads early branches with chains of delay buffers, counted before any chain
+# exists. Each chain takes load off the net above it and so speeds up the unpadded branches,
+# which left the padded ones about one buffer (0.1 ns) late. A branch below a delay buffer moves
+# up to the buffer's input while its sinks lie more than half a buffer above the mean arrival,
+# unless one of them would then become the earliest sink or the net above would pass the
+# fanout limit of 8.
+set ::latency_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set ::latency_sinks [sta::sta_to_db_pin $pin] $pin
+}
+
+proc sinks_below {iterm} {
+  if {[dict exists $::latency_sinks $iterm]} {
+    return [list [dict get $::latency_sinks $iterm]]
+  }
+  set found {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend found {*}[sinks_below $load] }
+    }
+  }
+  return $found
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+set moved_up 0
+set removed 0
+while {1} {
+  estimate_parasitics -placement
+  set arrivals [lmap pin [dict values $::latency_sinks] { late_arrival $pin }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+
+  set chosen ""
+  set chosen_excess 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    if {[llength [[[$inst findITerm A] getNet] getITerms]] > 8} continue
+    set delay [expr {[late_arrival [get_pins [$inst getName]/X]] - [late_arrival [get_pins [$inst getName]/A]]}]
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set below [lmap pin [sinks_below $load] { late_arrival $pin }]
+      if {![llength $below]} continue
+      set excess [expr {[tcl::mathop::+ {*}$below] / [llength $below] - $mean}]
+      if {$excess > $delay / 2 && [tcl::mathfunc::min {*}$below] - $delay >= $earliest && $excess > $chosen_excess} {
+        set chosen [list $inst $load]
+        set chosen_excess $excess
+      }
+    }
+  }
+  if {$chosen eq ""} break
+
+  lassign $chosen inst load
+  set output [$load getNet]
+  $load disconnect
+  $load connect [[$inst findITerm A] getNet]
+  incr moved_up
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts [format "Latency padding: %d branches moved up, %d delay buffers removed, clock pins from %.3f to %.3f ns" \
+  $moved_up $removed $earliest [tcl::mathfunc::max {*}$arrivals]]
+
 # PORT BUDGETS ON THE TREE
 # The SDC is read again once the tree exists, so that every port delay counts from the
 # registers' mean clock arrival instead of the ideal edge.

@@ -71,7 +71,7 @@ SLICE_BACKEND_SETTINGS = $(SLICE_SETTINGS) $(SLICE_FLOW_DIR)/backend.mk
 # The report loads the typical corner as well, where sign-off judges the clock pins' slew.
 SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_backend.tcl CORNERS="slow typ fast"
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_BACKEND_SETTINGS) \
-  $(addprefix $(SLICE_FLOW_DIR)/,repair_clocked.tcl)
+  $(addprefix $(SLICE_FLOW_DIR)/,clock_bands.tcl repair_clocked.tcl)
 
 $(SLICE_STAMPS)/cts.hash: $(SLICE_STAMPS)/place.done FORCE
 	$(call slice_hash,$@,$(SLICE_CTS_INPUTS))
