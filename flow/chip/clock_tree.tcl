@@ -115,8 +115,8 @@ foreach k {0 1 2 3} {
 # put its branch points over the slices (5.1 ns of insertion once they were moved out). The trunk
 # is built here instead, up the column channel to its crossing with the row channel, where four
 # arms run to a tap in the middle of each strip at about equal length. The tree builder then works
-# on each tap's net within its strip. The slices hang on the trunk ahead of the crossing, since
-# each slice adds about 1.3 ns of its own insertion. The reset to the slices follows the trunk.
+# on each tap's net within its strip. The slices hang on the arms, and the reset to the slices
+# follows the trunk.
 proc place_fixed_cell {block master name x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -227,11 +227,64 @@ foreach inst [lsort -unique $reset_cells] {
   incr offset [[$inst getMaster] getWidth]
 }
 
-# Sinks by strip
+# Divider at the root
+# The host clock divider, its clock mux and its feedback inverter move beside the trunk root at the
+# channel's south mouth. Clocked there from the pad's net, the divider starts tx_clk_div 0.7 ns
+# after the root instead of after 2.1 mm of pad wire to the east strip, and tx_clk_div then runs
+# on a trunk of its own beside the core trunk. The mux's core_clk input, used in shift, stays on
+# the pad's net as well.
 set pad_net [[[$block findInst u_pad_core_clk.u_cell] findITerm p2c] getNet]
+set mux [$block findInst u_host.u_clock_mux.u_cell]
+if {$mux eq "NULL"} { utl::error FLW 947 "the host clock mux is missing" }
+set divider ""
+set net [[$mux findITerm A0] getNet]
+while {$divider eq ""} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} break
+  if {[is_buffer $driver]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    set divider $driver
+  }
+}
+if {$divider eq "" || ![[$divider getMaster] isSequential]} {
+  utl::error FLW 948 "no divider register drives the host clock mux"
+}
+set feedback ""
+foreach iterm [[[$divider findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set feedback [$iterm getInst] }
+}
+set offset [expr {3 * $step}]
+foreach inst [list $divider $mux $feedback] {
+  if {$inst eq ""} continue
+  $inst setLocation [expr {$column_middle - $offset}] [expr {$array_bottom - 8 * $row_height}]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset - [[$inst getMaster] getWidth]}]
+}
+set divider_clock [$divider findITerm CLK]
+if {[$divider_clock getNet] ne $pad_net} {
+  $divider_clock disconnect
+  $divider_clock connect $pad_net
+}
+puts "[$divider getName] and [$mux getName] moved to the south mouth on [$pad_net getName]"
+
+# Sinks by strip
+# The snapshot buffers' clock pins leave the strip nets here and hang on register leaves once the
+# tree is built (repair_clocked.tcl). On a strip net the tree builder gave them a macro tree of
+# four levels against the registers' nine, which clocked them 0.45 ns before the earliest register.
 set sinks [dict create west {} east {} south {} north {}]
+set memory_pins 0
 foreach iterm [$pad_net getITerms] {
-  if {[$iterm isOutputSignal] || [$iterm getInst] in $slices} continue
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || $inst in $slices || $inst eq $mux || $inst eq $divider} continue
+  if {[[$inst getMaster] isBlock]} {
+    $iterm disconnect
+    incr memory_pins
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   if {$x < $array_left} {
     dict lappend sinks west $iterm
@@ -243,37 +296,37 @@ foreach iterm [$pad_net getITerms] {
     dict lappend sinks north $iterm
   }
 }
+puts "$memory_pins memory clock pins held back for the register leaves"
 
 # Trunk up the channel
 set mouth_y [expr {$array_bottom - 2 * $row_height}]
-set root [place_fixed_cell $block sg13g2_buf_16 core_clk_trunk_root [expr {($column_left + $column_right) / 2}] $mouth_y]
+set root [place_fixed_cell $block sg13g2_buf_16 core_clk_trunk_root $column_middle $mouth_y]
 [$root findITerm A] connect $pad_net
-set low_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_low $x0 [expr {$low_y - 2 * $row_height}]]
-set up_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_up $x0 [expr {$low_y - $row_height}]]
 set repeater [place_fixed_cell $block sg13g2_buf_16 core_clk_trunk_repeater $x0 $low_y]
-set trunk [drive $block $root {} core_clk_trunk]
-foreach inst [list $low_slices $up_slices $repeater] {
-  [$inst findITerm A] connect $trunk
-}
-set high_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_high $x0 $high_y]
-drive $block $low_slices [list [lindex $clock_pins 0] [lindex $clock_pins 3]] core_clk_slices_low_out
-drive $block $up_slices [list [$high_slices findITerm A]] core_clk_slices_up_out
-drive $block $high_slices [list [lindex $clock_pins 1] [lindex $clock_pins 2]] core_clk_slices_high_out
+set trunk [drive $block $root [list [$repeater findITerm A]] core_clk_trunk]
 
 # Crossing and arms
-set centre [place_fixed_cell $block sg13g2_buf_2 core_clk_centre [expr {$x0 + $step}] [expr {$crossing_y + $row_height}]]
-set arm_west [place_fixed_cell $block sg13g2_buf_16 core_clk_arm_west $x0 [expr {$crossing_y + $row_height}]]
+# The slices hang on the arms' net, one buffer a channel length below the crossing for slices 0
+# and 3 and one above it for slices 1 and 2, so that both pairs see the same path and their own
+# insertion of about 1.5 ns ends with the top's registers. Hung on the trunk ahead of the
+# crossing, the upper pair's pins came 0.2 ns after the lower pair's.
+set arm_west [place_fixed_cell $block sg13g2_buf_8 core_clk_arm_west $x0 [expr {$crossing_y + $row_height}]]
+set centre [place_fixed_cell $block sg13g2_buf_8 core_clk_centre [expr {$x0 + [[$arm_west getMaster] getWidth]}] [expr {$crossing_y + $row_height}]]
 set arm_east [place_fixed_cell $block sg13g2_buf_16 core_clk_arm_east $x0 $crossing_y]
 set arm_south [place_fixed_cell $block sg13g2_buf_8 core_clk_arm_south $x0 [expr {$crossing_y - $row_height}]]
 set arm_north [place_fixed_cell $block sg13g2_buf_8 core_clk_arm_north [expr {$x0 + [[$arm_south getMaster] getWidth]}] [expr {$crossing_y - $row_height}]]
+set low_slices [place_fixed_cell $block sg13g2_buf_16 core_clk_slices_low $x0 [expr {$low_y - $row_height}]]
+set high_slices [place_fixed_cell $block sg13g2_buf_8 core_clk_slices_high $x0 $high_y]
 drive $block $repeater [list [$centre findITerm A]] core_clk_crossing
-drive $block $centre [lmap inst [list $arm_west $arm_east $arm_south $arm_north] {$inst findITerm A}] core_clk_arms
+drive $block $centre [lmap inst [list $arm_west $arm_east $arm_south $arm_north $low_slices $high_slices] {$inst findITerm A}] core_clk_arms
+drive $block $low_slices [list [lindex $clock_pins 0] [lindex $clock_pins 3]] core_clk_slices_low_out
+drive $block $high_slices [list [lindex $clock_pins 1] [lindex $clock_pins 2]] core_clk_slices_high_out
 set gap [ord::microns_to_dbu 4.0]
 set taps [dict create \
   west [list [expr {$array_left - $gap - $step}] $crossing_y $arm_west] \
   east [list [expr {$array_right + $gap}] $crossing_y $arm_east] \
-  south [list [expr {($column_left + $column_right) / 2 - $step}] [expr {$array_bottom - 2 * $row_height}] $arm_south] \
-  north [list [expr {($column_left + $column_right) / 2}] [expr {$array_top + 2 * $row_height}] $arm_north]]
+  south [list [expr {$column_middle - $step}] [expr {$array_bottom - 2 * $row_height}] $arm_south] \
+  north [list $column_middle [expr {$array_top + 2 * $row_height}] $arm_north]]
 dict for {strip where} $taps {
   lassign $where x y arm
   set tap [place_fixed_cell $block sg13g2_buf_16 core_clk_tap_$strip $x $y]
@@ -281,6 +334,66 @@ dict for {strip where} $taps {
   drive $block $tap [dict get $sinks $strip] core_clk_$strip
   puts "core_clk_$strip: [llength [dict get $sinks $strip]] sinks"
 }
+
+# DIVIDED CLOCK TRUNK
+# tx_clk_div's registers stand in three groups: the host's in the east strip and the snapshot's
+# word registers in the south and north strips. From a root beside its mux, one arm runs up the
+# channel through the free rows beside the slices' clock buffers to a tap in the north strip, and
+# one along the south strip to the array's south-east corner, where it parts for taps in the
+# east and south strips. The tree builder works on each tap's net within its strip. A single
+# tree over the three groups was eleven levels deep and clocked the host registers up to 0.9 ns
+# after the core registers.
+set divided_net [[$mux findITerm X] getNet]
+set divided_sinks [dict create east {} south {} north {}]
+foreach iterm [$divided_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {$x < $array_left} {
+    utl::error FLW 949 "tx_clk_div sink [[$iterm getInst] getName] in the west strip has no tap"
+  } elseif {$x > $array_right} {
+    dict lappend divided_sinks east $iterm
+  } elseif {$y < ($array_bottom + $array_top) / 2} {
+    dict lappend divided_sinks south $iterm
+  } else {
+    dict lappend divided_sinks north $iterm
+  }
+}
+foreach iterm [$divided_net getITerms] {
+  if {![$iterm isOutputSignal]} { $iterm disconnect }
+}
+set divided_root [place_fixed_cell $block sg13g2_buf_16 tx_clk_div_root [expr {$column_middle - 2 * $step}] [expr {$array_bottom - 4 * $row_height}]]
+[$divided_root findITerm A] connect $divided_net
+set channel_low [place_fixed_cell $block sg13g2_buf_16 tx_clk_div_channel_low $x0 [expr {$low_y - 2 * $row_height}]]
+set channel_high [place_fixed_cell $block sg13g2_buf_8 tx_clk_div_channel_high [expr {$x0 + [[$high_slices getMaster] getWidth]}] $high_y]
+set corner [place_fixed_cell $block sg13g2_buf_16 tx_clk_div_corner [expr {$array_right + $gap + $step}] [expr {$array_bottom - 2 * $row_height}]]
+drive $block $divided_root [list [$channel_low findITerm A] [$corner findITerm A]] tx_clk_div_trunk
+drive $block $channel_low [list [$channel_high findITerm A]] tx_clk_div_channel
+
+set middles {}
+dict for {strip group} $divided_sinks {
+  if {![llength $group]} { utl::error FLW 950 "no tx_clk_div sinks in the $strip strip" }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $group {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set middles $strip [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
+}
+set tap_places [dict create \
+  north [list [lindex [dict get $middles north] 0] [expr {$array_top + 3 * $row_height}]] \
+  east [list [expr {$array_right + $gap + $step}] [lindex [dict get $middles east] 1]] \
+  south [list [lindex [dict get $middles south] 0] [expr {$array_bottom - 3 * $row_height}]]]
+set divided_taps [dict create]
+dict for {strip place} $tap_places {
+  set tap [place_fixed_cell $block sg13g2_buf_16 tx_clk_div_tap_$strip {*}$place]
+  dict set divided_taps $strip [$tap findITerm A]
+  drive $block $tap [dict get $divided_sinks $strip] tx_clk_div_$strip
+  puts "tx_clk_div_$strip: [llength [dict get $divided_sinks $strip]] sinks"
+}
+drive $block $channel_high [list [dict get $divided_taps north]] tx_clk_div_arm_north
+drive $block $corner [list [dict get $divided_taps east] [dict get $divided_taps south]] tx_clk_div_arm_corner
 
 # CORE RESET
 # The synchronized reset reaches every core register, around the whole ring of strips, within

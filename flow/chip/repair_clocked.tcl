@@ -63,10 +63,7 @@ foreach k {0 1 2 3} {
 }
 
 # HOST CLOCK DIVIDER
-# tx_clk_div leaves the divider register, passes the clock mux and a tree of its own, so a divider
-# on a leaf of the core tree clocked the host registers about 2 ns after the core registers that
-# feed them. The divider is moved to the root of the core tree, the pad's own output, which
-# brings the divided clock's insertion close to the core registers'.
+# clock_tree.tcl moved the divider beside the core trunk's root, on the pad's own net.
 set mux [$block findInst u_host.u_clock_mux.u_cell]
 set net [[$mux findITerm A0] getNet]
 set divider ""
@@ -85,12 +82,116 @@ if {$divider eq "" || ![[$divider getMaster] isSequential]} {
   utl::error FLW 934 "no divider register drives the host clock mux"
 }
 set core_root [[[$block findInst u_pad_core_clk.u_cell] findITerm p2c] getNet]
-set clock_pin [$divider findITerm CLK]
+if {[[$divider findITerm CLK] getNet] ne $core_root} {
+  utl::error FLW 936 "[$divider getName] is not clocked from [$core_root getName]"
+}
 
-# The pad's output is weak, and on the pad's net, at the end of 2.1 mm of wire, the divider's
-# clock pin saw 556 ps of slew at typical against 150. A buffer beside the divider now drives the
-# pin. A buffer beside the pad instead, driving the wire, delayed tx_clk_div by 0.9 ns more, and a
-# divider moved beside the pad drove its loads in the host over the same distance.
+# Clocked at the root, the divider also takes its reset from the trunk ahead of the strip taps.
+# Hold repair delays the east tap's branch for the late-clocked host registers, and behind it the
+# divider's recovery failed by 0.49 ns.
+set reset_pin [$divider findITerm RESET_B]
+$reset_pin disconnect
+$reset_pin connect [$block findNet core_reset_trunk]
+
+# The divider's output is the source of tx_clk_div, so no repair may delay it. Every load but the
+# mux and the feedback inverter (the host's logic in the east strip and the next flop of the scan
+# chain) leaves through a buffer of its own, which repair may buffer across the die and delay
+# for hold.
+set feedback ""
+foreach iterm [[[$divider findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set feedback [$iterm getInst] }
+}
+set divided [[$divider findITerm Q] getNet]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "u_host.divider_tap"]
+set tap_net [odb::dbNet_create $block "u_host.divider_q"]
+[$tap findITerm A] connect $divided
+[$tap findITerm X] connect $tap_net
+lassign [$divider getLocation] x y
+$tap setLocation $x $y
+$tap setPlacementStatus PLACED
+set nets [list $divided]
+set source_nets {}
+set moved 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend source_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst in [list $tap $mux $feedback]} continue
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      $iterm disconnect
+      $iterm connect $tap_net
+      incr moved
+    }
+  }
+}
+foreach net $source_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "Divider output: $moved loads moved to [$tap_net getName], [llength $source_nets] source nets kept"
+
+# TOP TREES
+# The nets below the taps of the core_clk and tx_clk_div trunks that clock_tree.tcl built
+proc tree_nets {block taps} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach pattern $taps {
+      if {[string match $pattern [$inst getName]]} { lappend nets [[$inst findITerm X] getNet] }
+    }
+  }
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    foreach iterm [[lindex $nets $k] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  return $nets
+}
+
+# SNAPSHOT BUFFER CLOCKS
+# Each snapshot buffer's clock pin, held back from the tree builder, joins the nearest register
+# leaf of core_clk with a free load, so that it is clocked with the registers around it.
+set leaves {}
+foreach net [tree_nets $block core_clk_tap_*] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers && [llength [$net getITerms]] <= 8} { lappend leaves [list $net $driver] }
+}
+set hung 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "trk_slice"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      if {[llength [$net getITerms]] > 8} continue
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    if {$best eq ""} { utl::error FLW 951 "no register leaf for [$inst getName]" }
+    $iterm connect [lindex $best 1]
+    incr hung
+    puts [format "%s on %s, %.0f um from its driver" [$inst getName] [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+  }
+}
+if {$hung != 4} { utl::error FLW 952 "$hung snapshot buffer clock pins hung on the register leaves" }
+
+# A clock leaf buffer of its own for a group of registers
 proc clock_buffer {block master name net x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block "${name}_out"]
@@ -101,50 +202,6 @@ proc clock_buffer {block master name net x y} {
   $inst setPlacementStatus PLACED
   return $output
 }
-$clock_pin disconnect
-lassign [$divider getLocation] divider_x divider_y
-$clock_pin connect [clock_buffer $block sg13g2_buf_8 u_host.divider_clock $core_root $divider_x $divider_y]
-puts "Moved [$divider getName] onto [$core_root getName] through u_host.divider_clock"
-
-# Clocked at the root, the divider also takes its reset from the trunk ahead of the strip taps.
-# Hold repair delays the east tap's branch for the late-clocked host registers, and behind it the
-# divider's recovery failed by 0.49 ns.
-set reset_pin [$divider findITerm RESET_B]
-$reset_pin disconnect
-$reset_pin connect [$block findNet core_reset_trunk]
-
-# The divider's output is the source of tx_clk_div, so no repair may delay it. Its scan path to
-# the next flop of the chain, which hold repair must delay by about 2 ns now that the divider is
-# clocked at the root, leaves through a buffer of its own.
-set divided [[$divider findITerm Q] getNet]
-set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "u_host.divider_scan_tap"]
-set tap_net [odb::dbNet_create $block "u_host.divider_scan_q"]
-[$tap findITerm A] connect $divided
-[$tap findITerm X] connect $tap_net
-lassign [$divider getLocation] x y
-$tap setLocation $x $y
-$tap setPlacementStatus PLACED
-set nets [list $divided]
-set source_nets {}
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  lappend source_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      $iterm disconnect
-      $iterm connect $tap_net
-    } elseif {$inst ne $tap && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm X] getNet]
-    }
-  }
-}
-foreach net $source_nets {
-  set_dont_touch [get_nets [$net getName]]
-}
-puts "Divider scan output moved to [$tap_net getName], [llength $source_nets] source nets kept"
 
 # LONG CLOCK LEAVES
 # The tree builder gave tx_clk_div's 184 sinks no sink clustering, and the branch buffers that it
@@ -152,9 +209,12 @@ puts "Divider scan output moved to [$tap_net getName], [llength $source_nets] so
 # on 1.1 to 1.5 mm of wire (up to 0.33 ns of clock pin slew at typical, against 0.15). On every
 # clock net driven by a buffer, registers are grouped by place, at most eight within 60 um, and a
 # group more than 150 um from the driver gets a buffer of its own at its centre. The receive
-# spines and the slices' pins are left as they are.
+# spines and the slices' pins are left as they are. Below the top's taps the group buffer takes
+# the place of the leaf's driver, on the net ahead of it, where that net has a free load. Hung on
+# the leaf, the groups came up to 0.35 ns after the rest of their strip.
 set group_span [ord::microns_to_dbu 60]
 set group_reach [ord::microns_to_dbu 150]
+set top_nets [tree_nets $block {core_clk_tap_* tx_clk_div_tap_*}]
 set leaf_index 0
 set leaf_nets 0
 foreach net [$block getNets] {
@@ -198,8 +258,13 @@ foreach net [$block getNets] {
       set sum_x [expr {$sum_x + [lindex $entry 0]}]
       set sum_y [expr {$sum_y + [lindex $entry 1]}]
     }
+    set source $net
+    if {$net in $top_nets} {
+      set ahead [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$ahead getITerms]] <= 8} { set source $ahead }
+    }
     while {[$block findInst clock_leaf_$leaf_index] ne "NULL"} { incr leaf_index }
-    set leaf [clock_buffer $block sg13g2_buf_8 clock_leaf_$leaf_index $net \
+    set leaf [clock_buffer $block sg13g2_buf_8 clock_leaf_$leaf_index $source \
       [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     foreach entry $group {
       set iterm [lindex $entry 2]
@@ -245,6 +310,125 @@ set_false_path -to [get_ports {tx_data[*]}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK BALANCE
+# The strips' trees end at different depths, and the divided clock's taps, with fewer registers,
+# end earlier. The middle of a tap's registers is taken halfway between the 5th and the 95th
+# percentile of their arrivals at the slow corner. Every tap whose middle lies more than 30 ps
+# ahead of the latest tap's gets delay cells ahead of it, one at a time, until it is within 30 ps.
+# Each is the largest that the remaining gap takes: a delay gate of about 0.6 or 0.25 ns at slow,
+# else a buffer of about 0.1 ns. The delay gates scale from slow to fast about as the tree does.
+# A slice counts too, with its own insertion (CHIP_SLICE_INSERTION) on top of its pin's arrival,
+# but is never delayed: its clock buffers stand in the channels, where a delay buffer would be
+# legalized out of reach.
+proc pin_arrival {iterm} {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { utl::error FLW 953 "no timing pin $name" }
+  return [get_property $pin arrival_max_rise]
+}
+proc tap_middle {block tap} {
+  set arrivals {}
+  set lag [expr {[string match tx_clk_div_tap_* [$tap getName]] ? $::divider_lag : 0.0}]
+  foreach net [tree_nets $block [list [$tap getName]]] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+        lappend arrivals [expr {[pin_arrival $iterm] + $lag}]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  return [expr {([lindex $arrivals [expr {$count / 20}]] + [lindex $arrivals [expr {$count - 1 - $count / 20}]]) / 2.0}]
+}
+proc delay_ahead {block inst index deficit} {
+  if {$deficit > 0.45} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$deficit > 0.2} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    set master sg13g2_buf_2
+  }
+  set input [$inst findITerm A]
+  lassign [$input getAvgXY] found x y
+  set delayed [clock_buffer $block $master clock_delay_$index [$input getNet] $x $y]
+  $input disconnect
+  $input connect $delayed
+}
+
+# With both corners loaded, the divided clock's latency mixes them (its registers read 0.7 ns late
+# at slow), so its taps are judged through the mux's core_clk input, with the select held, plus
+# the divider's lag at the mux: the arrival at its output less the clock's at the other input.
+set mux_select [get_pins u_host.u_clock_mux.u_cell/S]
+set_case_analysis 1 $mux_select
+set ::divider_lag [expr {[get_property [get_pins u_host.u_clock_mux.u_cell/A0] arrival_max_rise] \
+  - [get_property [get_pins u_host.u_clock_mux.u_cell/A1] arrival_max_rise]}]
+puts [format "Divider lag at the clock mux: %.3f ns" $::divider_lag]
+
+set slice_insertion $::env(CHIP_SLICE_INSERTION)
+set taps [lmap inst [$block getInsts] {
+  if {![string match core_clk_tap_* [$inst getName]] && ![string match tx_clk_div_tap_* [$inst getName]]} continue
+  set inst
+}]
+set slice_pins [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "trk_slice"} continue
+  $inst findITerm core_clk
+}]
+set middles [dict create]
+foreach tap $taps {
+  dict set middles [$tap getName] [tap_middle $block $tap]
+}
+set target [tcl::mathfunc::max {*}[dict values $middles] \
+  {*}[lmap iterm $slice_pins {expr {[pin_arrival $iterm] + $slice_insertion}}]]
+set delay_index 0
+foreach tap $taps {
+  set middle [dict get $middles [$tap getName]]
+  while {$middle < $target - 0.03} {
+    delay_ahead $block $tap $delay_index [expr {$target - $middle}]
+    incr delay_index
+    estimate_parasitics -placement
+    set middle [tap_middle $block $tap]
+  }
+  puts [format "%s: middle %.3f ns, target %.3f ns" [$tap getName] $middle $target]
+}
+foreach iterm $slice_pins {
+  puts [format "%s: %.3f ns with its own insertion, target %.3f ns" [[$iterm getInst] getName] \
+    [expr {[pin_arrival $iterm] + $slice_insertion}] $target]
+}
+unset_case_analysis $mux_select
+
+# A register on the falling edge of core_clk sees the fall through the whole tree and took it 0.4 to
+# 0.5 ns after the rise at its neighbours. Its clock inverter moves up its branch, one buffer at a
+# time, until the fall arrives within 50 ps of the target.
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+foreach net [tree_nets $block core_clk_tap_*] {
+  foreach iterm [$net getITerms] {
+    set inverter [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match sg13g2_inv* [[$inverter getMaster] getName]]} continue
+    set output [[$inverter findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set clock_pins [lmap load [$output getITerms] {
+      if {[$load isOutputSignal] || ![[[$load getInst] getMaster] isSequential]} continue
+      set load
+    }]
+    if {![llength $clock_pins]} continue
+    set input [$inverter findITerm A]
+    set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {expr {[pin_arrival $pin] - $half_period}}]]
+    while {$latest > $target + 0.05} {
+      set branch [$input getNet]
+      set driver [lindex [lmap other [$branch getITerms] {if {![$other isOutputSignal]} continue; $other getInst}] 0]
+      if {![string match sg13g2_buf* [[$driver getMaster] getName]] || [string match core_clk_tap_* [$driver getName]]} break
+      set ahead [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $ahead
+      estimate_parasitics -placement
+      set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {expr {[pin_arrival $pin] - $half_period}}]]
+    }
+    puts [format "%s on %s: fall at %.3f ns" [$inverter getName] [[$input getNet] getName] $latest]
+  }
+}
+puts "Clock balance: $delay_index delay cells"
 
 # TIMING REPAIR
 # The reset tree was rebuilt with the clock trunk, one unbuffered net for each strip, which
