@@ -579,13 +579,24 @@ Chip clock trees and repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * core_clk: the pad's output drives a root buffer at the column channel's
-  south mouth, which drives a trunk up the column channel. The slices hang
-  on the trunk ahead of its crossing with the row channel, since each slice
-  adds about 1.3 ns of its own insertion. At the crossing four arms run to a
-  tap in the middle of each strip, and the tree builder grows each strip's
-  tree below its tap only (``flow/chip/clock_tree.tcl``). The slices' reset
-  follows the trunk, and the top's synchronized reset is rebuilt the same
-  way, one buffered net a strip.
+  south mouth, which drives a trunk up the column channel. At its crossing
+  with the row channel four arms run to a tap in the middle of each strip,
+  and the tree builder grows each strip's tree below its tap only
+  (``flow/chip/clock_tree.tcl``). The slices hang on the arms' net, one
+  buffer below the crossing for slices 0 and 3 and one above it for slices
+  1 and 2, so that both pairs see the same path. The slices' reset follows
+  the trunk, and the top's synchronized reset is rebuilt the same way, one
+  buffered net a strip.
+* Skew budget: every register and SRAM clock pin of core_clk and tx_clk_div
+  counts, referred to the core_clk pad. After the tree the top's taps are
+  balanced to the latest of them and of the slices' pins plus each slice's
+  own insertion (``CHIP_SLICE_INSERTION``), with delay cells ahead of an
+  early tap. A slice's clock buffers stand in the channels, so a slice is
+  never delayed.
+* The snapshot buffers' clock pins are held back from the tree builder and
+  then join the nearest core_clk register leaf. On a strip's net the builder
+  gave them a macro tree of four levels against the registers' nine, which
+  clocked them 0.45 ns before the earliest register.
 * The reset synchronizer and its scan bypass stand at the channel's south
   mouth, each cell on a place of its own: the tree builder dropped one of
   two clock sinks that stood on one point.
@@ -595,10 +606,14 @@ Chip clock trees and repairs
   driver of each net that it builds to the middle of its sinks, so the
   branch buffer stands FIRM on the free site nearest its pad, about 58 um
   from the pad pin.
-* tx_clk_div: the divider register is clocked from the core_clk pad's own
-  net through a buffer beside it, so its output starts about where the core
-  registers' clocks end up, and the tree builder grows tx_clk_div's tree
-  from the clock mux.
+* tx_clk_div: the divider register, its clock mux and its feedback inverter
+  stand beside the core_clk root, clocked from the pad's own net. The mux
+  drives a tx_clk_div trunk: one arm up the column channel to a tap in the
+  north strip, one along the south strip to the array's south-east corner,
+  where it parts for taps in the east and south strips. The tree builder
+  grows each tap's tree within its strip. The divider's other loads (the
+  host's logic and the next scan flop) leave through a buffer of their own,
+  which repair may extend and delay.
 * Long clock leaves: on every clock net driven by a buffer, registers more
   than 150 um from the driver are grouped by place, at most eight within
   60 um, and each group gets a buffer of its own at its centre
@@ -646,6 +661,13 @@ Slice
 * Metal5 runs horizontally, so signals between the bands pass the ends of the
   track macro. The outline leaves about 80 um beside each end of the macros
   for them.
+* Clock nets reach their loads across the track macro through a buffer in
+  the nearer end channel, with a buffer beside each far macro clock pin
+  (``flow/slice/clock_bands.tcl``). Wires over the macro detour through the
+  channels anyway, and a tree balanced on straight estimates clocked the
+  track macro 0.77 ns after the earliest register at sign-off. After the
+  tree, branches that the tree builder's delay chains left late move up the
+  chain (``flow/slice/repair_clocked.tcl``).
 
 Power
 ~~~~~
