@@ -4,8 +4,9 @@ CHIP_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/base
 CHIP_RTL_DIR ?= rtl/chip
 CHIP_EARLY_DB = $(CHIP_RESULTS)/3_place.odb
 
-# Slice views come from the latest placed or later slice database, or from the stand-in until one exists.
-CHIP_SLICE_RESULTS = build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base
+# Slice views come from the latest placed or later slice database, or from the stand-in until one
+# exists. A routed slice is the last ECO round's.
+CHIP_SLICE_RESULTS = $(if $(wildcard $(SLICE_ECO_RESULTS)/6_final.odb),$(SLICE_ECO_RESULTS),build/flow/trk_slice/results/ihp-sg13g2/trk_slice/base)
 CHIP_SLICE_FINAL = $(wildcard $(CHIP_SLICE_RESULTS)/6_final.odb)
 CHIP_SLICE_DB = $(firstword $(wildcard $(addprefix $(CHIP_SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 CHIP_SLICE_VIEW_DIR = build/views/trk_slice
@@ -46,9 +47,10 @@ CHIP_SLICE_VIEW_RUN = SLICE_DB=$(abspath $(CHIP_SLICE_DB)) SLICE_VIEW_DIR=$(absp
 chip-slice-views: $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_typ.lib trk_slice_fast.lib)
 
 ifneq ($(CHIP_SLICE_FINAL),)
-# The routed slice's views come from the slice flow, with its extracted parasitics.
+# The routed slice's views come from the slice flow's last ECO round, with its extracted
+# parasitics. The base route's views would overwrite them.
 $(addprefix $(CHIP_SLICE_VIEW_DIR)/,trk_slice.lef trk_slice_slow.lib trk_slice_typ.lib trk_slice_fast.lib): \
-  $(SLICE_STAMPS)/views.done
+  $(SLICE_ECO_STAMPS)/views.done
 	test -s $@
 else
 $(CHIP_SLICE_VIEW_DIR)/trk_slice.lef: $(CHIP_SLICE_DB) flow/chip/slice_views.tcl
