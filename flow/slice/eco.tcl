@@ -275,14 +275,37 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -drc_re
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-log_cmd detailed_route {*}$route_args
+
+# The router can read back some of its own wires at macro and block pins from a saved database as
+# non-orthogonal (DRT-1010) and stop. Clearing the nets that it names only brought up others, so
+# every signal wire is then cleared and the whole slice routed again from its guides.
+proc route_detail {route_args} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1010} $text]} {
+    error $message
+  }
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO the router stopped on DRT-1010, wires of all $cleared signal nets destroyed"
+  log_cmd detailed_route {*}$route_args
+}
+route_detail $route_args
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, and each round of diodes needs a route.
 set round 0
 while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  log_cmd detailed_route {*}$route_args
+  route_detail $route_args
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
