@@ -226,9 +226,18 @@ against the specification gave R15 to R23.
    * - F4
      - medium
      - The own skew check counted the divider's clock pin (4.039 ns).
+       With the sink set corrected it read 1.915 ns in the top, 2.022 ns
+       chip-wide and 0.771 ns in each slice.
      - The sink set is stated in doc/checks.rst and excludes a generated
        clock's source. The core trunk is built by hand to four strip taps.
-     - make clock-checks
+       The divider stands at the root with a trunk of its own for
+       tx_clk_div, the snapshot buffers' clock pins hang on register
+       leaves and early taps are delayed (0.492 ns in the top after global
+       route, scratch build). The slice's clock nets cross the track macro
+       through its end channels (0.249 ns at sign-off, clean build). Neither
+       has been built into a chip layout yet.
+     - make clock-checks; runs: Chip floorplan rebuild, Clock skew in the
+       top; Slice rebuild, Clock skew
    * - F5
      - medium
      - Clock-pin slew 239.88 ps (slice) and 781.98 ps (chip) against
@@ -290,9 +299,17 @@ against the specification gave R15 to R23.
      - README
    * - F12
      - medium
-     - The chip's first-pass layout was built with an older SDC.
+     - The chip's first-pass layout was built with an older SDC. A clean
+       build of the slice later stopped on the ECO rounds' order, would
+       have taken the base route's views for the chip, and met DRT-1010 in
+       its first ECO round.
      - Every stage reruns on a change of its inputs' content, SDC included.
-     - flow/chip/chip.mk stamps
+       The ECO rounds follow each other, the chip takes the last round's
+       views, and a round routes the whole slice again when the router
+       stops on its own wires. The recorded slice layout was built with
+       sign-off parasitics made by hand between rounds and is not rebuilt
+       by a clean make.
+     - flow/chip/chip.mk stamps; runs: Slice rebuild, Clean build
    * - F13
      - low
      - Runs that decided something had no record.
@@ -448,3 +465,18 @@ its flow, gave L1 to L6.
        392 fF and link 3's insertion reached 3.579 ns against 3.5.
      - The branch buffers stand FIRM beside their pads.
      - make lane-table (insertion)
+   * - L9
+     - high
+     - Over the track macro only the end channels carry a clock wire
+       between the slice's bands, while the tree was balanced on straight
+       estimates. Skew read 0.390 ns at the tree stage and 0.771 ns at
+       sign-off on the same layout.
+     - Clock nets reach their far loads through a buffer in the nearer end
+       channel, and delay chains that left their branches late are trimmed.
+     - runs: Slice rebuild, Clock skew (0.249 ns at sign-off, clean build)
+   * - L10
+     - high
+     - A new route of the whole slice after an ECO round's repair moved a
+       weak buffer chain's loads, and setup fell from +0.23 ns to -0.284 ns.
+     - The rounds repair setup with 0.5 ns and loads with 10% to spare.
+     - open: the clean build with these margins had not finished

@@ -718,3 +718,120 @@ route, was tried in a scratch variant on the same tree (0.45 on Metal2, 0.25
 on Metal3 and 0.1 above, against 0.15, 0.05 and 0): it stopped with an
 overflow of 512 (162 on TopMetal2, 152 on Metal5, 107 on Metal3), so the
 adjustments stay.
+
+Detailed route with the margins
+-------------------------------
+
+The detailed route of the margins' global route (``make chip-route``, flow of ``0e40dd1``, 12
+threads) reached 0 markers after 28 passes in 2 h 01 min. Antenna repair then found 134 nets (207
+diodes), 16 nets (29) and 1 net (1), each followed by a further route, and the stage took 3 h 38
+min in all. Each of those routes returned to the hot spot beside slice 0 and snapshot buffer 0,
+where one pass stood at 70% for 14 minutes.
+
+The routed repair's first session (``make chip-eco``, ``40c2769``) read the route on its
+extraction at three corners:
+
+.. code-block:: text
+
+   worst slack max 0.13
+   worst slack min 0.09
+   ECO before: slew violators 3, capacitance violators 0, clock pins over 0.15 ns at typ 0,
+   drivers within 5% of their capacitance limit at slow 9
+
+The last route had 12 slew and 7 capacitance misses on real pins, so the 30% margins at global
+route took out all but three. Until ``40c2769`` the session also counted the 13 slew and 9
+capacitance misses at the output pads' own pins, which drive the board's 8 pF and which sign-off
+judges against the pads' tables, so no route could have been kept. With three misses left the
+session buffered their drivers, and the flow then began the new route of the whole repaired
+layout. We stopped it, since it would have ended after this stop's window.
+
+Clock skew in the top
+---------------------
+
+The project's clock check read 1.915 ns of core_clk skew in the top at slow on the probe layout
+of the last stop, with tx_clk_div's registers counted from the core_clk pad. The groups, at
+sign-off's extraction:
+
+* Snapshot buffer clock pins, 2.57 to 2.60 ns: the tree builder puts macro sinks on a net of
+  their own, which got four levels against the registers' nine or ten.
+* The divider's clock pin, 1.351 ns: it hung through a ``sg13g2_buf_8`` on 2.1 mm of the pad's
+  net in the east strip, and that branch also loaded the pad.
+* tx_clk_div's registers, 3.82 to 4.48 ns: one net of 184 sinks in three groups 2.3 mm apart
+  (88 in the host, 48 north and 48 south word registers) got no sink clustering and eleven
+  levels.
+* core_clk's registers, 3.02 to 3.60 ns: the strips' trees end at different depths, the west
+  strip about 0.3 ns early.
+
+The tree stage now places the divider, its mux and its feedback inverter at the trunk's root on
+the pad's net and gives tx_clk_div a trunk of its own with a tap in the east, south and north
+strips (``flow/chip/clock_tree.tcl``). The snapshot buffers' clock pins join the nearest core_clk
+register leaf after the tree, far leaf groups hang on the net ahead of their leaf, early taps get
+delay cells until they lie within 30 ps of the latest, with each slice counted at its pin's arrival
+plus 1.5 ns of its own insertion (``CHIP_SLICE_INSERTION``), and the falling-edge flop's inverter
+moves up its branch (``flow/chip/repair_clocked.tcl``). This was built in a scratch build from the
+current placement on 2 threads and judged with the own clock check on estimates, one corner a
+session. On the old layout the global route's estimate read within 0.02 ns of sign-off's top
+skew (1.897 against 1.915 ns) and the tree stage's 14% higher.
+
+=====================================  ==================  ==================
+Figure, slow unless noted              Before              After
+=====================================  ==================  ==================
+Top skew, tree stage                   2.189 ns            0.435 ns
+Top skew, global route                 1.897 ns            0.492 ns
+Top skew, global route, fast           0.899 ns            0.352 ns
+Slice pins 0/3 and 1/2, global route   1.634, 2.154 ns     1.664, 1.710 ns
+Insertion, latest sink, global route   5.111 ns            3.612 ns
+Setup core_clk, global route           +0.172 ns           +0.213 ns
+Setup tx_clk_div, global route         +0.343 ns           +0.526 ns
+Setup rx_clk, global route             +0.244 ns           +0.525 ns
+Hold at fast after global route        +0.061 ns           +0.037 ns
+Overflow after global route            0                   0
+=====================================  ==================  ==================
+
+Chip-wide skew stays at 0.85 ns on these estimates, held by the slice's own spread of the last
+sign-off. With the slice's new tree (0.249 ns at sign-off, see Slice rebuild, Clock skew) it
+would come to about 0.6 ns. Not run on this tree: detailed route, extraction, sign-off, shift
+mode (the divider's output now reaches the host and the scan chain over about 2 mm through a
+buffer of its own) and flat timing. A version with relay buffers for full leaf nets reached
+0.407 ns at the tree stage but overflowed in 20 gcells at the south strip's corners, and was not
+kept.
+
+Sign-off of the margins route, as a probe
+-----------------------------------------
+
+The detailed route was finished as it is in the scratch variant ``probe`` (the flow's finishing
+steps, the GDS merge and ``flow/chip/fill.py``) and signed off with the probe's configuration
+(``signoff run build/signoff_probe5.toml -j 10 --out build/signoff/trk_chip.probe6``, 19
+minutes). It is not recorded, since that layout is not what the flow finishes.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst u_snap.g_buffer[0].u_buffer.u_macro/A_DIN[36]
+         0.7991 ns (at most 0.5952), u_snap.g_buffer[0].u_buffer.u_macro/A_DIN[35] 0.7595 ns (at most 0.5952)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 1135 s
+   SIGNOFF FAIL signoff_probe5 (not signed off): 29 passed; failed: electrical, record
+
+=====================================  ======================  ======================
+Figure                                 Probe of the last stop  This probe
+=====================================  ======================  ======================
+Slew misses at slow                    11 and 3 macro inputs   3 macro inputs
+Capacitance misses at slow             7                       0
+Setup, slow                            +0.144 ns               +0.130 ns
+Hold, fast                             +0.089 ns               +0.088 ns
+Worst clock pin at typ                 96.6 ps                 99.0 ps
+IR drop                                1.695%                  1.695%
+Power                                  268.5 mW                268.6 mW
+Cell area                              520,811 um2             522,545 um2
+=====================================  ======================  ======================
+
+The three misses are data inputs of snapshot buffers 0 and 3 (``A_DIN[35]``, ``A_DIN[36]`` and
+``A_DIN[2]``), the same class as the last probe's. The 30% margins at global route cleared every
+other miss. The routed repair's first session saw these three and buffered their drivers, and
+only the new route of the whole chip that follows was not run.
+
+The own checks on the probe with this run's parasitics: flat timing passes (setup +0.130 ns,
+hold +0.054 ns), the summed IR drop passes (VDD 1.809%, VSS 1.612%), rx_clk insertion is at most
+2.972 ns (link 3), and the clock check fails on the old trees' skew (2.007 ns in the top, 2.115 ns
+chip-wide, 0.771 ns in each slice at slow).

@@ -78,6 +78,15 @@ slice, routed ECO            6_final eco  +0.011      0         +0.054     0    
 slice, sign-off (ECO)        6_final eco  +0.0108     0         +0.054     n/a       8      389,764
 slice, ECO rerun, 10%        5_4 (eco)    stopped     n/a       n/a        n/a       723    n/a
 slice, sign-off (patch)      6_final      +0.140      0         +0.054     n/a       0      389,858
+chip, margins, routed        5_4 (drt)    +0.13       0         +0.09      n/a       0      n/a
+chip, margins, repair route  5_1 eco      stopped     n/a       n/a        n/a       n/a    n/a
+chip, probe 6 sign-off       6_final prb  +0.130      0         +0.088     n/a       0      522,545
+chip, taps tree, scratch     4_cts        -0.039      n/a       +0.081     n/a       n/a    n/a
+chip, taps GRT, scratch      5_1          +0.213      n/a       +0.037     0         n/a    n/a
+slice, bands tree, scratch   4_cts        +0.359      0         +0.100     n/a       n/a    n/a
+slice, bands GRT, scratch    5_1          +0.120      0         +0.101     0         n/a    665,552 *
+slice, clean, first ECO      5_4 (eco)    stopped     n/a       n/a        n/a       n/a    n/a
+slice, clean, sign-off       6_final      -0.284      -0.426    +0.068     n/a       0      386,950
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -112,6 +121,14 @@ Records
   margins at global route the 30% margins and their global route. The routed
   row's slack is the routed repair's reading on its extraction at three
   corners.
+* Chip floorplan rebuild, sections Detailed route with the margins and Clock
+  skew in the top: the 3 h 38 min route of the margins' global route, the
+  routed repair's three slew misses and its stopped new route, the probe
+  sign-off of that route (29 passed, electrical open on three snapshot
+  buffer inputs), and the top's new clock trunks measured in a scratch build.
+* Slice rebuild, section Clock skew: the clock nets across the track macro,
+  the new tree measured in a scratch build, and a clean build of the slice
+  with its faults (make order, DRT-1010) and its unrecorded sign-off.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

@@ -401,3 +401,92 @@ Open
   follow its new ``5_route.odb``.
 * After a comment in ``eco.mk`` changed, the ``patch`` round's stamps were written again by hand.
   The inputs with the old comment give the hash of the run.
+
+Clock skew
+----------
+
+The project's clock check (``scripts/clock_checks.py``) read 0.771 ns of core_clk skew inside
+each slice at slow on the signed-off ``patch`` layout, against 0.6 ns a level. From the slice's
+clock pin the earliest sink was ``u_kalman.s5_state[9]`` at 1.099 ns and the latest the track
+macro's ``A_CLK`` at 1.870 ns.
+
+Over the track macro Metal1 to Metal3 are blocked and Metal4 holds the macro's supply pins, so a
+clock wire between the bands above and below the macro can only pass at its ends. The placement
+estimate draws it straight across. 30 clock loads hung on nets that crossed the macro inside its
+width, among them the tree builder's nine-buffer delay chain for bank 0 and the track macro, whose
+first net read 51 fF at the tree stage, 114 fF after global route and 217 fF in sign-off's SPEF.
+The same layout reads 0.390 ns of skew on the tree stage's estimate, 0.625 ns on the global
+route's and 0.771 ns extracted, so the tree looked balanced when it was built.
+
+``flow/slice/clock_bands.tcl`` now runs before the tree. It finds the macro that divides the core
+into bands, and every clock net reaches its loads in the far band through a ``sg13g2_buf_16`` in
+the nearer end channel, with a second buffer beside each far macro clock pin. A clock gate with
+far loads gets buffers beside it for both groups, and the tree builder leaves the gate's own net
+to them. After the tree, ``repair_clocked.tcl`` moves a branch up a delay chain while its sinks
+lie more than half a buffer above the mean arrival: the builder sized its chains before any chain
+existed, and each chain sped up the unpadded branches.
+
+Measured from the slice port at slow, one corner a session, on the base placement rebuilt with
+2 threads in a scratch build:
+
+=================================  ================  ================
+Stage and parasitics               Before            After
+=================================  ================  ================
+Tree stage, placement estimate     0.390 ns          0.158 ns
+Global route estimate              0.625 ns          0.161 ns
+Global route estimate, fast        0.331 ns          0.085 ns
+Setup, hold after global route     +0.061, +0.101    +0.120, +0.101
+Worst clock pin at typ             63.6 ps           50.4 ps
+=================================  ================  ================
+
+The bulk of the registers now arrives about 0.28 ns later, 1.70 to 1.86 ns from the port at the
+tree stage.
+
+Clean build
+~~~~~~~~~~~
+
+``make slice-eco-views`` from a clean clone (flow of ``83dd1b3``, 6 threads) found three faults
+in the make files and the ECO rounds:
+
+* The ``patch`` round did not wait for the ``eco`` round's route and stopped on the missing
+  ``eco/5_route.odb`` (fixed in ``b264e62``).
+* The chip's make asked for the base variant's views once the slice was routed, which would have
+  written the pre-ECO slice's Liberty and GDS over the last round's (fixed in ``f0382f9``).
+* The first round's detailed route stopped on DRT-1010 (a saved wire at a macro or block pin read
+  back as non-orthogonal). The recorded rounds had not met it. Clearing the nets that it named
+  brought up 18 and then 17 others each time, 160 nets in eight tries, all of them among the 1,196
+  nets whose wire ends in an extended point (POINT_EXT). Clearing those 1,196 before the route
+  gave 210,666 markers in the first pass and connectivity breaks on 2,198 nets (DRT-0206), so that
+  was not kept. Each round now clears every signal wire when the router stops on DRT-1010 and
+  routes the slice again from its guides (``83dd1b3``): 0 markers after about 10 minutes, then 26
+  and 2 antenna nets repaired in the first round, 16 and 3 in the second.
+
+A sign-off run on the result (``signoff run signoff/trk_slice.toml -j 4`` in the clean clone, not
+recorded) gave SIGNOFF FAIL on slack and electrical, with every other check passing:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold9716/X 307.9 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.28399 ns (at least 0), u_kalman.s10_state[63]$_DFF_P_/Q
+         to u_kalman.out_track[35]$_SDFF_PN0_/D; 3 of 5529 endpoints miss, by 0.4257 ns in all
+
+===============================  =====================  ============================
+Figure                           Recorded (``patch``)   Clean build, clock bands
+===============================  =====================  ============================
+Clock skew (sign-off)            n/a                    0.249 ns
+Worst clock pin at typ           69.6 ps                38.8 ps
+Setup, slow                      +0.140 ns              -0.284 ns
+Hold, fast                       +0.054 ns              +0.068 ns
+Worst capacitance, slow          276.1 fF               307.9 fF
+IR drop                          0.137%                 0.091%
+===============================  =====================  ============================
+
+The failing path leaves ``s10_state[63]`` through a chain of ``sg13g2_buf_1`` cells that drive 226
+and 262 fF with 1.4 to 1.6 ns of slew. The flow's own final report reads the same -0.284 ns, so
+flow and sign-off agree. The ``patch`` round had read +0.23 ns before its new route, and the new
+route of the whole slice moved these loads after the repair had judged them. The round's
+repair therefore needs margin against a full new route, or a further round, before the slice
+can be built again. The own clock check was not run on this layout, since the chip was not
+rebuilt on it.
