@@ -833,5 +833,7 @@ only the new route of the whole chip that follows was not run.
 
 The own checks on the probe with this run's parasitics: flat timing passes (setup +0.130 ns,
 hold +0.054 ns), the summed IR drop passes (VDD 1.809%, VSS 1.612%), rx_clk insertion is at most
-2.972 ns (link 3), and the clock check fails on the old trees' skew (2.007 ns in the top, 2.115 ns
-chip-wide, 0.771 ns in each slice at slow).
+2.972 ns (link 3), the lane table passes (setup at least 2.308 ns and hold at least 0.677 ns at
+slow, spread at most 13 ps), the scan shift passes (4 chains, 14,811 scan flops, 820 s), and the
+clock check fails on the old trees' skew (2.007 ns in the top, 2.115 ns chip-wide, 0.771 ns in
+each slice at slow).

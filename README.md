@@ -15,14 +15,27 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 mirrored so that each faces its outer strip, the snapshot SRAMs beside their
 slices' snapshot pins, and the top's cells coloured by unit in the strips
 around the array, inside the pad ring. The flow at `201a91a` gives the
-global route in `doc/images/trk_chip_grt.png` (no overflowing gcell) and
-the detailed route of the probe below in `doc/images/trk_chip_drt.png`. The
-routed slice is `doc/images/trk_slice_routed.png`.
+global route in `doc/images/trk_chip_grt.png` (no overflowing gcell), and
+the flow at `40c2769` the detailed route of the probe below in
+`doc/images/trk_chip_drt.png`. The routed slice is
+`doc/images/trk_slice_routed.png`.
 
 ## Status
 
 `trk_slice` is signed off: `make signoff-slice` on its routed layout gives
-SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`.
+SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`. That
+layout was built with ECO rounds that read the parasitics of sign-off runs
+made by hand between them, so a clean checkout does not rebuild it. The
+slice's clock tree has since been rebuilt for the project's skew limit
+(`10d458c`). A clean build of the slice with that tree (`make
+slice-eco-views` on a fresh clone, flow of `83dd1b3`) signed off without
+recording gives **SIGNOFF FAIL**: core_clk skew 0.249 ns at slow (0.771 ns
+before) and the worst clock pin 38.8 ps at typical, but setup -0.284 ns on 3
+endpoints and one pin at 307.9 fF against 300. Its new route of the whole
+slice, which the router needs after it stops on its own saved wires
+(DRT-1010), moved the loads after the repair had judged them (runs, Slice
+rebuild, Clock skew). The ECO rounds now repair with 0.5 ns of setup and 10%
+of load to spare. That change was still running when this stop landed.
 
 `trk_chip` is not signed off. Its recorded sign-off
 (`signoff run signoff/trk_chip.toml -j 12 --record`, on the layout that the
@@ -30,20 +43,24 @@ flow of `e79f65a` built) gives **SIGNOFF OPEN, 27 passed, open: drc, slack,
 electrical**: one NW.b1 marker beside snapshot buffer 3, setup -0.624 ns
 inside receiver 0, and 10 slew and 7 capacitance misses at slow.
 
-The flow now estimates wires at sign-off's capacitance (the platform's
-Metal4 and Metal5 values were 18% and about half under sign-off's
-extraction), stops rows 2.5 um from every block, keeps each rx_clk branch
-buffer beside its pad, and keeps a routed layout that needs no repair
-(runs, Chip floorplan rebuild, Wire estimates). The detailed route of that
-flow (`make chip-route` at `201a91a`), finished as it is in a scratch
-variant, gives in a probe sign-off that is not recorded **29 passed, failed:
-electrical** (and record, which a probe has no row for). DRC, LVS and slack
-pass there: setup +0.144 ns at slow, hold +0.089 ns at fast, in both modes.
-What fails are 11 slew and 7 capacitance misses at slow and the slew at
-three data inputs of snapshot buffer 3 at typical and fast, which the routed
-repair's first session buffered. Its new route (`make chip-eco`) takes about
-2.5 hours at this route's pace and was stopped before it ended, so no
-final layout of this flow has been built or signed off.
+The flow of `40c2769` (wire estimates at sign-off's capacitance, rows 2.5 um
+from every block, branch buffers beside their pads, 30% slew and capacitance
+margins at global route) routed the chip to 0 markers and 0 antenna
+violations in 3 h 38 min. Its routed repair read setup +0.13 ns and hold
++0.09 ns on its own extraction, and 3 slew misses, so it began a new route
+of the whole layout (about 3.5 hours), which was stopped. The detailed
+route, finished as it is and signed off as a probe that is not recorded,
+gives **29 passed, failed: electrical** (and record, which a probe has no
+row for): slew at three data inputs of snapshot buffers 0 and 3 (worst
+0.799 ns against 0.595 at slow). DRC, LVS, antennas and slack pass, the
+latter at +0.130 ns setup and +0.088 ns hold.
+
+The chip's clock tree has been rebuilt for the skew limit (`4ff661e`): the
+divider at the trunk's root, a trunk of its own for tx_clk_div, the
+snapshot buffers' clock pins on register leaves, and balanced taps. In a
+scratch build on the current placement the top's skew came to 0.492 ns
+after global route (1.897 ns before). No layout of either level with the new
+trees has been built through to a chip sign-off.
 
 The chip's layouts were built on the slice's timing views from its first
 ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
@@ -86,25 +103,36 @@ runs in runs, Chip floorplan rebuild.
 | Top utilization after scan, by the plan's definition | 50% | 49.30% | `make utilization` | `e79f65a` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `make channels` | `e79f65a` |
 
-The detailed route of the flow at `201a91a`, finished without the routed
+The detailed route of the flow at `40c2769`, finished without the routed
 repair and signed off as a probe (`signoff run build/signoff_probe5.toml
--j 6 --out build/signoff/trk_chip.probe5`, not recorded), with the own
-checks run on it with that run's parasitics:
+-j 10 --out build/signoff/trk_chip.probe6`, a copy of `signoff/trk_chip.toml`
+that names the probe's files, not recorded), with the own checks run on it
+with that run's parasitics:
 
 | Target | Specification | Measured on the probe | Run | Commit |
 |---|---|---|---|---|
-| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.144 ns at slow, hold +0.089 ns at fast | probe sign-off, slack | `201a91a` |
-| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off | `201a91a` |
-| Chip electrical | no violation | slew on 11 pins and capacitance on 7 at slow (worst 2.723 ns against 2.507, 365.9 fF against 300), and slew at snapshot buffer 3's A_DIN[0..2] at typical and fast (0.600 ns against 0.476) | probe sign-off, electrical | `201a91a` |
-| Chip clock pin slew at typical | at most 150 ps | 96.6 ps | probe sign-off, clocks | `201a91a` |
-| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir | `201a91a` |
-| Chip power at the workload, typical | reported | 268.5 mW | probe sign-off, power | `201a91a` |
-| Flat timing, both levels | no negative slack | setup +0.140 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe | `201a91a` |
-| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.967 ns at slow, the most of the four | `scripts/lane_table.py` on the probe | `201a91a` |
-| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets, spread at most 15 ps | `scripts/lane_table.py` on the probe | `201a91a` |
-| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 1.915 ns, chip 2.022 ns, each slice 0.771 ns at slow | `scripts/clock_checks.py` on the probe (fail) | `201a91a` |
-| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe | `201a91a` |
-| Scan shift, chip | every chain shifts exactly | 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | `scripts/scan_shift.py` on the probe | `201a91a` |
+| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.130 ns at slow, hold +0.088 ns at fast | probe sign-off, slack | `40c2769` |
+| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off | `40c2769` |
+| Chip electrical | no violation | slew at three snapshot buffer data inputs at every corner (worst buffer 0's A_DIN[36], 0.799 ns against 0.595 at slow); no capacitance miss | probe sign-off, electrical | `40c2769` |
+| Chip clock pin slew at typical | at most 150 ps | 99.0 ps | probe sign-off, clocks | `40c2769` |
+| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir | `40c2769` |
+| Chip power at the workload, typical | reported | 268.6 mW | probe sign-off, power | `40c2769` |
+| Flat timing, both levels | no negative slack | setup +0.130 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe | `40c2769` |
+| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.972 ns at slow, the most of the four | `scripts/clock_checks.py` on the probe | `40c2769` |
+| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 2.007 ns, chip 2.115 ns, each slice 0.771 ns at slow (trees of before `10d458c` and `4ff661e`) | `scripts/clock_checks.py` on the probe (fail) | `40c2769` |
+| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe | `40c2769` |
+| Scan shift, chip | every chain shifts exactly | 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | `scripts/scan_shift.py` on the probe | `40c2769` |
+| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets (setup at least 2.308 ns, hold at least 0.677 ns), spread at most 13 ps | `scripts/lane_table.py` on the probe | `40c2769` |
+
+The new clock trees, each measured in a scratch build with the own clock
+check's sink set on the flow's estimates, and the slice's also at sign-off
+in a clean build:
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| core_clk skew in the slice | at most 0.6 ns | 0.161 ns after global route (estimate); 0.249 ns at sign-off | runs, Slice rebuild, Clock skew; unrecorded sign-off of the clean build | `10d458c`, `83dd1b3` |
+| core_clk skew in the top, tx_clk_div counted | at most 0.6 ns | 0.492 ns after global route (estimate) | runs, Chip floorplan rebuild, Clock skew in the top | `4ff661e` |
+| core_clk insertion, latest sink | at most 5.9 ns | 3.612 ns after global route (estimate) | as above | `4ff661e` |
 
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
@@ -130,7 +158,8 @@ Closed:
   `doc/interface.rst`, `doc/design_review.rst`), the integration notes
   (`doc/integration.rst`), the reference model and cases, the RTL of both
   levels, and self-checking benches with coverage and mutants above the bar.
-* `trk_slice`: SIGNOFF PASS on its routed layout (runs, Slice rebuild). The
+* `trk_slice`: SIGNOFF PASS on its routed layout of `f155648` (runs, Slice
+  rebuild), which a clean checkout does not rebuild (see Open). The
   kit's density rules are whole-die rules, so they are judged on the chip's
   GDS, which holds the slices and passes them; the slice carries its own
   fill on Metal1 to Metal5.
@@ -157,24 +186,28 @@ Open (each miss has a row in `signoff/pending`):
 
 * **Chip sign-off**: the recorded run reads one DRC marker (NW.b1 beside
   snapshot buffer 3), setup -0.624 ns in receiver 0, and 10 slew and 7
-  capacitance misses. The flow now stops rows 2.5 um from every block and
-  estimates wires at sign-off's capacitance, and the probe of its detailed
-  route passes DRC and slack, but that route still has 11 slew, 7
-  capacitance and 3 macro-pin slew misses, and no recorded sign-off has
-  read a layout of this flow.
-* **Routed repair**: the detailed router cannot continue from its own
+  capacitance misses. With the wire estimates at sign-off's capacitance,
+  the 2.5 um row halo and 30% margins at global route, the probe of the
+  latest detailed route passes every check but electrical, where three
+  snapshot buffer data inputs miss slew. No recorded sign-off has read a
+  layout of this flow.
+* **Routed repair**: the detailed router cannot continue from a saved
   database (it reads some of its wires at macro, pad and slice pins back as
-  non-orthogonal), so the repaired database is routed anew, which takes as
-  long as the first detailed route (2 h 38 min for this flow's) and moves
-  the loads again. The repair's new route was stopped this stop. From
-  `0e40dd1` the repair at global route meets the slew and capacitance limits
-  with 30% to spare, so that the detailed route should need no repair and
-  be kept as it is. Its global route was judged (setup +0.172 ns, hold
-  +0.061 ns, no overflow); its detailed route has not been run.
-* **Own checks**: core_clk skew with tx_clk_div counted (1.915 ns in the
-  top on the probe, 2.054 ns on the recorded layout) and each slice's
-  0.771 ns. On the recorded layout also rx_clk3 insertion (3.579 ns) and
-  flat timing, which pass on the probe.
+  non-orthogonal, DRT-1010), so the repaired chip is routed anew, which
+  takes as long as the first detailed route (3 h 38 min with its antenna
+  rounds this stop) and moves the loads again. Clearing the wires that end
+  in an extended point before the route was tried on the slice and left
+  210,666 markers. The slice's rounds now route the whole slice again, with
+  setup and load margins for it.
+* **Slice from a clean checkout**: the recorded layout's ECO rounds read
+  sign-off parasitics made by hand, and a clean build with the new clock
+  tree fails setup by 0.284 ns on 3 endpoints and capacitance on one pin.
+* **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
+  chip-wide and 0.771 ns in each slice on the probe, which has the old
+  trees. The new trees measure 0.492 ns (top, estimate) and 0.249 ns
+  (slice, sign-off) but have not been built into a chip layout.
+* **Own checks on the recorded layout**: also rx_clk3 insertion (3.579 ns)
+  and flat timing, which pass on the probe.
 * No `make signoff` from a clean checkout, and no release 1.0.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
