@@ -5,20 +5,22 @@
 # extracts afresh otherwise. A recorded sign-off writes its parasitics into build/signoff/trk_slice,
 # so each round reads a copy in a folder of its own.
 
-# The first round starts from the base route and buffers the drivers over a limit.
+# The first round starts from the base route. When the router stops on its own saved wires
+# (DRT-1010), a round routes the whole slice again, which moves every load after the repair judged
+# it. Each round therefore buffers drivers within 10% of their capacitance limit and repairs setup
+# to 0.5 ns, the most that a new route cost one path.
 SLICE_ECO_SOURCE_eco = $(SLICE_WORK)/results/ihp-sg13g2/trk_slice/base/5_route.odb
 SLICE_ECO_AFTER_eco = $(SLICE_STAMPS)/route.done
 SLICE_ECO_SPEF_DIR_eco ?= $(SLICE_ROOT)/build/signoff/trk_slice.pre/parasitics
-SLICE_ECO_MARGIN_eco = 0
+SLICE_ECO_MARGIN_eco = 0.1
+SLICE_ECO_SETUP_MARGIN_eco = 0.5
 
-# The second round starts from the first one's route, which it reads as a file. It also buffers
-# every driver within 5% of its capacitance limit, since the first round's route took one load
-# from 297 to 302 fF. A margin of 10% on the base route buffered 20 drivers, and the route of its
-# 62 nets still had 723 markers after 68 minutes.
+# The second round starts from the first one's route, which it reads as a file.
 SLICE_ECO_SOURCE_patch = $(SLICE_WORK)/results/ihp-sg13g2/trk_slice/eco/5_route.odb
 SLICE_ECO_AFTER_patch = $(SLICE_WORK)/stamps/eco/route.done
 SLICE_ECO_SPEF_DIR_patch ?= $(SLICE_ROOT)/build/signoff/trk_slice.eco/parasitics
-SLICE_ECO_MARGIN_patch = 0.05
+SLICE_ECO_MARGIN_patch = 0.1
+SLICE_ECO_SETUP_MARGIN_patch = 0.5
 
 # The last round gives the slice's results and views.
 SLICE_ECO_VARIANT = patch
@@ -42,7 +44,7 @@ $(SLICE_WORK)/stamps/$(1)/eco.hash: $(SLICE_ECO_AFTER_$(1)) FORCE
 $(SLICE_WORK)/stamps/$(1)/route.done: $(SLICE_WORK)/stamps/$(1)/eco.hash
 	$(SLICE_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  SLICE_ECO_SOURCE=$(SLICE_ECO_SOURCE_$(1)) SLICE_ECO_SPEF_DIR=$(SLICE_ECO_SPEF_DIR_$(1)) \
-	  SLICE_ECO_LOAD_MARGIN=$(SLICE_ECO_MARGIN_$(1))
+	  SLICE_ECO_LOAD_MARGIN=$(SLICE_ECO_MARGIN_$(1)) SLICE_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN_$(1))
 	touch $$@
 
 $(SLICE_WORK)/stamps/$(1)/final.done: $(SLICE_WORK)/stamps/$(1)/route.done

@@ -205,7 +205,9 @@ foreach name [concat [violators -max_slew] [loaded_drivers slow $::load_margin]]
 puts "ECO buffered $index drivers"
 
 # SETUP AND HOLD
-log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# A round whose router stops on DRT-1010 routes the whole slice again, which cost one path 0.5 ns
+# of setup after the repair had judged it, so setup is repaired with the round's margin.
+log_cmd repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 report_state edited
 
