@@ -478,5 +478,7 @@ its flow, gave L1 to L6.
      - high
      - A new route of the whole slice after an ECO round's repair moved a
        weak buffer chain's loads, and setup fell from +0.23 ns to -0.284 ns.
-     - The rounds repair setup with 0.5 ns and loads with 10% to spare.
-     - open: the clean build with these margins had not finished
+     - The rounds repair setup with 0.5 ns and loads with 10% to spare. The
+       first round's new route then read +0.34 ns of setup.
+     - runs: Slice rebuild, Clean build; open: no sign-off of the second
+       round's result yet

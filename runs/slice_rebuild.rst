@@ -486,7 +486,11 @@ IR drop                          0.137%                 0.091%
 The failing path leaves ``s10_state[63]`` through a chain of ``sg13g2_buf_1`` cells that drive 226
 and 262 fF with 1.4 to 1.6 ns of slew. The flow's own final report reads the same -0.284 ns, so
 flow and sign-off agree. The ``patch`` round had read +0.23 ns before its new route, and the new
-route of the whole slice moved these loads after the repair had judged them. The round's
-repair therefore needs margin against a full new route, or a further round, before the slice
-can be built again. The own clock check was not run on this layout, since the chip was not
-rebuilt on it.
+route of the whole slice moved these loads after the repair had judged them. The own clock
+check was not run on this layout, since the chip was not rebuilt on it.
+
+Each round now repairs setup to 0.5 ns and buffers drivers within 10% of their capacitance limit
+(``439e66e``). In the clean clone the first round took the base route from -0.15 ns to +0.50 ns
+of setup, and the second round read that round's new route at +0.34 ns of setup and +0.07 ns of
+hold, with no slew or capacitance violator and 9 drivers within 10% of their limit. The second
+round was still routing when this stop ended, so its result has no sign-off yet.

@@ -35,7 +35,10 @@ endpoints and one pin at 307.9 fF against 300. Its new route of the whole
 slice, which the router needs after it stops on its own saved wires
 (DRT-1010), moved the loads after the repair had judged them (runs, Slice
 rebuild, Clock skew). The ECO rounds now repair with 0.5 ns of setup and 10%
-of load to spare. That change was still running when this stop landed.
+of load to spare (`439e66e`): in the clean clone the first round's new route then
+read +0.34 ns of setup and +0.07 ns of hold with no slew or capacitance
+violator. The second round was still routing when this stop landed, so no
+sign-off has read the result.
 
 `trk_chip` is not signed off. Its recorded sign-off
 (`signoff run signoff/trk_chip.toml -j 12 --record`, on the layout that the
@@ -201,7 +204,9 @@ Open (each miss has a row in `signoff/pending`):
   setup and load margins for it.
 * **Slice from a clean checkout**: the recorded layout's ECO rounds read
   sign-off parasitics made by hand, and a clean build with the new clock
-  tree fails setup by 0.284 ns on 3 endpoints and capacitance on one pin.
+  tree failed setup by 0.284 ns on 3 endpoints and capacitance on one pin.
+  With the rounds' new margins the first round's route reads +0.34 ns of
+  setup; the second round's result has not been signed off.
 * **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
   chip-wide and 0.771 ns in each slice on the probe, which has the old
   trees. The new trees measure 0.492 ns (top, estimate) and 0.249 ns
