@@ -86,7 +86,7 @@ chip, taps GRT, scratch      5_1          +0.213      n/a       +0.037     0    
 slice, bands tree, scratch   4_cts        +0.359      0         +0.100     n/a       n/a    n/a
 slice, bands GRT, scratch    5_1          +0.120      0         +0.101     0         n/a    665,552 *
 slice, clean, first ECO      5_4 (eco)    stopped     n/a       n/a        n/a       n/a    n/a
-slice, clean, ext. cleared   5_4 (eco)    stopped     n/a       n/a        n/a       210666 n/a
+slice, clean, ext. cleared   5_4 (eco)    stopped     n/a       n/a        n/a       211k   n/a
 slice, clean, sign-off       6_final      -0.284      -0.426    +0.068     n/a       0      386,950
 slice, clean, margins, eco   5_4 (eco)    +0.34       0         +0.07      n/a       0      n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
