@@ -22,4 +22,13 @@ proc ::detailed_placement {args} {
 set ::env(CAP_MARGIN) 30
 set ::env(SLEW_MARGIN) 30
 
+# ANTENNAS
+# On the margins route the repair in this session left no antenna violation on its estimates, and
+# the detailed route then had 134, whose repairs took three rounds of the detailed router (1 h 37
+# min after its first 2 h). The repair here keeps 20% below each ratio.
+rename ::repair_antennas ::repair_antennas_plain
+proc ::repair_antennas {args} {
+  ::repair_antennas_plain {*}$args -ratio_margin 20
+}
+
 source [file join [file dirname [info script]] route_resources.tcl]
