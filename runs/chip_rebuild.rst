@@ -837,3 +837,29 @@ hold +0.054 ns), the summed IR drop passes (VDD 1.809%, VSS 1.612%), rx_clk inse
 slow, spread at most 13 ps), the scan shift passes (4 chains, 14,811 scan flops, 820 s), and the
 clock check fails on the old trees' skew (2.007 ns in the top, 2.115 ns chip-wide, 0.771 ns in
 each slice at slow).
+
+Routed repair without a new route, tried
+-----------------------------------------
+
+The routed repair routes the whole chip again (about 3.5 h) after any edit. This try kept the
+unchanged nets' wires instead, on the margins route's repair (``5_5_eco_edit.odb``: 24 new or
+resized cells, 39 nets without wires), with scratch scripts outside the flow:
+
+* The second session's legalization without taking the wires out, then the global route (which
+  routed only the 39 nets without wires; the other 27,553 kept theirs and had no new guides) and
+  the detailed router: it stopped on DRT-1010 on about 20 nets, each a run of Metal2 or Metal3
+  points ending in a point with its own extension at a snapshot buffer, pad or slice pin. The same
+  database written to DEF and read back stopped the same way.
+* The 1,652 wires holding such points written again, each such point in a path of two points:
+  the router read them, and its first pass ended with 477,773 markers (477,167 after the second).
+* Every wire written again with one path for each segment, stack of vias and patch: 24,436
+  markers after the first pass, 23,716 after the second and 23,619 after the third, when it was
+  stopped. Of the report's first 10,000 entries all were minimum-area markers, mostly on the
+  single via pads of Metal2 (0.21 x 0.29 um) and Metal3; besides them 126 shorts, 48 spacing and
+  1 cut spacing markers. The kept nets had no guides, so the router could not move them.
+
+The routed repair therefore still routes anew. The margins route's three slew misses come from
+one cause, seen on ``A_DIN[35]`` of snapshot buffer 0: its net's guides run straight along the
+band under the slices (0.7 mm), and the detailed route took it around the buffer macro, below
+the core edge and up the west strip (1.33 mm, 1.8 kOhm, 329 fF), since the band's horizontal
+tracks were full at the pin. The global route's estimate had no sight of that detour.

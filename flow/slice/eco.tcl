@@ -7,6 +7,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(SLICE_ECO_SOURCE)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+# A new route moves the loads of the nets that a round adds, and the two smallest buffers are the
+# most sensitive to that (sg13g2_buf_1 gave 1.1 ns on 189 fF), so a round adds none of them.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # The fillers go before the parasitics are read. Their supply pins are connected in an edited
 # layout, and removing them later leaves the supplies' parasitics out of date, which stops the
@@ -14,10 +17,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 log_cmd remove_fillers
 
 # PARASITICS
-# Nets keep the extracted values of the routed database until an edit touches them. The
-# placement estimate comes first, so that the resizer estimates each net it changes afresh.
+# Nets keep the extracted values of the routed database until an edit touches them. The global
+# route's estimate comes first, so that the resizer estimates each net it changes afresh on a
+# global route of its own. On the placement estimate, which has no sight of the detours around the
+# track macro, one round put a buffer (sg13g2_buf_1) on a net that the new route made 189 fF, and
+# the path lost 1.1 ns. The incremental route holds back the same share of each layer as the
+# flow's global route; the channels beside the track macro overflow without it.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -start_incremental
+estimate_parasitics -global_routing
 set spef_files {}
 foreach corner $::env(CORNERS) {
   lappend spef_files {*}[glob -nocomplain $::env(SLICE_ECO_SPEF_DIR)/${corner}_*.spef]
@@ -131,11 +140,6 @@ foreach inst [$block getInsts] {
     lappend pin_rows [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
   }
 }
-
-# The incremental route holds back the same share of each layer as the flow's global route. The
-# channels beside the track macro overflow without it.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -start_incremental
 
 # CLOCK LEAVES
 # Leaf nets that cross the track macro band reach their far registers with slow edges. Those
