@@ -3,6 +3,7 @@
 # split at the corners again, and the new buffers legalized, before the route.
 source [file join [file dirname [info script]] ring_buffers.tcl]
 source [file join [file dirname [info script]] array_keepout.tcl]
+source [file join [file dirname [info script]] reset_feed.tcl]
 detailed_placement
 
 # The repair after the global route buffers long nets over the slice array too, where no row is,
