@@ -89,6 +89,13 @@ slice, clean, first ECO      5_4 (eco)    stopped     n/a       n/a        n/a  
 slice, clean, ext. cleared   5_4 (eco)    stopped     n/a       n/a        n/a       211k   n/a
 slice, clean, sign-off       6_final      -0.284      -0.426    +0.068     n/a       0      386,950
 slice, clean, margins, eco   5_4 (eco)    +0.34       0         +0.07      n/a       0      n/a
+slice, clean, second round   6_final      -0.326      -1.833    +0.073     n/a       0      387,679
+chip, new trees, GRT         5_1          -0.120      -0.24     +0.05      0         n/a    n/a
+chip, reset feed, GRT        5_1          -0.985      -61.26    +0.05      0         n/a    n/a
+chip, ties at pins, GRT      5_1          -0.586      -8.80     +0.08      0         n/a    n/a
+chip, setup at slow alone    5_1 scratch  -0.59       -16.91    n/a        0         n/a    n/a
+chip, critical nets 10%      5_1 scratch  -1.257      -25.01    +0.08      0         n/a    n/a
+chip, repair, wires kept     5_5 scratch  stopped     n/a       n/a        n/a       24k    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

@@ -494,3 +494,31 @@ Each round now repairs setup to 0.5 ns and buffers drivers within 10% of their c
 of setup, and the second round read that round's new route at +0.34 ns of setup and +0.07 ns of
 hold, with no slew or capacitance violator and 9 drivers within 10% of their limit. The second
 round was still routing when this stop ended, so its result has no sign-off yet.
+
+The second round's route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round finished in the clean clone at the start of the next stop (its router stopped on
+DRT-1010 again and routed the whole slice, 1 antenna net left after five diode rounds), and was
+signed off there (``signoff run signoff/trk_slice.toml -j 4 --record --out build/signoff/trk_slice``
+in the clone; its record was not kept):
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: kalman_out_bank[39] on Metal2 at hold9615/A
+         (ratio 250.45, at most 200.00)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.32565 ns (at least 0), u_track.read_data[33]$_DFF_P_/Q
+         to u_kalman.s1_state[46]$_SDFF_PP0_/D; 11 of 5529 endpoints miss, by 1.833 ns in all
+
+Every other check passed. The round's edit had read +0.49 ns on its estimates. On the failing
+path the round's own buffer (``rebuffer9977``, ``sg13g2_buf_1``) drove 189 fF after the new route
+(1.10 ns) and a placement buffer (``place7455``, ``sg13g2_buf_2``) 199 fF, where the resizer had
+estimated the new nets by placement, with no sight of the detours around the track macro. On the
+same database the global route's estimate read -0.11 ns where extraction read -0.33 ns. The
+rounds now estimate each net they change on a global route of their own and add no
+``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``d49facf``).
+
+The antenna loop inserted a diode in each of its five rounds on ``kalman_out_bank[39]``, and the
+router connected each away from the Metal2 run at ``hold9615/A``, so the ratio stayed at 250.45.
