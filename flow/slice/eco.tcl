@@ -17,30 +17,45 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 log_cmd remove_fillers
 
 # PARASITICS
-# Nets keep the extracted values of the routed database until an edit touches them. The global
-# route's estimate comes first, so that the resizer estimates each net it changes afresh on a
-# global route of its own. On the placement estimate, which has no sight of the detours around the
-# track macro, one round put a buffer (sg13g2_buf_1) on a net that the new route made 189 fF, and
-# the path lost 1.1 ns. The incremental route holds back the same share of each layer as the
-# flow's global route; the channels beside the track macro overflow without it.
+# Nets keep the extracted values of the routed database until an edit touches them, and the
+# resizer estimates each net it changes on a global route of its own. On the placement estimate,
+# which has no sight of the detours around the track macro, one round put a buffer
+# (sg13g2_buf_1) on a net that the new route made 189 fF, and the path lost 1.1 ns. The saved
+# guides miss the antenna diodes that the router's rounds add, which stopped the resizer on such a
+# net (RSZ-0074), so the round routes every net afresh: the extracted parasitics are taken from
+# the wires first, then every signal wire is taken out (the detailed route redoes them all, since
+# the router stops on its own saved wires, DRT-1010), and the global route of all nets gives the
+# estimate. The global route holds back the same share of each layer as the flow's; the
+# channels beside the track macro overflow without it.
 source $::env(LAYER_PARASITICS_FILE)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-log_cmd global_route -start_incremental
-estimate_parasitics -global_routing
 set spef_files {}
 foreach corner $::env(CORNERS) {
   lappend spef_files {*}[glob -nocomplain $::env(SLICE_ECO_SPEF_DIR)/${corner}_*.spef]
 }
-if {[llength $spef_files] == [llength $::env(CORNERS)]} {
-  foreach corner $::env(CORNERS) file $spef_files {
-    log_cmd read_spef -corner $corner $file
-  }
-} else {
+set extracted [expr {[llength $spef_files] != [llength $::env(CORNERS)]}]
+if {$extracted} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
-  read_corner_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
 }
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "ECO wires of all $cleared signal nets taken out"
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+log_cmd global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+if {$extracted} {
+  read_corner_spef $::env(OBJECTS_DIR)/5_route_eco_source.spef
+} else {
+  foreach corner $::env(CORNERS) file $spef_files {
+    log_cmd read_spef -corner $corner $file
+  }
+}
+log_cmd global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC_FILE)
 
