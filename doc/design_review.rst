@@ -480,5 +480,45 @@ its flow, gave L1 to L6.
        weak buffer chain's loads, and setup fell from +0.23 ns to -0.284 ns.
      - The rounds repair setup with 0.5 ns and loads with 10% to spare. The
        first round's new route then read +0.34 ns of setup.
-     - runs: Slice rebuild, Clean build; open: no sign-off of the second
-       round's result yet
+     - runs: Slice rebuild, Clean build and The second round's route (its
+       sign-off read -0.326 ns through a buffer the round added, L11)
+   * - L11
+     - high
+     - An ECO round estimated the nets it changed by placement, which has no
+       sight of the detours around the track macro, so a buffer it added
+       (sg13g2_buf_1) drove 189 fF after the new route (1.10 ns).
+     - A round routes every net globally at its start and the resizer
+       estimates each net it changes on that route; it adds no buf_1 or
+       buf_2. The saved guides missed the router's antenna diodes
+       (RSZ-0074), so the global route is made afresh.
+     - runs: Slice rebuild, The second round's route
+   * - L12
+     - high
+     - The chip's tie cells for macro pins were moved onto the macro's
+       corner: the snapshot buffers' 632 tied inputs (test inputs and write
+       masks) ran about 0.45 mm each around their buffers through the band
+       under the slices, and 325 nets were routed under the south core
+       edge.
+     - A macro pin's tie cell goes outside the macro's edge at the pin (45
+       detoured nets and 80 under the edge at global route).
+     - runs: Chip floorplan rebuild, New clock trees at global route
+   * - L13
+     - medium
+     - The core reset synchronizer's pins hung at the end of a rst_n branch
+       through the array's north-west corner, 4.5 mm of wire from a pad 0.3
+       mm away (-0.120 ns against the 7 ns bound at global route).
+     - The synchronizer's pins get a buffer of their own on the pad's net
+       before the global route.
+     - runs: Chip floorplan rebuild, New clock trees at global route
+   * - L14
+     - high
+     - The chip's repairs at the tree and at global route load the slow and
+       the fast corner together. The tree's setup repair put 23 buffers in
+       a row on one receiver 1 path (about 3.5 ns), and the global route's
+       repair ended at +0.015 ns on its own reading where the one-corner
+       judge read -0.586 ns on the same database.
+     - Open. A setup repair at slow alone after the global route reached
+       -0.008 ns on its estimate, but a new global route read -0.59 ns again;
+       without added buffers the tree's sizing grew a fixed repeater over
+       slice 3 (DPL-0033).
+     - runs: Chip floorplan rebuild, New clock trees at global route

@@ -7,8 +7,9 @@ repair_timing -setup -setup_margin $::env(CHIP_SETUP_MARGIN) -skip_last_gasp
 # A tie cell can end up far from its one sink, a long net for nothing. Every placed tie cell with
 # one sink is moved onto that sink, and detailed placement puts it beside. A macro's pin takes its
 # tie cell just outside the macro's edge at the pin: moved onto the macro's corner, the snapshot
-# buffers' 440 tied test inputs on their north edges had their tie cells at the south-west corners,
-# and 0.45 mm nets each around the buffers through the band under the slices.
+# buffers' 632 tied inputs (test inputs and write masks) on their north edges had their tie cells
+# at the south-west corners, and nets of about 0.45 mm each around the buffers through the band
+# under the slices.
 set tie_moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
