@@ -95,6 +95,7 @@ chip, reset feed, GRT        5_1          -0.985      -61.26    +0.05      0    
 chip, ties at pins, GRT      5_1          -0.586      -8.80     +0.08      0         n/a    n/a
 chip, setup at slow alone    5_1 scratch  -0.59       -16.91    n/a        0         n/a    n/a
 chip, critical nets 10%      5_1 scratch  -1.257      -25.01    +0.08      0         n/a    n/a
+chip, no series buffers      4_cts scr.   stopped     n/a       n/a        n/a       n/a    n/a
 chip, repair, wires kept     5_5 scratch  stopped     n/a       n/a        n/a       24k    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
