@@ -139,6 +139,15 @@ Records
 * Slice rebuild, section Clock skew: the clock nets across the track macro,
   the new tree measured in a scratch build, and a clean build of the slice
   with its faults (make order, DRT-1010) and its unrecorded sign-off.
+* Chip floorplan rebuild, sections Routed repair without a new route, tried
+  and New clock trees at global route: the wires kept through the routed
+  repair (DRT-1010, then 24,436 markers), the cause of the snapshot buffer
+  input slews, and the new trees' global routes with the reset synchronizer
+  feed, the tie cells at the macro pins and the scratch trials. Their slack
+  is the stage judge's at slow, one corner a session.
+* Slice rebuild, section The second round's route: the clean build's second
+  round signed off (setup and one antenna net), and the rounds' estimate on
+  a global route of their own.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read
