@@ -110,7 +110,7 @@ $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.
 # CLOCK TREE AND ROUTING
 # Each stage is judged in func mode at both corners, one corner a session, into reports/.
 CHIP_CTS_INPUTS = $(CHIP_STAMPS)/place.sha256 flow/chip/backend.mk flow/chip/clock_tree.tcl \
-  flow/chip/repair_clocked.tcl flow/chip/hold_fast.tcl
+  flow/chip/repair_clocked.tcl flow/chip/hold_fast.tcl flow/chip/setup_slow.tcl
 CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/route.mk flow/chip/route_layers.tcl flow/chip/route_resources.tcl \
   flow/chip/reset_feed.tcl
 CHIP_JUDGE = $(call CHIP_JUDGE_IN,$(CHIP_RESULTS),$(1),$(1))
@@ -127,12 +127,18 @@ chip-final: $(CHIP_STAMPS)/final.done
 
 # The tree's hold repair leaves paths from core_clk into tx_clk_div to a session with the fast
 # corner alone (hold_fast.tcl), which writes the tree's database back in place.
+# The tree's setup repair runs with the slow corner alone (setup_slow.tcl), before hold at fast.
+CHIP_SETUP_SLOW = SIGNOFF_MODE=func CHIP_CORNER=slow CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
+  CHIP_LIBS="$(CHIP_JUDGE_LIBS_slow)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  SETUP_SLACK_MARGIN=0.2 openroad -exit -no_init -no_splash -threads 6 flow/chip/setup_slow.tcl
+
 CHIP_HOLD_FAST = SIGNOFF_MODE=func CHIP_CORNER=fast CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
   CHIP_LIBS="$(CHIP_JUDGE_LIBS_fast)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   HOLD_SLACK_MARGIN=0.08 openroad -exit -no_init -no_splash -threads 6 flow/chip/hold_fast.tcl
 
 $(CHIP_STAMPS)/cts.done: $(CHIP_STAMPS)/cts.sha256 $(CHIP_STAMPS)/place.done
 	$(CHIP_ORFS) do-cts
+	$(CHIP_SETUP_SLOW) > $(CHIP_WORK)/logs/ihp-sg13g2/trk_chip/base/4_2_setup_slow.log
 	$(CHIP_HOLD_FAST) > $(CHIP_WORK)/logs/ihp-sg13g2/trk_chip/base/4_2_hold_fast.log
 	$(call CHIP_JUDGE,4_cts)
 	touch $@

@@ -432,9 +432,11 @@ puts "Clock balance: $delay_index delay cells"
 
 # TIMING REPAIR
 # The reset tree was rebuilt with the clock trunk, one unbuffered net for each strip, which
-# repair_design buffers within its strip.
+# repair_design buffers within its strip. Setup is repaired afterwards in a session with the slow
+# corner alone (setup_slow.tcl), since with both corners loaded the repair put 23 buffers in a row
+# on one path.
 repair_design
-repair_timing_helper
+repair_timing_helper -hold
 source [file join [file dirname [info script]] array_keepout.tcl]
 detailed_placement
 check_placement -verbose
