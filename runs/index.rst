@@ -96,6 +96,8 @@ chip, ties at pins, GRT      5_1          -0.586      -8.80     +0.08      0    
 chip, setup at slow alone    5_1 scratch  -0.59       -16.91    n/a        0         n/a    n/a
 chip, critical nets 10%      5_1 scratch  -1.257      -25.01    +0.08      0         n/a    n/a
 chip, no series buffers      4_cts scr.   stopped     n/a       n/a        n/a       n/a    n/a
+chip, setup at slow, tree    4_cts        +0.051      0         +0.08      n/a       n/a    n/a
+chip, setup at slow, GRT     5_1          +0.201      0         +0.08      0         n/a    n/a
 chip, repair, wires kept     5_5 scratch  stopped     n/a       n/a        n/a       24k    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
