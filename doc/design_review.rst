@@ -517,8 +517,11 @@ its flow, gave L1 to L6.
        a row on one receiver 1 path (about 3.5 ns), and the global route's
        repair ended at +0.015 ns on its own reading where the one-corner
        judge read -0.586 ns on the same database.
-     - Open. A setup repair at slow alone after the global route reached
-       -0.008 ns on its estimate, but a new global route read -0.59 ns again;
-       without added buffers the tree's sizing grew a fixed repeater over
-       slice 3 (DPL-0033).
-     - runs: Chip floorplan rebuild, New clock trees at global route
+     - The tree's hook repairs hold only, and setup is repaired in a
+       session with the slow corner alone before hold at fast (every clock
+       met at global route, core_clk +0.201 ns). A setup repair at slow
+       alone after the global route was tried first and did not hold
+       through a new global route.
+     - runs: Chip floorplan rebuild, New clock trees at global route and
+       Setup at the tree with the slow corner alone; open: not yet through
+       detailed route
