@@ -522,3 +522,41 @@ rounds now estimate each net they change on a global route of their own and add 
 
 The antenna loop inserted a diode in each of its five rounds on ``kalman_out_bank[39]``, and the
 router connected each away from the Metal2 run at ``hold9615/A``, so the ratio stayed at 250.45.
+
+Rounds on a global route of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second clean clone built the slice with the rounds' new estimate (flow of ``a45744d``, 6
+threads, base route to views in about 1 h 30 min). The first try of ``d49facf``, which took the
+estimate from the saved guides, held its first round (+0.29 ns on the edit, +0.25 ns extracted on
+its new route) but stopped the second round in the resizer (RSZ-0074 on
+``kalman_out_bank[62]``, whose guides miss an antenna diode). With every net routed afresh at
+the round's start (``a45744d``):
+
+==============================  ===========================  ===========================
+Round                           Edit (estimate)              Its new route (extracted)
+==============================  ===========================  ===========================
+first (from the base route)     +0.29 ns                     +0.20 ns, no violator
+second                          +0.52 ns                     -0.028 ns at sign-off
+==============================  ===========================  ===========================
+
+The antenna rounds went from 68 nets to 9, 1, 1 and 0 in the first round and from 46 to 5, 1 and 0
+in the second. The second round's sign-off
+(``signoff run signoff/trk_slice.toml -j 8 --record --out build/signoff/trk_slice`` in the clone,
+whose record was not kept):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold9678/X 304 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.028166 ns (at least 0), u_kalman.s10_state[63]$_DFF_P_/Q
+         to u_kalman.out_track[35]$_SDFF_PN0_/D; 1 of 5529 endpoints miss, by 0.02817 ns in all
+   SIGNOFF FAIL trk_slice (not signed off): 26 passed; failed: slack, electrical
+
+Every other check passed: antenna, DRC, LVS, clocks (skew 0.243 ns), IR drop (0.091%), gate-level
+simulation. The failing path is the first clean build's: a fanout tree of placement buffers
+(``sg13g2_buf_1`` ``place8392`` at 208 fF, 1.11 ns) and a delay cell on it (``fanout9943``,
+``sg13g2_dlygate4sd3_1``, 217 fF, 1.96 ns). Those nets were light on the first round's route and
+grew on the second's, so each new route of the whole slice still moves weak drivers' loads by
+more than the round's 0.5 ns margin covers.
