@@ -491,7 +491,9 @@ its flow, gave L1 to L6.
        estimates each net it changes on that route; it adds no buf_1 or
        buf_2. The saved guides missed the router's antenna diodes
        (RSZ-0074), so the global route is made afresh.
-     - runs: Slice rebuild, The second round's route
+     - runs: Slice rebuild, The second round's route and Rounds on a global
+       route of their own (first round +0.29 ns on its edit, +0.20 ns on its
+       new route; the second's new route -0.028 ns at sign-off); open
    * - L12
      - high
      - The chip's tie cells for macro pins were moved onto the macro's

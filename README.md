@@ -27,18 +27,17 @@ SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`. That
 layout was built with ECO rounds that read the parasitics of sign-off runs
 made by hand between them, so a clean checkout does not rebuild it. The
 slice's clock tree has since been rebuilt for the project's skew limit
-(`10d458c`). A clean build of the slice with that tree (`make
-slice-eco-views` on a fresh clone, flow of `83dd1b3`) signed off without
-recording gives **SIGNOFF FAIL**: core_clk skew 0.249 ns at slow (0.771 ns
-before) and the worst clock pin 38.8 ps at typical, but setup -0.284 ns on 3
-endpoints and one pin at 307.9 fF against 300. Its new route of the whole
-slice, which the router needs after it stops on its own saved wires
-(DRT-1010), moved the loads after the repair had judged them (runs, Slice
-rebuild, Clock skew). The ECO rounds now repair with 0.5 ns of setup and 10%
-of load to spare (`439e66e`): in the clean clone the first round's new route then
-read +0.34 ns of setup and +0.07 ns of hold with no slew or capacitance
-violator. The second round was still routing when this stop landed, so no
-sign-off has read the result.
+(`10d458c`), and its ECO rounds now estimate each net they change on a
+global route of their own and add no size-1 or size-2 buffers
+(`d49facf`, `a45744d`). A clean build of that flow (`make slice-eco-views`
+on a fresh clone at `a45744d`), signed off without recording, gives
+**SIGNOFF FAIL, 26 passed, failed: slack, electrical**: setup -0.028 ns on
+one endpoint and one pin at 304 fF against 300, with core_clk skew
+0.243 ns, antennas, DRC, LVS and every other check passing (runs, Slice
+rebuild, Rounds on a global route of their own). Each round routes the
+whole slice again, since the router stops on its own saved wires
+(DRT-1010), and that new route still moves the loads of weak drivers by
+more than the round's margin.
 
 `trk_chip` is not signed off. Its recorded sign-off
 (`signoff run signoff/trk_chip.toml -j 12 --record`, on the layout that the
@@ -60,10 +59,19 @@ latter at +0.130 ns setup and +0.088 ns hold.
 
 The chip's clock tree has been rebuilt for the skew limit (`4ff661e`): the
 divider at the trunk's root, a trunk of its own for tx_clk_div, the
-snapshot buffers' clock pins on register leaves, and balanced taps. In a
-scratch build on the current placement the top's skew came to 0.492 ns
-after global route (1.897 ns before). No layout of either level with the new
-trees has been built through to a chip sign-off.
+snapshot buffers' clock pins on register leaves, and balanced taps. Built in
+a clean clone on those trees, the chip's global route showed three more
+faults, each fixed and judged at global route (runs, Chip floorplan
+rebuild, New clock trees at global route): the snapshot buffers' 632 tied
+inputs had their tie cells at the buffers' far corners, which filled the
+band under the slices (`672b8f7`); the core reset synchronizer hung at the
+end of a branch through the array's far corner (`fde598b`); and the
+repairs with slow and fast loaded together misread setup, putting 23
+buffers in a row on one path (`c5a1a17`, setup now repaired with the slow
+corner alone). With all three, the global route has no overflow and meets
+every clock at slow (core_clk +0.201 ns) and hold at fast (+0.08 ns). Its
+detailed route was started at the end of this stop, so no layout with the
+new trees has reached the routed repair or a sign-off yet.
 
 The chip's layouts were built on the slice's timing views from its first
 ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
@@ -192,25 +200,32 @@ Open (each miss has a row in `signoff/pending`):
   capacitance misses. With the wire estimates at sign-off's capacitance,
   the 2.5 um row halo and 30% margins at global route, the probe of the
   latest detailed route passes every check but electrical, where three
-  snapshot buffer data inputs miss slew. No recorded sign-off has read a
-  layout of this flow.
+  snapshot buffer data inputs miss slew: their nets were taken around the
+  buffers because the band under the slices was full, mostly of the tie
+  cells' nets, which now stay at their pins. No recorded sign-off has read
+  a layout of this flow.
 * **Routed repair**: the detailed router cannot continue from a saved
   database (it reads some of its wires at macro, pad and slice pins back as
   non-orthogonal, DRT-1010), so the repaired chip is routed anew, which
   takes as long as the first detailed route (3 h 38 min with its antenna
-  rounds this stop) and moves the loads again. Clearing the wires that end
-  in an extended point before the route was tried on the slice and left
-  210,666 markers. The slice's rounds now route the whole slice again, with
-  setup and load margins for it.
+  rounds) and moves the loads again. Keeping the unchanged nets' wires was
+  tried twice: clearing the wires that end in an extended point left
+  210,666 markers on the slice, and writing every chip wire again one
+  segment to a path left 24,436 markers that the router did not clear
+  (runs, Chip floorplan rebuild, Routed repair without a new route, tried).
+  The slice's rounds route the whole slice again and estimate their edits
+  on a global route of their own.
 * **Slice from a clean checkout**: the recorded layout's ECO rounds read
-  sign-off parasitics made by hand, and a clean build with the new clock
-  tree failed setup by 0.284 ns on 3 endpoints and capacitance on one pin.
-  With the rounds' new margins the first round's route reads +0.34 ns of
-  setup; the second round's result has not been signed off.
+  sign-off parasitics made by hand. A clean build with the new clock tree
+  and the rounds' own global-route estimate misses setup by 0.028 ns on one
+  endpoint and capacitance by 4 fF on one pin; the rest of its sign-off
+  passes. A third round on that result was being tried when this stop
+  landed.
 * **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
   chip-wide and 0.771 ns in each slice on the probe, which has the old
   trees. The new trees measure 0.492 ns (top, estimate) and 0.249 ns
-  (slice, sign-off) but have not been built into a chip layout.
+  (slice, sign-off); the first chip layout with them was in detailed route
+  when this stop landed.
 * **Own checks on the recorded layout**: also rx_clk3 insertion (3.579 ns)
   and flat timing, which pass on the probe.
 * No `make signoff` from a clean checkout, and no release 1.0.
