@@ -70,8 +70,12 @@ repairs with slow and fast loaded together misread setup, putting 23
 buffers in a row on one path (`c5a1a17`, setup now repaired with the slow
 corner alone). With all three, the global route has no overflow and meets
 every clock at slow (core_clk +0.201 ns) and hold at fast (+0.08 ns). Its
-detailed route was started at the end of this stop, so no layout with the
-new trees has reached the routed repair or a sign-off yet.
+detailed route ended with 0 markers and no antenna violation in 1 h 17 min
+(3 h 38 min with three antenna rounds before), on 2.44 m of wire. The
+routed repair read setup -0.05 ns, hold -0.06 ns at fast and 5 slew misses
+on its extraction, and its new route of the whole chip was running when
+this stop landed, so no layout with the new trees has been signed off yet.
+These runs used the slice views of the clean build's earlier round.
 
 The chip's layouts were built on the slice's timing views from its first
 ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
@@ -207,8 +211,8 @@ Open (each miss has a row in `signoff/pending`):
 * **Routed repair**: the detailed router cannot continue from a saved
   database (it reads some of its wires at macro, pad and slice pins back as
   non-orthogonal, DRT-1010), so the repaired chip is routed anew, which
-  takes as long as the first detailed route (3 h 38 min with its antenna
-  rounds) and moves the loads again. Keeping the unchanged nets' wires was
+  takes as long as the first detailed route (now 1 h 17 min) and moves the
+  loads again. Keeping the unchanged nets' wires was
   tried twice: clearing the wires that end in an extended point left
   210,666 markers on the slice, and writing every chip wire again one
   segment to a path left 24,436 markers that the router did not clear
