@@ -75,7 +75,8 @@ detailed route ended with 0 markers and no antenna violation in 1 h 17 min
 routed repair read setup -0.05 ns, hold -0.06 ns at fast and 5 slew misses
 on its extraction, and its new route of the whole chip was running when
 this stop landed, so no layout with the new trees has been signed off yet.
-These runs used the slice views of the clean build's earlier round.
+These chip runs used the slice views of the first clean clone's second round
+(flow of `3c3c0ef`), not those of the latest slice build.
 
 The chip's layouts were built on the slice's timing views from its first
 ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
