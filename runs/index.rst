@@ -91,6 +91,7 @@ slice, clean, sign-off       6_final      -0.284      -0.426    +0.068     n/a  
 slice, clean, margins, eco   5_4 (eco)    +0.34       0         +0.07      n/a       0      n/a
 slice, clean, second round   6_final      -0.326      -1.833    +0.073     n/a       0      387,679
 slice, own GRT, sign-off     6_final      -0.028      -0.028    +0.077     n/a       0      389,363
+slice, third round, probe    6_final prb  -0.118      -0.118    n/a        n/a       n/a    n/a
 chip, new trees, GRT         5_1          -0.120      -0.24     +0.05      0         n/a    n/a
 chip, reset feed, GRT        5_1          -0.985      -61.26    +0.05      0         n/a    n/a
 chip, ties at pins, GRT      5_1          -0.586      -8.80     +0.08      0         n/a    n/a

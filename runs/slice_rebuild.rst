@@ -560,3 +560,12 @@ simulation. The failing path is the first clean build's: a fanout tree of placem
 ``sg13g2_dlygate4sd3_1``, 217 fF, 1.96 ns). Those nets were light on the first round's route and
 grew on the second's, so each new route of the whole slice still moves weak drivers' loads by
 more than the round's 0.5 ns margin covers.
+
+A third round on that result was run as a probe outside the make (flow variant ``trim``, reading
+the sign-off run's parasitics, ``build/signoff_slice_trim.toml`` naming its layout, ``signoff run
+build/signoff_slice_trim.toml -j 8 --out build/signoff/trk_slice.trim``, not recorded). Its edit
+read +0.53 ns, and on its own new route sign-off read setup -0.118 ns on the same endpoint and a
+new capacitance miss at the track macro's ``A_DOUT[36]`` (170.8 fF against 64 at slow), which the
+round had buffered below its limit before the route. A further round therefore does not close the
+slice while every round routes the whole slice again; the same path (``s10_state[63]`` to
+``out_track[35]``) has failed in all three clean builds.

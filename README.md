@@ -224,8 +224,9 @@ Open (each miss has a row in `signoff/pending`):
   sign-off parasitics made by hand. A clean build with the new clock tree
   and the rounds' own global-route estimate misses setup by 0.028 ns on one
   endpoint and capacitance by 4 fF on one pin; the rest of its sign-off
-  passes. A third round on that result was being tried when this stop
-  landed.
+  passes. A third round on that result, as a probe, missed by 0.118 ns on
+  the same path and left a macro output at 170.8 fF, so more rounds do not
+  close it while each routes the whole slice again.
 * **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
   chip-wide and 0.771 ns in each slice on the probe, which has the old
   trees. The new trees measure 0.492 ns (top, estimate) and 0.249 ns
