@@ -148,11 +148,14 @@ Records
   and New clock trees at global route: the wires kept through the routed
   repair (DRT-1010, then 24,436 markers), the cause of the snapshot buffer
   input slews, and the new trees' global routes with the reset synchronizer
-  feed, the tie cells at the macro pins and the scratch trials. Their slack
-  is the stage judge's at slow, one corner a session.
-* Slice rebuild, section The second round's route: the clean build's second
-  round signed off (setup and one antenna net), and the rounds' estimate on
-  a global route of their own.
+  feed, the tie cells at the macro pins and the scratch trials, and
+  sections Setup at the tree with the slow corner alone and Detailed route
+  of the new trees. Their slack is the stage judge's at slow, one corner a
+  session, except the routed row, which is the routed repair's reading.
+* Slice rebuild, sections The second round's route and Rounds on a global
+  route of their own: the clean builds' second rounds signed off, the
+  rounds' estimate on a global route of their own, and a third round as a
+  probe.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read
