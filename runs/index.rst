@@ -101,6 +101,7 @@ chip, no series buffers      4_cts scr.   stopped     n/a       n/a        n/a  
 chip, setup at slow, tree    4_cts        +0.051      0         +0.08      n/a       n/a    n/a
 chip, setup at slow, GRT     5_1          +0.201      0         +0.08      0         n/a    n/a
 chip, new trees, routed      5_4 (drt)    -0.05       -0.05     +0.05      n/a       0      n/a
+chip, new trees, repair GRT  5_1 eco      +0.201      0         +0.05      0         n/a    n/a
 chip, repair, wires kept     5_5 scratch  stopped     n/a       n/a        n/a       24k    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 

@@ -150,6 +150,23 @@ in a clean build:
 | core_clk skew in the top, tx_clk_div counted | at most 0.6 ns | 0.492 ns after global route (estimate) | runs, Chip floorplan rebuild, Clock skew in the top | `4ff661e` |
 | core_clk insertion, latest sink | at most 5.9 ns | 3.612 ns after global route (estimate) | as above | `4ff661e` |
 
+This stop's builds in clean clones, none recorded: the slice's clean build
+and the chip's layout with the new trees (runs, Slice rebuild, Rounds on a
+global route of their own; Chip floorplan rebuild, Setup at the tree with the
+slow corner alone and Detailed route of the new trees). The chip's clone
+carried the chip flow of `c5a1a17` (the tie-cell script with an older
+comment) and the slice views of the first clean clone's second round:
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Slice setup, extracted, both modes and corners | no violation | -0.028 ns at slow on one endpoint (fail); hold +0.077 ns | `signoff run signoff/trk_slice.toml -j 8 --record --out build/signoff/trk_slice` in the clean clone, record not kept | `a45744d` |
+| Slice electrical | no violation | one pin at 304 fF against 300 (fail) | as above | `a45744d` |
+| core_clk skew in the slice | at most 0.6 ns | 0.243 ns at sign-off | as above, clocks | `a45744d` |
+| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.091% | as above | `a45744d` |
+| Chip global route, new trees | no overflow, no negative slack | 0 overflow; core_clk +0.201 ns at slow, hold +0.08 ns at fast (stage judge) | `make chip-grt` in a clean clone | `c5a1a17` |
+| Chip detailed route and antennas, new trees | no marker | 0 markers, 0 antenna violations in 1 h 17 min, 2.44 m of wire | `make chip-final` in a clean clone, detailed route | `c5a1a17` |
+| Chip routed repair's reading of that route | no violation | setup -0.05 ns, hold -0.06 ns at fast, 5 slew misses (repaired; new route unfinished) | routed repair, `flow/chip/eco.tcl` | `c5a1a17` |
+
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
 
@@ -192,6 +209,11 @@ Closed:
   (`make chip-eco`, `flow/chip/eco.tcl`, `flow/chip/eco_place.tcl`), whose
   result is routed anew. Routing, LVS, antennas, gate-level simulation,
   clocks, IR drop and current density pass on the result.
+* The chip's flow with the new trees, the tie cells at their macro pins, the
+  reset synchronizer's own buffer and setup repaired at slow alone: a
+  global route without overflow that meets every clock, and a detailed
+  route with 0 markers and no antenna violation (not yet through the
+  routed repair or a sign-off, see Open).
 * `make views` writes each level's hand-off views (netlist, SPEF per corner,
   SDC per mode, and the chip's LEF, Liberty and filled GDS) from the final
   databases, and `make views-check` reads them back. The per-lane table
