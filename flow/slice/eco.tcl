@@ -10,6 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # A new route moves the loads of the nets that a round adds, and the two smallest buffers are the
 # most sensitive to that (sg13g2_buf_1 gave 1.1 ns on 189 fF), so a round adds none of them.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# With those two barred, the resizer took the delay cell sg13g2_dlygate4sd3_1 as its smallest
+# buffer for fanout repair (five in each round), and one of them gave 1.96 ns on 217 fF on the
+# path that failed sign-off. Delay cells are freed for the hold repair alone.
+set delay_cells [get_lib_cells sg13g2_dlygate*]
+set_dont_use $delay_cells
 
 # The fillers go before the parasitics are read. Their supply pins are connected in an edited
 # layout, and removing them later leaves the supplies' parasitics out of date, which stops the
@@ -202,6 +207,46 @@ puts "ECO buffered $index macro outputs"
 # SLEW AND CAPACITANCE
 log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
 
+# WEAK DRIVERS
+# The base flow's placement buffers are often sg13g2_buf_1 and sg13g2_buf_2 on nets of 150 to
+# 300 fF, and the new route of the whole slice moves such loads by tens of fF: a buf_1 at 208 fF
+# gave 1.11 ns on the path that failed sign-off. Every buffer of those two sizes above half of
+# buf_1's 300 fF limit becomes an sg13g2_buf_4, whose input adds about 1.3 fF upstream. A delay
+# cell above that load keeps its delay for hold and drives an sg13g2_buf_4 that takes its net.
+set weak_load_ff 150.0
+set weak_buffers {}
+set weak_delays {}
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {![regexp {^sg13g2_(buf_[12]|dlygate4sd[123]_1)$} $master]} continue
+  set pin [get_pins -of_objects $inst -filter "direction == output"]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} continue
+  set load [expr {[$net capacitance [sta::find_scene slow] max] * 1e15}]
+  if {$load <= $weak_load_ff} continue
+  if {[string match sg13g2_buf_* $master]} {
+    lappend weak_buffers [get_full_name $inst]
+  } else {
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    lappend weak_delays [list [get_full_name $net] \
+      [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]]
+  }
+}
+set index 0
+# Each buffer starts at its delay cell and is legalized with the round's other new cells. Ahead of
+# repair_design, which readies the resizer's legalizer, such an insertion stopped on signal 8.
+foreach delay $weak_delays {
+  lassign $delay net location
+  log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+    -buffer_name eco_dlybuf_$index -net_name eco_dlynet_$index
+  incr index
+}
+foreach inst $weak_buffers {
+  log_cmd replace_cell $inst sg13g2_buf_4
+}
+set resized [llength $weak_buffers]
+puts "ECO weak drivers over $weak_load_ff fF at slow: $resized buffers resized, $index delay cells buffered"
+
 # The resizer rates each net on its own estimate, which is far below the extracted load on nets
 # detoured around the track macro, so it passes over some of them. Their drivers get a strong
 # buffer instead, and so do drivers within the load margin.
@@ -227,6 +272,7 @@ puts "ECO buffered $index drivers"
 # A round whose router stops on DRT-1010 routes the whole slice again, which cost one path 0.5 ns
 # of setup after the repair had judged it, so setup is repaired with the round's margin.
 log_cmd repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_dont_use $delay_cells
 log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 report_state edited
 
