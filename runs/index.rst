@@ -92,6 +92,9 @@ slice, clean, margins, eco   5_4 (eco)    +0.34       0         +0.07      n/a  
 slice, clean, second round   6_final      -0.326      -1.833    +0.073     n/a       0      387,679
 slice, own GRT, sign-off     6_final      -0.028      -0.028    +0.077     n/a       0      389,363
 slice, third round, probe    6_final prb  -0.118      -0.118    n/a        n/a       n/a    n/a
+slice, first round, probe    6_final prb  +0.200      0         +0.073     n/a       n/a    n/a
+slice, weak drivers, 1st     5_4 (eco)    +0.32       0         +0.04      n/a       0      n/a
+slice, weak drivers, sign.   6_final      +0.520      0         +0.074     n/a       0      389,178
 chip, new trees, GRT         5_1          -0.120      -0.24     +0.05      0         n/a    n/a
 chip, reset feed, GRT        5_1          -0.985      -61.26    +0.05      0         n/a    n/a
 chip, ties at pins, GRT      5_1          -0.586      -8.80     +0.08      0         n/a    n/a
@@ -157,6 +160,10 @@ Records
   route of their own: the clean builds' second rounds signed off, the
   rounds' estimate on a global route of their own, and a third round as a
   probe.
+* Slice rebuild, section Weak drivers in the rounds: the delay cells that the
+  rounds took as fanout buffers, the first round signed off alone as a probe,
+  and the rounds that strengthen weak drivers, whose layout is the slice's
+  recorded sign-off (SIGNOFF PASS at ``fd50f30``).
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

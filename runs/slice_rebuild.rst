@@ -569,3 +569,74 @@ new capacitance miss at the track macro's ``A_DOUT[36]`` (170.8 fF against 64 at
 round had buffered below its limit before the route. A further round therefore does not close the
 slice while every round routes the whole slice again; the same path (``s10_state[63]`` to
 ``out_track[35]``) has failed in all three clean builds.
+
+Weak drivers in the rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The failing path of the clean build at ``a45744d`` ran through ``fanout9943``, an
+``sg13g2_dlygate4sd3_1`` at 217 fF (1.96 ns). That cell is not in the base route; the first
+round added it. With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, the resizer took the delay
+cell as its smallest buffer for fanout repair: the first round's route holds five such
+``fanout`` delay cells and the second round's ten (an odb count of masters by name prefix on
+``eco/5_route.odb`` and ``patch/6_final.odb`` in the clone). On the same sign-off parasitics,
+108 cells of ``sg13g2_buf_1``, ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` drive more than
+100 fF at slow, 65 more than 150 fF and 25 more than 200 fF; most are the base flow's placement
+buffers, and the failing path had two of them in series (``place8392``, ``sg13g2_buf_1`` at
+208 fF, 1.11 ns).
+
+The first round's layout of that build was signed off alone as a probe (its final stage and
+fill run by hand in the clone, ``build/signoff_slice_r1.toml`` naming it, ``signoff run
+build/signoff_slice_r1.toml -j 4 --out build/signoff/trk_slice.r1``, stopped in drc once slack
+and electrical had reported, not recorded):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 157 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold9728/X 300.6 fF (at most 300)
+   PASS  slack        42 of 42 items passed, 158 s
+
+Setup there was +0.200 ns at slow, as the second round's own extraction had read, and the one
+miss was again a delay cell, a hold cell of the base flow on a long net.
+
+The rounds now (``fd50f30``) bar the delay cells everywhere but in the hold repair, and after
+``repair_design`` they make every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives more than
+150 fF at slow (half of ``sg13g2_buf_1``'s limit) an ``sg13g2_buf_4``, and give every delay cell
+above that load an ``sg13g2_buf_4`` that takes its net, so that the delay stays for hold. Such an
+insertion ahead of ``repair_design`` stopped the resizer's legalizer on signal 8, and an
+insertion without a location did the same there, so the buffers start at their delay cells. The
+rounds ran in the second clean clone on its base route (flow of ``a45744d``, whose base stages
+are unchanged since), 6 threads:
+
+==============================  ===========================  ===========================
+Round                           Edit (estimate)              Its new route (extracted)
+==============================  ===========================  ===========================
+first (from the base route)     +0.50 ns; 61 buffers         +0.32 ns, no slew or
+                                resized, 14 delay cells      capacitance violator
+                                buffered, 112 cells moved
+second                          +0.54 ns; 3 resized, 2       +0.520 ns at sign-off
+                                buffered, 16 cells moved
+==============================  ===========================  ===========================
+
+The first round took 35 minutes (antenna rounds from 72 nets to 3, 1 and 0) and the second 29
+(32 to 3 and 0). The second round's layout was signed off and recorded at ``fd50f30``
+(``signoff run signoff/trk_slice.toml -j 8 --record --out build/signoff/trk_slice`` in the
+clone; ``runs/signoff.csv`` is its record):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 44 s
+   PASS  electrical   19 of 19 items passed, 44 s
+   PASS  clocks       10 of 10 items passed, 67 s
+   PASS  lvs          10 of 10 items passed, 239 s
+   PASS  ir           2 of 2 items passed, 250 s
+   PASS  drc          3 of 3 items passed, 509 s
+   SIGNOFF PASS trk_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=3.8918e+05 wire_length_um=1.1336e+06 power_mw=51.743
+   period_ns=7.273 setup_slack_ns=0.51997 hold_slack_ns=0.07404 ...
+
+Setup is +0.520 ns at slow (``u_kalman.correction_high[0]`` to ``u_kalman.s8_state[49]``), hold
++0.074 ns at fast, the worst load 256.7 fF against 300, the worst slew
+``u_bank0.u_macro/A_DIN[16]`` at 0.577 ns against 0.595, core_clk skew 0.235 ns and port skew
+0.148 ns at slow, IR drop 0.091%. ``lock`` is not applicable in the clone, which has no lock
+beside it; in the project's checkout the lock compares equal (``signoff lock``). The slew at
+``A_DIN[16]`` is the slimmest margin (3%) and is not among the nets that the rounds strengthen.
