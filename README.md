@@ -22,22 +22,19 @@ the flow at `40c2769` the detailed route of the probe below in
 
 ## Status
 
-`trk_slice` is signed off: `make signoff-slice` on its routed layout gives
-SIGNOFF PASS (29 passed), recorded in `runs/signoff.csv` at `f155648`. That
-layout was built with ECO rounds that read the parasitics of sign-off runs
-made by hand between them, so a clean checkout does not rebuild it. The
-slice's clock tree has since been rebuilt for the project's skew limit
-(`10d458c`), and its ECO rounds now estimate each net they change on a
-global route of their own and add no size-1 or size-2 buffers
-(`d49facf`, `a45744d`). A clean build of that flow (`make slice-eco-views`
-on a fresh clone at `a45744d`), signed off without recording, gives
-**SIGNOFF FAIL, 26 passed, failed: slack, electrical**: setup -0.028 ns on
-one endpoint and one pin at 304 fF against 300, with core_clk skew
-0.243 ns, antennas, DRC, LVS and every other check passing (runs, Slice
-rebuild, Rounds on a global route of their own). Each round routes the
-whole slice again, since the router stops on its own saved wires
-(DRT-1010), and that new route still moves the loads of weak drivers by
-more than the round's margin.
+`trk_slice` is signed off from a clean build: its flow at `fd50f30`, run in
+a fresh clone (`make slice-eco-views`, base stages unchanged since
+`a45744d`), gives a layout whose sign-off
+(`signoff run signoff/trk_slice.toml -j 8 --record`) reads **SIGNOFF PASS,
+28 passed**, with setup +0.520 ns at slow, hold +0.074 ns at fast, core_clk
+skew 0.235 ns and IR drop 0.091%; `runs/signoff.csv` is that run's record
+(runs, Slice rebuild, Weak drivers in the rounds). Its ECO rounds route the
+whole slice again, since the router stops on its own saved wires (DRT-1010),
+so each round estimates the nets it changes on a global route of its own,
+bars the smallest buffers and the delay cells outside the hold repair, and
+makes every weak buffer above 150 fF an `sg13g2_buf_4`. The slice's earlier
+signed-off layout (`f155648`) was built with rounds that read hand-made
+sign-off runs and is not rebuilt by a clean checkout.
 
 `trk_chip` is not signed off. Its recorded sign-off
 (`signoff run signoff/trk_chip.toml -j 12 --record`, on the layout that the
@@ -91,19 +88,20 @@ runs in runs, Chip floorplan rebuild.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench | `f155648` |
-| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench | `f155648` |
+| Slice pass length, marker accepted to last write | at most 530 cycles | 526 | slice sign-off, bench | `fd50f30` |
+| Slice event rate, back-to-back events | at least 500 per 1,000 cycles | 500.6 | slice sign-off, bench | `fd50f30` |
 | Chip events accumulated per link, 21 M/s offered | at least 20 per us | 21.00 | chip sign-off, bench | `e79f65a` |
 | Chip pass length from the marker's last byte at the pins | at most 540 cycles | 536 | chip sign-off, bench | `e79f65a` |
-| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | slice sign-off, mutants | `14e68f1` |
+| Mutants caught, slice | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | slice sign-off, mutants | `fd50f30` |
 | Mutants caught, chip | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` | `32c68e4` |
-| Line and branch coverage, slice | 90% each | 98.9%, 99.0% | slice sign-off, coverage | `14e68f1` |
+| Line and branch coverage, slice | 90% each | 98.9%, 99.0% | slice sign-off, coverage | `fd50f30` |
 | Line and branch coverage, chip | 90% each | 97.2%, 95.4% | `signoff run --only coverage` | `32c68e4` |
-| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.140 ns, hold +0.054 ns | slice sign-off, slack | `f155648` |
-| Slice clock pin slew at typical | at most 150 ps | 69.6 ps | slice sign-off, clocks | `f155648` |
-| Slice electrical | no violation | none (worst capacitance 276.1 fF against 300) | slice sign-off | `f155648` |
-| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.137% | slice sign-off | `f155648` |
-| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off | `f155648` |
+| Slice setup and hold, extracted, both modes and corners | no violation | setup +0.520 ns, hold +0.074 ns | slice sign-off, slack | `fd50f30` |
+| Slice clock pin slew at typical | at most 150 ps | 35.8 ps | slice sign-off, clocks | `fd50f30` |
+| core_clk skew in the slice | at most 0.6 ns | 0.235 ns at slow | slice sign-off, clocks | `fd50f30` |
+| Slice electrical | no violation | none (worst capacitance 256.7 fF against 300; worst slew 0.577 ns against 0.595 at a track macro input) | slice sign-off, electrical | `fd50f30` |
+| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.091% | slice sign-off | `fd50f30` |
+| Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off, goals | `fd50f30` |
 | Chip die area | at most 8,700,000 um2 | 8,690,127 um2 (2838.24 x 3061.80 um) | chip sign-off, goals | `e79f65a` |
 | Chip global route | no overflow | 0 (the tree's route and the repair's route) | runs, Chip floorplan rebuild | `e79f65a` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.91 m of wire | chip sign-off, routing and antenna | `e79f65a` |
@@ -191,11 +189,11 @@ Closed:
   `doc/interface.rst`, `doc/design_review.rst`), the integration notes
   (`doc/integration.rst`), the reference model and cases, the RTL of both
   levels, and self-checking benches with coverage and mutants above the bar.
-* `trk_slice`: SIGNOFF PASS on its routed layout of `f155648` (runs, Slice
-  rebuild), which a clean checkout does not rebuild (see Open). The
-  kit's density rules are whole-die rules, so they are judged on the chip's
-  GDS, which holds the slices and passes them; the slice carries its own
-  fill on Metal1 to Metal5.
+* `trk_slice`: SIGNOFF PASS, recorded, on the layout that its flow at
+  `fd50f30` builds in a fresh clone (runs, Slice rebuild, Weak drivers in
+  the rounds). The kit's density rules are whole-die rules, so they are
+  judged on the chip's GDS, which holds the slices and passes them; the
+  slice carries its own fill on Metal1 to Metal5.
 * The chip's floorplan rebuilt from the data flow, with a floorplan check in
   CI (`scripts/check_chip_floorplan.py`), the core clock and reset trunks,
   and global routes without overflow.
@@ -242,18 +240,11 @@ Open (each miss has a row in `signoff/pending`):
   (runs, Chip floorplan rebuild, Routed repair without a new route, tried).
   The slice's rounds route the whole slice again and estimate their edits
   on a global route of their own.
-* **Slice from a clean checkout**: the recorded layout's ECO rounds read
-  sign-off parasitics made by hand. A clean build with the new clock tree
-  and the rounds' own global-route estimate misses setup by 0.028 ns on one
-  endpoint and capacitance by 4 fF on one pin; the rest of its sign-off
-  passes. A third round on that result, as a probe, missed by 0.118 ns on
-  the same path and left a macro output at 170.8 fF, so more rounds do not
-  close it while each routes the whole slice again.
 * **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
   chip-wide and 0.771 ns in each slice on the probe, which has the old
-  trees. The new trees measure 0.492 ns (top, estimate) and 0.249 ns
-  (slice, sign-off); the first chip layout with them was in detailed route
-  when this stop landed.
+  trees. The new trees measure 0.492 ns (top, estimate) and 0.235 ns
+  (slice, recorded sign-off at `fd50f30`); no chip layout with both new
+  trees has finished its routed repair yet.
 * **Own checks on the recorded layout**: also rx_clk3 insertion (3.579 ns)
   and flat timing, which pass on the probe.
 * No `make signoff` from a clean checkout, and no release 1.0.
