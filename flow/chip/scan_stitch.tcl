@@ -5,6 +5,10 @@
 # global placement.
 source [file join [file dirname [info script]] array_keepout.tcl]
 source [file join [file dirname [info script]] ring_buffers.tcl]
+# Counters split across the array by the global placer are joined before the chains follow the
+# flops' places.
+source [file join [file dirname [info script]] split_words.tcl]
+join_split_words
 
 set block [ord::get_db_block]
 set ::band_height [ord::microns_to_dbu 40.0]

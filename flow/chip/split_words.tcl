@@ -1,0 +1,193 @@
+# REGISTER WORDS SPLIT ACROSS THE ARRAY
+# A counter whose inputs come from both sides of the slice array can be split by the global
+# placer: in one build the drop counter of link 1 had bits 8 to 11 in the north strip and bits
+# 12 to 15 in the south one, so that its carry and saturation went around the array three times
+# (-2.575 ns at the tree stage, -0.370 ns at global route). Each register word (flops named
+# BASE[i]) whose bits lie in opposite strips is joined on the side that holds most of its bits.
+# The minority bits move there with the cells of the word's D-pin fan-in cones that lie on their
+# side, so that the carry logic between the bits goes along and the logic of other units stays.
+proc word_array_box {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "trk_slice"} { lappend boxes [$inst getBBox] }
+  }
+  return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+
+# Combinational cells in the fan-in of a register's D pin, through nets of few pins
+proc fanin_cells {inst max_pins max_depth} {
+  set found [dict create]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < $max_depth} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+        if {$cell eq $inst && [[$iterm getMTerm] getName] ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > $max_pins} continue
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} continue
+          set driver [$other getInst]
+          if {![string match CORE* [[$driver getMaster] getType]] || [is_register $driver]} continue
+          if {[dict exists $found [$driver getName]]} continue
+          dict set found [$driver getName] 1
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $found]
+}
+
+proc word_side {inst box} {
+  lassign $box left bottom right top
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  # The strip whose edge of the array is nearest, for a cell outside the array
+  set distances {}
+  if {$x < $left} { lappend distances [list [expr {$left - $x}] W] }
+  if {$x > $right} { lappend distances [list [expr {$x - $right}] E] }
+  if {$y < $bottom} { lappend distances [list [expr {$bottom - $y}] S] }
+  if {$y > $top} { lappend distances [list [expr {$y - $top}] N] }
+  if {![llength $distances]} { return "" }
+  return [lindex [lsort -integer -decreasing -index 0 $distances] 0 1]
+}
+
+proc word_root {parent_name name} {
+  upvar $parent_name parent
+  while {[dict get $parent $name] ne $name} { set name [dict get $parent $name] }
+  return $name
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc join_split_words {} {
+  set block [ord::get_db_block]
+  set box [word_array_box $block]
+  lassign $box left bottom right top
+  set margin [ord::microns_to_dbu 8.0]
+  set opposite [dict create N S S N E W W E]
+  set max_pins 6
+  set max_depth 6
+
+  set words [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    if {[regexp {^(.+)\\\[([0-9]+)\\\]\$_} [$inst getName] all base index]} {
+      dict lappend words $base $inst
+    }
+  }
+
+  # Bits of one base name form one word when each depends on at least two others of the name
+  # through its D pin's fan-in, as a counter's bits do through the carry. Arrays of one bit a
+  # link (no such dependence) and shift registers (one neighbour each) stay apart.
+  set groups [dict create]
+  dict for {base insts} $words {
+    if {[llength $insts] < 4} continue
+    set parent [dict create]
+    set members [dict create]
+    foreach inst $insts {
+      dict set parent [$inst getName] [$inst getName]
+      dict set members [$inst getName] 1
+    }
+    foreach inst $insts {
+      set name [$inst getName]
+      set sources [dict create]
+      foreach cell [concat [list $name] [fanin_cells $inst $max_pins $max_depth]] {
+        foreach iterm [[$block findInst $cell] getITerms] {
+          if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL"} continue
+          foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} continue
+            set driver [[$other getInst] getName]
+            if {$driver ne $name && [dict exists $members $driver]} { dict set sources $driver 1 }
+          }
+        }
+      }
+      if {[dict size $sources] < 2} continue
+      foreach source [dict keys $sources] {
+        set a [word_root parent $name]
+        set b [word_root parent $source]
+        if {$a ne $b} { dict set parent $b $a }
+      }
+    }
+    foreach inst $insts {
+      dict lappend groups "$base [word_root parent [$inst getName]]" $inst
+    }
+  }
+
+  set joined 0
+  set moved 0
+  dict for {key bits} $groups {
+    set base [lindex $key 0]
+    if {[llength $bits] < 4} continue
+    set by_side [dict create]
+    foreach inst $bits {
+      set side [word_side $inst $box]
+      if {$side ne ""} { dict lappend by_side $side $inst }
+    }
+    set major ""
+    dict for {side members} $by_side {
+      if {$major eq "" || [llength $members] > [llength [dict get $by_side $major]]} { set major $side }
+    }
+    if {$major eq ""} continue
+    set minor [dict get $opposite $major]
+    if {![dict exists $by_side $minor]} continue
+    set minority [dict get $by_side $minor]
+    set majority [dict get $by_side $major]
+
+    # The cells of the word's own fan-in cones on the minority's side: its carry and saturation
+    set cone [dict create]
+    foreach inst $minority { dict set cone [$inst getName] $inst }
+    foreach inst $bits {
+      foreach name [fanin_cells $inst $max_pins $max_depth] {
+        set cell [$block findInst $name]
+        if {[$cell getPlacementStatus] ne "PLACED" || [word_side $cell $box] ne $minor} continue
+        dict set cone $name $cell
+      }
+    }
+
+    # The cone keeps its shape around the majority bits' centre, inside their strip.
+    set from_x 0.0
+    set from_y 0.0
+    foreach inst $minority {
+      lassign [$inst getLocation] x y
+      set from_x [expr {$from_x + $x / double([llength $minority])}]
+      set from_y [expr {$from_y + $y / double([llength $minority])}]
+    }
+    set to_x 0.0
+    set to_y 0.0
+    foreach inst $majority {
+      lassign [$inst getLocation] x y
+      set to_x [expr {$to_x + $x / double([llength $majority])}]
+      set to_y [expr {$to_y + $y / double([llength $majority])}]
+    }
+    dict for {name inst} $cone {
+      lassign [$inst getLocation] x y
+      set cell [$inst getBBox]
+      set x [expr {round($x - $from_x + $to_x)}]
+      set y [expr {round($y - $from_y + $to_y)}]
+      switch $major {
+        N { set y [expr {max($y, $top + $margin)}] }
+        S { set y [expr {min($y, $bottom - $margin - [$cell getDY])}] }
+        E { set x [expr {max($x, $right + $margin)}] }
+        W { set x [expr {min($x, $left - $margin - [$cell getDX])}] }
+      }
+      $inst setLocation $x $y
+      incr moved
+    }
+    puts "Word $base: [llength $minority] of [llength $bits] bits joined from $minor to $major,\
+      [expr {[dict size $cone] - [llength $minority]}] cells with them"
+    incr joined
+  }
+  puts "Joined $joined register words split across the array, $moved cells moved"
+}
