@@ -15,6 +15,24 @@ proc ::detailed_placement {args} {
   ::detailed_placement_in_rows {*}$args
 }
 
+# The repair also legalizes each buffer it adds, inside repair_timing, where the wrapper above
+# does not reach. On a net whose pins lie on two adjacent sides of the array it strung buffers
+# across the slices, and that legalization stopped the repair on them (DPL-0036). The repair's
+# changes until then are kept: the cells over the array are moved beside it and legalized, and
+# the stage goes on to its route and its judge.
+rename ::repair_timing ::repair_timing_plain
+proc ::repair_timing {args} {
+  if {[catch {uplevel 1 [list ::repair_timing_plain {*}$args]} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    utl::warn FLW 956 "repair_timing stopped on a buffer over the slice array ($message);\
+      its changes are kept and the cells over the array are moved beside it"
+    keep_out_of_array
+    ::detailed_placement_in_rows
+  }
+}
+
 # The repair after the global route meets the slew and capacitance limits with 30% to spare. At
 # no margin, sign-off read 11 slew and 7 capacitance misses at slow on the detailed route, on nets
 # that this repair had estimated just under their limits and that extraction put 9 to 36% higher

@@ -3,9 +3,10 @@
 # placer: in one build the drop counter of link 1 had bits 8 to 11 in the north strip and bits
 # 12 to 15 in the south one, so that its carry and saturation went around the array three times
 # (-2.575 ns at the tree stage, -0.370 ns at global route). Each register word (flops named
-# BASE[i]) whose bits lie in opposite strips is joined on the side that holds most of its bits.
-# The minority bits move there with the cells of the word's D-pin fan-in cones that lie on their
-# side, so that the carry logic between the bits goes along and the logic of other units stays.
+# BASE[i]) whose bits lie in opposite strips is joined on the side of the two that holds more of
+# the cells it connects to. The bits on the other side move there with the cells of the word's
+# D-pin fan-in cones that lie on their side, so that the carry logic between the bits goes along
+# and the logic of other units stays.
 proc word_array_box {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -130,30 +131,62 @@ proc join_split_words {} {
   dict for {key bits} $groups {
     set base [lindex $key 0]
     if {[llength $bits] < 4} continue
+    set bits_by_name [dict create]
+    foreach inst $bits { dict set bits_by_name [$inst getName] 1 }
     set by_side [dict create]
     foreach inst $bits {
       set side [word_side $inst $box]
       if {$side ne ""} { dict lappend by_side $side $inst }
     }
-    set major ""
-    dict for {side members} $by_side {
-      if {$major eq "" || [llength $members] > [llength [dict get $by_side $major]]} { set major $side }
+    set split ""
+    foreach side {N E} {
+      if {[dict exists $by_side $side] && [dict exists $by_side [dict get $opposite $side]]} { set split $side }
     }
-    if {$major eq ""} continue
-    set minor [dict get $opposite $major]
-    if {![dict exists $by_side $minor]} continue
+    if {$split eq ""} continue
+
+    # The word with its fan-in cones: its carry and saturation
+    set word [dict create]
+    foreach inst $bits {
+      dict set word [$inst getName] $inst
+      foreach name [fanin_cells $inst $max_pins $max_depth] {
+        dict set word $name [$block findInst $name]
+      }
+    }
+
+    # The side of the two that holds more of the cells the word connects to (the drivers of its
+    # cones' inputs and the loads of its bits), so that fewer of its nets cross the array
+    set outside [dict create N 0 S 0 E 0 W 0]
+    dict for {name inst} $word {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set is_bit [dict exists $bits_by_name $name]
+        if {[$iterm isOutputSignal] && !$is_bit} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[dict exists $word [$cell getName]]} continue
+          if {![string match CORE* [[$cell getMaster] getType]]} continue
+          set side [word_side $cell $box]
+          if {$side ne ""} { dict incr outside $side }
+        }
+      }
+    }
+    set major $split
+    set minor [dict get $opposite $split]
+    if {[dict get $outside $minor] > [dict get $outside $major]} {
+      set major $minor
+      set minor $split
+    }
     set minority [dict get $by_side $minor]
     set majority [dict get $by_side $major]
 
-    # The cells of the word's own fan-in cones on the minority's side: its carry and saturation
+    # The minority bits and the cells of the word's cones on their side
     set cone [dict create]
     foreach inst $minority { dict set cone [$inst getName] $inst }
-    foreach inst $bits {
-      foreach name [fanin_cells $inst $max_pins $max_depth] {
-        set cell [$block findInst $name]
-        if {[$cell getPlacementStatus] ne "PLACED" || [word_side $cell $box] ne $minor} continue
-        dict set cone $name $cell
-      }
+    dict for {name cell} $word {
+      if {[dict exists $cone $name] || [dict exists $bits_by_name $name]} continue
+      if {[$cell getPlacementStatus] ne "PLACED" || [word_side $cell $box] ne $minor} continue
+      dict set cone $name $cell
     }
 
     # The cone keeps its shape around the majority bits' centre, inside their strip.
@@ -186,7 +219,7 @@ proc join_split_words {} {
       incr moved
     }
     puts "Word $base: [llength $minority] of [llength $bits] bits joined from $minor to $major,\
-      [expr {[dict size $cone] - [llength $minority]}] cells with them"
+      [expr {[dict size $cone] - [llength $minority]}] cells with them; connections by side $outside"
     incr joined
   }
   puts "Joined $joined register words split across the array, $moved cells moved"
