@@ -219,9 +219,29 @@ if {!$clean} {
   }
   puts "ECO buffered $index drivers"
 
+  # WEAK DRIVERS
+  # The new route of the whole chip moves the loads of long nets by tens of fF, and the smallest
+  # buffers are the most sensitive to that. Every sg13g2_buf_1 or sg13g2_buf_2 that drives more
+  # than 150 fF at slow (half of buf_1's limit) becomes an sg13g2_buf_4, as in the slice's rounds.
+  set resized 0
+  foreach inst [get_cells *] {
+    if {![regexp {^sg13g2_buf_[12]$} [get_property $inst ref_name]]} continue
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    if {[llength $net] != 1} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} continue
+    if {[$net capacitance [sta::find_scene slow] max] * 1e15 <= 150.0} continue
+    log_cmd replace_cell [get_full_name $inst] sg13g2_buf_4
+    incr resized
+  }
+  puts "ECO weak buffers resized: $resized"
+
   # SETUP AND HOLD
-  log_cmd repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-  log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+  # The repair's margins cover what the new route of the whole chip moved: a receiver 0 path that
+  # this repair had left at +0.05 ns or better read -0.201 ns at sign-off on the new route, and a
+  # scan path left at +0.05 ns of hold read -0.010 ns at fast.
+  log_cmd repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+  log_cmd repair_timing -hold -hold_margin 0.1 -verbose
   report_state edited
 }
 

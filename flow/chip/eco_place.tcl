@@ -48,7 +48,7 @@ if {[file exists $::env(RESULTS_DIR)/5_5_eco_clean] && [worst_slack -min] >= 0} 
   close $marker
   exit
 }
-log_cmd repair_timing -hold -hold_margin 0.05 -verbose
+log_cmd repair_timing -hold -hold_margin 0.1 -verbose
 puts "ECO hold at fast after:"
 report_worst_slack -min
 report_tns -min
