@@ -493,7 +493,8 @@ its flow, gave L1 to L6.
        (RSZ-0074), so the global route is made afresh.
      - runs: Slice rebuild, The second round's route and Rounds on a global
        route of their own (first round +0.29 ns on its edit, +0.20 ns on its
-       new route; the second's new route -0.028 ns at sign-off); open
+       new route; the second's new route -0.028 ns at sign-off); closed by
+       L15
    * - L12
      - high
      - The chip's tie cells for macro pins were moved onto the macro's
@@ -527,3 +528,27 @@ its flow, gave L1 to L6.
      - runs: Chip floorplan rebuild, New clock trees at global route and
        Setup at the tree with the slow corner alone; open: not yet through
        detailed route
+   * - L15
+     - high
+     - With sg13g2_buf_1 and sg13g2_buf_2 barred, the slice's ECO rounds
+       took the delay cell sg13g2_dlygate4sd3_1 as their smallest buffer
+       for fanout repair (1.96 ns on 217 fF on the failing path), and the
+       base flow's placement buffers of those two sizes drove nets of 150 to
+       300 fF, whose loads each new route of the whole slice moves.
+     - Delay cells serve the hold repair alone; every buf_1 or buf_2 above
+       150 fF becomes a buf_4, and every delay cell above it drives a buf_4.
+     - runs: Slice rebuild, Weak drivers in the rounds (SIGNOFF PASS
+       recorded, setup +0.520 ns); closed
+   * - L16
+     - high
+     - The chip's global placer split link 1's drop counter across the
+       slice array (bits 8 to 11 north, 12 to 15 south), so that its carry
+       and saturation went around the array three times: -2.575 ns at the
+       tree stage and -0.370 ns at global route, on the signed-off slice's
+       views, where the build on older views had kept it whole.
+     - Before the chains are stitched, a register word whose bits each
+       depend on at least two others, and that lies in opposite strips, is
+       joined on its majority side with its fan-in cells (placement timing
+       -2.649 to -0.399 ns on that placement).
+     - runs: Chip floorplan rebuild, A counter split across the array;
+       open: the chip built with it has not been signed off

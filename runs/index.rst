@@ -106,6 +106,14 @@ chip, setup at slow, GRT     5_1          +0.201      0         +0.08      0    
 chip, new trees, routed      5_4 (drt)    -0.05       -0.05     +0.05      n/a       0      n/a
 chip, new trees, repair GRT  5_1 eco      +0.201      0         +0.05      0         n/a    n/a
 chip, repair, wires kept     5_5 scratch  stopped     n/a       n/a        n/a       24k    n/a
+chip, repair's new route     5_4 eco      n/a         n/a       n/a        n/a       0      n/a
+chip, new route, probe       6_final prb  -0.201      -1.185    -0.010     n/a       0      516,710
+chip, repair margins edit    5_5 scratch  +0.35       0         +0.10      n/a       n/a    n/a
+chip, signed-off slice, CTS  4_cts        -2.575      -9.65     +0.08      n/a       n/a    n/a
+chip, signed-off slice, GRT  5_1          -0.370      -1.12     +0.07      0         n/a    n/a
+chip, counter joined, place  3_5 scratch  -0.399      n/a       n/a        n/a       n/a    n/a
+chip, counter joined, GRT    5_1          stopped     n/a       n/a        n/a       n/a    n/a
+chip, repair stop caught     5_1          -0.141      -0.26     +0.012     0         n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -160,6 +168,12 @@ Records
   route of their own: the clean builds' second rounds signed off, the
   rounds' estimate on a global route of their own, and a third round as a
   probe.
+* Chip floorplan rebuild, sections The new route after the routed repair,
+  signed off as a probe, and A counter split across the array: the probe
+  sign-off of the new trees' layout, the routed repair's margins, and the
+  chip on the signed-off slice's views with its drop counter joined and the
+  global route's repair stop caught. The placement row is the placement
+  judge's register-to-register reading.
 * Slice rebuild, section Weak drivers in the rounds: the delay cells that the
   rounds took as fanout buffers, the first round signed off alone as a probe,
   and the rounds that strengthen weak drivers, whose layout is the slice's

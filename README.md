@@ -16,8 +16,8 @@ mirrored so that each faces its outer strip, the snapshot SRAMs beside their
 slices' snapshot pins, and the top's cells coloured by unit in the strips
 around the array, inside the pad ring. The flow at `201a91a` gives the
 global route in `doc/images/trk_chip_grt.png` (no overflowing gcell), and
-the flow at `40c2769` the detailed route of the probe below in
-`doc/images/trk_chip_drt.png`. The routed slice is
+the flow at `c5a1a17` the layout of the probe below, after its routed
+repair and new route, in `doc/images/trk_chip_drt.png`. The routed slice is
 `doc/images/trk_slice_routed.png`.
 
 ## Status
@@ -42,42 +42,40 @@ flow of `e79f65a` built) gives **SIGNOFF OPEN, 27 passed, open: drc, slack,
 electrical**: one NW.b1 marker beside snapshot buffer 3, setup -0.624 ns
 inside receiver 0, and 10 slew and 7 capacitance misses at slow.
 
-The flow of `40c2769` (wire estimates at sign-off's capacitance, rows 2.5 um
-from every block, branch buffers beside their pads, 30% slew and capacitance
-margins at global route) routed the chip to 0 markers and 0 antenna
-violations in 3 h 38 min. Its routed repair read setup +0.13 ns and hold
-+0.09 ns on its own extraction, and 3 slew misses, so it began a new route
-of the whole layout (about 3.5 hours), which was stopped. The detailed
-route, finished as it is and signed off as a probe that is not recorded,
-gives **29 passed, failed: electrical** (and record, which a probe has no
-row for): slew at three data inputs of snapshot buffers 0 and 3 (worst
-0.799 ns against 0.595 at slow). DRC, LVS, antennas and slack pass, the
-latter at +0.130 ns setup and +0.088 ns hold.
+The chip's clock tree has been rebuilt for the skew limit (`4ff661e`), and
+the faults that its global route then showed were fixed: tie cells at the
+snapshot buffers' pins (`672b8f7`), a buffer of its own for the core reset
+synchronizer (`fde598b`), and setup repaired with the slow corner alone
+(`c5a1a17`). Built in a clean clone with that flow (on the slice views of an
+earlier slice build), the layout went through the routed repair and its new
+route of the whole chip (0 markers, two antenna rounds, 2 h 20 min). Its
+sign-off as a probe, not recorded
+(`signoff run signoff/trk_chip.toml -j 8 --out build/signoff/trk_chip.s8`),
+gives **25 passed, open: slack**, besides three checks that a probe fails
+by its nature: DRC and electrical pass and their pending rows have nothing
+left under them, `levels` reads that clone's failed slice and `record` has
+no row for a probe. Setup misses by 0.201 ns on 8 receiver 0 endpoints,
+whose weak drivers the new route loaded more than the repair had
+estimated, and hold by 0.010 ns at fast on 6 scan paths (runs, Chip
+floorplan rebuild, The new route after the routed repair, signed off as a
+probe). The routed repair now resizes weak buffers and keeps 0.3 ns of
+setup and 0.1 ns of hold (`9fdd568`); that has not been routed yet.
 
-The chip's clock tree has been rebuilt for the skew limit (`4ff661e`): the
-divider at the trunk's root, a trunk of its own for tx_clk_div, the
-snapshot buffers' clock pins on register leaves, and balanced taps. Built in
-a clean clone on those trees, the chip's global route showed three more
-faults, each fixed and judged at global route (runs, Chip floorplan
-rebuild, New clock trees at global route): the snapshot buffers' 632 tied
-inputs had their tie cells at the buffers' far corners, which filled the
-band under the slices (`672b8f7`); the core reset synchronizer hung at the
-end of a branch through the array's far corner (`fde598b`); and the
-repairs with slow and fast loaded together misread setup, putting 23
-buffers in a row on one path (`c5a1a17`, setup now repaired with the slow
-corner alone). With all three, the global route has no overflow and meets
-every clock at slow (core_clk +0.201 ns) and hold at fast (+0.08 ns). Its
-detailed route ended with 0 markers and no antenna violation in 1 h 17 min
-(3 h 38 min with three antenna rounds before), on 2.44 m of wire. The
-routed repair read setup -0.05 ns, hold -0.06 ns at fast and 5 slew misses
-on its extraction, and its new route of the whole chip was running when
-this stop landed, so no layout with the new trees has been signed off yet.
-These chip runs used the slice views of the first clean clone's second round
-(flow of `3c3c0ef`), not those of the latest slice build.
+On the views of the signed-off slice, the chip's global placer split link
+1's drop counter across the slice array (-0.370 ns at global route).
+Counters split so are now joined before the chains are stitched
+(`f679dc1`), and the global route's repair, which then stopped on buffers
+it had strung over the slices, keeps its changes and moves those cells
+beside the array (`57ec330`). That build's global route has no overflow
+and reads core_clk -0.141 ns at slow on two endpoints, every other clock
+met, and hold +0.012 ns at fast; its detailed route was running when this
+stop landed (runs, Chip floorplan rebuild, A counter split across the
+array).
 
-The chip's layouts were built on the slice's timing views from its first
-ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract is the final
-round's), while a clean `make` builds them on the final round's views. No
+The recorded chip layout (`e79f65a`) was built on the slice's timing views
+from its first ECO round (`CHIP_SLICE_VIEWS=build/views_s3`, whose abstract
+is the final round's), while a clean `make` builds them on the final round's
+views. No
 `make signoff` from a clean checkout has been run, and there is no release
 1.0. The RTL was frozen at `8c55097`; each change since then names its
 reason in its commit and in doc/plan.rst, RTL freeze.
@@ -117,53 +115,30 @@ runs in runs, Chip floorplan rebuild.
 | Top utilization after scan, by the plan's definition | 50% | 49.30% | `make utilization` | `e79f65a` |
 | Channels between slices | at most 40 um | 20.16 um and 18.90 um | `make channels` | `e79f65a` |
 
-The detailed route of the flow at `40c2769`, finished without the routed
-repair and signed off as a probe (`signoff run build/signoff_probe5.toml
--j 10 --out build/signoff/trk_chip.probe6`, a copy of `signoff/trk_chip.toml`
-that names the probe's files, not recorded), with the own checks run on it
-with that run's parasitics:
+The probe of the new clock trees' layout after its routed repair and new
+route (flow of `c5a1a17`, in a clean clone on an earlier slice build's
+views; `signoff run signoff/trk_chip.toml -j 8 --out build/signoff/trk_chip.s8`,
+not recorded):
 
 | Target | Specification | Measured on the probe | Run | Commit |
 |---|---|---|---|---|
-| Chip setup and hold, extracted, both modes and corners | no violation | setup +0.130 ns at slow, hold +0.088 ns at fast | probe sign-off, slack | `40c2769` |
-| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation) | probe sign-off | `40c2769` |
-| Chip electrical | no violation | slew at three snapshot buffer data inputs at every corner (worst buffer 0's A_DIN[36], 0.799 ns against 0.595 at slow); no capacitance miss | probe sign-off, electrical | `40c2769` |
-| Chip clock pin slew at typical | at most 150 ps | 99.0 ps | probe sign-off, clocks | `40c2769` |
-| Chip IR drop, static | at most 2% at the chip | 1.695% | probe sign-off, ir | `40c2769` |
-| Chip power at the workload, typical | reported | 268.6 mW | probe sign-off, power | `40c2769` |
-| Flat timing, both levels | no negative slack | setup +0.130 ns, hold +0.054 ns | `scripts/flat_timing.py` on the probe | `40c2769` |
-| rx_clk insertion with the pad | at most 3.5 ns | link 3 2.972 ns at slow, the most of the four | `scripts/clock_checks.py` on the probe | `40c2769` |
-| core_clk skew, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 2.007 ns, chip 2.115 ns, each slice 0.771 ns at slow (trees of before `10d458c` and `4ff661e`) | `scripts/clock_checks.py` on the probe (fail) | `40c2769` |
-| Static IR drop, both levels summed | at most 3% | VDD 1.809%, VSS 1.612% | `scripts/power_check.py` on the probe | `40c2769` |
-| Scan shift, chip | every chain shifts exactly | 4 chains, 14,811 scan flops, every bit out after exactly its chain's length | `scripts/scan_shift.py` on the probe | `40c2769` |
-| Per-lane table, 40 lanes | no negative slack, spread at most 400 ps | every lane meets (setup at least 2.308 ns, hold at least 0.677 ns), spread at most 13 ps | `scripts/lane_table.py` on the probe | `40c2769` |
+| Chip setup, extracted, func, slow | no violation | -0.201 ns on 8 endpoints in receiver 0 (fail) | probe sign-off, slack | `c5a1a17` |
+| Chip hold, both modes and corners | no violation | -0.010 ns at fast on 6 scan paths (fail) | probe sign-off, slack | `c5a1a17` |
+| Chip DRC, LVS, routing, antennas | clean | clean (0 markers, no antenna violation, 2.45 m of wire) | probe sign-off | `c5a1a17` |
+| Chip electrical | no violation | none at any corner | probe sign-off, electrical | `c5a1a17` |
+| Chip clock pin slew at typical | at most 150 ps | 65.0 ps | probe sign-off, clocks | `c5a1a17` |
+| Chip IR drop, static | at most 2% at the chip | VDD 1.687%, VSS 1.491% | probe sign-off, ir | `c5a1a17` |
+| Chip power at the workload, typical | reported | 267.7 mW | probe sign-off, power | `c5a1a17` |
+| Chip gate-level simulation | every case | 20 of 20 | probe sign-off, gatesim | `c5a1a17` |
 
-The new clock trees, each measured in a scratch build with the own clock
-check's sink set on the flow's estimates, and the slice's also at sign-off
-in a clean build:
+The new clock trees and this stop's chip build on the signed-off slice's
+views, each on the flow's estimates:
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core_clk skew in the slice | at most 0.6 ns | 0.161 ns after global route (estimate); 0.249 ns at sign-off | runs, Slice rebuild, Clock skew; unrecorded sign-off of the clean build | `10d458c`, `83dd1b3` |
 | core_clk skew in the top, tx_clk_div counted | at most 0.6 ns | 0.492 ns after global route (estimate) | runs, Chip floorplan rebuild, Clock skew in the top | `4ff661e` |
 | core_clk insertion, latest sink | at most 5.9 ns | 3.612 ns after global route (estimate) | as above | `4ff661e` |
-
-This stop's builds in clean clones, none recorded: the slice's clean build
-and the chip's layout with the new trees (runs, Slice rebuild, Rounds on a
-global route of their own; Chip floorplan rebuild, Setup at the tree with the
-slow corner alone and Detailed route of the new trees). The chip's clone
-carried the chip flow of `c5a1a17` (the tie-cell script with an older
-comment) and the slice views of the first clean clone's second round:
-
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Slice setup, extracted, both modes and corners | no violation | -0.028 ns at slow on one endpoint (fail); hold +0.077 ns | `signoff run signoff/trk_slice.toml -j 8 --record --out build/signoff/trk_slice` in the clean clone, record not kept | `a45744d` |
-| Slice electrical | no violation | one pin at 304 fF against 300 (fail) | as above | `a45744d` |
-| core_clk skew in the slice | at most 0.6 ns | 0.243 ns at sign-off | as above, clocks | `a45744d` |
-| Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.091% | as above | `a45744d` |
-| Chip global route, new trees | no overflow, no negative slack | 0 overflow; core_clk +0.201 ns at slow, hold +0.08 ns at fast (stage judge) | `make chip-grt` in a clean clone | `c5a1a17` |
-| Chip detailed route and antennas, new trees | no marker | 0 markers, 0 antenna violations in 1 h 17 min, 2.44 m of wire | `make chip-final` in a clean clone, detailed route | `c5a1a17` |
-| Chip routed repair's reading of that route | no violation | setup -0.05 ns, hold -0.06 ns at fast, 5 slew misses (repaired; new route unfinished) | routed repair, `flow/chip/eco.tcl` | `c5a1a17` |
+| Chip global route on the signed-off slice's views | no overflow, no negative slack | 0 overflow; core_clk -0.141 ns at slow on 2 endpoints (fail), other clocks met; hold +0.012 ns at fast (stage judge) | `make chip-final` in a clean clone, global route | `57ec330` |
 
 The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, at `f66f2ba`):
@@ -209,9 +184,11 @@ Closed:
   clocks, IR drop and current density pass on the result.
 * The chip's flow with the new trees, the tie cells at their macro pins, the
   reset synchronizer's own buffer and setup repaired at slow alone: a
-  global route without overflow that meets every clock, and a detailed
-  route with 0 markers and no antenna violation (not yet through the
-  routed repair or a sign-off, see Open).
+  global route without overflow that meets every clock, a detailed route
+  with 0 markers and no antenna violation, and after the routed repair and
+  its new route a layout whose probe sign-off passes DRC, LVS, antennas,
+  electrical, clocks, IR drop and gate-level simulation (slack still open,
+  see Open).
 * `make views` writes each level's hand-off views (netlist, SPEF per corner,
   SDC per mode, and the chip's LEF, Liberty and filled GDS) from the final
   databases, and `make views-check` reads them back. The per-lane table
@@ -220,26 +197,27 @@ Closed:
 
 Open (each miss has a row in `signoff/pending`):
 
-* **Chip sign-off**: the recorded run reads one DRC marker (NW.b1 beside
-  snapshot buffer 3), setup -0.624 ns in receiver 0, and 10 slew and 7
-  capacitance misses. With the wire estimates at sign-off's capacitance,
-  the 2.5 um row halo and 30% margins at global route, the probe of the
-  latest detailed route passes every check but electrical, where three
-  snapshot buffer data inputs miss slew: their nets were taken around the
-  buffers because the band under the slices was full, mostly of the tie
-  cells' nets, which now stay at their pins. No recorded sign-off has read
-  a layout of this flow.
+* **Chip sign-off**: the recorded run (`e79f65a`) reads one DRC marker,
+  setup -0.624 ns in receiver 0, and 10 slew and 7 capacitance misses. The
+  probe of the new trees' layout after its routed repair and new route
+  passes all but slack: setup -0.201 ns on 8 receiver 0 endpoints and hold
+  -0.010 ns at fast on 6 scan paths, moved there by the new route after the
+  repair had met them on its estimates. The repair's new margins and weak
+  buffer resizing (`9fdd568`) have not been routed yet.
+* **Chip on the signed-off slice's views**: its global route reads core_clk
+  -0.141 ns on two endpoints (`stat_clear` into link 1's drop counter, which
+  the placement now joins on one side of the array), and its detailed route
+  had not finished when this stop landed. A chip layout on those views has
+  to be routed, repaired, routed anew and signed off, which takes about
+  five hours from placement.
 * **Routed repair**: the detailed router cannot continue from a saved
   database (it reads some of its wires at macro, pad and slice pins back as
-  non-orthogonal, DRT-1010), so the repaired chip is routed anew, which
-  takes as long as the first detailed route (now 1 h 17 min) and moves the
-  loads again. Keeping the unchanged nets' wires was
-  tried twice: clearing the wires that end in an extended point left
-  210,666 markers on the slice, and writing every chip wire again one
-  segment to a path left 24,436 markers that the router did not clear
-  (runs, Chip floorplan rebuild, Routed repair without a new route, tried).
-  The slice's rounds route the whole slice again and estimate their edits
-  on a global route of their own.
+  non-orthogonal, DRT-1010), so the repaired chip is routed anew (2 h 20
+  min with its antenna rounds on the last run), and that new route moves
+  the loads again. Keeping the unchanged nets' wires was tried twice and
+  failed (runs, Chip floorplan rebuild, Routed repair without a new route,
+  tried). The slice's rounds route the whole slice again too, and close
+  with their margins and weak-driver rule.
 * **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
   chip-wide and 0.771 ns in each slice on the probe, which has the old
   trees. The new trees measure 0.492 ns (top, estimate) and 0.235 ns
