@@ -130,6 +130,8 @@ not recorded):
 | Chip IR drop, static | at most 2% at the chip | VDD 1.687%, VSS 1.491% | probe sign-off, ir | `c5a1a17` |
 | Chip power at the workload, typical | reported | 267.7 mW | probe sign-off, power | `c5a1a17` |
 | Chip gate-level simulation | every case | 20 of 20 | probe sign-off, gatesim | `c5a1a17` |
+| core_clk skew, own check | 0.6 ns a level, 0.8 ns chip-wide | top 0.707 ns (fail), chip 0.707 ns, each slice 0.256 ns at slow | `scripts/clock_checks.py` on the probe | `c5a1a17` |
+| rx_clk insertion with the pad; lanes | at most 3.5 ns; no negative slack, spread at most 400 ps | at most 2.941 ns (link 3); every lane meets, spread at most 10 ps | `scripts/clock_checks.py` on the probe | `c5a1a17` |
 
 The new clock trees and this stop's chip build on the signed-off slice's
 views, each on the flow's estimates:
@@ -218,11 +220,12 @@ Open (each miss has a row in `signoff/pending`):
   failed (runs, Chip floorplan rebuild, Routed repair without a new route,
   tried). The slice's rounds route the whole slice again too, and close
   with their margins and weak-driver rule.
-* **Clock skew**: the own check reads 2.007 ns in the top, 2.115 ns
-  chip-wide and 0.771 ns in each slice on the probe, which has the old
-  trees. The new trees measure 0.492 ns (top, estimate) and 0.235 ns
-  (slice, recorded sign-off at `fd50f30`); no chip layout with both new
-  trees has finished its routed repair yet.
+* **Clock skew**: on the probe of the new trees' layout the own check
+  reads 0.707 ns in the top at slow against 0.6 (the transmit registers on
+  tx_clk_div, 3.462 ns, against the earliest receiver 3 register, 2.756
+  ns), 0.707 ns chip-wide against 0.8 and 0.256 ns in each slice; every
+  other item of that check passes there (runs, Chip floorplan rebuild, The
+  new route after the routed repair, signed off as a probe).
 * **Own checks on the recorded layout**: also rx_clk3 insertion (3.579 ns)
   and flat timing, which pass on the probe.
 * No `make signoff` from a clean checkout, and no release 1.0.
