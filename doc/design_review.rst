@@ -550,5 +550,6 @@ its flow, gave L1 to L6.
        depend on at least two others, and that lies in opposite strips, is
        joined on its majority side with its fan-in cells (placement timing
        -2.649 to -0.399 ns on that placement).
-     - runs: Chip floorplan rebuild, A counter split across the array;
-       open: the chip built with it has not been signed off
+     - runs: Chip floorplan rebuild, A counter split across the array
+       (global route -0.141 ns, from -0.370); open: the chip built with it
+       has not been signed off

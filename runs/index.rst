@@ -114,6 +114,8 @@ chip, signed-off slice, GRT  5_1          -0.370      -1.12     +0.07      0    
 chip, counter joined, place  3_5 scratch  -0.399      n/a       n/a        n/a       n/a    n/a
 chip, counter joined, GRT    5_1          stopped     n/a       n/a        n/a       n/a    n/a
 chip, repair stop caught     5_1          -0.141      -0.26     +0.012     0         n/a    n/a
+chip, joined, routed         5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip, joined, antenna round  5_2 (drt)    stopped     n/a       n/a        n/a       92     n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

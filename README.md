@@ -68,7 +68,9 @@ Counters split so are now joined before the chains are stitched
 it had strung over the slices, keeps its changes and moves those cells
 beside the array (`57ec330`). That build's global route has no overflow
 and reads core_clk -0.141 ns at slow on two endpoints, every other clock
-met, and hold +0.012 ns at fast; its detailed route was running when this
+met, and hold +0.012 ns at fast. Its detailed route reached 0 markers in
+47 minutes, and its antenna round, slowed by the array's south-west
+corner where 30 corner buffers stand at one point, was running when this
 stop landed (runs, Chip floorplan rebuild, A counter split across the
 array).
 
@@ -209,7 +211,7 @@ Open (each miss has a row in `signoff/pending`):
 * **Chip on the signed-off slice's views**: its global route reads core_clk
   -0.141 ns on two endpoints (`stat_clear` into link 1's drop counter, which
   the placement now joins on one side of the array), and its detailed route
-  had not finished when this stop landed. A chip layout on those views has
+  was in its antenna round when this stop landed. A chip layout on those views has
   to be routed, repaired, routed anew and signed off, which takes about
   five hours from placement.
 * **Routed repair**: the detailed router cannot continue from a saved
