@@ -111,8 +111,11 @@ chip, new route, probe       6_final prb  -0.201      -1.185    -0.010     n/a  
 chip, repair margins edit    5_5 scratch  +0.35       0         +0.10      n/a       n/a    n/a
 chip, signed-off slice, CTS  4_cts        -2.575      -9.65     +0.08      n/a       n/a    n/a
 chip, signed-off slice, GRT  5_1          -0.370      -1.12     +0.07      0         n/a    n/a
+chip, words by name, place   3_3 scratch  n/a         n/a       n/a        n/a       n/a    n/a
+chip, join after repair      3_5 scratch  -4.290      -108.2    n/a        n/a       n/a    n/a
 chip, counter joined, place  3_5 scratch  -0.399      n/a       n/a        n/a       n/a    n/a
 chip, counter joined, GRT    5_1          stopped     n/a       n/a        n/a       n/a    n/a
+chip, legalizer reach        5_1 scratch  stopped     n/a       n/a        n/a       n/a    n/a
 chip, repair stop caught     5_1          -0.141      -0.26     +0.012     0         n/a    n/a
 chip, joined, routed         5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
 chip, joined, antenna round  5_2 (drt)    stopped     n/a       n/a        n/a       92     n/a
