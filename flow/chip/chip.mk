@@ -166,7 +166,7 @@ $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
 # is routed anew as the flow variant eco, from its global route on, and its route becomes the
 # route that the finishing steps read. A route that needs no repair is finished as it is.
 CHIP_ECO_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/eco
-CHIP_ECO_INPUTS = $(CHIP_STAMPS)/route.sha256 flow/chip/eco.tcl flow/chip/eco_place.tcl \
+CHIP_ECO_INPUTS = $(CHIP_STAMPS)/route.sha256 flow/chip/eco.tcl flow/chip/clock_balance.tcl flow/chip/eco_place.tcl \
   flow/chip/array_keepout.tcl flow/slice/corner_rc.tcl flow/chip/corner_rc.tcl
 $(CHIP_STAMPS)/eco.sha256: $(CHIP_STAMPS)/route.sha256
 

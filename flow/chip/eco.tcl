@@ -130,11 +130,16 @@ proc report_state {stage} {
 set ::load_margin 0.05
 report_state before
 
+# The top's registers are balanced tap by tap on the extraction (clock_balance.tcl). A route
+# whose balance needs an edit is not kept as it is.
+source [file join $flow_dir clock_balance.tcl]
+lassign [balance_plan $block] balance_edits
+
 # A route that meets every limit on its extraction is kept as it is, since a new route moves the
 # loads again. The second session still judges hold at the fast corner alone.
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 \
   && ![llength [violators -max_slew]] && ![llength [violators -max_capacitance]] \
-  && ![llength [fast_clock_pins typ 0.150]]}]
+  && ![llength [fast_clock_pins typ 0.150]] && ![llength $balance_edits]}]
 file delete $::env(RESULTS_DIR)/5_5_eco_clean
 if {$clean} {
   puts "ECO the route meets every limit, no edit"
@@ -191,6 +196,12 @@ if {!$clean} {
 
   # SLEW AND CAPACITANCE
   log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+  # CLOCK BALANCE
+  # Planned again once the clock leaves are split, since a split on the pad's net puts a buffer
+  # ahead of the divider (0.17 ns on the first routed layout of the new trees). The repair above
+  # has estimated the nets that the split made.
+  balance_apply $block [lindex [balance_plan $block] 0]
 
   # The resizer rates each net on its own estimate, which lies below the extracted load on detoured
   # nets, so it passes over some of them. Their drivers get a strong buffer instead, and so do
