@@ -153,9 +153,13 @@ $(CHIP_STAMPS)/grt.done: $(CHIP_STAMPS)/route.sha256 $(CHIP_STAMPS)/cts.done
 # depends on the thread count, so the count is fixed here.
 CHIP_ROUTE_THREADS = 12
 
-# The detailed route's result is kept as 5_4_drt.odb, which the repair below reads.
+# The detailed route's result is kept as 5_4_drt.odb, which the repair below reads. Its antenna
+# repair is left out, since the repair takes every wire out and the route that follows repairs
+# the antennas: on the signed-off slice's views the base route's antenna round took over an hour
+# at the array's south-west corner, for wires that the repair then removed.
 $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
-	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(CHIP_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_4_drt.odb
 	cp $(CHIP_RESULTS)/5_route.sdc $(CHIP_RESULTS)/5_4_drt.sdc
 	touch $@
@@ -164,7 +168,8 @@ $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
 # eco.tcl repairs the routed database on its extracted parasitics at three corners, and
 # eco_place.tcl repairs the hold that is left at the fast corner alone and legalizes. The result
 # is routed anew as the flow variant eco, from its global route on, and its route becomes the
-# route that the finishing steps read. A route that needs no repair is finished as it is.
+# route that the finishing steps read. A route that needs no repair is routed anew too, since the
+# route above left its antennas unrepaired.
 CHIP_ECO_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/eco
 CHIP_ECO_INPUTS = $(CHIP_STAMPS)/route.sha256 flow/chip/eco.tcl flow/chip/clock_balance.tcl flow/chip/eco_place.tcl \
   flow/chip/array_keepout.tcl flow/slice/corner_rc.tcl flow/chip/corner_rc.tcl
@@ -174,8 +179,7 @@ $(CHIP_STAMPS)/eco.sha256: $(CHIP_STAMPS)/route.sha256
 chip-eco: $(CHIP_STAMPS)/eco.done
 
 $(CHIP_STAMPS)/eco.done: $(CHIP_STAMPS)/eco.sha256 $(CHIP_STAMPS)/route.done
-	rm -rf $(CHIP_ECO_RESULTS) $(CHIP_RESULTS)/5_5_eco_edit.odb $(CHIP_RESULTS)/5_5_eco_state.tcl \
-	  $(CHIP_RESULTS)/5_5_eco_clean $(CHIP_RESULTS)/5_5_eco_kept
+	rm -rf $(CHIP_ECO_RESULTS) $(CHIP_RESULTS)/5_5_eco_edit.odb $(CHIP_RESULTS)/5_5_eco_state.tcl
 	mkdir -p $(CHIP_ECO_RESULTS) $(subst results,objects,$(CHIP_ECO_RESULTS)) \
 	  $(subst results,logs,$(CHIP_ECO_RESULTS)) $(subst results,reports,$(CHIP_ECO_RESULTS))
 	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/chip/eco.tcl) \
@@ -183,18 +187,13 @@ $(CHIP_STAMPS)/eco.done: $(CHIP_STAMPS)/eco.sha256 $(CHIP_STAMPS)/route.done
 	test -s $(CHIP_RESULTS)/5_5_eco_edit.odb -a -s $(CHIP_RESULTS)/5_5_eco_state.tcl
 	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/chip/eco_place.tcl) \
 	  RUN_LOG_NAME_STEM=5_5_eco_place CHIP_ECO_OUTPUT=$(abspath $(CHIP_ECO_RESULTS))/4_cts.odb
-	if [ -f $(CHIP_RESULTS)/5_5_eco_kept ]; then \
-	  cp $(CHIP_RESULTS)/5_4_drt.odb $(CHIP_RESULTS)/5_route.odb && \
-	  cp $(CHIP_RESULTS)/5_4_drt.sdc $(CHIP_RESULTS)/5_route.sdc; \
-	else \
-	  test -s $(CHIP_ECO_RESULTS)/4_cts.odb && \
-	  cp $(CHIP_RESULTS)/4_cts.sdc $(CHIP_ECO_RESULTS)/4_cts.sdc && \
-	  $(CHIP_ORFS) FLOW_VARIANT=eco do-5_1_grt && \
-	  $(call CHIP_JUDGE_IN,$(CHIP_ECO_RESULTS),5_1_grt,eco_5_1_grt) && \
-	  $(CHIP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp $(CHIP_ECO_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_route.odb && \
-	  cp $(CHIP_ECO_RESULTS)/5_route.sdc $(CHIP_RESULTS)/5_route.sdc; \
-	fi
+	test -s $(CHIP_ECO_RESULTS)/4_cts.odb
+	cp $(CHIP_RESULTS)/4_cts.sdc $(CHIP_ECO_RESULTS)/4_cts.sdc
+	$(CHIP_ORFS) FLOW_VARIANT=eco do-5_1_grt
+	$(call CHIP_JUDGE_IN,$(CHIP_ECO_RESULTS),5_1_grt,eco_5_1_grt)
+	$(CHIP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(CHIP_ECO_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_route.odb
+	cp $(CHIP_ECO_RESULTS)/5_route.sdc $(CHIP_RESULTS)/5_route.sdc
 	touch $@
 
 # The GDS takes the cells', pads' and snapshot buffers' layouts from the kit and the slice's from

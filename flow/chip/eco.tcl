@@ -130,22 +130,18 @@ proc report_state {stage} {
 set ::load_margin 0.05
 report_state before
 
-# The top's registers are balanced tap by tap on the extraction (clock_balance.tcl). A route
-# whose balance needs an edit is not kept as it is.
+# The top's registers are balanced buffer by buffer on the extraction (clock_balance.tcl).
 source [file join $flow_dir clock_balance.tcl]
 lassign [balance_plan $block] balance_edits
 
-# A route that meets every limit on its extraction is kept as it is, since a new route moves the
-# loads again. The second session still judges hold at the fast corner alone.
+# A route that meets every limit on its extraction is not edited. It is still routed anew, since
+# its antennas were left to the new route, and the second session still judges hold at the fast
+# corner alone.
 set clean [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 \
   && ![llength [violators -max_slew]] && ![llength [violators -max_capacitance]] \
   && ![llength [fast_clock_pins typ 0.150]] && ![llength $balance_edits]}]
-file delete $::env(RESULTS_DIR)/5_5_eco_clean
 if {$clean} {
   puts "ECO the route meets every limit, no edit"
-  set marker [open $::env(RESULTS_DIR)/5_5_eco_clean w]
-  puts $marker "setup [worst_slack -max] hold [worst_slack -min]"
-  close $marker
 }
 
 # FROZEN STATE

@@ -38,16 +38,6 @@ puts "ECO hold at fast before:"
 report_worst_slack -min
 report_tns -min
 
-# The routed database is kept unchanged when the first session found nothing to repair and hold
-# is met here too. The flow then finishes the detailed route's own database.
-file delete $::env(RESULTS_DIR)/5_5_eco_kept
-if {[file exists $::env(RESULTS_DIR)/5_5_eco_clean] && [worst_slack -min] >= 0} {
-  puts "ECO hold met at fast, the route is kept"
-  set marker [open $::env(RESULTS_DIR)/5_5_eco_kept w]
-  puts $marker "hold at fast [worst_slack -min]"
-  close $marker
-  exit
-}
 log_cmd repair_timing -hold -hold_margin 0.1 -verbose
 puts "ECO hold at fast after:"
 report_worst_slack -min
