@@ -593,6 +593,16 @@ Chip clock trees and repairs
   own insertion (``CHIP_SLICE_INSERTION``), with delay cells ahead of an
   early tap. A slice's clock buffers stand in the channels, so a slice is
   never delayed.
+* Balance on the route: the placement estimates put the core taps' registers
+  about 0.4 ns later than the route does, while the divided clock's kept
+  their time, so the routed repair balances the top's pins again on the
+  extraction at slow (``flow/chip/clock_balance.tcl``). One edit at a time,
+  chosen on the predicted spread: a buffer or delay cell ahead of one of the
+  earliest pin's tree buffers, or a delay cell ahead of the latest pin's tap
+  taken out or made smaller, while the spread falls and stays over 0.45 ns.
+* The base detailed route skips its antenna repair, since the routed repair
+  takes every wire out; the route of the repaired database repairs the
+  antennas.
 * The snapshot buffers' clock pins are held back from the tree builder and
   then join the nearest core_clk register leaf. On a strip's net the builder
   gave them a macro tree of four levels against the registers' nine, which
