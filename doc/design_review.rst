@@ -553,3 +553,18 @@ its flow, gave L1 to L6.
      - runs: Chip floorplan rebuild, A counter split across the array
        (global route -0.141 ns, from -0.370); open: the chip built with it
        has not been signed off
+   * - L17
+     - high
+     - The tree's balance put delay cells of 0.31 to 0.75 ns ahead of the
+       top's taps on placement estimates. On the route the core taps'
+       registers came about 0.4 ns earlier than estimated and the divided
+       clock's did not, so the own clock check read 0.707 ns of skew among
+       the top's registers against 0.6 (transmit registers 3.462 ns, a
+       receiver 3 leaf 2.756 ns).
+     - The routed repair balances the top's pins again on its extraction at
+       slow: delay ahead of the earliest pin's tree buffers, or delay cells
+       ahead of the latest pin's tap taken out or made smaller, one edit at
+       a time on the predicted spread.
+     - runs: Chip floorplan rebuild, Clock balance on the route (0.686 to
+       0.336 ns on the probe's route, predicted and timed again); open: the
+       own check on a final layout built with it

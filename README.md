@@ -273,7 +273,7 @@ buffer and channel rules. Other targets:
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, and its LEF, Liberty and GDS in `build/views/trk_slice` |
 | `make slice-eco`, `slice-eco-views` | the slice's scripted ECO rounds on its routed layout, and the views of the last round, which sign-off reads |
 | `make chip-place`, `chip-cts`, `chip-grt`, `chip-route`, `chip-final`, `chip-fill` | the chip flow by stage, and the filled GDS |
-| `make chip-eco` | the repair of the routed chip on its extracted parasitics, routed anew as the variant `eco`, or the detailed route kept as it is when it meets every limit; `chip-final` reads the result |
+| `make chip-eco` | the repair of the routed chip on its extracted parasitics, with the top's clock pins balanced again, routed anew as the variant `eco` with its antenna repair; `chip-final` reads the result |
 | `make chip-floorplan-check`, `chip-place-check` | the chip's floorplan, and with the placed database its channels' cells |
 | `make chip-place-image`, `chip-grt-image` | the placement picture, and the global route's with its overflow |
 | `make early` | `signoff run --early` at both levels |
