@@ -526,8 +526,8 @@ its flow, gave L1 to L6.
        alone after the global route was tried first and did not hold
        through a new global route.
      - runs: Chip floorplan rebuild, New clock trees at global route and
-       Setup at the tree with the slow corner alone; open: not yet through
-       detailed route
+       Setup at the tree with the slow corner alone; closed by Release 1.0
+       (the released layout, built with it, meets setup by 0.348 ns)
    * - L15
      - high
      - With sg13g2_buf_1 and sg13g2_buf_2 barred, the slice's ECO rounds
@@ -551,8 +551,8 @@ its flow, gave L1 to L6.
        joined on its majority side with its fan-in cells (placement timing
        -2.649 to -0.399 ns on that placement).
      - runs: Chip floorplan rebuild, A counter split across the array
-       (global route -0.141 ns, from -0.370); open: the chip built with it
-       has not been signed off
+       (global route -0.141 ns, from -0.370), and Release 1.0 (the chip
+       built with it signed off: setup +0.348 ns); closed
    * - L17
      - high
      - The tree's balance put delay cells of 0.31 to 0.75 ns ahead of the
@@ -566,5 +566,6 @@ its flow, gave L1 to L6.
        ahead of the latest pin's tap taken out or made smaller, one edit at
        a time on the predicted spread.
      - runs: Chip floorplan rebuild, Clock balance on the route (0.686 to
-       0.336 ns on the probe's route, predicted and timed again); open: the
-       own check on a final layout built with it
+       0.336 ns on the probe's route, predicted and timed again) and Release
+       1.0 (the own check on the released layout: 0.432 ns in the top at
+       slow); closed

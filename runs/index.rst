@@ -119,6 +119,16 @@ chip, legalizer reach        5_1 scratch  stopped     n/a       n/a        n/a  
 chip, repair stop caught     5_1          -0.141      -0.26     +0.012     0         n/a    n/a
 chip, joined, routed         5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
 chip, joined, antenna round  5_2 (drt)    stopped     n/a       n/a        n/a       92     n/a
+chip, balance, probe route   5_5 scratch  n/a         n/a       n/a        n/a       n/a    n/a
+chip, base route, no ant.    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip, routed repair          5_5          +0.42       0         +0.10      n/a       n/a    n/a
+chip, repaired, GRT          5_1 eco      +0.272      0         +0.036     0         n/a    n/a
+chip, repaired, routed       5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip, sign-off, slack only   6_final prb  +0.348      0         +0.067     n/a       n/a    n/a
+slice, make signoff          6_final      +0.520      0         +0.074     n/a       0      389,178
+chip, make signoff           6_final      +0.348      0         +0.067     n/a       0      517,514
+slice, release               6_final      +0.520      0         +0.074     n/a       0      389,178
+chip, release                6_final      +0.348      0         +0.067     n/a       0      517,514
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -183,6 +193,13 @@ Records
   rounds took as fanout buffers, the first round signed off alone as a probe,
   and the rounds that strengthen weak drivers, whose layout is the slice's
   recorded sign-off (SIGNOFF PASS at ``fd50f30``).
+* Chip floorplan rebuild, sections Clock balance on the route and Release
+  1.0: the top's clock pins balanced again by the routed repair on its
+  extraction, tried on the probe's route, the base route without its antenna
+  repair, the chip built on the signed-off slice's views through its
+  repaired route, and ``make signoff`` and ``signoff run --release`` at both
+  levels on that build. The routed repair's row is its own reading on its
+  estimates; the repaired global route's is the stage judge's.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read
