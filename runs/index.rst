@@ -129,6 +129,7 @@ slice, make signoff          6_final      +0.520      0         +0.074     n/a  
 chip, make signoff           6_final      +0.348      0         +0.067     n/a       0      517,514
 slice, release               6_final      +0.520      0         +0.074     n/a       0      389,178
 chip, release                6_final      +0.348      0         +0.067     n/a       0      517,514
+chip, final judge, SPEF      6_final      +0.348      0         +0.067     n/a       n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

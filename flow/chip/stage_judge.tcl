@@ -16,8 +16,20 @@ if {[string match 4_* $stage]} {
 } elseif {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
+  # The extraction reaches the timer only through a SPEF: read without it, the routed databases'
+  # nets kept their pin loads alone (a 1 mm clock trunk at 16 fF), and the final judge read hold
+  # -0.424 ns into the snapshot buffers where sign-off read every hold met. The SPEF takes the
+  # corner's capacitance scale, as sign-off's does.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set spef [file rootname $::env(CHIP_DB)]_judge_$corner.spef
+  write_spef $spef
+  set scale [dict get $::chip_cap_scale $corner]
+  exec sed -i -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef
+  if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $spef}]} {
+    utl::error FLW 961 "$spef has no capacitance unit of 1 PF to scale"
+  }
+  read_spef $spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)

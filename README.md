@@ -34,7 +34,9 @@ below). The clone's stages were built over several runs of `make` as the
 flow's commits came in: the slice's at `fd50f30` and the chip's up to
 `2ffe8ff`; each stage reruns when the content of its inputs changes, and
 none was out of date at `2ffe8ff` (`make signoff` rebuilt nothing). Commits
-after `2ffe8ff` add records and documents only. The sign-off's checks that
+after `2ffe8ff` add records and documents, and a fix to the flow's stage
+judge of routed databases (`flow/chip/stage_judge.tcl`), a report that no
+stage reads and that changes no layout. The sign-off's checks that
 are not applicable are `frozen` and `rebuilt` (nothing is frozen or
 committed as a view), `faults` (no project fault is listed), `record` in
 the recording run and, for the slice, `levels` (it has no hardened block).
@@ -134,11 +136,6 @@ Open:
   antenna round about 40 more, most of both there (runs, Chip floorplan
   rebuild, Clock balance on the route). It closes, but a placement with
   room at the array's corners would shorten every chip route.
-* The stage judge after the final route reads hold -0.424 ns at slow into
-  the snapshot buffers' address pins, where sign-off, one corner a session
-  on its own extraction, reads every hold met (+0.240 ns at slow); the same
-  difference stood on the earlier probe layout. The judge's reading of those
-  paths has not been explained.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
