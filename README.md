@@ -84,20 +84,20 @@ The project's own checks (`doc/checks.rst`), on the final layouts of both
 levels with the sign-off runs' parasitics (`make own-checks`, run by
 `make signoff` at `2ffe8ff`):
 
-| Check | Limit | Measured | Result |
-|---|---|---|---|
-| Flat timing, both levels | no negative slack | setup +0.348 ns (core_clk, func, slow); hold +0.067 ns (tx_clk_div, func, fast) | pass |
-| core_clk skew, tx_clk_div referred to the core_clk pad, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 0.432 ns, chip 0.432 ns, each slice 0.246 ns at slow; top 0.241 ns at fast | pass |
-| core_clk insertion, latest sink | at most 5.9 ns | 3.183 ns at slow | pass |
-| rx_clk insertion with the pad | at most 3.5 ns | at most 2.942 ns (link 3, slow) | pass |
-| Per-lane table, 40 lanes (`doc/lanes.rst`) | no negative slack | every lane meets at both corners; least receive hold +0.667 ns at slow | pass |
-| rx clock-minus-data spread at the capture flops | at most 400 ps | at most 15 ps | pass |
-| Static IR drop, both levels summed | at most 3% | VDD 1.762%, VSS 1.582% | pass |
-| Current density | the LEFs' DC limits | worst 0.805 mA/um on chip Metal1 against 1 | pass |
-| TopMetal2 spacing (TM2.bR) | no marker | none | pass |
-| Utilization, channels | plan's figures | 49.30% after scan against 50%; channels 20.16 and 18.90 um | pass |
-| Pin orders (`doc/pin_order.rst`) | written from the final databases | written | pass |
-| Four-state reset check, scan shift of both levels | control outputs known; every chain shifts exactly | 10 outputs known 4 cycles after release; slice chain of 2,649 flops and the chip's 4 chains of 14,811 flops shift exactly | pass |
+| Check | Limit | Measured | Result | Run | Commit |
+|---|---|---|---|---|---|
+| Flat timing, both levels | no negative slack | setup +0.348 ns (core_clk, func, slow); hold +0.067 ns (tx_clk_div, func, fast) | pass | `make flat-timing` in `make signoff` | `2ffe8ff` |
+| core_clk skew, tx_clk_div referred to the core_clk pad, divider left out | 0.6 ns a level, 0.8 ns chip-wide | top 0.432 ns, chip 0.432 ns, each slice 0.246 ns at slow; top 0.241 ns at fast | pass | `make clock-checks` in `make signoff` | `2ffe8ff` |
+| core_clk insertion, latest sink | at most 5.9 ns | 3.183 ns at slow | pass | `make clock-checks` in `make signoff` | `2ffe8ff` |
+| rx_clk insertion with the pad | at most 3.5 ns | at most 2.942 ns (link 3, slow) | pass | `make clock-checks` in `make signoff` | `2ffe8ff` |
+| Per-lane table, 40 lanes (`doc/lanes.rst`) | no negative slack | every lane meets at both corners; least receive hold +0.667 ns at slow | pass | `make lane-table` in `make signoff` | `2ffe8ff` |
+| rx clock-minus-data spread at the capture flops | at most 400 ps | at most 15 ps | pass | `make lane-table` in `make signoff` | `2ffe8ff` |
+| Static IR drop, both levels summed | at most 3% | VDD 1.762%, VSS 1.582% | pass | `make power-check` in `make signoff` | `2ffe8ff` |
+| Current density | the LEFs' DC limits | worst 0.805 mA/um on chip Metal1 against 1 | pass | `make power-check` in `make signoff` | `2ffe8ff` |
+| TopMetal2 spacing (TM2.bR) | no marker | none | pass | `make tm2-spacing` in `make signoff` | `2ffe8ff` |
+| Utilization, channels | plan's figures | 49.30% after scan against 50%; channels 20.16 and 18.90 um | pass | `make utilization`, `make channels` in `make signoff` | `2ffe8ff` |
+| Pin orders (`doc/pin_order.rst`) | written from the final databases | written | pass | `make pin-order` in `make signoff` | `2ffe8ff` |
+| Four-state reset check, scan shift of both levels | control outputs known; every chain shifts exactly | 10 outputs known 4 cycles after release; slice chain of 2,649 flops and the chip's 4 chains of 14,811 flops shift exactly | pass | `make scan-checks` in `make signoff` | `2ffe8ff` |
 
 ## What is closed and what is open
 
