@@ -36,8 +36,10 @@ First review
      - A clear sweep of all three macros after every reset release, with
        evt_ready low. Snapshot buffers start stale. Receivers hold back events
        and markers until the first shot start after all slices are ready.
-     - slice:reset, chip:reset_chip (random start), gate simulation from
-       random starts (not run yet)
+     - slice:reset, chip:reset_chip (random start); sign-off gatesim at both
+       levels in the release 1.0 sign-off (make signoff at 2ffe8ff): the
+       bench passes on the synthesised and final netlists from three random
+       starts and from all ones
    * - R3
      - high
      - A pixel acquires at pass 100 while the other bank still holds search
@@ -74,8 +76,9 @@ First review
      - A FIFO depth of 24 makes the Gray pointer wrap with three bits
        changing.
      - EVENT_FIFO_DEPTH is 8, 16 or 32 only, checked by an assertion.
-     - chip:workload (pointer wrap), the crossings check (not run yet). The
-       FIFO full case is driven only in the receiver's own short test.
+     - chip:workload (pointer wrap); sign-off crossings at trk_chip in the
+       release 1.0 sign-off (make signoff at 2ffe8ff), passed. The FIFO
+       full case is driven only in the receiver's own short test.
    * - R8
      - medium
      - The snapshot buffers' supply pins are vertical Metal4 shapes that the
@@ -119,7 +122,8 @@ First review
      - The falling-edge tx_clk flop placed after a rising-edge flop in a
        chain loses a bit in shift.
      - That flop heads its chain. Status counts are kept on the core side.
-     - scan shift simulation and the crossings check (neither run yet)
+     - make scan-shift-chip (4 chains, 14,811 flops, passes) and sign-off
+       crossings, both in the release 1.0 sign-off (make signoff at 2ffe8ff)
 
 Second review
 -------------
@@ -220,9 +224,10 @@ against the specification gave R15 to R23.
        0.097 ns at the fast corner.
      - The 32 capture flops are listed under [[timing.offset]]. On the
        revised floorplan's tree the rx lanes have at least 2.36 ns of setup
-       and 0.39 ns of hold at the slow corner; the extracted per-lane table
-       waits for a layout.
-     - sign-off clocks, make lane-table
+       and 0.39 ns of hold at the slow corner.
+     - sign-off clocks; make lane-table in the release 1.0 sign-off (make
+       signoff at 2ffe8ff): 40 lanes, every one meets, spread at most 15 ps
+       (Link lanes)
    * - F4
      - medium
      - The own skew check counted the divider's clock pin (4.039 ns).
@@ -234,10 +239,12 @@ against the specification gave R15 to R23.
        tx_clk_div, the snapshot buffers' clock pins hang on register
        leaves and early taps are delayed (0.492 ns in the top after global
        route, scratch build). The slice's clock nets cross the track macro
-       through its end channels (0.249 ns at sign-off, clean build). Neither
-       has been built into a chip layout yet.
-     - make clock-checks; runs: Chip floorplan rebuild, Clock skew in the
-       top; Slice rebuild, Clock skew
+       through its end channels. The routed repair balances the top's
+       clock pins on its extraction (runs: Chip floorplan rebuild, Clock
+       balance on the route).
+     - make clock-checks in the release 1.0 sign-off (make signoff at
+       2ffe8ff): 0.432 ns in the top at slow, 0.432 ns chip-wide, 0.246 ns
+       in each slice, passes
    * - F5
      - medium
      - Clock-pin slew 239.88 ps (slice) and 781.98 ps (chip) against
@@ -263,11 +270,13 @@ against the specification gave R15 to R23.
      - Follows from F1, then repairs after the tree and an ECO stage. The
        global route has no overflow, the repairs there meet setup at slow,
        and the detailed route ends with no marker or antenna violation.
-       The routed layout's sign-off misses remain (runs: Chip floorplan
-       rebuild, Routed layout).
-     - sign-off of trk_chip (SIGNOFF OPEN: routing, LVS, antennas and IR
-       pass; one DRC marker, setup and electrical misses open), make
-       power-check (passes, worst 0.711 mA/um)
+       The routed repair, the clock balance on the route and the repaired
+       database's new route closed the rest (runs: Chip floorplan rebuild,
+       Release 1.0).
+     - sign-off of trk_chip in the release 1.0 sign-off (make signoff at
+       2ffe8ff): SIGNOFF PASS, 0 DRC markers, setup +0.348 ns, hold +0.067
+       ns, no electrical miss; make power-check in the same run (passes,
+       worst 0.805 mA/um on Metal1)
    * - F8
      - medium
      - Every chip gate-level run stopped at 4 ns on bank1_exclusive in
