@@ -16,10 +16,19 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/chip/config.mk) WORK_HOME=$(abspath $(CHIP_WORK)) \
   CHIP_ROOT=$(abspath .) CHIP_RTL_DIR=$(abspath $(CHIP_RTL_DIR)) SLICE_VIEWS=$(abspath $(CHIP_SLICE_VIEWS))
 
-# The slice is a black box to synthesis, whose netlist does not depend on the slice's timing view.
+# Each stage hashes the files that it reads and the settings of its recipe below (CHIP_*_SETTINGS),
+# and calls the flow's do- steps, which run without the flow's own date checks: the flow's synth,
+# floorplan and place targets would redo an earlier step whose inputs carry a newer date.
+# Synthesis reads the slice's typical Liberty for its black box. The floorplan's timing repair
+# reads the margins in backend.mk and the routing layers in route.mk, which config.mk includes,
+# and the wire estimates in corner_rc.tcl.
+CHIP_SETTINGS = flow/chip/config.mk flow/chip/backend.mk flow/chip/route.mk flow/chip/corner_rc.tcl
 CHIP_SYNTH_INPUTS = $(wildcard $(CHIP_RTL_DIR)/*.sv) $(wildcard rtl/common/*.sv) constraints/trk_chip.sdc \
-  flow/chip/config.mk $(CHIP_SRAM_LIBS)
-CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SLICE_VIEWS)/trk_slice.lef \
+  flow/chip/config.mk $(CHIP_SRAM_LIBS) $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib
+CHIP_SYNTH_SETTINGS = do-yosys-canonicalize do-yosys do-1_synth
+CHIP_FLOORPLAN_SETTINGS = do-floorplan
+CHIP_PLACE_SETTINGS = do-place
+CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SETTINGS) $(CHIP_SLICE_VIEWS)/trk_slice.lef \
   $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
 CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/split_words.tcl \
@@ -75,11 +84,11 @@ $(CHIP_WORK)/sram_views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-# A stamp holds the hash of a stage's inputs and is rewritten only when the hash changes,
-# so a stage reruns on a change of content and never on a touched file.
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only when the hash
+# changes, so a stage reruns on a change of content and never on a touched file.
 $(CHIP_STAMPS)/%.sha256: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(CHIP_$(shell echo $* | tr a-z A-Z)_INPUTS) | sha256sum | cut -d' ' -f1 > $@.new
+	$(shell mkdir -p $(@D))$(file >$@.settings,$(CHIP_$(shell echo $* | tr a-z A-Z)_SETTINGS))
+	@( sha256sum $(CHIP_$(shell echo $* | tr a-z A-Z)_INPUTS); cat $@.settings ) | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "chip: $* inputs changed"; fi
 
 $(CHIP_STAMPS)/synth.sha256: $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SRAM_LIBS)
@@ -95,17 +104,17 @@ endif
 
 $(CHIP_STAMPS)/synth.done: $(CHIP_STAMPS)/synth.sha256
 	$(CHIP_ORFS) clean_synth
-	$(CHIP_ORFS) synth
+	$(CHIP_ORFS) $(CHIP_SYNTH_SETTINGS)
 	touch $@
 
 $(CHIP_STAMPS)/floorplan.done: $(CHIP_STAMPS)/floorplan.sha256 $(CHIP_STAMPS)/synth.done
 	$(CHIP_ORFS) clean_floorplan
-	$(CHIP_ORFS) floorplan
+	$(CHIP_ORFS) $(CHIP_FLOORPLAN_SETTINGS)
 	touch $@
 
 $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.done
 	$(CHIP_ORFS) clean_place
-	$(CHIP_ORFS) place
+	$(CHIP_ORFS) $(CHIP_PLACE_SETTINGS)
 	touch $@
 
 # CLOCK TREE AND ROUTING
@@ -137,6 +146,8 @@ CHIP_HOLD_FAST = SIGNOFF_MODE=func CHIP_CORNER=fast CHIP_DB=$(CHIP_RESULTS)/4_ct
   CHIP_LIBS="$(CHIP_JUDGE_LIBS_fast)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   HOLD_SLACK_MARGIN=0.08 openroad -exit -no_init -no_splash -threads 6 flow/chip/hold_fast.tcl
 
+CHIP_CTS_SETTINGS = do-cts $(CHIP_SETUP_SLOW) $(CHIP_HOLD_FAST)
+
 $(CHIP_STAMPS)/cts.done: $(CHIP_STAMPS)/cts.sha256 $(CHIP_STAMPS)/place.done
 	$(CHIP_ORFS) do-cts
 	$(CHIP_SETUP_SLOW) > $(CHIP_WORK)/logs/ihp-sg13g2/trk_chip/base/4_2_setup_slow.log
@@ -157,9 +168,12 @@ CHIP_ROUTE_THREADS = 12
 # repair is left out, since the repair takes every wire out and the route that follows repairs
 # the antennas: on the signed-off slice's views the base route's antenna round took over an hour
 # at the array's south-west corner, for wires that the repair then removed.
+CHIP_DRT_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+CHIP_BASE_DRT = NUM_CORES=$(CHIP_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 $(CHIP_DRT_STEPS)
+CHIP_ROUTE_SETTINGS = do-5_1_grt $(CHIP_BASE_DRT)
+
 $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
-	$(CHIP_ORFS) NUM_CORES=$(CHIP_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHIP_ORFS) $(CHIP_BASE_DRT)
 	cp $(CHIP_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_4_drt.odb
 	cp $(CHIP_RESULTS)/5_route.sdc $(CHIP_RESULTS)/5_4_drt.sdc
 	touch $@
@@ -173,6 +187,7 @@ $(CHIP_STAMPS)/route.done: $(CHIP_STAMPS)/grt.done
 CHIP_ECO_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/eco
 CHIP_ECO_INPUTS = $(CHIP_STAMPS)/route.sha256 flow/chip/eco.tcl flow/chip/clock_balance.tcl flow/chip/eco_place.tcl \
   flow/chip/array_keepout.tcl flow/slice/corner_rc.tcl flow/chip/corner_rc.tcl
+CHIP_ECO_SETTINGS = NUM_CORES=$(CHIP_ROUTE_THREADS) eco.tcl 5_4_drt.odb eco_place.tcl do-5_1_grt $(CHIP_DRT_STEPS)
 $(CHIP_STAMPS)/eco.sha256: $(CHIP_STAMPS)/route.sha256
 
 .PHONY: chip-eco
@@ -191,18 +206,21 @@ $(CHIP_STAMPS)/eco.done: $(CHIP_STAMPS)/eco.sha256 $(CHIP_STAMPS)/route.done
 	cp $(CHIP_RESULTS)/4_cts.sdc $(CHIP_ECO_RESULTS)/4_cts.sdc
 	$(CHIP_ORFS) FLOW_VARIANT=eco do-5_1_grt
 	$(call CHIP_JUDGE_IN,$(CHIP_ECO_RESULTS),5_1_grt,eco_5_1_grt)
-	$(CHIP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(CHIP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CHIP_ORFS) FLOW_VARIANT=eco NUM_CORES=$(CHIP_ROUTE_THREADS) $(CHIP_DRT_STEPS)
 	cp $(CHIP_ECO_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_route.odb
 	cp $(CHIP_ECO_RESULTS)/5_route.sdc $(CHIP_RESULTS)/5_route.sdc
 	touch $@
 
 # The GDS takes the cells', pads' and snapshot buffers' layouts from the kit and the slice's from
-# its views.
+# its views, whose content the stage's hash holds.
 CHIP_GDS_FILES = $(addprefix $(CHIP_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
   $(CHIP_SRAM).gds) $(abspath $(CHIP_SLICE_VIEW_DIR))/trk_slice.gds
+CHIP_FINAL_INPUTS = $(CHIP_STAMPS)/eco.sha256 $(CHIP_GDS_FILES)
+CHIP_FINAL_SETTINGS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(CHIP_STAMPS)/final.sha256: $(CHIP_STAMPS)/eco.sha256
 
-$(CHIP_STAMPS)/final.done: $(CHIP_STAMPS)/eco.done
-	$(CHIP_ORFS) GDS_FILES="$(CHIP_GDS_FILES)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(CHIP_STAMPS)/final.done: $(CHIP_STAMPS)/final.sha256 $(CHIP_STAMPS)/eco.done
+	$(CHIP_ORFS) GDS_FILES="$(CHIP_GDS_FILES)" $(CHIP_FINAL_SETTINGS)
 	$(call CHIP_JUDGE,6_final)
 	touch $@
 

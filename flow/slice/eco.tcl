@@ -34,8 +34,10 @@ log_cmd remove_fillers
 # channels beside the track macro overflow without it.
 source $::env(LAYER_PARASITICS_FILE)
 set spef_files {}
-foreach corner $::env(CORNERS) {
-  lappend spef_files {*}[glob -nocomplain $::env(SLICE_ECO_SPEF_DIR)/${corner}_*.spef]
+if {[info exists ::env(SLICE_ECO_SPEF_DIR)] && $::env(SLICE_ECO_SPEF_DIR) ne ""} {
+  foreach corner $::env(CORNERS) {
+    lappend spef_files {*}[glob -nocomplain $::env(SLICE_ECO_SPEF_DIR)/${corner}_*.spef]
+  }
 }
 set extracted [expr {[llength $spef_files] != [llength $::env(CORNERS)]}]
 if {$extracted} {

@@ -11,8 +11,10 @@ SLICE_STAMPS = $(SLICE_WORK)/stamps/$(SLICE_VARIANT)
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
              WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT)
 
-SLICE_SETTINGS = $(SLICE_FLOW_DIR)/config.mk $(SLICE_FLOW_DIR)/sources.mk $(SLICE_FLOW_DIR)/corner_rc.tcl \
-  $(SLICE_ROOT)/constraints/trk_slice.sdc
+# Every stage hashes the flow's settings: config.mk with the files that it includes (the floorplan's
+# repair reads backend.mk's setup margin), and this file, whose recipes name each stage's steps.
+SLICE_SETTINGS = $(SLICE_FLOW_DIR)/config.mk $(SLICE_FLOW_DIR)/sources.mk $(SLICE_FLOW_DIR)/backend.mk \
+  $(SLICE_FLOW_DIR)/corner_rc.tcl $(SLICE_FLOW_DIR)/slice.mk $(SLICE_ROOT)/constraints/trk_slice.sdc
 SLICE_SYNTH_INPUTS = $(SLICE_RTL_FILES) $(SLICE_SETTINGS)
 SLICE_FLOORPLAN_INPUTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_SETTINGS) \
   $(addprefix $(SLICE_FLOW_DIR)/,size_core.tcl tracks.tcl scan_replace.tcl macros.tcl rows.tcl pdn.tcl)
@@ -67,7 +69,7 @@ $(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/gpl.done
 slice-place: $(SLICE_STAMPS)/place.done
 
 # CLOCK TREE
-SLICE_BACKEND_SETTINGS = $(SLICE_SETTINGS) $(SLICE_FLOW_DIR)/backend.mk
+SLICE_BACKEND_SETTINGS = $(SLICE_SETTINGS)
 # The report loads the typical corner as well, where sign-off judges the clock pins' slew.
 SLICE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/report_backend.tcl CORNERS="slow typ fast"
 SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_BACKEND_SETTINGS) \
@@ -144,7 +146,12 @@ slice-fill: $(SLICE_STAMPS)/fill.done
 SLICE_VIEW_DIR = $(SLICE_ROOT)/build/views/trk_slice
 SLICE_VIEWS = lef slow typ fast
 
-$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/fill.done $(SLICE_FLOW_DIR)/write_views.tcl
+SLICE_VIEWS_INPUTS = $(SLICE_STAMPS)/fill.hash $(SLICE_FLOW_DIR)/write_views.tcl
+
+$(SLICE_STAMPS)/views.hash: $(SLICE_STAMPS)/fill.done FORCE
+	$(call slice_hash,$@,$(SLICE_VIEWS_INPUTS))
+
+$(SLICE_STAMPS)/views.done: $(SLICE_STAMPS)/views.hash
 	@mkdir -p $(SLICE_VIEW_DIR)
 	$(foreach view,$(SLICE_VIEWS),$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_FLOW_DIR)/write_views.tcl \
 	  RUN_LOG_NAME_STEM=7_view_$(view) SLICE_VIEW=$(view) SLICE_VIEW_DIR=$(SLICE_VIEW_DIR) &&) true
