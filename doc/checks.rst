@@ -3,8 +3,12 @@ Project checks
 
 These checks measure what the sign-off command does not. ``make own-checks`` runs all of them
 on the final databases of both levels (``timing-checks``, ``physical-checks`` and
-``scan-checks``), and ``make signoff`` runs them after the sign-off runs of both levels. Each
-check was seen to fail on a bad input, as its section records.
+``scan-checks``), and ``make signoff`` runs them after the sign-off runs of both levels.
+
+In the release 1.0 sign-off (``make signoff`` at ``2ffe8ff``) every check passes on the final
+layouts of both levels (runs, Chip floorplan rebuild, Release 1.0). Each check was also seen to
+fail on a bad input. Those runs were made at earlier commits, on the layouts of that time, and
+each section names the commit and the layout.
 
 Reset and scan checks
 ---------------------
@@ -41,11 +45,14 @@ with part-selects, which keeps their values and indexing. Nothing else is change
 The runner fails on an X or Z sample, on missing activity, on a build error and on a run that
 does not reach its end. ``--rtl`` points it at another tree.
 
-On the current RTL every listed output is known from 4 core cycles after release, and also
-from release itself. The slices report ready 258.3 core cycles after release. With the reset
-of the tx_clk divider removed from a copy of ``trk_host_tx.sv``, tx_clk is X from the first
-checked sample and never toggles. With the reset of ``pend_valid`` removed from a copy of
-``trk_params.sv``, sts_cfg_full of every slice is X throughout.
+In the release 1.0 sign-off the check passes: the 10 control outputs are known from 4 core
+cycles after release for 5,000 ns (2,065 samples, 687 tx_clk edges).
+
+The check was written at ``e807ca8``, before the RTL freeze. On that RTL every output was also
+known from release itself, and the slices reported ready 258.3 core cycles after release. With
+the reset of the tx_clk divider removed from a copy of ``trk_host_tx.sv``, tx_clk was X from the
+first checked sample and never toggled. With the reset of ``pend_valid`` removed from a copy of
+``trk_params.sv``, sts_cfg_full of every slice was X throughout.
 
 Scan shift check
 ~~~~~~~~~~~~~~~~
@@ -111,9 +118,24 @@ chains through the widths of ``scan_in`` and ``scan_out``. The chip is checked w
 
    $(PYTHON) scripts/scan_shift.py $(CHIP_RESULTS)/6_final.odb --slice $(SLICE_RESULTS)/6_final.v --work $(BUILD)/scan_check/trk_chip
 
-We ran the check on both levels and on faulty copies. The faulty chip inputs are copies of the
-placed chip database with the four chains stitched in the chip flow's order and one fault
-each.
+In the release 1.0 sign-off (``make scan-checks``, run by ``make signoff`` at ``2ffe8ff``) both
+levels pass on their final layouts:
+
+=========  ======  ==========  ==================  ============  =================================
+Level      Chains  Scan flops  Behind clock gates  Shift cycles  Time
+=========  ======  ==========  ==================  ============  =================================
+trk_slice  1       2,649       502 (6 gates)       5,314         52 s, 49 s of it in simulation
+trk_chip   4       14,811      2,008 (24 gates)    7,436         820 s, 810 s of it in simulation
+=========  ======  ==========  ==================  ============  =================================
+
+Every pattern bit comes out exactly the chain length after it went in. Chain 3 includes the
+tx_clk flop, and the lockup latch in each chip chain adds no cycle. The chip databases are the
+chip flow's, with the chains it stitches.
+
+The runs below were made when the chip's part of the check was written (``3883195``), on the
+slice's placed and routed databases of that time and on the first pass's chip placement and
+clock tree (runs, Chip scan, clock trees and routing). The faulty chip inputs are copies of the
+placed chip database with the four chains stitched in the chip flow's order and one fault each.
 
 ===============================================  ======  ============================================
 Input                                            Result  Detail
@@ -138,11 +160,6 @@ chip copy, one SCD left open                     fail    trace broken, all 3,662
                                                          differ
 ===============================================  ======  ============================================
 
-Every chain shifts in exactly as many cycles as it holds flops. Chain 3 includes the tx_clk
-flop, and the lockup latch in each chip chain adds no cycle. The chip databases are the chip
-flow's, with the chains it stitches. A slice run takes 70 to 80 s, and a chip run takes 14 to
-16 minutes, nearly all of it in the simulation of 7,322 shift cycles.
-
 Timing checks
 -------------
 
@@ -151,8 +168,8 @@ a slice nor the clock tree under the slice's clock pin. Two checks cover that. B
 chip netlist and the slice's gate netlist into one OpenSTA session, so the design is flat and
 every slice flop is timed with its own parasitics. They run one session per mode and corner,
 two at a time with one thread each, and write only under ``build/checks/``. For the hand-off,
-``doc/lanes.rst`` is generated from the same sessions as the clock check, and
-``doc/pin_order.rst`` from the final databases.
+the Link lanes table is generated from the same sessions as the clock check, and the Pin orders
+from the final databases.
 
 Flat design
 ~~~~~~~~~~~
@@ -295,7 +312,7 @@ corners. An SDC that cannot be read fails the check, and so does a limit that is
 Lane table and pin orders
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/lane_table.py`` writes ``doc/lanes.rst`` for the hand-off. It takes the same design
+``scripts/lane_table.py`` writes the Link lanes table for the hand-off. It takes the same design
 arguments and runs the same func sessions as the clock check, through that check's code. The
 table holds all 40 lanes with setup and hold slack and offset at both corners, and each link's
 spread and rx_clk insertion against their limits. Its first lines name the chip and slice
@@ -304,8 +321,8 @@ link that misses stays in the table, marked MISS, and the runner then ends with
 ``LANE_TABLE FAIL``. When a lane, a corner or an input is missing, it fails without writing
 the table.
 
-``scripts/pin_order.py`` writes ``doc/pin_order.rst`` from the final databases of both levels,
-read with OpenROAD.
+``scripts/pin_order.py`` writes the Pin orders from the final databases of both levels, read
+with OpenROAD.
 
 * Chip pads are the cells of LEF class PAD INPUT, OUTPUT, INOUT and POWER. Each is put on the
   die edge nearest to it and placed along that edge by its centre, from the west or south end.
@@ -323,8 +340,9 @@ port, a supply pad without a net on its own pin, and a slice pin without a shape
 Results
 ~~~~~~~
 
-We ran every check on the final databases of both levels, with the parasitics of both sign-off
-runs and the chip SDC of the working tree.
+In the release 1.0 sign-off, ``make signoff`` at ``2ffe8ff`` ran every check on the final
+databases of both levels, with the parasitics of both sign-off runs, and every check passed
+(runs, Chip floorplan rebuild, Release 1.0). The targets run these commands:
 
 .. code-block:: make
 
@@ -333,72 +351,32 @@ runs and the chip SDC of the working tree.
    $(PYTHON) scripts/lane_table.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
    $(PYTHON) scripts/pin_order.py --chip $(CHIP_FINAL).odb --slice $(SLICE_FINAL).odb
 
-====================================  ======  ===========================================
-Run                                   Result  Time
-====================================  ======  ===========================================
-flat timing, func and shift           fail    2 min 21 s, 66 to 72 s a session
-clock checks                          fail    48 s, about 45 s a session
-lane table                            fail    45 s, ``doc/lanes.rst`` written
-pin orders                            pass    2.5 s, ``doc/pin_order.rst`` written
-====================================  ======  ===========================================
+Flat timing finds no negative slack in either mode at either corner. The least setup slack is
++0.348 ns (core_clk, func, slow) and the least hold slack +0.067 ns (tx_clk_div, func, fast).
 
-The flat run fails in every mode and corner. In func at slow it finds:
+The lane figures below are those of the Link lanes table that the same run wrote:
 
-* core_clk setup WNS -2.853 ns over 557 endpoints, led by the tx_clk_div to core_clk paths from
-  ``u_host.read_address`` into snapshot buffer 0
-* tx_clk_div setup -1.017 ns, and hold -0.593 ns from the divider to ``u_host.tx_state[4]``
-* hold at the tx_data pins (-0.225 ns) and at link 3's capture flops (-0.180 ns), the same
-  misses as the lane check
-* rx_clk1 setup -1.187 ns over 58 endpoints and rx_clk3 setup -0.265 ns
-* a u_slice2 output at -1.740 ns (snap_valid to the top's ``u_snap.expected[3]``) and a
-  u_slice1 input at -0.809 ns (recovery from the top's reset synchronizer)
+=====================================  ===================  ===================  =======
+Figure                                 Slow                 Fast                 Limit
+=====================================  ===================  ===================  =======
+least receive setup / hold slack       2.312 / 0.667 ns     2.846 / 0.713 ns
+least transmit setup / hold slack      3.127 / 1.716 ns     3.561 / 2.037 ns
+receive offset                         -0.525 to -0.503 ns  -0.217 to -0.203 ns
+transmit offset                        4.496 to 4.617 ns    4.046 to 4.122 ns
+spread, links 0 to 3                   0.003 to 0.015 ns    0.002 to 0.012 ns    0.4 ns
+rx_clk insertion, largest              2.942 ns (link 3)    1.347 ns (link 3)    3.5 ns
+=====================================  ===================  ===================  =======
 
-In func at fast, core_clk hold misses by 0.101 ns on 9 endpoints and tx_clk_div hold by
-0.218 ns. In shift, core_clk hold misses at 1,633 endpoints at slow and 2,129 at fast, led by
-the removal of rst_n (up to 2.578 ns). Hold on the rx clocks misses by up to 1.661 ns, and the
-tx_clk output setup by 1.003 ns at slow.
-
-The clock checks give these figures:
-
-=====================================  ==================  ===================  =======
-Figure                                 Slow                Fast                 Limit
-=====================================  ==================  ===================  =======
-least receive setup / hold slack       2.449 / -0.179 ns   2.892 / 0.508 ns
-least transmit setup / hold slack      4.512 / -0.225 ns   4.508 / 0.913 ns
-receive offset                         -0.395 to 0.255 ns  -0.173 to -0.017 ns
-transmit offset                        2.962 to 3.245 ns   3.088 to 3.177 ns
-spread, links 0 to 3                   0.004 to 0.018 ns   0.003 to 0.010 ns    0.4 ns
-rx_clk insertion, largest              3.028 ns (link 3)   1.456 ns (link 3)    3.5 ns
-core clock insertion, largest          4.888 ns            2.277 ns             5.9 ns
-slice clock pin, arrival               2.070 to 2.123 ns   0.953 to 1.006 ns
-insertion inside a slice               1.307 to 1.740 ns   0.589 to 0.829 ns
-skew, each slice                       0.409 ns            0.225 ns             0.6 ns
-skew, top's own sinks                  2.788 ns            1.309 ns             0.6 ns
-skew, chip-wide                        2.788 ns            1.309 ns             0.8 ns
-=====================================  ==================  ===================  =======
-
-The check fails on the hold of link 3's eight lanes and of all eight transmit lanes at slow,
-and on the skew of the top, which carries the chip-wide skew. The core clock has 12,938 sinks:
-2,330 in the top (2,190 core_clk flops, 135 tx_clk_div flops, the tx_clk flop and 4 snapshot
-buffers) and 2,652 in each slice (2,649 flops and 3 SRAMs). The divider, which is left out,
-sees the clock at 0.713 ns. Counted as a sink, it would set the top's least insertion, and the
-top's skew would read 4.175 ns.
-
-Three things spread the top's sinks at slow:
-
-* the snapshot buffers' clock pins see the clock at 2.100 to 2.108 ns, 1.1 ns before the
-  earliest top flop
-* the top's flops on the rising edge range from 3.204 ns (``u_link3.u_core``) to 4.457 ns (the
-  tx_clk_div flops behind the divider), 1.25 ns on their own
-* the tx_clk flop sees the falling edge at 4.888 ns
-
-The slices' sinks lie from 3.377 to 3.863 ns, inside the top's range. Insertion stays under
-5.9 ns everywhere, and every link is within its spread and insertion limits.
+At slow the core clock's skew is 0.432 ns among the top's own sinks (2.750 to 3.183 ns, the
+transmit registers latest), 0.432 ns over every sink of the chip and 0.246 ns inside each
+slice, against 0.6, 0.8 and 0.6 ns. At fast the top's skew is 0.241 ns. The latest sink sees the
+clock at 3.183 ns, against 5.9 ns.
 
 Failing inputs
 ~~~~~~~~~~~~~~
 
-Each check was run on a bad input. The bad copies of the SDC are under ``build/checks/bad/``.
+Each check was run on a bad input at ``cfa031e``, on the first pass's final layout (runs, Chip
+scan, clock trees and routing). The bad copies of the SDC are under ``build/checks/bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -471,19 +449,14 @@ standard cell including fill, decap, tap and antenna cells. A missing final data
 ``--levels`` limits the run to one level, and ``--slice-target``, ``--chip-target`` and
 ``--tolerance`` change the limits.
 
-=========  ==================  ======  ===========  ===========  ===========  ===========
-Level      Database            Cells   Cell area    Free core    Measured     From target
-=========  ==================  ======  ===========  ===========  ===========  ===========
-trk_slice  2_1_floorplan.odb   21,110  327,817 um2  630,997 um2  51.95%       -0.05
-trk_chip   2_1_floorplan.odb   22,127  411,992 um2  819,436 um2  50.28%       +0.28
-trk_slice  6_final.odb         24,419  384,751 um2  630,997 um2  60.98%
-=========  ==================  ======  ===========  ===========  ===========  ===========
+In the release 1.0 sign-off (``make utilization``, run by ``make signoff`` at ``2ffe8ff``) the
+chip's top reads 49.30% after scan against its 50% target. The release record gives no figure
+for the slice, whose floorplan was sized to 51.95% with 327,817 um2 of cells after scan (runs,
+Slice synthesis and core size, Core size).
 
 The slice die is 954.24 x 971.46 um with a core of 944.64 x 963.90 um less 279,542 um2 of
 SRAM outlines. The chip die is 2838.24 x 3061.80 um with a core of 2098.08 x 2320.92 um less
-3,991,424 um2 of slice and snapshot-buffer outlines. In the final slice every standard cell,
-fill included, covers 581,922 um2 (92.22%), and in the final chip 767,350 um2 (87.39%), with
-the top's own cells at 59.55% (``make utilization`` on the final databases).
+3,991,424 um2 of slice and snapshot-buffer outlines.
 
 Slice channels
 ~~~~~~~~~~~~~~
@@ -495,10 +468,8 @@ of every adjacent pair must be positive and at most 40 um (``--limit``). The tab
 the standard cells placed in each channel and lists the gap from a slice to every other macro
 that faces it with no macro in between. Neither of these is judged.
 
-On the chip's ``4_cts.odb`` the two north-south channels are 39.84 um wide and the two
-east-west channels 37.80 um, all within the limit. The clock tree and the repair have placed
-150 and 157 cells in the north-south channels and 28 and 55 in the east-west ones. The
-snapshot buffers 0 and 1 face u_slice0 and u_slice3 across 33.74 um.
+In the release 1.0 sign-off (``make channels``, run by ``make signoff`` at ``2ffe8ff``) the
+channels are 20.16 um (north-south) and 18.90 um (east-west) wide, as the floorplan sets them.
 
 Power
 ~~~~~
@@ -544,16 +515,21 @@ func mode of the constraints, the SPEF beside the database (else placement estim
 the default switching activity. At the top each slice then draws the power_mw of the slice's
 sign-off run. ``--density-share`` scales the limits, and ``--ir-limit`` the IR limit.
 
-The slice's sign-off run (``build/signoff/trk_slice``, on ``6_final.odb`` at 51.9 mW) gives
-the figures below. The chip has no sign-off run yet, so the sum is not formed and the check
-fails on the missing report.
+In the release 1.0 sign-off (``make power-check``, run by ``make signoff`` at ``2ffe8ff``) the
+check passes on the sign-off runs of both levels:
 
-=====  ===========  ========  ============================================
-Rail   Slice drop   Share     Worst point
-=====  ===========  ========  ============================================
-VDD    1.67 mV      0.139%    hold8783 (464.356, 559.755)
-VSS    2.25 mV      0.187%    clkbuf_6_55__f_core_clk_regs (647.28, 563.609)
-=====  ===========  ========  ============================================
+=====  ==============  ==========  ======
+Rail   Top of chip     Sum         Limit
+=====  ==============  ==========  ======
+VDD    1.683%          1.762%      3%
+VSS    1.490%          1.582%      3%
+=====  ==============  ==========  ======
+
+The slice's own drop is 0.091% on its worse rail. The highest current density is 0.805 mA/um,
+on the chip's Metal1, against 1 mA/um. The release record keeps no figures by layer.
+
+The figures by layer below are from the slice's first sign-off layout (runs, Slice sign-off,
+Passed), which drew 51.86 mW with a static drop of 0.139% on VDD and 0.187% on VSS:
 
 =========  ================  ================  ==========
 Layer      Worst VDD         Worst VSS         Limit
@@ -566,12 +542,12 @@ TopVia1    0.046 mA/cut      0.060 mA/cut      1.4 mA/cut
 TopMetal1  0.000 mA/um       0.000 mA/um       15 mA/um
 =========  ================  ================  ==========
 
-Every segment of the slice matched a drawn shape or via. TopMetal1 carries no current in this
-model, since its straps are the pins that feed the grid. The own analysis of the same
-database at the default activity draws 119 mW. There the Metal1 rails beside the easternmost
-TopMetal1 strap reach 1.31 mA/um on VDD and 1.60 mA/um on VSS (5 and 7 segments over). The
-rails therefore keep a margin of about 2.7 at the workload's power and none at that higher
-power.
+On that layout every segment of the slice matched a drawn shape or via. TopMetal1 carries no
+current in this model, since its straps are the pins that feed the grid. The own analysis of
+the same database at the default activity drew 119 mW, and there the Metal1 rails beside the
+easternmost TopMetal1 strap reached 1.31 mA/um on VDD and 1.60 mA/um on VSS (5 and 7 segments
+over). The rails therefore kept a margin of about 2.7 at the workload's power and none at that
+higher power.
 
 TopMetal2 wide-line spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,20 +573,25 @@ and written to ``build/physical_checks/tm2_spacing/<name>.lyrdb`` for KLayout.
 change without editing the GDS.
 
 The sign-off run's DRC also executes TM2.bR as part of the kit's deck. This check adds the
-case of two wide lines, lists the markers by place, and runs in about a second.
+case of two wide lines and lists the markers by place.
 
-On a test layout of seven cases (widths of 4, 6 and 10 um, spaces of 3 to 5.1 um, runs of 40
-to 100 um, one case under IND) the kit's deck run with ``tables=topmetal2`` and this check
-gave the same two markers. The check also flagged the pair of 10 um lines 4 um apart.
+When the check was written (``3883195``), a test layout of seven cases (widths of 4, 6 and
+10 um, spaces of 3 to 5.1 um, runs of 40 to 100 um, one case under IND) gave the same two
+markers in the kit's deck run with ``tables=topmetal2`` and in this check. The check also
+flagged the pair of 10 um lines 4 um apart.
 
-The slice's ``6_final.gds`` has no TopMetal2, so it passes with no marker. The chip's final
-GDS does not exist yet.
+In the release 1.0 sign-off (``make tm2-spacing``, run by ``make signoff`` at ``2ffe8ff``) the
+final GDS files of both levels pass with no marker. The slice holds no TopMetal2, which it leaves to
+the chip.
 
 Failing inputs
 ~~~~~~~~~~~~~~
 
-Each check was run on a bad input and failed as below (paths shortened, ``$S`` and ``$C``
-being the slice and chip result folders).
+Each check was run on a bad input at ``3883195`` and failed as below (paths shortened, ``$S`` and
+``$C`` being the slice and chip result folders). The chip's databases were then those of the
+first pass, whose floorplan had 39.84 um and 37.80 um channels and a free core of 819,436 um2
+(runs, Chip floorplan sizing, Inputs and Derivation), and the chip had no sign-off run yet. The slice's were those of
+its first sign-off layout (runs, Slice sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -639,6 +620,8 @@ being the slice and chip result folders).
 
 Run times
 ~~~~~~~~~
+
+The times below are from the same runs at ``3883195``.
 
 ==============================================  ======
 Run                                             Time

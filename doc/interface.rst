@@ -27,8 +27,8 @@ tx_data        out    8      host data lanes
 scan_en and scan_mode must be low in func, where scan_in has no effect. While the
 core domain is in reset, tx_data is 0x00 and tx_clk is high from the first falling
 core_clk edge. The tx_clk flop has no reset and follows the divider, which is held
-low in reset. The pads, the pin timing and the reset sequence are in
-``doc/integration.rst``.
+low in reset. The pads, the pin timing and the reset sequence are in the Horizon-TRK
+integration notes (Pad ring, Board load and link timing, Resets).
 
 Slice ports
 -----------
@@ -300,8 +300,9 @@ Shot end while the FIFO is full           The shot-end entry waits in a one-entr
                                           configuration words that arrive meanwhile are dropped
                                           without a count, and a frame whose SHOT_START was lost ends
                                           in a bad shot end numbered as the previous frame plus one.
-                                          The RTL counts only the event words here, while doc/plan.rst
-                                          counts every later word. This difference is open.
+                                          The design plan (Sensor link, Shot framing) also counts only
+                                          the events, but in the waiting shot end's own dropped field.
+                                          This difference is open.
 Link reset in mid-frame                   The core side closes the open frame with a bad shot end
                                           numbered as the frame. It counts as a bad frame and is left
                                           out of the longest-pass figure. The head entry and the FIFO

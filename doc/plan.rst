@@ -525,8 +525,8 @@ Chip
   through the north and south strips.
 
 The strips are sized from their contents. Cell areas after scan replacement
-come from the floorplan database, with each unnamed gate counted to the unit
-of the register that it drives:
+come from the floorplan database of ``386dad0``, where the strips were sized,
+with each unnamed gate counted to the unit of the register that it drives:
 
 ==============================  ============  =================================
 Unit                            Area (um2)    Strip
@@ -540,21 +540,21 @@ status registers and others     7,165         near the slices' status pins
 total (A)                       436,167
 ==============================  ============  =================================
 
-* West strip, 70.08 um: the two receivers in 70.08 x 2320.92 um would give
-  89% on their own. About a quarter of each receiver (its core-side FIFO read
-  and event registers) is placed toward the south and north strips, and the
-  strip runs at 59.9% after placement.
-* East strip, 99.36 um: sized from its tracks. At its north end it carries
-  the events of slices 2 and 3 (2 x 43 nets), the north pair's byte stream
-  with its two strobes and the requests (10 + 2 x 9 nets), slice 2's snapshot
-  port (58) and a slice's status (33), about 250 vertical nets. At 0.42 um
-  pitch the strip has 236 Metal2 and 236 Metal4 tracks, 389 of them left
-  after the global route holds back 25% of Metal2 and 10% of Metal4, and
-  TopMetal1 adds about 37 more. A strip of 89.28 um ran at 95% there, and the
-  wider one is taken from the west strip at the same die. The cells in the
-  strip use part of these tracks, which a strip of 114.72 um taken from the
-  north and south strips did not cure: the south strip's band then
-  overflowed instead (runs, Chip floorplan rebuild).
+* West strip, 70.08 um: the two receivers in 70.08 x 2320.92 um would give 89%
+  on their own. About a quarter of each receiver (its core-side FIFO read and
+  event registers) is placed toward the south and north strips. The strip ran
+  at 58.6% after placement in the last run of the rebuild's first global
+  routes (runs, Chip floorplan rebuild, Global route).
+* East strip, 99.36 um: sized from its tracks. At its north end it carries the
+  events of slices 2 and 3 (2 x 43 nets), the north pair's byte stream with
+  its two strobes and the requests (10 + 2 x 9 nets), slice 2's snapshot port
+  (58) and a slice's status (33), about 250 vertical nets. At 0.42 um pitch
+  the strip has 236 Metal2 and 236 Metal4 tracks, 389 of them left when the
+  global route held back 25% of Metal2 and 10% of Metal4, and TopMetal1 adds
+  about 37 more. The width is taken from the west strip at the same die. The
+  cells in the strip use part of these tracks, which a strip of 114.72 um
+  taken from the north and south strips did not cure: the south strip's band
+  then overflowed instead (runs, Chip floorplan rebuild).
 * South strip, 170.10 um (45 rows): a buffer (118.78 um) on the core edge and
   a 51.32 um band under the slices for the buffers' pins and registers.
   Configuration takes the 735.68 um between buffers 0 and 3. Slice 0's
@@ -562,18 +562,21 @@ total (A)                       436,167
   only Metal3, Metal5 and TopMetal2 cross flat. At 43.76 um it overflowed at
   both ends of each south buffer, so it took two rows from the north strip,
   and the buffers' Metal5 supply stripes stand 36 um apart so that Metal5
-  over the buffers takes part of that traffic.
+  over the buffers takes part of that traffic (runs, Chip floorplan rebuild,
+  Tie cells, status copy and byte stream).
 * North strip, 189.00 um (50 rows): two rows between the slices and the
   buffers, a buffer, and a 62.66 um band up to the pads for receivers 2 and
   3, which also fill the 728 um between the buffers.
-* Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,127 um2, within
-  the goal of 8,700,000 um2). The free area is the core less four slices and
-  four buffers, 878,052 um2, so A gives 49.7% utilization. As built, with the
-  byte-stream read and the shared data registers, the top's cells come to
-  49.30% after scan (``make utilization`` on the floorplan database).
+* Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,123 um2 in the
+  release 1.0 sign-off, within the goal of 8,700,000 um2). The free area is
+  the core less four slices and four buffers, 878,052 um2, so A gives 49.7%
+  utilization. As built, with the byte-stream read and the shared data
+  registers, the top's cells come to 49.30% after scan (``make utilization``
+  on the floorplan database, run by ``make signoff`` at ``2ffe8ff``).
 * The global route holds back 15% of Metal2, 5% of Metal3 and nothing above,
-  and routes without overflow. Metal2 keeps the most for the cells' pin
-  access.
+  and the release build routes without overflow (runs, Chip floorplan
+  rebuild, Clock balance on the route). Metal2 keeps the most for the cells'
+  pin access.
 
 Chip clock trees and repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,19 +597,21 @@ Chip clock trees and repairs
   early tap. A slice's clock buffers stand in the channels, so a slice is
   never delayed.
 * Balance on the route: the placement estimates put the core taps' registers
-  about 0.4 ns later than the route does, while the divided clock's kept
-  their time, so the routed repair balances the top's pins again on the
-  extraction at slow (``flow/chip/clock_balance.tcl``). One edit at a time,
-  chosen on the predicted spread: a buffer or delay cell ahead of one of the
-  earliest pin's tree buffers, or a delay cell ahead of the latest pin's tap
-  taken out or made smaller, while the spread falls and stays over 0.45 ns.
+  about 0.4 ns later than the route does, while the divided clock's kept their
+  time (runs, Chip floorplan rebuild, Clock balance on the route), so the
+  routed repair balances the top's pins again on the extraction at slow
+  (``flow/chip/clock_balance.tcl``). One edit at a time, chosen on the
+  predicted spread: a buffer or delay cell ahead of one of the earliest pin's
+  tree buffers, or a delay cell ahead of the latest pin's tap taken out or
+  made smaller, while the spread falls and stays over 0.45 ns.
 * The base detailed route skips its antenna repair, since the routed repair
   takes every wire out; the route of the repaired database repairs the
   antennas.
 * The snapshot buffers' clock pins are held back from the tree builder and
   then join the nearest core_clk register leaf. On a strip's net the builder
   gave them a macro tree of four levels against the registers' nine, which
-  clocked them 0.45 ns before the earliest register.
+  clocked them 0.45 ns before the earliest register (runs, Chip floorplan
+  rebuild, Clock skew in the top).
 * The reset synchronizer and its scan bypass stand at the channel's south
   mouth, each cell on a place of its own: the tree builder dropped one of
   two clock sinks that stood on one point.
@@ -614,8 +619,8 @@ Chip clock trees and repairs
   length-matched along the core edge, and a branch buffer for the rest of
   the receiver, on which the tree builder works. The tree builder moves the
   driver of each net that it builds to the middle of its sinks, so the
-  branch buffer stands FIRM on the free site nearest its pad, about 58 um
-  from the pad pin.
+  branch buffer stands FIRM on the free site nearest its pad, 57 to 59 um
+  from the pad pin (runs, Chip floorplan rebuild, Wire estimates).
 * tx_clk_div: the divider register, its clock mux and its feedback inverter
   stand beside the core_clk root, clocked from the pad's own net. The mux
   drives a tx_clk_div trunk: one arm up the column channel to a tap in the
@@ -646,7 +651,8 @@ Chip clock trees and repairs
 * Wire estimates: every session of the chip flow sets the platform's wire
   values at sign-off's corner scale (1.12 at slow, 0.88 at fast), with
   Metal4 raised by 1.18 and Metal5 by 1.87 to the values that sign-off's
-  extraction gives on the strips' long nets (``flow/chip/corner_rc.tcl``).
+  extraction gives on the strips' long nets (``flow/chip/corner_rc.tcl``,
+  runs, Chip floorplan rebuild, Wire estimates).
 * Rows stop 2.5 um from every block. A cell's NWell runs 0.29 um past the
   end of its row and a snapshot buffer's NWell reaches its edge, while NW.b1
   wants 1.8 um of PWell between them.
@@ -659,7 +665,8 @@ Slice
 * The core is the macro width plus two 80 um channels (944.64 um wide). Its
   height follows from the cell area after scan replacement: 327,817 um2 at
   52% plus the macros' 279,542 um2 gives 963.90 um (255 rows), for 51.95%
-  utilization. The die is 954.24 x 971.46 um.
+  utilization (runs, Slice synthesis and core size, Core size). The die is
+  954.24 x 971.46 um.
 * Every signal pin is on the west edge on Metal3: snapshot and status toward
   the south end, events in the middle, configuration and scan toward the
   north end. Only core_clk and rst_n are on the east edge, at mid-height, so
@@ -671,13 +678,13 @@ Slice
 * Metal5 runs horizontally, so signals between the bands pass the ends of the
   track macro. The outline leaves about 80 um beside each end of the macros
   for them.
-* Clock nets reach their loads across the track macro through a buffer in
-  the nearer end channel, with a buffer beside each far macro clock pin
+* Clock nets reach their loads across the track macro through a buffer in the
+  nearer end channel, with a buffer beside each far macro clock pin
   (``flow/slice/clock_bands.tcl``). Wires over the macro detour through the
-  channels anyway, and a tree balanced on straight estimates clocked the
-  track macro 0.77 ns after the earliest register at sign-off. After the
-  tree, branches that the tree builder's delay chains left late move up the
-  chain (``flow/slice/repair_clocked.tcl``).
+  channels anyway, and a tree balanced on straight estimates clocked the track
+  macro 0.77 ns after the earliest register at sign-off (runs, Slice rebuild,
+  Clock skew). After the tree, branches that the tree builder's delay chains
+  left late move up the chain (``flow/slice/repair_clocked.tcl``).
 
 Power
 ~~~~~
@@ -706,12 +713,12 @@ The chains are stitched after global placement (``flow/chip/scan_stitch.tcl``).
 Receiver k's flops are ordered in a serpentine over 40 um bands, and a
 ``sg13g2_dllrq_1`` lockup latch, open while rx_clk is low, follows them. Each
 core_clk flop joins the chain of its nearest slice while that chain has room,
-which gives 625 top flops a chain. The scan_out register takes the
-slice's scan_out on both its D and scan inputs. Chain 3 starts at the
-falling-edge tx_clk flop, whose output is the forwarded clock, so the chain
-takes it through a tap buffer. That flop launches on the falling edge and
-receiver 3's first flop captures on the next rising edge, which gives the half
-period that a lockup latch would, so no latch stands between them.
+which spreads the top's flops about evenly over the four chains. The scan_out
+register takes the slice's scan_out on both its D and scan inputs. Chain 3
+starts at the falling-edge tx_clk flop, whose output is the forwarded clock,
+so the chain takes it through a tap buffer. That flop launches on the falling
+edge and receiver 3's first flop captures on the next rising edge, which gives
+the half period that a lockup latch would, so no latch stands between them.
 
 RTL freeze
 ----------
