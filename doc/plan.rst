@@ -487,6 +487,35 @@ Sizes and margins
   after its capture, inside the 128 us of 32 shots.
 * Receive window. 4.3 ns of valid data leaves about 0.7 ns of hold and 3.0 ns
   of setup with matched data and clock paths.
+* Cell count. The estimate was about 15,000 cells a slice and 17,000 of the
+  top's own, 77,000 in all (Horizon-TRK architecture, Units and estimated
+  sizes). The release 1.0 sign-off counts 19,419 cells in the slice and 19,570
+  in the top at synthesis, 97,246 with four slices, and 16 SRAMs are placed.
+  These counts are now the planned size. The design is neither padded nor cut
+  to meet the estimate, and ``EVENT_FIFO_DEPTH`` stays at 8, the end of its
+  range (8 to 32) that comes nearest the planned top size (runs, Event FIFO
+  depth from the first chip synthesis). Both counts are taken before scan
+  replacement and include the ABC buffers and ties. The SRAMs and slices are
+  left out, and so are the 24 supply pads, but the top's 57 signal pads are
+  counted.
+* Cells by unit. A hierarchy-keeping synthesis of the RTL at commit
+  ``6674a36`` counts 15,255 cells in the slice and 14,908 in the top, 21% and
+  24% below the sign-off counts with nearly the same flops. We take only its
+  shares per unit and apply them to the sign-off counts less buffers and
+  ties. In the slice the update pass comes to about 11,300 cells against
+  9,000. Its filter has seven multipliers of 10 to 12 bits a side, and 728 of
+  its 1,239 flops carry the 73-bit pixel state down ten pipeline stages. The
+  event path comes to about 3,400 against 2,000, because each bank has its own
+  datapath and the event port adds an eight-entry skid buffer of about 800.
+  Control comes to about 3,100 against 1,500, because the parameters are held
+  four times (staging set, two pending sets, active set), which alone takes
+  about 1,700. The SRAM wrappers' read data registers add about 200. Buffers,
+  ties and clock gates come to 1,378 against the 2,500 planned with scan,
+  since scan flops replace plain flops only at the floorplan. In the top the
+  link receivers come to about 12,500 against 12,000 (about 4,300 of it in the
+  four event FIFOs), and the snapshot buffers, host transmitter, status counts
+  and slice pipeline to about 4,100 against 3,500. The top's 1,561 ABC buffers
+  and 57 signal pads account for the rest.
 
 Floorplan
 ---------

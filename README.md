@@ -68,6 +68,7 @@ RTL and configuration of the commit given beside it.
 | Slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.091% | slice sign-off | `2ffe8ff` |
 | Slice die area | at most 935,000 um2 | 927,006 um2 | slice sign-off, goals | `2ffe8ff` |
 | Chip die area | at most 8,700,000 um2 | 8,690,123 um2 (2838.24 x 3061.80 um) | chip sign-off, goals | `2ffe8ff` |
+| Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.48 m of wire | chip sign-off, routing and antenna | `2ffe8ff` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.348 ns, shift +2.024 ns | chip sign-off, slack | `2ffe8ff` |
@@ -127,6 +128,18 @@ Closed:
 
 Open:
 
+* Release 1.0's chip did not rebuild to a closed route from a clean
+  checkout. A build of `2662054` from an empty build folder, with one `make
+  signoff`, rebuilt and signed off the slice exactly as recorded (SIGNOFF
+  PASS, setup +0.520 ns, hold +0.074 ns). The chip's routed repair then
+  started from a different layout than the release's (top clock spread
+  0.439, 0.552 and 0.379 ns predicted, against 0.436, 0.547 and 0.388 ns),
+  and its repaired database's detailed route held one Metal5 short (net
+  `_05748_` against `snap_addr[6]` at (439.64, 543.26) um, in the array's
+  south-west corner) from its 21st iteration to at least its 53rd, 2 h 39
+  min in, where the release's build reached 0 markers in 55 minutes. Release
+  1.0 stands as signed off in the build it was made in until release 1.0.1
+  replaces it (runs, Release 1.0.1).
 * Nothing on the pending list: `signoff/pending` is empty, for both levels
   and for the project's own checks.
 * The detailed route of the chip is slow at the slice array's south-west
