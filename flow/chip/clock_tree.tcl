@@ -484,6 +484,13 @@ drive $block $low_reset [dict get $reset_groups slices_low] slice_reset_low_out
 drive $block $high_reset [dict get $reset_groups slices_high] slice_reset_high_out
 puts "core reset: [llength $reset_buffers] buffers removed, [llength $reset_sinks] sinks on five taps"
 
+# Two sg13g2_buf_8 fill a pocket row. The setup repair once sized core_reset_repeater_low up to
+# sg13g2_buf_16, which overlapped slice 3 and stopped the legalizer (DPL-0033), so no repair
+# may resize them.
+foreach inst [list $low_reset $low_repeater $high_reset $high_repeater] {
+  $inst setDoNotTouch 1
+}
+
 # LEGALIZATION
 # The tree builder still puts some upper branch buffers over the slices. The legalizer after it
 # first moves every such cell to the strip beside the array.
