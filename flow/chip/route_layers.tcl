@@ -51,3 +51,11 @@ proc ::repair_antennas {args} {
 }
 
 source [file join [file dirname [info script]] route_resources.tcl]
+
+# PIN ACCESS ON ONE THREAD
+# On several threads the global route's pin access stores its access patterns in the order the
+# threads finish. Four routes of one slice database on six threads wrote four different .odb
+# files, equal in every placement, wire, guide and preferred access point, and two routes on one
+# thread wrote the same file. The stage runs on one thread, so that two builds write the same
+# database. The detailed route computes its own pin access on its own threads.
+set_thread_count 1
