@@ -121,9 +121,25 @@ scan-shift-chip:
 
 own-checks: timing-checks physical-checks scan-checks
 
+# STAGE DIGESTS
+# Every stage database of both levels, by its file's sha1 and by a digest of its content (DEF,
+# guides and pin access points), for comparing two builds of one commit.
+DIGEST_DBS = $(sort $(filter-out %-failed.odb,$(wildcard $(BUILD)/flow/trk_slice/results/ihp-sg13g2/trk_slice/*/[1-6]_*.odb \
+  $(BUILD)/flow/trk_chip/results/ihp-sg13g2/trk_chip/*/[1-6]_*.odb)))
+
+.PHONY: digests
+digests:
+	test -n "$(DIGEST_DBS)"
+	printf '%s\n' $(DIGEST_DBS) | xargs -P 4 -I{} sh -c 'DIGEST_DB={} DIGEST_SCRATCH=$(BUILD)/digests/$$(echo {} | md5sum | cut -c1-8) \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/db_digest.tcl | grep "^DIGEST " || echo "DIGEST FAIL {}"' \
+	  | sort -k4 > $(BUILD)/digests.txt
+	cat $(BUILD)/digests.txt
+	! grep -q 'DIGEST FAIL' $(BUILD)/digests.txt
+
 # CONTINUOUS INTEGRATION
-# slice-gpl-check also holds the placed slice to its floorplan and scan targets.
-ci: bench coverage mutants slice-gpl-check early checks chip-floorplan-check
+# slice-gpl-check also holds the placed slice to its floorplan and scan targets, chip-place-check and
+# chip-window-density the placed chip to its floorplan rules and its windows' density bound.
+ci: bench coverage mutants slice-gpl-check early checks chip-place-check chip-window-density
 
 # The chip's floorplan database against its slice array, buffer and channel rules. With the
 # placed database, the channels' cells are judged too.
@@ -134,11 +150,11 @@ chip-floorplan-check: chip-floorplan
 chip-place-check: chip-place
 	$(PYTHON) scripts/check_chip_floorplan.py $(CHIP_RESULTS)/2_floorplan.odb --placed $(CHIP_RESULTS)/3_place.odb
 
-# The slice is judged on its globally placed database, the chip on its netlist.
+# The slice is judged on its globally placed database, the chip on its placed database.
 SLICE_EARLY_DB = $(SLICE_RESULTS)/3_3_place_gp.odb
-CHIP_EARLY_DB = $(CHIP_RESULTS)/1_2_yosys.v
+CHIP_EARLY_DB = $(CHIP_RESULTS)/3_place.odb
 
-early: slice-gpl-check chip-synth
+early: slice-gpl-check chip-place
 	$(SIGNOFF) run signoff/trk_slice.toml --early $(SLICE_EARLY_DB) --out $(BUILD)/signoff/trk_slice.early
 	$(SIGNOFF) run signoff/trk_chip.toml --early $(CHIP_EARLY_DB) --out $(BUILD)/signoff/trk_chip.early
 

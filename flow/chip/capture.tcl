@@ -59,10 +59,12 @@ foreach k {0 1 2 3} edge {west west north north} {
 # The frame start rule compares the shots of all four slices, and the read select follows each
 # read to the host. Placed freely, these registers sat at the middle of the die, over the slices,
 # and were legalized at whichever channel mouth was nearest, so their compare logic crossed the
-# array and wound around it. They are fixed in the east strip beside the host's pads, two to a row
-# so that the strip keeps room for the nets that pass along it, with room between them for the
-# resizer's larger flop (sg13g2_sdfrbpq_2 is 0.48 um wider). The payload words stay free beside
-# their pairs' data stages, and the per-slice counters and shot copies near their slices.
+# array and wound around it. They are fixed in the east strip beside the host's pads. Two to a row
+# against slice 3's edge, they filled a 100 um window of the strip to 97% at placement, and the
+# nets that pass along the strip had to cross them. One on every other row, at the middle of the
+# strip's width and centred on the middle of the array's height, they leave free lanes beside and
+# between them and spread their compare logic along the strip. The payload words stay free
+# beside their pairs' data stages, and the per-slice counters and shot copies near their slices.
 set host_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,6 +74,7 @@ foreach inst [$block getInsts] {
     lappend host_flops $inst
   }
 }
+set host_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $host_flops]
 set slice_right 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "trk_slice"} {
@@ -82,29 +85,39 @@ set middle [expr {([[[$block findInst u_slice0] getBBox] yMax] + [[[$block findI
 set rows_east {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $slice_right && abs(([$box yMin] + [$box yMax]) / 2 - $middle) < 70 * [$box dy]} {
-    lappend rows_east $row
+  if {[$box xMin] >= $slice_right} {
+    lappend rows_east [list [$box yMin] $row]
   }
 }
-set rows_east [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows_east]
-set spacing [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set next 0
-foreach row $rows_east {
+set rows_east [lmap entry [lsort -integer -index 0 $rows_east] {lindex $entry 1}]
+
+# Every other row, centred on the middle of the array's height
+set nearest 0
+set nearest_distance inf
+for {set index 0} {$index < [llength $rows_east]} {incr index} {
+  set box [[lindex $rows_east $index] getBBox]
+  set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]
+  if {$distance < $nearest_distance} {
+    set nearest $index
+    set nearest_distance $distance
+  }
+}
+set first [expr {$nearest - 2 * ([llength $host_flops] / 2)}]
+set last [expr {$first + 2 * ([llength $host_flops] - 1)}]
+if {$first < 0 || $last >= [llength $rows_east]} {
+  utl::error FLW 936 "the east strip has too few rows for [llength $host_flops] host registers on every other row"
+}
+set host_rows {}
+for {set index $first} {$index <= $last} {incr index 2} {
+  lappend host_rows [lindex $rows_east $index]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $host_flops row $host_rows {
   set box [$row getBBox]
-  set x [$box xMin]
-  set in_row 0
-  while {$next < [llength $host_flops] && $in_row < 2} {
-    set inst [lindex $host_flops $next]
-    if {$x + [[$inst getMaster] getWidth] > [$box xMax]} break
-    incr in_row
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + [[$inst getMaster] getWidth] + $spacing}]
-    incr next
-  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$box xMin] + (([$box xMax] - [$box xMin] - $width) / 2 / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
 }
-if {$next < [llength $host_flops]} {
-  utl::error FLW 936 "only $next of [llength $host_flops] host registers found room in the east strip"
-}
-puts "Fixed $next host read and frame registers in the east strip"
+puts "Fixed [llength $host_flops] host read and frame registers in the east strip, one on every other row"

@@ -2,7 +2,6 @@ CHIP_WORK = build/flow/trk_chip
 CHIP_STAMPS = $(CHIP_WORK)/stamps
 CHIP_RESULTS = $(CHIP_WORK)/results/ihp-sg13g2/trk_chip/base
 CHIP_RTL_DIR ?= rtl/chip
-CHIP_EARLY_DB = $(CHIP_RESULTS)/3_place.odb
 
 # Slice views come from the latest placed or later slice database, or from the stand-in until one
 # exists. A routed slice is the last ECO round's.
@@ -31,7 +30,7 @@ CHIP_PLACE_SETTINGS = do-place
 CHIP_FLOORPLAN_INPUTS = $(CHIP_STAMPS)/synth.sha256 $(CHIP_SETTINGS) $(CHIP_SLICE_VIEWS)/trk_slice.lef \
   $(wildcard $(CHIP_SLICE_VIEWS)/trk_slice_slow.lib $(CHIP_SLICE_VIEWS)/trk_slice_fast.lib) \
   flow/chip/pad.tcl flow/chip/scan_replace.tcl flow/chip/floorplan.tcl flow/chip/capture.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl
-CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/split_words.tcl \
+CHIP_PLACE_INPUTS = $(CHIP_STAMPS)/floorplan.sha256 flow/chip/place_setup.tcl flow/chip/corner_reserve.tcl flow/chip/forwarded_clock.tcl flow/chip/scan_stitch.tcl flow/chip/split_words.tcl \
   flow/chip/place_repair.tcl \
   flow/chip/place_report.tcl flow/chip/array_keepout.tcl flow/chip/ring_buffers.tcl flow/chip/strip_density.tcl \
   flow/chip/corner_rc.tcl
@@ -259,3 +258,20 @@ chip-place-image: $(CHIP_STAMPS)/place.done
 	CHIP_DB=$(CHIP_RESULTS)/3_place.odb OUT=$(CHIP_WORK)/reports/3_place_instances.txt \
 	  openroad -exit -no_init -no_splash flow/chip/place_image.tcl > /dev/null
 	python3 flow/chip/place_image.py $(CHIP_WORK)/reports/3_place_instances.txt doc/images/trk_chip_place.png
+
+# WINDOW DENSITY AND CORNER CONGESTION
+# The placed top's densest 100 um windows, held to the bound derived in doc/plan.rst (Corners of the
+# array), and the global route's use of each corner's gcells, drawn for the documents.
+CHIP_WINDOW_LIMIT = 0.70
+CHIP_CORNER_DIR = $(CHIP_WORK)/reports/corner_congestion
+
+.PHONY: chip-window-density chip-corner-congestion
+chip-window-density: $(CHIP_STAMPS)/place.done
+	python3 scripts/window_density.py $(CHIP_RESULTS)/3_place.odb --limit $(CHIP_WINDOW_LIMIT) \
+	  --image $(CHIP_WORK)/reports/3_window_density.png
+
+chip-corner-congestion: $(CHIP_STAMPS)/grt.done
+	CHIP_DB=$(CHIP_RESULTS)/5_1_grt.odb OUT_DIR=$(CHIP_CORNER_DIR) \
+	  openroad -exit -no_init -no_splash -threads 4 flow/chip/corner_congestion.tcl > $(CHIP_WORK)/reports/corner_congestion.log
+	python3 flow/chip/corner_congestion.py $(CHIP_CORNER_DIR)/gcells.csv $(CHIP_CORNER_DIR)/instances.txt \
+	  doc/images/trk_chip_corner

@@ -38,7 +38,7 @@ export CORNERS = slow fast
 # strip takes the rest of the core height.
 export CHIP_WEST_STRIP = 70.08
 export CHIP_EAST_STRIP = 99.36
-export CHIP_SOUTH_STRIP = 170.10
+export CHIP_SOUTH_STRIP = 177.66
 export CHIP_CHANNEL_X = 20.16
 export CHIP_CHANNEL_Y = 18.9
 export DIE_AREA = 0 0 2838.24 3061.80
@@ -55,16 +55,21 @@ export CHIP_BUFFER_STRAP_PITCH = 36.0
 # PLACEMENT
 # Wire estimates at sign-off's capacitance for each corner, from here to the route
 export LAYER_PARASITICS_FILE = $(CHIP_FLOW)/corner_rc.tcl
-export PLACE_DENSITY = 0.60
+# The top's cells fill 57.5% of the free rows at global placement, corner reserve included. At 0.60
+# the densest 100 um windows came to 71 to 72% after placement, and at 0.58 they stay under the
+# 70% bound (runs, Release 1.0.1).
+export PLACE_DENSITY = 0.58
 # At the default target overflow of 0.1 the placer left about 200 cells over the slices, whose
 # logic was then split across the array when they were moved beside it. At 0.03 it diverged once
 # (GPL-0305) after its routability phase had inflated the cells by 11%.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.04
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/forwarded_clock.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/place_setup.tcl
 # Chains are stitched after global placement, which the pad ring leaves as the first placement.
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
+# Ring buffers stand on their sinks' side of a corner, this far along it (ring_buffers.tcl).
+export CHIP_RING_REACH = 40.0
 export POST_RESIZE_TCL = $(CHIP_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(CHIP_FLOW)/array_keepout.tcl
 export POST_DETAIL_PLACE_TCL = $(CHIP_FLOW)/place_report.tcl

@@ -1,3 +1,8 @@
+# CORNER RESERVE
+# The turning areas' blocked rows are freed for the tree and the repairs.
+source [file join [file dirname [info script]] corner_reserve.tcl]
+corner_reserve_remove
+
 # PLACEMENT REPORT
 # Slack per clock at the slow corner and hold at the fast corner, ports apart, with ideal clocks.
 set report $::env(REPORTS_DIR)/3_chip_timing.rpt

@@ -4,7 +4,10 @@
 # slices leave no vertical track below TopMetal1, and the global router cannot move a Steiner
 # point out of a blocked region. Each group of such sinks is therefore driven by a buffer of its
 # own at the corner of its side nearest the driver, so that every net left has its pins on one
-# side or on two adjacent sides, which the router can take around the array.
+# side or on two adjacent sides, which the router can take around the array. The buffer stands on
+# its sinks' side, CHIP_RING_REACH past the corner: at the corner point itself, the release's 31
+# buffers of the south-west corner were legalized into the turning area that every net around the
+# corner crosses, beside slice 0's snapshot pins.
 proc array_box {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -47,11 +50,23 @@ proc split_around_array {} {
   set box [array_box $block]
   lassign $box left bottom right top
   set margin [ord::microns_to_dbu 12.0]
+  set reach [ord::microns_to_dbu $::env(CHIP_RING_REACH)]
+  # Corner point and the two sides that meet there
   set corners [dict create \
-    SW [list [expr {$left - $margin}] [expr {$bottom - $margin}] W S] \
-    SE [list [expr {$right + $margin}] [expr {$bottom - $margin}] E S] \
-    NW [list [expr {$left - $margin}] [expr {$top + $margin}] W N] \
-    NE [list [expr {$right + $margin}] [expr {$top + $margin}] E N]]
+    SW [list $left $bottom W S] SE [list $right $bottom E S] \
+    NW [list $left $top W N] NE [list $right $top E N]]
+  # Where a buffer of each side stands at each corner: outside the array by the margin, and along
+  # the side by the reach
+  set places [dict create]
+  dict for {corner where} $corners {
+    lassign $where x y
+    set inward_x [expr {$x == $left ? 1 : -1}]
+    set inward_y [expr {$y == $bottom ? 1 : -1}]
+    dict set places $corner,W [list [expr {$left - $margin}] [expr {$y + $inward_y * $reach}]]
+    dict set places $corner,E [list [expr {$right + $margin}] [expr {$y + $inward_y * $reach}]]
+    dict set places $corner,S [list [expr {$x + $inward_x * $reach}] [expr {$bottom - $margin}]]
+    dict set places $corner,N [list [expr {$x + $inward_x * $reach}] [expr {$top + $margin}]]
+  }
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
   set index 0
@@ -95,7 +110,7 @@ proc split_around_array {} {
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         if {$best eq "" || $distance < $best} {
           set best $distance
-          set place [list $x $y]
+          set place [dict get $places $corner,$side]
         }
       }
       while {[$block findInst "ring_buffer_$index"] ne "NULL" || [$block findNet "ring_net_$index"] ne "NULL"} {
