@@ -592,7 +592,9 @@ total (A)                       436,167
   both ends of each south buffer, so it took two rows from the north strip,
   and the buffers' Metal5 supply stripes stand 36 um apart so that Metal5
   over the buffers takes part of that traffic (runs, Chip floorplan rebuild,
-  Tie cells, status copy and byte stream).
+  Tie cells, status copy and byte stream). It is still the most congested
+  part of the global route at the south-west corner (see Corners of the
+  array below).
 * North strip, 189.00 um (50 rows): two rows between the slices and the
   buffers, a buffer, and a 62.66 um band up to the pads for receivers 2 and
   3, which also fill the 728 um between the buffers.
@@ -606,6 +608,53 @@ total (A)                       436,167
   and the release build routes without overflow (runs, Chip floorplan
   rebuild, Clock balance on the route). Metal2 keeps the most for the cells'
   pin access.
+
+Corners of the array
+~~~~~~~~~~~~~~~~~~~~
+
+Every net between two strips that do not face each other turns at a corner
+of the slice array, and so do the slices' snapshot and status ports on their
+way to the buffers:
+
+* South-west: slice 0's snapshot and status pins at the south end of its west
+  edge, into the band under the slice and along it to buffer 0's pins, and
+  the configuration words of link 0 from receiver 0 in the west strip to the
+  configuration unit in the south strip.
+* North-west: slice 1's snapshot and status pins at the north end of its west
+  edge, up to buffer 1's pins above the slice, and the nets between the west
+  and north strips.
+* North-east: the events of slices 2 and 3 from receivers 2 and 3 in the
+  north strip, turning down the east strip, with slice 2's snapshot and
+  status ports and the north strip's read stream toward the host.
+* South-east: slice 3's snapshot and status ports to buffer 3, and the south
+  strip's read stream into the east strip toward the host.
+
+The corner itself is a turning area: the part of the west or east strip
+beside the band where these nets run (between the south buffers' top edge
+and the array, and above the north buffers). Placed at the strips' density,
+the release 1.0 layout put the receivers' spill, 31 corner buffers and the
+repairs' buffers there, and the south-west corner held about 390 cells in
+7,400 um2 of free rows. The layout for release 1.0.1 changes four things:
+
+* During placement every other pair of rows in each turning area is blocked,
+  so the placer fills it to half density at most. The blockages are taken out
+  after detailed placement (``flow/chip/corner_reserve.tcl``).
+* A buffer for the nets taken around the array stands on its sinks' side,
+  40 um past the corner, and not at the corner point
+  (``flow/chip/ring_buffers.tcl``).
+* The host read and frame registers are fixed on every other row of the east
+  strip, at mid-strip and centred on the array's middle. Two to a row against
+  slice 3's edge they filled a 100 um window to 97%.
+* The placement density is 0.58, where it was 0.60.
+
+We hold the placed top to a bound of 70% in every 100 x 100 um window of
+its rows, stepped by 10 um (``scripts/window_density.py``, ``make
+chip-window-density``, in CI on the placement that CI makes). A window is
+judged when at least half of it is free rows, because a window that lies
+mostly over a slice or a buffer measures only the sliver of rows along that
+edge. The global route of each corner is drawn by ``make
+chip-corner-congestion``. The runs behind these choices, and the ideas that
+were dropped, are in runs, Release 1.0.1.
 
 Chip clock trees and repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ export CORNERS = slow fast
 # strip takes the rest of the core height.
 export CHIP_WEST_STRIP = 70.08
 export CHIP_EAST_STRIP = 99.36
-export CHIP_SOUTH_STRIP = 177.66
+export CHIP_SOUTH_STRIP = 170.10
 export CHIP_CHANNEL_X = 20.16
 export CHIP_CHANNEL_Y = 18.9
 export DIE_AREA = 0 0 2838.24 3061.80
