@@ -1,0 +1,204 @@
+Release 1.0.1
+=============
+
+Release 1.0 was signed off in a build folder that had grown over several runs
+of ``make`` as the flow's commits came in. A build of ``2662054`` from an empty
+folder, with one ``make signoff SIGNOFF_JOBS=12``, rebuilt the slice and signed
+it off exactly as recorded (SIGNOFF PASS, setup +0.51997 ns, hold +0.07404 ns,
+cell area and wire equal to ``runs/signoff.csv``). The chip did not close.
+Its routed repair started from another layout than the release's (top clock
+spread 0.439, 0.552 and 0.379 ns predicted, against 0.436, 0.547 and 0.388 ns
+in Chip floorplan rebuild, Clock balance on the route), and its repaired
+database's detailed route kept one Metal5 short from its 21st iteration to at
+least its 53rd, 2 h 39 min in::
+
+    violation type: Short
+      srcs: net:_05748_ net:snap_addr\[6\]
+      bbox = (439.6400, 543.2600) - (439.8400, 543.4600) on Layer Metal5
+
+That is the south-west corner of the slice array, where the release's own
+build had done most of its late route work. These runs find where two builds
+of one commit part, and give the array's corners room.
+
+Where two builds part
+---------------------
+
+The release build's folder went with the machine that held it, so its
+databases and logs could not be compared. Only the clean build's stage hashes
+and this record remain of it.
+
+The slice was built again from an empty folder at ``6674a36``. Its flow reads
+the same content as at ``2662054``: the commits between changed the stamps,
+and made the ECO rounds stop reading the sign-off's parasitics, which neither
+build had. Stage files by sha1, first 20 hex digits:
+
+====================  ====================  ====================
+Stage                 Clean build           Build at 6674a36
+====================  ====================  ====================
+base/1_synth          07d685465038080195d6  equal
+base/2_floorplan      624344759260ee7157cb  equal
+base/3_3_place_gp     f421b40b3204f421a992  equal
+base/3_place          cdff01b3bb398f04a4b7  equal
+base/4_cts            5643a1c87f24d47cbe69  equal
+base/5_1_grt          7ef983dde569972d36af  696b07b83142be5413bd
+base/5_route          291f4083d2eabd66fb7e  equal
+eco/5_route           b1d6d092f4d4fe0dfd12  equal
+====================  ====================  ====================
+
+The global route's file differs in every run. Four routes of the one
+``4_cts.odb`` on six threads wrote four different files: the two above and
+two in earlier runs of this job, whose folders are gone. Two routes of the
+same input with ``NUM_CORES=1`` wrote the same file (``c9ac7782714ab30f7772``,
+839 s each against 222 s on six threads). Read back by
+``scripts/db_digest.tcl``, the six-thread file above and both one-thread
+files have equal DEF, guides and preferred access points (content digest
+``7be703056e044b984b83``, as had the two six-thread files of the earlier
+runs, whose bytes parted in one list of the pin access data, 249 entries
+against 248). The pin access on several threads fills that list in the order
+its threads finish. The detailed route computes its own pin access, so
+``5_route`` is equal. The chip's global route now runs
+on one thread (``flow/chip/route_layers.tcl``): 26.5 min on the corner layout
+below, against 12 to 20 min on four threads.
+
+Stage inputs that the content hash missed, fixed at ``b43419f``:
+
+* The chip's floorplan stage repairs timing with the margins in
+  ``backend.mk``, the routing layers in ``route.mk`` and the wire estimates in
+  ``corner_rc.tcl``, none of which it hashed. A change to any of them left an
+  earlier floorplan in place.
+* The chip's synthesis reads the slice's typical Liberty for its black box,
+  which it did not hash.
+* The chip's stages called the flow's synth, floorplan and place targets,
+  which redo a step when one of its inputs carries a newer date, so a
+  checkout or a copied view could redo part of a stage that the hash had
+  passed. They now call the flow's do- steps.
+* The slice's stages did not hash ``backend.mk`` and ``slice.mk``.
+* The slice's ECO rounds read parasitics from ``build/signoff/trk_slice.pre``
+  and ``build/signoff/trk_slice.eco`` when those folders existed, which only
+  a sign-off run made by hand creates.
+* The chip's final stage did not hash the GDS files that it merges, the
+  slice's among them.
+
+Which of these parted the release's chip from the clean build's cannot be
+told without the release's folder. The first and the third can each leave a
+stage of an earlier commit in a folder that is built over several commits,
+and the release's was.
+
+The chip was then built twice at ``7f91f39`` from the same slice views, side
+by side on six threads: the working build in ``build/`` and a second one in a
+folder of its own, run at the same checkout path so that the stamps read
+alike. Every stage file is equal:
+
+================  ====================  ====================
+Stage             Working build         Second build
+================  ====================  ====================
+1_synth           46c009e674b339bc3fe0  equal
+2_floorplan       760330985eeab256141d  equal
+3_3_place_gp      6587a6ce58c70ea69e3b  equal
+3_place           388faf23e57394a4349d  equal
+4_1_cts           8363fec5d70bc0297cfd  equal
+4_cts             c364f9c293fdceb218fe  equal
+5_1_grt           d8446008dca03d8ea7eb  equal
+================  ====================  ====================
+
+The synthesis is also the clean build's (``46c009e6...``); the floorplan on
+differs from it by the changes below. The detailed routes were not run
+twice.
+
+The slice's stamps name their inputs by absolute path, so a build folder
+moved under another checkout path rebuilds the slice from its synthesis.
+That costs time but never gives a stale stage, and it was left as it is.
+
+Corners of the array
+--------------------
+
+Each idea ran in a clone of its own, with the slice's views taken from its
+placed database, through ``make chip-grt`` on four threads. Those views have
+no slice clock tree, so the tree balances the taps to a 10 ns target and
+every one of these runs, the unchanged flow included, reads core_clk about
+-4.2 to -4.6 ns at the global route (recovery from
+``u_reset_sync.released`` to ``u_host.divider``). Timing was left to the
+full build. Window density is ``scripts/window_density.py`` on ``3_place``,
+with windows judged when at least half of them is free rows, and in
+brackets when a quarter is. Corner gcells are those of the 300 x 300 um
+square at each corner outside the macros whose usage is over 90% of their
+capacity, summed over the layers of each direction
+(``flow/chip/corner_congestion.tcl``), on ``5_1_grt``:
+
+==================================  ==============  =========  ==========================  =====================
+Run                                 Worst window    Over 70%   Corner windows SW NW NE SE  Gcells over 90%
+==================================  ==============  =========  ==========================  =====================
+unchanged flow (``6674a36``)        82.6% (97.0%)   74 (144)   64.4 66.5 65.6 66.0         156 63 68 135
+A: reserve, ring reach, host 1/row  70.8% (70.8%)   1 (3)      63.1 67.1 62.8 66.0         148 69 44 46
+B: A, buffers 60.48 um inward       73.6% (73.6%)   26 (44)    65.3 65.8 66.8 66.8         not run
+C: A, host every other row          69.3% (72.3%)   0 (11)     65.2 65.6 64.4 65.3         not run
+D: A, density 0.58                  71.9% (71.9%)   3 (6)      63.3 64.9 62.9 66.4         151 61 47 38
+E: C, density 0.58                  68.0% (72.2%)   0 (7)      61.9 65.6 64.9 66.4         113 73 57 75
+F: E, band under the slices 58.88   68.7% (78.4%)   0 (15)     68.7 64.8 65.6 64.3         stopped
+==================================  ==============  =========  ==========================  =====================
+
+* The unchanged flow's worst windows are the host registers, two to a row
+  against slice 3's edge (82.6% at (2330, 1370) um, 97.0% in a 100 um
+  window that is 38% rows).
+* The reserve takes every other pair of rows in each turning area out of the
+  placer's reach (``flow/chip/corner_reserve.tcl``), and the corner windows
+  fell by 1 to 3 points. Ring buffers 40 um along their sinks' side leave the
+  turning area to the nets that cross it.
+* B moved every buffer 60.48 um toward the column channel to open a way
+  beside it: the band under the slices then grew denser at both ends (26
+  windows over 70%) and core_clk at placement read -1.869 ns against A's
+  +0.234 ns. Dropped.
+* In A and D the last window over 70% is the host registers, one to a row.
+  On every other row (C, E) they stay under it.
+* In brackets, the windows over 70% are slivers of rows along slice 3's pin
+  edge, over the buffers' bands and at the column channel's north mouth, 25
+  to 40% of a window. They are not judged by the bound.
+* Every map keeps the south-west band between slice 0 and buffer 0 the
+  hottest part of the corner: slice 0's snapshot and status nets and the
+  configuration words of link 0 run along it, and only Metal3, Metal5 and
+  TopMetal2 cross it flat. F gave it two more rows from the north strip. Its
+  global route converged without overflow, but the repair after it then
+  stopped on four wire buffers that the legalizer could not place within its
+  reach (DPL-0036 on ``wire17242`` to ``wire17245``), and F was not pursued.
+* E is the layout taken: the reserve, the ring buffers' reach, the host
+  registers on every other row and a placement density of 0.58. Against the
+  unchanged flow its gcells over 90% fell from 156 to 113 at the south-west
+  corner and from 135 to 75 at the south-east, and rose from 63 to 73 at the
+  north-west, all without overflow.
+
+A's first tree stopped in the setup repair at the slow corner: the repair had
+sized ``core_reset_repeater_low`` in the column channel's pocket up to
+``sg13g2_buf_16``, which overlapped slice 3 (DPL-0033). The four reset buffers
+of the pockets are dont-touch since (``flow/chip/clock_tree.tcl``).
+
+The working build at ``7f91f39``
+---------------------------------
+
+With the routed slice's views the placement of layout E read core_clk -2.298
+ns at the tree stage. Link 1's status count (``u_link1.u_core.stat_bad``)
+had bits 12 and 13 in the south strip and the others in the north, and its
+carry went around the array twice. ``flow/chip/split_words.tcl`` joins a
+register word whose bits lie in opposite strips, but it groups a word's bits
+by their carry through nets of at most six pins, and the upper bits were left
+in a group of two, under the four it joins. Bits left in groups under four
+now join the base name's largest group. At the tree stage of the next build::
+
+    Word u_link1.u_core.stat_bad: 2 of 12 bits joined from S to N, 3 cells with them
+
+Stage judges of the working build (func, ``flow/chip/stage_judge.tcl``)
+against the clean build of ``2662054``:
+
+=================  =====================  =====================
+Stage, figure      Clean build            Working build
+=================  =====================  =====================
+4_cts, core_clk    setup -0.118           setup +0.029, TNS 0
+4_cts, hold        slow +0.289            slow +0.268, fast +0.081
+5_1_grt, core_clk  setup -1.124, TNS -82  setup +0.244, TNS 0
+5_1_grt, rx_clk    rx_clk0 -1.064         least +0.019 (rx_clk3)
+5_1_grt, hold      fast -0.08             fast +0.075
+5_1_grt, overflow  0                      0
+=================  =====================  =====================
+
+The placed top's worst window is 68.95% at (2330, 1690) um in the east strip,
+none is over 70%, and the corner windows are 61.7, 66.3, 63.7 and 64.9% (SW,
+NW, NE, SE). The chip's global route took 17 min 20 s on one thread.

@@ -18,7 +18,7 @@ around the array, inside the pad ring. Its global route, without an
 overflowing gcell, is `doc/images/trk_chip_grt.png`; the routed slice is
 `doc/images/trk_slice_routed.png`.
 
-## Status: release 1.0, both levels signed off
+## Status: release 1.0 signed off, release 1.0.1 under way
 
 Release 1.0 is commit `2ffe8ff`. In a fresh clone checked out at that commit,
 `make signoff` built both levels and signed them off, and `signoff run
@@ -40,6 +40,15 @@ stage reads and that changes no layout. The sign-off's checks that
 are not applicable are `frozen` and `rebuilt` (nothing is frozen or
 committed as a view), `faults` (no project fault is listed), `record` in
 the recording run and, for the slice, `levels` (it has no hardened block).
+
+Release 1.0.1 changes the chip's placement at the slice array's corners
+and makes the flow rebuild exactly: every stage hashes what it reads, the
+global routes run on one thread, and a clean build of the slice gives the
+same databases as the clean build of `2662054` (runs, Release 1.0.1). Its
+layout and figures are not signed off yet: the commits after `2ffe8ff`
+change the chip's flow, so the tables below still describe release 1.0,
+apart from the rows marked 1.0.1, which come from the working build named
+there.
 
 The chip's route closed with a repair of the routed database on its
 extraction that also balances the top's clock pins again
@@ -70,6 +79,8 @@ RTL and configuration of the commit given beside it.
 | Chip die area | at most 8,700,000 um2 | 8,690,123 um2 (2838.24 x 3061.80 um) | chip sign-off, goals | `2ffe8ff` |
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
+| Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE); 67.19% in CI on stand-in slice views | working build, `make chip-window-density`; CI | `7f91f39` |
+| Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.48 m of wire | chip sign-off, routing and antenna | `2ffe8ff` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.348 ns, shift +2.024 ns | chip sign-off, slack | `2ffe8ff` |
 | Chip hold, recovery and removal, both modes and corners | no violation | func +0.067 ns, shift +0.080 ns (fast) | chip sign-off, slack | `2ffe8ff` |
@@ -184,9 +195,12 @@ KLayout, Python 3 and the IHP SG13G2 kit under `PDK_ROOT`.
 
 The test command is `make ci`, which `.ci/run` calls: both benches, their
 coverage and mutants, the slice through global placement with its floorplan
-check, early sign-off of both levels, the four-state reset check, the
-slice's scan shift, and the chip's floorplan database against its array,
-buffer and channel rules. Other targets:
+check, early sign-off of both levels (the slice on its global placement, the
+chip on its placement), the four-state reset check, the slice's scan shift,
+the chip's floorplan and placed databases against its array, buffer and
+channel rules, and the placed chip's 100 um windows against their 70% bound.
+CI places the chip on stand-in slice views, since it builds no slice layout.
+Other targets:
 
 | Target | Does |
 |---|---|
@@ -198,6 +212,9 @@ buffer and channel rules. Other targets:
 | `make chip-eco` | the repair of the routed chip on its extracted parasitics, with the top's clock pins balanced again, routed anew as the variant `eco` with its antenna repair; `chip-final` reads the result |
 | `make chip-floorplan-check`, `chip-place-check` | the chip's floorplan, and with the placed database its channels' cells |
 | `make chip-place-image`, `chip-grt-image` | the placement picture, and the global route's with its overflow |
+| `make chip-window-density` | the placed chip's densest 100 um windows against the 70% bound, and a density map |
+| `make chip-corner-congestion` | the global route's gcell use at each corner of the slice array, drawn into `doc/images/trk_chip_corner_*.png` |
+| `make digests` | the sha1 and a content digest of every stage database of both levels, for comparing two builds |
 | `make early` | `signoff run --early` at both levels |
 | `make views`, `views-check` | each level's hand-off views into `build/views`, and their read-back check |
 | `make signoff` | both levels to GDS, the sign-off of each (recorded), then `own-checks` |
