@@ -130,6 +130,10 @@ chip, make signoff           6_final      +0.348      0         +0.067     n/a  
 slice, release               6_final      +0.520      0         +0.074     n/a       0      389,178
 chip, release                6_final      +0.348      0         +0.067     n/a       0      517,514
 chip, final judge, SPEF      6_final      +0.348      0         +0.067     n/a       n/a    n/a
+chip, corner layouts A-F     5_1 scratch  see record  n/a       n/a        0         n/a    n/a
+chip 1.0.1, split count      4_cts        -2.298      -4.56     +0.080     n/a       n/a    n/a
+chip 1.0.1, tree             4_cts        +0.029      0         +0.081     n/a       n/a    n/a
+chip 1.0.1, GRT              5_1          +0.244      0         +0.075     0         n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -201,6 +205,12 @@ Records
   repaired route, and ``make signoff`` and ``signoff run --release`` at both
   levels on that build. The routed repair's row is its own reading on its
   estimates; the repaired global route's is the stage judge's.
+* Release 1.0.1: where a clean build and the working build part, the global
+  route's pin access on several threads, the stage inputs that the hashes
+  missed, the chip built twice to equal files, the corner layouts tried at
+  placement and global route (their slack is left out, since their slice
+  views had no clock tree), and the working build with the split count
+  joined.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

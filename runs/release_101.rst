@@ -166,6 +166,11 @@ F: E, band under the slices 58.88   68.7% (78.4%)   0 (15)     68.7 64.8 65.6 64
   corner and from 135 to 75 at the south-east, and rose from 63 to 73 at the
   north-west, all without overflow.
 
+The maps ``doc/images/trk_chip_corner_before_*.png`` are the unchanged flow's
+run in the table, and ``doc/images/trk_chip_corner_*.png`` the working build's
+below, whose gcells over 90% are 107, 68, 59 and 50 (SW, NW, NE, SE) with the
+routed slice's views.
+
 A's first tree stopped in the setup repair at the slow corner: the repair had
 sized ``core_reset_repeater_low`` in the column channel's pocket up to
 ``sg13g2_buf_16``, which overlapped slice 3 (DPL-0033). The four reset buffers
