@@ -5,3 +5,10 @@
 # track in a few gcells where it opens into the lower band, once every signal pin was on the
 # west edge.
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
+
+# PIN ACCESS ON ONE THREAD
+# On six threads the pin access before the global route filled one list of its access data in the
+# order its threads finished, so four routes of one database wrote four different files with equal
+# placement, guides and preferred access points. On one thread two routes wrote the same file.
+# The detailed route computes its own pin access on its own threads.
+set_thread_count 1
