@@ -75,11 +75,11 @@ SLICE_FINAL = $(SLICE_ECO_RESULTS)/6_final
 CHIP_FINAL = $(CHIP_RESULTS)/6_final
 
 .PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks lane-table pin-order utilization \
-  channels power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
+  channels window-density power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
 
 # Each check is a target of its own, so that make -k runs every one whatever the others find.
 timing-checks: flat-timing clock-checks lane-table
-physical-checks: utilization channels power-check tm2-spacing pin-order
+physical-checks: utilization channels window-density power-check tm2-spacing pin-order
 scan-checks: xcheck scan-shift-slice scan-shift-chip
 
 # The timing checks take each level's parasitics from its sign-off run where that run read the
@@ -101,6 +101,9 @@ utilization:
 
 channels:
 	$(PYTHON) scripts/channels.py $(CHIP_FINAL).odb
+
+window-density:
+	$(PYTHON) scripts/window_density.py $(CHIP_RESULTS)/3_place.odb
 
 power-check:
 	$(PYTHON) scripts/power_check.py --slice $(BUILD)/signoff/trk_slice --chip $(BUILD)/signoff/trk_chip

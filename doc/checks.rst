@@ -416,10 +416,10 @@ scan, clock trees and routing). The bad copies of the SDC are under ``build/chec
 Physical checks
 ---------------
 
-Four checks measure physical facts of the two levels that the sign-off runs do not judge:
-utilization by the plan's definition, the channels between the slices, the IR drop of both
-levels together with the current density of the supply grid, and the TopMetal2 wide-line
-spacing TM2.bR. Each runner reads databases or GDS files of the flow, or the output of a
+Five checks measure physical facts of the two levels that the sign-off runs do not judge:
+utilization by the plan's definition, the channels between the slices, the density of the
+chip's placed windows, the IR drop of both levels together with the current density of the
+supply grid, and the TopMetal2 wide-line spacing TM2.bR. Each runner reads databases or GDS files of the flow, or the output of a
 sign-off run, and writes only under ``build/physical_checks/``. It prints a table and ends on
 one line, ``<CHECK> PASS`` or ``<CHECK> FAIL: reason``, with exit status 1 on a failure. A
 missing file or report item, a line that cannot be parsed, a crash and a time-out all fail.
@@ -470,6 +470,29 @@ that faces it with no macro in between. Neither of these is judged.
 
 In the release 1.0 sign-off (``make channels``, run by ``make signoff`` at ``2ffe8ff``) the
 channels are 20.16 um (north-south) and 18.90 um (east-west) wide, as the floorplan sets them.
+
+Window density
+~~~~~~~~~~~~~~
+
+``scripts/window_density.py`` reads a placed chip database (``3_place.odb``) and measures the
+standard-cell area over the free row area in every 100 x 100 um window, stepped by 10 um over
+the core, on 2 um bins. Free rows are the row area less hard placement blockages and macros. A
+window is judged when at least half of it is free rows. Each window must be at most 70% full
+(``--limit``), every standard cell must be placed, and the densest windows overall and within
+150 um of each corner of the slice array are listed. ``make chip-window-density`` runs it in
+CI on the placement that CI makes with stand-in slice views, and ``make window-density`` in
+``make own-checks`` on the placed database of the build.
+
+It has not run in a sign-off yet. In the working build of release 1.0.1 (``7f91f39``, runs,
+Release 1.0.1) the worst window is 68.95% at (2330, 1690) um, and 67.19% in CI at the same
+commit. On bad inputs it failed as below: the placed database of the unchanged flow at
+``6674a36`` (runs, Release 1.0.1), the working build's placement with ``--limit 0.65``, the
+working build's floorplan database, whose cells are not placed, and a missing database::
+
+    WINDOW_DENSITY FAIL: worst window 82.55 % at (2330.08, 1370.44), 74 windows over 70 %
+    WINDOW_DENSITY FAIL: worst window 68.95 % at (2330.08, 1690.44), 73 windows over 65 %
+    WINDOW_DENSITY FAIL: worst window 365.49 % at (370.08, 370.44), 1 windows over 70 %, 19363 standard cells not placed
+    WINDOW_DENSITY FAIL: no database at /nonexistent.odb
 
 Power
 ~~~~~

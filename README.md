@@ -125,6 +125,12 @@ Closed:
 * The chip's floorplan from the data flow, with a floorplan check in CI
   (`scripts/check_chip_floorplan.py`), the core clock, divided clock and
   reset trunks, and global routes without overflow.
+* Room at the array's corners for release 1.0.1: the turning areas half
+  reserved during placement, the corner buffers moved along their sides, the
+  host registers spread along the east strip and a placement density of
+  0.58. No 100 um window of the top's rows is over 70% after placement
+  (68.95% at most in the working build, 67.19% in CI, where
+  `make chip-window-density` holds the bound).
 * A scripted repair of the routed chip on its extracted parasitics
   (`make chip-eco`: `flow/chip/eco.tcl`, `flow/chip/clock_balance.tcl`,
   `flow/chip/eco_place.tcl`), which balances the top's clock pins, resizes
@@ -151,15 +157,25 @@ Open:
   min in, where the release's build reached 0 markers in 55 minutes. Release
   1.0 stands as signed off in the build it was made in until release 1.0.1
   replaces it (runs, Release 1.0.1).
+* Release 1.0.1 is not built or signed off yet. Its flow is in place: the
+  corners of the slice array are laid out anew (doc/plan.rst, Corners of
+  the array), every stage hashes what it reads, and the global routes run on
+  one thread so that two builds write the same files. A clean build of the
+  slice gave the clean build of `2662054`'s files at every stage but the
+  global route, whose file then varied from run to run, and the chip built
+  twice at `7f91f39` gave equal files through its global route (runs,
+  Release 1.0.1). Still to come: one `make signoff` of one commit from an
+  empty build folder, both chip routes of that build at 0 markers with the
+  iteration and time of each, equal stage hashes against the working build,
+  and `signoff run --release` at both levels.
+* The working build's slice was built before the slice's global route moved
+  to one thread (`8c62ff1`), so its global route file is of the six-thread
+  kind; every later slice stage was equal to the clean build's.
+* The band between slice 0 and buffer 0 is still the most used part of the
+  chip's global route: 107 gcells over 90% in the south-west corner's 300 um
+  square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
 * Nothing on the pending list: `signoff/pending` is empty, for both levels
   and for the project's own checks.
-* The detailed route of the chip is slow at the slice array's south-west
-  corner, where about 390 cells (31 of them corner buffers for nets taken
-  around the array) stand in about 7,400 um2 of free rows (85%). The
-  repaired database's route took 55 minutes to 0 markers and its first
-  antenna round about 40 more, most of both there (runs, Chip floorplan
-  rebuild, Clock balance on the route). It closes, but a placement with
-  room at the array's corners would shorten every chip route.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
@@ -218,7 +234,7 @@ Other targets:
 | `make early` | `signoff run --early` at both levels |
 | `make views`, `views-check` | each level's hand-off views into `build/views`, and their read-back check |
 | `make signoff` | both levels to GDS, the sign-off of each (recorded), then `own-checks` |
-| `make own-checks` | flat timing, clocks, the per-lane table, utilization, channels, power, TopMetal2 spacing, pin orders, scan shift |
+| `make own-checks` | flat timing, clocks, the per-lane table, utilization, channels, window density, power, TopMetal2 spacing, pin orders, scan shift |
 
 Each flow stage reruns when the content of its inputs changes. `build/` holds
 every generated file. The runs table and the records of each run are in
