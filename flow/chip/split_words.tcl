@@ -121,29 +121,8 @@ proc join_split_words {} {
         if {$a ne $b} { dict set parent $b $a }
       }
     }
-    set by_root [dict create]
     foreach inst $insts {
-      dict lappend by_root [word_root parent [$inst getName]] $inst
-    }
-
-    # A counter's upper bits can reach the lower ones only through nets of more pins than the
-    # test follows, and were left out: bits 12 and 13 of link 1's status count stood in the south
-    # strip with the other 14 in the north (-2.298 ns at the tree stage). Bits left in groups of
-    # fewer than four join the base's largest word when it has four or more.
-    set largest ""
-    dict for {root members} $by_root {
-      if {$largest eq "" || [llength $members] > [llength [dict get $by_root $largest]]} { set largest $root }
-    }
-    if {[llength [dict get $by_root $largest]] >= 4} {
-      dict for {root members} $by_root {
-        if {$root ne $largest && [llength $members] < 4} {
-          dict set by_root $largest [concat [dict get $by_root $largest] $members]
-          dict unset by_root $root
-        }
-      }
-    }
-    dict for {root members} $by_root {
-      dict set groups "$base $root" $members
+      dict lappend groups "$base [word_root parent [$inst getName]]" $inst
     }
   }
 
