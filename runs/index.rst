@@ -134,6 +134,10 @@ chip, corner layouts A-F     5_1 scratch  see record  n/a       n/a        0    
 chip 1.0.1, split count      4_cts        -2.298      -4.56     +0.080     n/a       n/a    n/a
 chip 1.0.1, tree             4_cts        +0.029      0         +0.081     n/a       n/a    n/a
 chip 1.0.1, GRT              5_1          +0.244      0         +0.075     0         n/a    n/a
+chip 1.0.1, base route       5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1, repaired GRT     5_1 eco      +0.249      0         +0.074     0         n/a    n/a
+chip 1.0.1, repaired route   5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1, join, stand-in   3_5 CI       n/a         n/a       n/a        n/a       n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

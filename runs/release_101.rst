@@ -207,3 +207,52 @@ Stage, figure      Clean build            Working build
 The placed top's worst window is 68.95% at (2330, 1690) um in the east strip,
 none is over 70%, and the corner windows are 61.7, 66.3, 63.7 and 64.9% (SW,
 NW, NE, SE). The chip's global route took 17 min 20 s on one thread.
+
+Route margin
+~~~~~~~~~~~~
+
+The working build's base detailed route (``NUM_CORES=12``, antenna repair
+left to the repaired database's route) reached 0 markers in its 13th
+iteration, in 33 min 52 s, against 21 iterations and 69 min in the clean
+build of ``2662054``. Markers by iteration::
+
+    working build  30867 15899 15051 1998 394 158 55 27 27 1 1 1 0
+    clean build    32164 17084 16050 3323 787 428 293 260 200 179 83 76 76 6 5 5 1 1 1 1 0
+
+No marker stayed through five iterations in a row: the last one stayed three.
+The routed repair then read setup -0.38 ns and hold +0.02 ns on the base
+route's extraction, and +0.39 ns and +0.10 ns after its edits, with the top's
+clock spread 0.363 ns, then 0.481 ns after its resizing and 0.447 ns
+predicted after one edit::
+
+    Clock balance: spread of the top's registers 0.481 ns, 0.447 ns predicted after 1 edits
+    Clock balance: clock_delay_2 (sg13g2_dlygate4sd1_1, 0.360 ns) taken out
+
+The repaired database's global route took 17 min 29 s on one thread without
+overflow (core_clk +0.249 ns, hold +0.074 ns at fast). Its detailed route
+reached 0 markers in its 16th iteration, 35 min 52 s in, where the clean
+build's held one marker from its 21st iteration to at least its 53rd::
+
+    working build  29748 14522 13955 2032 364 195 113 89 87 87 51 20 20 1 1 0
+    clean build    30981 16648 15337 2575 783 429 334 255 238 219 129 93 54 54 8 7 7 4 4 2 2 1 ... 1
+
+No marker stayed through five iterations. The route's antenna repair then
+started its first round (4,957 markers in its first iteration after the
+diodes went in), which had not finished when this record was written; the
+final database, its fill and the chip's sign-off were not run on this build.
+
+The join of split words taken back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI places the chip on stand-in slice views. At ``7f91f39`` the join above
+moved three of link 1's status count bits and 25 cells of their cone into the
+north mouth of the column channel there, and the window at (1360, 2460) um
+read 73.26% (16 windows over 70%), where it read 67.19% at ``ab81782``. With
+the cone spread to three times its extent it read 72.37%, and 68.16% on the
+routed slice's views. The join was taken back at ``e47131f``, so the flow at
+that commit places as ``ab81782`` does, and on the routed slice's views the
+count splits again (core_clk -2.298 ns at the tree stage). The count is a
+16-bit saturating counter in each link's core, stepped by its link and read
+and cleared by the host transmitter in the east strip, so the placer pulls it
+to the strips' middle, at the mouths of the column channel. Its place, and
+that of the other status counts, is to be set from that data flow.

@@ -80,6 +80,8 @@ RTL and configuration of the commit given beside it.
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
 | Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE); 67.19% in CI on stand-in slice views | working build, `make chip-window-density`; CI | `7f91f39` |
+| Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 13th iteration, 33 min 52 s on 12 threads (the clean build of `2662054`: 21 iterations, 69 min) | working build, `make chip-route` | `7f91f39` |
+| Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 16th iteration, 35 min 52 s on 12 threads, before its antenna repair (the clean build of `2662054` held one marker from the 21st iteration to at least the 53rd) | working build, `make chip-eco` | `7f91f39` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.48 m of wire | chip sign-off, routing and antenna | `2ffe8ff` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.348 ns, shift +2.024 ns | chip sign-off, slack | `2ffe8ff` |
@@ -171,6 +173,14 @@ Open:
 * The working build's slice was built before the slice's global route moved
   to one thread (`8c62ff1`), so its global route file is of the six-thread
   kind; every later slice stage was equal to the clean build's.
+* Link 1's status count (`u_link1.u_core.stat_bad`) splits across the array
+  at placement on the routed slice's views, which reads core_clk -2.298 ns
+  at the tree stage. The working build (`7f91f39`) joined it (+0.029 ns),
+  but on CI's stand-in views the join pushed a window at the column
+  channel's north mouth to 73.26%, so it was taken back at `e47131f`. The
+  per-link status counts, stepped by their links and read by the host
+  transmitter in the east strip, need a place set from that data flow
+  (runs, Release 1.0.1).
 * The band between slice 0 and buffer 0 is still the most used part of the
   chip's global route: 107 gcells over 90% in the south-west corner's 300 um
   square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
