@@ -44,7 +44,9 @@ the recording run and, for the slice, `levels` (it has no hardened block).
 Release 1.0.1 changes the chip's placement at the slice array's corners
 and makes the flow rebuild exactly: every stage hashes what it reads, the
 global routes run on one thread, and a clean build of the slice gives the
-same databases as the clean build of `2662054` (runs, Release 1.0.1). Its
+same databases as the clean build of `2662054` at every stage but the
+global route's, whose file varied from run to run on six threads (runs,
+Release 1.0.1). Its
 layout and figures are not signed off yet: the commits after `2ffe8ff`
 change the chip's flow, so the tables below still describe release 1.0,
 apart from the rows marked 1.0.1, which come from the working build named
@@ -166,7 +168,9 @@ Open:
   slice gave the clean build of `2662054`'s files at every stage but the
   global route, whose file then varied from run to run, and the chip built
   twice at `7f91f39` gave equal files through its global route (runs,
-  Release 1.0.1). Still to come: one `make signoff` of one commit from an
+  Release 1.0.1). The working build's two chip routes reached 0 markers
+  (table above); its antenna rounds, final database, fill and sign-off were
+  not finished. Still to come: one `make signoff` of one commit from an
   empty build folder, both chip routes of that build at 0 markers with the
   iteration and time of each, equal stage hashes against the working build,
   and `signoff run --release` at both levels.
