@@ -81,7 +81,8 @@ RTL and configuration of the commit given beside it.
 | Chip die area | at most 8,700,000 um2 | 8,690,123 um2 (2838.24 x 3061.80 um) | chip sign-off, goals | `2ffe8ff` |
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
-| Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE); 67.19% in CI on stand-in slice views | working build, `make chip-window-density`; CI | `7f91f39` |
+| Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE) | working build, `make chip-window-density` | `7f91f39` |
+| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 67.19% at (1360, 2470) um | CI, `make chip-window-density` | `4fac9d2` |
 | Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 13th iteration, 33 min 52 s on 12 threads (the clean build of `2662054`: 21 iterations, 69 min) | working build, `make chip-route` | `7f91f39` |
 | Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 16th iteration, 35 min 52 s on 12 threads, before its antenna repair (the clean build of `2662054` held one marker from the 21st iteration to at least the 53rd) | working build, `make chip-eco` | `7f91f39` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
@@ -188,8 +189,9 @@ Open:
 * The band between slice 0 and buffer 0 is still the most used part of the
   chip's global route: 107 gcells over 90% in the south-west corner's 300 um
   square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
-* Nothing on the pending list: `signoff/pending` is empty, for both levels
-  and for the project's own checks.
+* `signoff/pending` holds one row, the project's own: the split status
+  count's -2.298 ns at the tree stage (above). No sign-off row is pending;
+  release 1.0.1's sign-off has not run.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
