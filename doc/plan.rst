@@ -646,6 +646,20 @@ repairs' buffers there, and the south-west corner held about 390 cells in
   strip, at mid-strip and centred on the array's middle. Two to a row against
   slice 3's edge they filled a 100 um window to 97%.
 * The placement density is 0.58, where it was 0.60.
+* The column channel's two mouths, the strips' rows within 100 um of the
+  array's edge and of the channel's middle, are reserved the same way during
+  placement. The north mouth, where the channel's nets meet the snapshot
+  unit's north word and link 2's receiver logic, was the top's densest window
+  on CI's stand-in slice views (67.2%).
+
+A register word that the placer leaves in two opposite strips is joined in one
+of them before the scan chains are stitched (``flow/chip/split_words.tcl``):
+link 1's status count, stepped by the link and read by the host transmitter,
+had bits 12 and 13 south of the array and the rest north, and its carry went
+around the array (core_clk -2.298 ns at the tree stage). Bits whose index lies
+within the span of the word's largest group join it, and the word goes to the
+strip with more of its connections unless the other strip's 100 um window
+stays more than two points emptier with the moved cells.
 
 We hold the placed top to a bound of 70% in every 100 x 100 um window of
 its rows, stepped by 10 um (``scripts/window_density.py``, ``make

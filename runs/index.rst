@@ -138,6 +138,7 @@ chip 1.0.1, base route       5_2 (drt)    n/a         n/a       n/a        n/a  
 chip 1.0.1, repaired GRT     5_1 eco      +0.249      0         +0.074     0         n/a    n/a
 chip 1.0.1, repaired route   5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1, join, stand-in   3_5 CI       n/a         n/a       n/a        n/a       n/a    n/a
+chip 1.0.1, mouths, views    4_cts        -0.006      -0.01     +0.080     n/a       n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

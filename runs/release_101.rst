@@ -256,3 +256,54 @@ count splits again (core_clk -2.298 ns at the tree stage). The count is a
 and cleared by the host transmitter in the east strip, so the placer pulls it
 to the strips' middle, at the mouths of the column channel. Its place, and
 that of the other status counts, is to be set from that data flow.
+
+The status counts and the column channel's mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the count belongs follows from what reaches it: its step (one bit for
+the error count, twelve for the drop count) from its link's core, its clear
+from the snapshot unit, and its value to the host's status register, which
+the host loads once a frame. Whichever strip holds it, the count crosses the
+array once. What broke timing was the split, not the side, and what broke
+the window bound was the join landing in the north mouth of the column
+channel, already the top's densest window. So the flow now keeps both from
+happening:
+
+* The column channel's two mouths (the strips' rows within 100 um of the
+  array's edge and of the channel's middle) are reserved during placement
+  like the corners' turning areas, every other pair of rows blocked
+  (``flow/chip/corner_reserve.tcl``, 28 blocked row pairs in all).
+* The join groups a word's bits as before, then adds every group whose bits
+  lie within the index span of the base name's largest group of four or
+  more. On the stand-in views the carry test had left bits 11 to 14 of link
+  1's status count a group of four, so the earlier rule, which added groups
+  under four, joined only three of its eight southern bits. A packed array
+  of four links' 8-bit counts under one name keeps one group a count.
+* The joined word goes to the strip with more of its connections unless the
+  other strip's 100 um window stays more than two points emptier once the
+  moved cells are added. Tried on CI's placement at ``5e939e1`` (join and
+  detailed placement only), the seven southern bits and 51 cells went north
+  (window estimates 62.6% against 71.3%) and the worst window read 68.68%.
+
+Runs of chip synthesis to the tree stage on the routed slice views of the
+working build (the slice of ``7f91f39``), and of CI's placement on stand-in
+views:
+
+====================================  ===============  ===================
+Run                                   Routed views     Stand-in views (CI)
+====================================  ===============  ===================
+Join rules above, no mouth reserve    2 bits joined    7 bits joined, S to N
+  worst window                        n/a              72.61% (north mouth)
+  core_clk at the tree stage          +0.031 ns        not run
+Join rules and mouth reserve          no word split    no word split
+  worst window                        69.63% (east)    67.98% (east)
+  core_clk at the tree stage          -0.006 ns        not run
+====================================  ===============  ===================
+
+With the reserve no register word was split, so the join moved nothing in
+either run. The -0.006 ns at the tree stage is the reset pad's 7 ns path to
+the reset synchronizer through a ring buffer, which the repairs after the
+tree own; the worst path of the core_clk group read +0.131 ns.
+The east strip's windows, at 67 to 69.6%, hold link 3's receiver FIFO and
+core; the top's rows are 58.5% full on average after placement, so the bound
+has one to three points of margin wherever the placement lands.

@@ -6,7 +6,10 @@
 # repair buffers of the nets that cross it, and its global route was the chip's most congested
 # (doc/plan.rst, Corners of the array). During placement, every other pair of rows there is blocked,
 # so the placer fills it to half its density at most; the blockages are taken out after detailed
-# placement, so the tree and the repairs may use the rows.
+# placement, so the tree and the repairs may use the rows. The column channel's two mouths are
+# reserved the same way: the north one was the top's densest window on the stand-in slice views
+# (67.2%), and link 1's status count, split between the two mouths by the placer, went to 73.3%
+# there when joined.
 proc corner_reserve_boxes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -33,6 +36,14 @@ proc corner_reserve_boxes {} {
   set areas [list \
     [list [$core xMin] $south_top $left $bottom] [list $right $south_top [$core xMax] $bottom] \
     [list [$core xMin] $north_top $left [$core yMax]] [list $right $north_top [$core xMax] [$core yMax]]]
+  # The column channel's two mouths: the strips' rows within 100 um of the array's edge and of the
+  # channel's middle. Nets through the channel and the north and south strips' units meet there.
+  set reach [ord::microns_to_dbu 100.0]
+  set columns [lsort -integer -unique [lmap box $slices {$box xMin}]]
+  set channel [expr {([tcl::mathfunc::max {*}[lmap box $slices {expr {[$box xMin] == [lindex $columns 0] ? [$box xMax] : $left}}]] \
+    + [lindex $columns end]) / 2}]
+  lappend areas [list [expr {$channel - $reach}] $top [expr {$channel + $reach}] [expr {$top + $reach}]] \
+    [list [expr {$channel - $reach}] [expr {$bottom - $reach}] [expr {$channel + $reach}] $bottom]
   set boxes {}
   foreach area $areas {
     lassign $area x0 y0 x1 y1

@@ -3,10 +3,15 @@
 # placer: in one build the drop counter of link 1 had bits 8 to 11 in the north strip and bits
 # 12 to 15 in the south one, so that its carry and saturation went around the array three times
 # (-2.575 ns at the tree stage, -0.370 ns at global route). Each register word (flops named
-# BASE[i]) whose bits lie in opposite strips is joined on the side of the two that holds more of
-# the cells it connects to. The bits on the other side move there with the cells of the word's
-# D-pin fan-in cones that lie on their side, so that the carry logic between the bits goes along
-# and the logic of other units stays.
+# BASE[i]) whose bits lie in opposite strips is joined on one side. The bits on the other side
+# move there with the cells of the word's D-pin fan-in cones that lie on their side, so that the
+# carry logic between the bits goes along and the logic of other units stays. Joined, the word
+# crosses the array once on either side (its step comes from one side and its value is read on
+# the other), so the side is the one whose 100 um window around its bits holds the least cell
+# area once the moved cells are added: in a placement on the stand-in slice views, the side with
+# more connections was the column channel's north mouth, already the densest window of the top,
+# and the joined count took it from 67.2% to 73.3%. Between windows within two points of each
+# other, the side with more connections is taken.
 proc word_array_box {block} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -45,6 +50,43 @@ proc fanin_cells {inst max_pins max_depth} {
   return [dict keys $found]
 }
 
+# Cell area over row area in the window of side 2 * HALF around (X, Y), with EXTRA cell area added
+proc window_fill {block x y half extra} {
+  set left [expr {$x - $half}]
+  set right [expr {$x + $half}]
+  set bottom [expr {$y - $half}]
+  set top [expr {$y + $half}]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min($right, [$box xMax]) - max($left, [$box xMin])}]
+    set dy [expr {min($top, [$box yMax]) - max($bottom, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} { set rows [expr {$rows + double($dx) * $dy}] }
+  }
+  if {$rows <= 0} { return 1.0 }
+  set cells [expr {double($extra)}]
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cx < $left || $cx >= $right || $cy < $bottom || $cy >= $top} continue
+    set cells [expr {$cells + double([$box getDX]) * [$box getDY]}]
+  }
+  return [expr {$cells / $rows}]
+}
+
+proc centre_of {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x / double([llength $insts])}]
+    set sy [expr {$sy + $y / double([llength $insts])}]
+  }
+  return [list $sx $sy]
+}
+
 proc word_side {inst box} {
   lassign $box left bottom right top
   set cell [$inst getBBox]
@@ -66,6 +108,11 @@ proc word_root {parent_name name} {
   return $name
 }
 
+proc bit_index {inst} {
+  regexp {\\\[([0-9]+)\\\]\$_} [$inst getName] all index
+  return $index
+}
+
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
@@ -75,6 +122,7 @@ proc join_split_words {} {
   set box [word_array_box $block]
   lassign $box left bottom right top
   set margin [ord::microns_to_dbu 8.0]
+  set half_window [ord::microns_to_dbu 50.0]
   set opposite [dict create N S S N E W W E]
   set max_pins 6
   set max_depth 6
@@ -87,8 +135,8 @@ proc join_split_words {} {
     }
   }
 
-  # Bits of one base name form one word when each depends on at least two others of the name
-  # through its D pin's fan-in, as a counter's bits do through the carry. Arrays of one bit a
+  # Bits of one base name form one word when they depend on at least two others of the name
+  # through their D pins' fan-in, as a counter's bits do through the carry. Arrays of one bit a
   # link (no such dependence) and shift registers (one neighbour each) stay apart.
   set groups [dict create]
   dict for {base insts} $words {
@@ -121,8 +169,39 @@ proc join_split_words {} {
         if {$a ne $b} { dict set parent $b $a }
       }
     }
+    set by_root [dict create]
     foreach inst $insts {
-      dict lappend groups "$base [word_root parent [$inst getName]]" $inst
+      dict lappend by_root [word_root parent [$inst getName]] $inst
+    }
+
+    # A counter's upper bits can reach the lower ones only through nets of more pins than the
+    # test follows, and were left out: bits 12 and 13 of link 1's status count stood in the south
+    # strip with the other 14 in the north (-2.298 ns at the tree stage), and in another placement
+    # bits 11 to 14 made a group of their own. Groups whose bits all lie within the index span of
+    # the base's largest group join it, when that group has four bits or more. A packed array of
+    # counters (four links' 8-bit counts under one name) keeps one group a counter, since each
+    # lies outside the others' spans.
+    set largest ""
+    dict for {root members} $by_root {
+      if {$largest eq "" || [llength $members] > [llength [dict get $by_root $largest]]} { set largest $root }
+    }
+    set span [lmap inst [dict get $by_root $largest] { bit_index $inst }]
+    set low [tcl::mathfunc::min {*}$span]
+    set high [tcl::mathfunc::max {*}$span]
+    dict for {root members} $by_root {
+      if {$root eq $largest || [llength [dict get $by_root $largest]] < 4} continue
+      set inside 1
+      foreach inst $members {
+        set index [bit_index $inst]
+        if {$index < $low || $index > $high} { set inside 0 }
+      }
+      if {$inside} {
+        dict set by_root $largest [concat [dict get $by_root $largest] $members]
+        dict unset by_root $root
+      }
+    }
+    dict for {root members} $by_root {
+      dict set groups "$base $root" $members
     }
   }
 
@@ -177,6 +256,22 @@ proc join_split_words {} {
       set major $minor
       set minor $split
     }
+
+    # The fill of each side's window once the other side's bits and cone cells are moved in
+    set fill [dict create]
+    foreach side [list $major $minor] {
+      set area 0.0
+      dict for {name cell} $word {
+        if {[$cell getPlacementStatus] ne "PLACED" || [word_side $cell $box] ne [dict get $opposite $side]} continue
+        set area [expr {$area + double([[$cell getBBox] getDX]) * [[$cell getBBox] getDY]}]
+      }
+      lassign [centre_of [dict get $by_side $side]] x y
+      dict set fill $side [window_fill $block $x $y $half_window $area]
+    }
+    if {[dict get $fill $minor] < [dict get $fill $major] - 0.02} {
+      set major $minor
+      set minor [dict get $opposite $major]
+    }
     set minority [dict get $by_side $minor]
     set majority [dict get $by_side $major]
 
@@ -219,7 +314,8 @@ proc join_split_words {} {
       incr moved
     }
     puts "Word $base: [llength $minority] of [llength $bits] bits joined from $minor to $major,\
-      [expr {[dict size $cone] - [llength $minority]}] cells with them; connections by side $outside"
+      [expr {[dict size $cone] - [llength $minority]}] cells with them; connections by side $outside,\
+      window fill after the join [lmap {side value} $fill {format "%s %.1f%%" $side [expr {100 * $value}]}]"
     incr joined
   }
   puts "Joined $joined register words split across the array, $moved cells moved"

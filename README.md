@@ -136,6 +136,13 @@ Closed:
   0.58. No 100 um window of the top's rows is over 70% after placement
   (68.95% at most in the working build, 67.19% in CI, where
   `make chip-window-density` holds the bound).
+* Split register words: the column channel's two mouths are reserved during
+  placement like the corners, and a word that the placer leaves in two
+  opposite strips is joined whole on one side. Link 1's status count, whose
+  split read core_clk -2.298 ns at the tree stage, stays whole; on the
+  routed slice's views the tree stage read -0.006 ns, on the reset pad's
+  path, which the later repairs own (runs, Release 1.0.1, The status counts
+  and the column channel's mouths).
 * A scripted repair of the routed chip on its extracted parasitics
   (`make chip-eco`: `flow/chip/eco.tcl`, `flow/chip/clock_balance.tcl`,
   `flow/chip/eco_place.tcl`), which balances the top's clock pins, resizes
@@ -178,20 +185,10 @@ Open:
 * The working build's slice was built before the slice's global route moved
   to one thread (`8c62ff1`), so its global route file is of the six-thread
   kind; every later slice stage was equal to the clean build's.
-* Link 1's status count (`u_link1.u_core.stat_bad`) splits across the array
-  at placement on the routed slice's views, which reads core_clk -2.298 ns
-  at the tree stage. The working build (`7f91f39`) joined it (+0.029 ns),
-  but on CI's stand-in views the join pushed a window at the column
-  channel's north mouth to 73.26%, so it was taken back at `e47131f`. The
-  per-link status counts, stepped by their links and read by the host
-  transmitter in the east strip, need a place set from that data flow
-  (runs, Release 1.0.1).
 * The band between slice 0 and buffer 0 is still the most used part of the
   chip's global route: 107 gcells over 90% in the south-west corner's 300 um
   square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
-* `signoff/pending` holds one row, the project's own: the split status
-  count's -2.298 ns at the tree stage (above). No sign-off row is pending;
-  release 1.0.1's sign-off has not run.
+* `signoff/pending` is empty. Release 1.0.1's sign-off has not run.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
