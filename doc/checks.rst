@@ -484,8 +484,8 @@ CI on the placement that CI makes with stand-in slice views, and ``make window-d
 ``make own-checks`` on the placed database of the build.
 
 It has not run in a sign-off yet. In the working build of release 1.0.1 (``7f91f39``, runs,
-Release 1.0.1) the worst window is 68.95% at (2330, 1690) um, and 67.19% in CI at the same
-commit. On bad inputs it failed as below: the placed database of the unchanged flow at
+Release 1.0.1) the worst window is 68.95% at (2330, 1690) um; in CI at ``3a1d8cf`` it is
+67.98% at (2330, 1740) um. On bad inputs it failed as below: the placed database of the unchanged flow at
 ``6674a36`` (runs, Release 1.0.1), the working build's placement with ``--limit 0.65``, the
 working build's floorplan database, whose cells are not placed, and a missing database::
 

@@ -82,7 +82,7 @@ RTL and configuration of the commit given beside it.
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
 | Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE) | working build, `make chip-window-density` | `7f91f39` |
-| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 67.19% at (1360, 2470) um | CI, `make chip-window-density` | `4fac9d2` |
+| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 67.98% at (2330, 1740) um, east strip | CI, `make chip-window-density` | `3a1d8cf` |
 | Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 13th iteration, 33 min 52 s on 12 threads (the clean build of `2662054`: 21 iterations, 69 min) | working build, `make chip-route` | `7f91f39` |
 | Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 16th iteration, 35 min 52 s on 12 threads, before its antenna repair (the clean build of `2662054` held one marker from the 21st iteration to at least the 53rd) | working build, `make chip-eco` | `7f91f39` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
@@ -134,7 +134,8 @@ Closed:
   reserved during placement, the corner buffers moved along their sides, the
   host registers spread along the east strip and a placement density of
   0.58. No 100 um window of the top's rows is over 70% after placement
-  (68.95% at most in the working build, 67.19% in CI, where
+  (68.95% at most in the working build at `7f91f39`, 67.98% in CI at
+  `3a1d8cf`, where
   `make chip-window-density` holds the bound).
 * Split register words: the column channel's two mouths are reserved during
   placement like the corners, and a word that the placer leaves in two
