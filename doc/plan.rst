@@ -789,6 +789,13 @@ Power
   horizontal Metal5 macro grid (2.2 um stripes 36 um apart, crossing each
   Metal4 supply pin three times) joined to TopMetal1. Wide TopMetal2 lines
   keep 5 um from parallel neighbours.
+* The stack from each Metal1 rail up to a core TopMetal1 strap is two cuts
+  wide (``-max_columns 2`` in ``flow/chip/pdn.tcl``). Ten cuts, the strap's
+  whole width, left 3.98 um pads on Metal2 to Metal5 at every rail under
+  every strap, about eight Metal2 tracks, and both detailed routes of the
+  chip at ``3a1d8cf`` held a Metal2 short against such a pad, on the pin of a
+  cell under the strap, for more than five iterations (runs, Release 1.0.1).
+  One crossing carries the current of 60 um of one row.
 * Static IR drop of 3% per rail is split 1.0% inside a slice and 2.0% from
   the pads to the slice pins and the top's cells.
 

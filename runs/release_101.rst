@@ -307,3 +307,70 @@ tree own; the worst path of the core_clk group read +0.131 ns.
 The east strip's windows, at 67 to 69.6%, hold link 3's receiver FIFO and
 core; the top's rows are 58.5% full on average after placement, so the bound
 has one to three points of margin wherever the placement lands.
+
+The working build at ``3a1d8cf``
+--------------------------------
+
+The working build's slice was made again from its global route on, on one
+thread (``8c62ff1``): the global route wrote ``70f45502d173280a2a3b`` and the
+detailed route ``291f4083d2eabd66fb7e``, the clean build of ``2662054``'s
+file, so its later stages and its views stood as they were. Its chip was then
+built at ``3a1d8cf`` from synthesis, which was equal to the earlier builds'
+(``46c009e674b339bc3fe0``), up to its filled database:
+
+=================  ==========================================================
+Stage              Working build at ``3a1d8cf``
+=================  ==========================================================
+3_place            no word split (join moved nothing); worst window 69.63% at
+                   (2330, 720) um, east strip; corners 64.7, 64.3, 64.7, 67.3%
+4_cts              core_clk +0.087 ns, TNS 0; hold slow +0.269, fast +0.080
+5_1_grt            core_clk +0.259 ns, TNS 0; hold fast +0.028; no overflow;
+                   16 min 3 s on one thread
+base route         0 markers in the 20th iteration, 31 min 36 s on 12 threads
+repaired route     0 markers in the 22nd iteration, 22 min 25 s; with its
+                   three antenna rounds 46 min 48 s
+=================  ==========================================================
+
+Markers by iteration::
+
+    base route      30812 15780 14715 2128 355 171 92 44 44 6 2 2 2 2 1 1 1 1 1 0
+    repaired route  30836 15588 14980 1852 188 69 39 32 28 26 18 18 4 4 4 4 2 2 2 2 2 0
+
+Both routes end at 0 markers, but each held a marker for more than five
+iterations, so neither meets the route margin that release 1.0.1 asks for.
+The held markers are Metal2 shorts between a signal and a supply net where a
+standard cell's pin lies under one of the core grid's TopMetal1 straps, at a
+Metal1 rail::
+
+    base route, 11th to 19th iteration
+      srcs: net:_04196_ net:VSS
+      bbox = (751.0750, 513.9350) - (751.2750, 514.2250) on Layer Metal2
+    repaired route, from the 16th iteration to the 21st
+      srcs: net:_04196_ net:VSS
+      bbox = (751.1150, 513.9350) - (751.2950, 514.2250) on Layer Metal2
+
+The strap's VSS stack from Metal1 to TopMetal1 at that rail is one row of ten
+cuts on every layer, 3.98 um wide, so its pads on Metal2 to Metal5 take the
+strap's whole width (``via1_2_4000_440_1_10_410_410`` at (748.09, 513.86) to
+(752.07, 514.30) um). The nor2 ``_18465_``, which the net's A pin belongs to,
+stands under it in the row below that rail (750.72 to 752.64 um). The other markers of the later
+iterations, in both routes, lie at the same kind of crossing (x = 2430.7,
+451.4 and 1890.95 um, each at a strap's edge; reports of the 10th and 15th
+iterations of each route). At every rail, each strap (one in 60 um) takes
+about eight Metal2 tracks of 0.48 um.
+
+The core grid's stacks are now two cuts a layer (``add_pdn_connect ...
+-max_columns 2`` in ``flow/chip/pdn.tcl``). A build of that flow on the same
+views, at the checkout's path, changed its placement with the floorplan
+(3_place ``2d7330f50b1d40962876``, worst window 69.66% at (2360, 1170) um,
+no word split), read core_clk +0.133 ns at the tree stage, and its global
+route had 741,776 Metal2 resources against 695,897, without overflow
+(core_clk +0.189 ns, 15 min 39 s). Its base detailed route reached 0
+markers in its 15th iteration, in 37 min 3 s on 12 threads beside other
+runs::
+
+    30491 15574 14401 1837 343 234 202 117 86 83 53 50 48 48 0
+
+No marker at a supply stack remained after the 10th iteration's report; the
+markers of the last iterations were Metal5 shorts along the top edge of the
+south buffers (y = 486 to 489 um), held for at most four iterations.
