@@ -331,6 +331,15 @@ repaired route     0 markers in the 22nd iteration, 22 min 25 s; with its
                    three antenna rounds 46 min 48 s
 =================  ==========================================================
 
+A build of the same chip inputs at another path (a clone at
+``/var/cache``, with the views given by their path there) gave equal files
+up to the detailed placement (``2c5bd02e59efcb57899f``) and parted at the
+tree stage (4_1_cts ``8aba239b22a9ee7520a5`` against
+``db780ba464baebd0e027``, core_clk -0.006 ns against +0.087 ns at the tree
+stage's judge). Built again from synthesis in that clone mounted at the
+checkout's path, the tree was the working build's file. A build is repeated
+exactly at one path.
+
 Markers by iteration::
 
     base route      30812 15780 14715 2128 355 171 92 44 44 6 2 2 2 2 1 1 1 1 1 0

@@ -42,12 +42,13 @@ committed as a view), `faults` (no project fault is listed), `record` in
 the recording run and, for the slice, `levels` (it has no hardened block).
 
 Release 1.0.1 changes the chip's placement at the slice array's corners
-and makes the flow rebuild exactly: every stage hashes what it reads, the
-global routes run on one thread, and a clean build of the slice gives the
-same databases as the clean build of `2662054` at every stage but the
-global route's, whose file varied from run to run on six threads (runs,
-Release 1.0.1). Its
-layout and figures are not signed off yet: the commits after `2ffe8ff`
+and the column channel's mouths, joins register words that the placer
+splits across the array, narrows the supply stacks under the core's
+TopMetal1 straps, and makes the flow rebuild exactly: every stage hashes
+what it reads, the global routes run on one thread, and a clean build of the
+slice gives the same databases as the clean build of `2662054` at every
+stage but the global route's, whose file varied from run to run on six
+threads (runs, Release 1.0.1). Its layout and figures are not signed off yet: the commits after `2ffe8ff`
 change the chip's flow, so the tables below still describe release 1.0,
 apart from the rows marked 1.0.1, which come from the working build named
 there.
@@ -81,10 +82,10 @@ RTL and configuration of the commit given beside it.
 | Chip die area | at most 8,700,000 um2 | 8,690,123 um2 (2838.24 x 3061.80 um) | chip sign-off, goals | `2ffe8ff` |
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
-| Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 68.95% (east strip); at the array's corners 61.7, 66.3, 63.7 and 64.9% (SW, NW, NE, SE) | working build, `make chip-window-density` | `7f91f39` |
-| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 67.98% at (2330, 1740) um, east strip | CI, `make chip-window-density` | `3a1d8cf` |
-| Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 13th iteration, 33 min 52 s on 12 threads (the clean build of `2662054`: 21 iterations, 69 min) | working build, `make chip-route` | `7f91f39` |
-| Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 16th iteration, 35 min 52 s on 12 threads, before its antenna repair (the clean build of `2662054` held one marker from the 21st iteration to at least the 53rd) | working build, `make chip-eco` | `7f91f39` |
+| Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 69.66% at (2360, 1170) um, east strip; no register word split (at `3a1d8cf`: 69.63%, corners 64.7, 64.3, 64.7 and 67.3%) | working build, `make chip-window-density` | `8dc9d36` |
+| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 68.15% at (2330, 1070) um, east strip | CI, `make chip-window-density` | `8dc9d36` |
+| Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 15th iteration, 37 min 3 s on 12 threads beside other runs; whether a marker of its 10th to 14th iterations stood five of them the reports, one every five iterations, do not show. At `3a1d8cf`: 0 in the 20th iteration, with a Metal2 short at a supply stack held from the 11th to the 19th | working build, `make chip-route` | `8dc9d36` |
+| Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | at `3a1d8cf`: 0 in the 22nd iteration (22 min 25 s), with a Metal2 short at a supply stack held from the 16th to the 21st; not yet run at `8dc9d36` | working build, `make chip-eco` | `3a1d8cf` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.48 m of wire | chip sign-off, routing and antenna | `2ffe8ff` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.348 ns, shift +2.024 ns | chip sign-off, slack | `2ffe8ff` |
@@ -170,22 +171,25 @@ Open:
   min in, where the release's build reached 0 markers in 55 minutes. Release
   1.0 stands as signed off in the build it was made in until release 1.0.1
   replaces it (runs, Release 1.0.1).
-* Release 1.0.1 is not built or signed off yet. Its flow is in place: the
-  corners of the slice array are laid out anew (doc/plan.rst, Corners of
-  the array), every stage hashes what it reads, and the global routes run on
-  one thread so that two builds write the same files. A clean build of the
-  slice gave the clean build of `2662054`'s files at every stage but the
-  global route, whose file then varied from run to run, and the chip built
-  twice at `7f91f39` gave equal files through its global route (runs,
-  Release 1.0.1). The working build's two chip routes reached 0 markers
-  (table above); its antenna rounds, final database, fill and sign-off were
-  not finished. Still to come: one `make signoff` of one commit from an
-  empty build folder, both chip routes of that build at 0 markers with the
-  iteration and time of each, equal stage hashes against the working build,
-  and `signoff run --release` at both levels.
-* The working build's slice was built before the slice's global route moved
-  to one thread (`8c62ff1`), so its global route file is of the six-thread
-  kind; every later slice stage was equal to the clean build's.
+* Release 1.0.1 is not signed off yet. Its clean build started from an
+  empty build folder in a fresh clone: the slice to its views at `5e939e1`,
+  then `make signoff` at `8dc9d36`, whose slice inputs are those of
+  `5e939e1` (the commits between change the chip's flow and the records).
+  Its slice stages so far equal the clean build of `2662054`'s and the
+  working build's (global route `70f45502d173280a2a3b`, detailed route
+  `291f4083d2eabd66fb7e`). Still to come: its chip, both chip routes with
+  the iteration and time of each, the sign-off of both levels, the stage
+  hashes against the working build, and `signoff run --release` (runs,
+  Release 1.0.1).
+* Both chip routes of the working build at `3a1d8cf` held a Metal2 short
+  at a supply stack under a TopMetal1 strap for more than five iterations.
+  The stacks are two cuts wide since `8dc9d36`; that build's base route
+  reached 0 markers in its 15th iteration, and its repaired route has not
+  run yet (runs, Release 1.0.1, The working build at 3a1d8cf).
+* The chip of a build at another path than the checkout's parted from the
+  working build's at the tree stage (4_1_cts), with equal databases
+  before it; at the same path the tree was equal
+  (`db780ba464baebd0e027`). The slice's stamps hash absolute paths too.
 * The band between slice 0 and buffer 0 is still the most used part of the
   chip's global route: 107 gcells over 90% in the south-west corner's 300 um
   square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
