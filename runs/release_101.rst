@@ -380,6 +380,27 @@ runs::
 
     30491 15574 14401 1837 343 234 202 117 86 83 53 50 48 48 0
 
-No marker at a supply stack remained after the 10th iteration's report; the
-markers of the last iterations were Metal5 shorts along the top edge of the
-south buffers (y = 486 to 489 um), held for at most four iterations.
+No marker at a supply stack remained in the report after the 11th
+iteration. Its 53 markers were shorts on Metal3 to Metal5 along the bottom
+edge of slices 0 and 3 (y = 542 to 543 um, the most at slice 0's south-west
+corner) and along the top edge of the south buffers (y = 486 to 489 um). No
+marker of the report after the 6th iteration stands at the same place in
+the report after the 11th; the router writes a report every five
+iterations, so a marker held five iterations between two reports is not
+ruled out.
+
+On the base route's extraction the routed repair read setup +0.37 ns and hold
++0.07 ns, with the top's clock spread 0.428 ns, and made no edit::
+
+    Clock balance: spread of the top's registers 0.428 ns, 0.428 ns predicted after 0 edits
+    ECO the route meets every limit, no edit
+
+Its repaired database's global route took 12 min 19 s (``88025ab77e9b``;
+core_clk +0.205 ns, hold +0.080 ns at fast, no overflow),
+and the detailed route reached 0 markers in its 13th iteration, 27 min 21 s
+in beside the release build, before its antenna repair::
+
+    30467 15208 14267 1784 282 134 113 101 93 89 30 30 0
+
+Here too no marker of the 6th iteration's report stands at the same place in
+the 11th's.

@@ -84,8 +84,8 @@ RTL and configuration of the commit given beside it.
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | runs, Chip floorplan rebuild, Clock balance on the route | `2ffe8ff` |
 | Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 69.66% at (2360, 1170) um, east strip; no register word split (at `3a1d8cf`: 69.63%, corners 64.7, 64.3, 64.7 and 67.3%) | working build, `make chip-window-density` | `8dc9d36` |
 | Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 68.15% at (2330, 1070) um, east strip | CI, `make chip-window-density` | `8dc9d36` |
-| Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 15th iteration, 37 min 3 s on 12 threads beside other runs; whether a marker of its 10th to 14th iterations stood five of them the reports, one every five iterations, do not show. At `3a1d8cf`: 0 in the 20th iteration, with a Metal2 short at a supply stack held from the 11th to the 19th | working build, `make chip-route` | `8dc9d36` |
-| Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | at `3a1d8cf`: 0 in the 22nd iteration (22 min 25 s), with a Metal2 short at a supply stack held from the 16th to the 21st; not yet run at `8dc9d36` | working build, `make chip-eco` | `3a1d8cf` |
+| Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 15th iteration, 37 min 3 s on 12 threads beside other runs; no marker of the report after the 6th iteration stands at the same place in the report after the 11th (reports come every five iterations). At `3a1d8cf`: 0 in the 20th iteration, with a Metal2 short at a supply stack held from the 11th to the 19th | working build, `make chip-route` | `8dc9d36` |
+| Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 13th iteration, 27 min 21 s on 12 threads beside other runs, before its antenna repair; no marker of the 6th iteration's report at the same place in the 11th's. At `3a1d8cf`: 0 in the 22nd iteration, with a Metal2 short at a supply stack held from the 16th to the 21st | working build, `make chip-eco` | `8dc9d36` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 107, NW 68, NE 59, SE 50 (`doc/images/trk_chip_corner_*.png`) | working build, `make chip-corner-congestion` | `7f91f39` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.48 m of wire | chip sign-off, routing and antenna | `2ffe8ff` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.348 ns, shift +2.024 ns | chip sign-off, slack | `2ffe8ff` |
@@ -184,8 +184,10 @@ Open:
 * Both chip routes of the working build at `3a1d8cf` held a Metal2 short
   at a supply stack under a TopMetal1 strap for more than five iterations.
   The stacks are two cuts wide since `8dc9d36`; that build's base route
-  reached 0 markers in its 15th iteration, and its repaired route has not
-  run yet (runs, Release 1.0.1, The working build at 3a1d8cf).
+  reached 0 markers in its 15th iteration and its repaired route in its
+  13th (runs, Release 1.0.1, The working build at 3a1d8cf). The detailed
+  router reports its markers every five iterations, so a marker held for
+  five iterations between two reports is not ruled out.
 * The chip of a build at another path than the checkout's parted from the
   working build's at the tree stage (4_1_cts), with equal databases
   before it; at the same path the tree was equal
