@@ -404,3 +404,54 @@ in beside the release build, before its antenna repair::
 
 Here too no marker of the 6th iteration's report stands at the same place in
 the 11th's.
+
+The release build, first part
+-----------------------------
+
+The release build runs in a fresh clone mounted at the checkout's path, from
+an empty build folder. Its first part, ``make slice-eco-views`` at
+``5e939e1``, began at 12:05 UTC. Its second part is ``make signoff
+SIGNOFF_JOBS=12`` at ``8dc9d36``, whose slice inputs equal ``5e939e1``'s
+(the commits between change ``flow/chip``, the records and the pending
+list). Stage files by sha1, first 20 hex digits:
+
+====================  ====================  ====================  ====================
+Slice stage           Clean build 2662054   Working build         Release build
+====================  ====================  ====================  ====================
+base/1_synth          07d685465038080195d6  equal                 equal
+base/2_floorplan      624344759260ee7157cb  equal                 equal
+base/3_3_place_gp     f421b40b3204f421a992  equal                 equal
+base/3_place          cdff01b3bb398f04a4b7  equal                 equal
+base/4_cts            5643a1c87f24d47cbe69  equal                 equal
+base/5_1_grt          7ef983dde569972d36af  70f45502d173280a2a3b  70f45502d173280a2a3b
+base/5_route          291f4083d2eabd66fb7e  equal                 equal
+eco/5_route           b1d6d092f4d4fe0dfd12  equal                 equal
+====================  ====================  ====================  ====================
+
+The working build's slice global route is its one-thread route above, the
+clean build's a six-thread one. The slice's ECO stage took 2 h 53 min in the
+release build, beside three chip builds, against 56 min in the working
+build's earlier run of it.
+
+The chip stages of the working build at ``8dc9d36`` (built at the checkout's
+path on the working build's slice views), against which the release build's
+will be read:
+
+====================  ====================
+Chip stage            Working build
+====================  ====================
+base/1_synth          46c009e674b339bc3fe0
+base/2_floorplan      d6ecfdfc872af55dddcc
+base/3_3_place_gp     2a27e67d79d3f3a1d065
+base/3_place          2d7330f50b1d40962876
+base/4_cts            4130a97777bd727d46a9
+base/5_1_grt          c1b53bb18f84518693ea
+base/5_4_drt          68453753ba14481992f4
+base/5_5_eco_edit     b9bf0ef8594c41292815
+eco/5_1_grt           88025ab77e9b46319d81
+eco/5_route           a2357e5bf74339c390b9
+base/6_final          df675c5ec9bdc8bae8d6
+====================  ====================
+
+Its repaired route's stage, with three antenna rounds (68 nets and 105
+diodes, then 14 and 39, then 3 and 18), took 57 min 55 s.
