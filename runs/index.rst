@@ -138,6 +138,9 @@ chip 1.0.1, base route       5_2 (drt)    n/a         n/a       n/a        n/a  
 chip 1.0.1, repaired GRT     5_1 eco      +0.249      0         +0.074     0         n/a    n/a
 chip 1.0.1, repaired route   5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1, join, stand-in   3_5 CI       n/a         n/a       n/a        n/a       n/a    n/a
+chip 1.0.1, span join, CI    3_5 CI       n/a         n/a       n/a        n/a       n/a    n/a
+chip 1.0.1, span join, view  4_cts        +0.031      0         +0.080     n/a       n/a    n/a
+chip 1.0.1, mouths, CI       3_5 CI       n/a         n/a       n/a        n/a       n/a    n/a
 chip 1.0.1, mouths, views    4_cts        -0.006      -0.01     +0.080     n/a       n/a    n/a
 chip 1.0.1 3a1d8cf, tree     4_cts        +0.087      0         +0.080     n/a       n/a    n/a
 chip 1.0.1 3a1d8cf, GRT      5_1          +0.259      0         +0.028     0         n/a    n/a
@@ -146,6 +149,8 @@ chip 1.0.1 3a1d8cf, rep.     5_2 eco      n/a         n/a       n/a        n/a  
 chip 1.0.1 two-cut, tree     4_cts        +0.133      0         +0.079     n/a       n/a    n/a
 chip 1.0.1 two-cut, GRT      5_1          +0.189      0         +0.075     0         n/a    n/a
 chip 1.0.1 two-cut, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 two-cut, rep GRT  5_1 eco      +0.205      0         +0.080     0         n/a    n/a
+chip 1.0.1 two-cut, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

@@ -300,6 +300,14 @@ Join rules and mouth reserve          no word split    no word split
   core_clk at the tree stage          -0.006 ns        not run
 ====================================  ===============  ===================
 
+A join of words whose bits lie in any two strips, adjacent ones too, was
+tried on the placed databases of both runs (join and detailed placement
+only) and dropped: it took words that merely stand around a corner, such as
+23 bits of link 0's alignment word from the south strip to the west, and on
+the routed views it moved 15 of the 16 bits of link 2's error count from the
+east strip to the north mouth to meet one bit there, since the north window
+read emptier. The join stays between opposite strips.
+
 With the reserve no register word was split, so the join moved nothing in
 either run. The -0.006 ns at the tree stage is the reset pad's 7 ns path to
 the reset synchronizer through a ring buffer, which the repairs after the
@@ -455,3 +463,8 @@ base/6_final          df675c5ec9bdc8bae8d6
 
 Its repaired route's stage, with three antenna rounds (68 nets and 105
 diodes, then 14 and 39, then 3 and 18), took 57 min 55 s.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``3a1d8cf``
+(worst window 67.98% at (2330, 1740) um), at ``8dc9d36`` (68.15% at (2330,
+1070) um, where the two-cut stacks changed the placement) and at
+``12f6d13``.

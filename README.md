@@ -189,13 +189,22 @@ Open:
   router reports its markers every five iterations, so a marker held for
   five iterations between two reports is not ruled out.
 * The chip of a build at another path than the checkout's parted from the
-  working build's at the tree stage (4_1_cts), with equal databases
-  before it; at the same path the tree was equal
-  (`db780ba464baebd0e027`). The slice's stamps hash absolute paths too.
+  working build's at the tree stage (4_1_cts `8aba239b22a9ee7520a5`
+  against `db780ba464baebd0e027`), with equal databases before it; at the
+  same path the tree was equal. The slice's stamps hash absolute paths too.
+  This is the pending row `own:determinism:path`.
+* The window bound holds with little margin: 69.66% in the working build
+  at `8dc9d36` and 68.15% in CI, against 70%; the east strip, which holds
+  link 3's receiver FIFO and core, has the densest windows.
+* The corner congestion maps (`doc/images/trk_chip_corner_*.png`) and the
+  corner row of the table are from the working build at `7f91f39`, before
+  the mouths' reserve and the two-cut stacks; they were not drawn again.
 * The band between slice 0 and buffer 0 is still the most used part of the
   chip's global route: 107 gcells over 90% in the south-west corner's 300 um
-  square, none over capacity (`doc/images/trk_chip_corner_sw.png`).
-* `signoff/pending` is empty. Release 1.0.1's sign-off has not run.
+  square, none over capacity (`doc/images/trk_chip_corner_sw.png`, at
+  `7f91f39`).
+* `signoff/pending` holds one row, the project's own:
+  `own:determinism:path` (above). Release 1.0.1's sign-off has not run.
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
