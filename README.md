@@ -141,10 +141,10 @@ Closed:
 * Split register words: the column channel's two mouths are reserved during
   placement like the corners, and a word that the placer leaves in two
   opposite strips is joined whole on one side. Link 1's status count, whose
-  split read core_clk -2.298 ns at the tree stage, stays whole; on the
-  routed slice's views the tree stage read -0.006 ns, on the reset pad's
-  path, which the later repairs own (runs, Release 1.0.1, The status counts
-  and the column channel's mouths).
+  split read core_clk -2.298 ns at the tree stage, stays whole; the working
+  build's tree stage read +0.087 ns at `3a1d8cf` and +0.133 ns at
+  `8dc9d36` (runs, Release 1.0.1, The status counts and the column
+  channel's mouths).
 * A scripted repair of the routed chip on its extracted parasitics
   (`make chip-eco`: `flow/chip/eco.tcl`, `flow/chip/clock_balance.tcl`,
   `flow/chip/eco_place.tcl`), which balances the top's clock pins, resizes
