@@ -11,7 +11,15 @@ CHIP_SLICE_DB = $(firstword $(wildcard $(addprefix $(CHIP_SLICE_RESULTS)/,6_fina
 CHIP_SLICE_VIEW_DIR = build/views/trk_slice
 CHIP_SLICE_VIEWS = $(if $(CHIP_SLICE_DB),$(CHIP_SLICE_VIEW_DIR),$(CHIP_WORK)/slice_standin)
 
-CHIP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Every database stage of the chip runs in an environment cleared to the machine's tool settings,
+# with the process's address randomization off. The tree builder's result depends on where its
+# objects lie in memory: from one placed database at one path it gave several trees, on six
+# threads and on one, and with randomization off a tree that followed the environment's length.
+# So cleared, a tree repeats (runs, Release 1.0.1, The tree stage and the process's addresses).
+CHIP_FIXED_ENV = env -i $(foreach var,PATH HOME PDK_ROOT FLOW_HOME PYTHON_EXE,$(if $($(var)),$(var)="$($(var))"))
+CHIP_FIXED_ADDRESSES = setarch $(shell uname -m) --addr-no-randomize
+
+CHIP_ORFS = $(CHIP_FIXED_ENV) $(CHIP_FIXED_ADDRESSES) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/chip/config.mk) WORK_HOME=$(abspath $(CHIP_WORK)) \
   CHIP_ROOT=$(abspath .) CHIP_RTL_DIR=$(abspath $(CHIP_RTL_DIR)) SLICE_VIEWS=$(abspath $(CHIP_SLICE_VIEWS))
 
@@ -137,13 +145,13 @@ chip-final: $(CHIP_STAMPS)/final.done
 # The tree's hold repair leaves paths from core_clk into tx_clk_div to a session with the fast
 # corner alone (hold_fast.tcl), which writes the tree's database back in place.
 # The tree's setup repair runs with the slow corner alone (setup_slow.tcl), before hold at fast.
-CHIP_SETUP_SLOW = SIGNOFF_MODE=func CHIP_CORNER=slow CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
+CHIP_SETUP_SLOW = $(CHIP_FIXED_ENV) SIGNOFF_MODE=func CHIP_CORNER=slow CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
   CHIP_LIBS="$(CHIP_JUDGE_LIBS_slow)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-  SETUP_SLACK_MARGIN=0.2 openroad -exit -no_init -no_splash -threads 6 flow/chip/setup_slow.tcl
+  SETUP_SLACK_MARGIN=0.2 $(CHIP_FIXED_ADDRESSES) openroad -exit -no_init -no_splash -threads 6 flow/chip/setup_slow.tcl
 
-CHIP_HOLD_FAST = SIGNOFF_MODE=func CHIP_CORNER=fast CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
+CHIP_HOLD_FAST = $(CHIP_FIXED_ENV) SIGNOFF_MODE=func CHIP_CORNER=fast CHIP_DB=$(CHIP_RESULTS)/4_cts.odb CHIP_SDC=constraints/trk_chip.sdc PLATFORM_DIR=$(CHIP_PLATFORM) \
   CHIP_LIBS="$(CHIP_JUDGE_LIBS_fast)" DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-  HOLD_SLACK_MARGIN=0.08 openroad -exit -no_init -no_splash -threads 6 flow/chip/hold_fast.tcl
+  HOLD_SLACK_MARGIN=0.08 $(CHIP_FIXED_ADDRESSES) openroad -exit -no_init -no_splash -threads 6 flow/chip/hold_fast.tcl
 
 CHIP_CTS_SETTINGS = do-cts $(CHIP_SETUP_SLOW) $(CHIP_HOLD_FAST)
 
