@@ -413,6 +413,82 @@ in beside the release build, before its antenna repair::
 Here too no marker of the 6th iteration's report stands at the same place in
 the 11th's.
 
+The tree stage and the process's addresses
+------------------------------------------
+
+The chip's tree stage (``do-4_1_cts``: the tree builder, its detailed
+placement and its repair) was run alone, again and again, on copies of one
+placed database and its views, each copy mounted at the path named below.
+Stage files by sha1, first 20 hex digits. On the placement of ``3a1d8cf``
+(3_place ``2c5bd02e59efcb57899f``):
+
+=======================  ========  ===========  ============================
+Path                     Threads   Addresses    4_1_cts
+=======================  ========  ===========  ============================
+/work/main               6         random       ``db780ba464baebd0e027`` (2,
+                                                one with a variable added),
+                                                ``8aba239b22a9ee7520a5`` (3,
+                                                six runs side by side)
+/tmp/abcde               6         random       ``db780ba464baebd0e027``
+/var/cache/trk-pdB       6         random       ``bdab3cc67214963b066e``,
+                                                ``c51dcf1eb51144dc57ba`` (3)
+/work/main               1         random       ``db780ba464baebd0e027`` (2),
+                                                ``298b379ffe3a4e4bc3f0``
+                                                (a variable added)
+/tmp/abcde               1         random       ``db780ba464baebd0e027``
+/var/cache/trk-pdT2      1         random       ``db780ba464baebd0e027``
+/var/cache/trk-pdB       1         random       ``421ecd15c082b72dcc96`` (2)
+/work/main, /tmp/abcde   6         fixed        ``8aba239b22a9ee7520a5`` (2)
+/var/cache/trk-pdB       6         fixed        ``c51dcf1eb51144dc57ba`` (3)
+=======================  ========  ===========  ============================
+
+On the placement of ``8dc9d36`` (3_place ``2d7330f50b1d40962876``), whose
+working build's tree was ``66655491c198b4d4a603`` (six threads, beside
+other builds):
+
+=================================  ========  ===========  ======================
+Path and environment               Threads   Addresses    4_1_cts
+=================================  ========  ===========  ======================
+/work/main                         6         random       ``3b0e0b9df3ceb7209f43``
+/work/main                         1         random       ``70f881a3ac86b9717602``,
+                                                          ``5d682ab63e68bb297980``
+/work/main                         6         fixed        ``63811b2c00d7d47de0e5`` (2)
+/work/main, a variable added       6         fixed        ``d216780385439c9d7791``
+/work/main, cleared environment    6         fixed        ``3b0e0b9df3ceb7209f43`` (2,
+                                                          one called with other
+                                                          variables and from
+                                                          another folder)
+/tmp/abcde, cleared environment    6         fixed        ``3b0e0b9df3ceb7209f43``
+/var/cache/trk-pdLONGPATHX,        6         fixed        ``6104e25814b5e732c730``
+cleared environment
+=================================  ========  ===========  ======================
+
+The first line of the logs that differs is the tree builder's report of the
+first clock net, core_clk_south (its average sink wire length: 1004.92,
+1003.89 or 1004.14 um), with the same buffer counts on every net. So the
+tree builder's result follows where its objects lie in memory: with the
+addresses random it changes from run to run, on one thread as on six, and
+with them fixed it follows the length of the environment and of the paths
+(two paths of one length gave one file). A thread race is not the cause,
+since one thread varied too.
+
+The chip's flow therefore runs every database stage with the process's
+address randomization off (``setarch --addr-no-randomize``) in an
+environment cleared to the machine's tool settings (``PATH``, ``HOME``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``), ``dc7104c``. Two builds of
+one commit at one checkout path on one machine then read the same
+environment, whatever the caller's shell or make's command line holds. A
+build at a checkout path of another length, or with other tool settings,
+can still give another tree; that stays open (pending row
+``own:determinism:path``). The slice's flow was left as it was: its stages
+were equal in every build compared (above), though nothing shows that its
+tree builder is free of the same dependence.
+
+The working build at ``dc7104c`` was rebuilt from its tree stage on (the
+stages before it read the same inputs and were left in place); its tree
+is ``1a3cfd9be55d7be5e5c0``. The calls above left out ``PYTHON_EXE``, which
+the flow keeps, so their files are not the flow's.
+
 The release build, first part
 -----------------------------
 
