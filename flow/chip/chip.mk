@@ -175,7 +175,11 @@ CHIP_ROUTE_THREADS = 12
 # repair is left out, since the repair takes every wire out and the route that follows repairs
 # the antennas: on the signed-off slice's views the base route's antenna round took over an hour
 # at the array's south-west corner, for wires that the repair then removed.
-CHIP_DRT_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router writes its markers after every iteration (-drc_report_iter_step 1, with the flow's
+# other arguments as they stand), so that a marker held over iterations can be traced
+# (scripts/held_markers.py). The antenna rounds of the repaired route write to the same names.
+CHIP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+CHIP_DRT_STEPS = DETAILED_ROUTE_ARGS="$(CHIP_DRT_ARGS)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CHIP_BASE_DRT = NUM_CORES=$(CHIP_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 $(CHIP_DRT_STEPS)
 CHIP_ROUTE_SETTINGS = do-5_1_grt $(CHIP_BASE_DRT)
 
