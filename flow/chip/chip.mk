@@ -129,6 +129,7 @@ $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.
 CHIP_CTS_INPUTS = $(CHIP_STAMPS)/place.sha256 flow/chip/backend.mk flow/chip/clock_tree.tcl \
   flow/chip/repair_clocked.tcl flow/chip/hold_fast.tcl flow/chip/setup_slow.tcl
 CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/route.mk flow/chip/route_layers.tcl flow/chip/route_resources.tcl \
+  flow/chip/route_reports.tcl \
   flow/chip/reset_feed.tcl
 CHIP_JUDGE = $(call CHIP_JUDGE_IN,$(CHIP_RESULTS),$(1),$(1))
 # $(1) results folder, $(2) stage, $(3) report name
@@ -177,9 +178,11 @@ CHIP_ROUTE_THREADS = 12
 # at the array's south-west corner, for wires that the repair then removed.
 # The router writes its markers after every iteration (-drc_report_iter_step 1, with the flow's
 # other arguments as they stand), so that a marker held over iterations can be traced
-# (scripts/held_markers.py). The antenna rounds of the repaired route write to the same names.
+# (scripts/held_markers.py). The antenna rounds' routes write theirs under names of their own
+# (route_reports.tcl).
 CHIP_DRT_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
-CHIP_DRT_STEPS = DETAILED_ROUTE_ARGS="$(CHIP_DRT_ARGS)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+CHIP_DRT_STEPS = DETAILED_ROUTE_ARGS="$(CHIP_DRT_ARGS)" PRE_DETAIL_ROUTE_TCL=$(abspath flow/chip/route_reports.tcl) \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 CHIP_BASE_DRT = NUM_CORES=$(CHIP_ROUTE_THREADS) SKIP_ANTENNA_REPAIR_POST_DRT=1 $(CHIP_DRT_STEPS)
 CHIP_ROUTE_SETTINGS = do-5_1_grt $(CHIP_BASE_DRT)
 
