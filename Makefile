@@ -122,7 +122,33 @@ scan-shift-slice:
 scan-shift-chip:
 	$(PYTHON) scripts/scan_shift.py $(CHIP_FINAL).odb --slice $(SLICE_FINAL).v --work $(BUILD)/scan_check/trk_chip
 
-own-checks: timing-checks physical-checks scan-checks
+own-checks: timing-checks physical-checks scan-checks route-checks
+
+# ROUTE MARGIN
+# No marker of either chip route (the base route and the repaired database's, with its antenna
+# rounds) may stand five iterations in a row. The cases show the check passing on a clean route
+# and failing on each kind of bad input.
+CHIP_ROUTE_REPORTS = $(CHIP_WORK)/reports/ihp-sg13g2/trk_chip
+CHIP_ROUTE_LOGS = $(CHIP_WORK)/logs/ihp-sg13g2/trk_chip
+HELD_MARKER_CASES = held held_first held_antenna unparsed count missing
+
+.PHONY: route-checks held-markers held-markers-cases
+route-checks: held-markers
+
+held-markers:
+	status=0; for variant in base eco; do \
+	  $(PYTHON) scripts/held_markers.py $(CHIP_ROUTE_REPORTS)/$$variant/5_route_drc.rpt \
+	    $(CHIP_ROUTE_LOGS)/$$variant/5_2_route.log || status=1; \
+	done; exit $$status
+
+held-markers-cases:
+	$(PYTHON) scripts/held_markers.py tests/cases/held_markers/clean/drc.rpt tests/cases/held_markers/clean/route.log
+	@for case in $(HELD_MARKER_CASES); do \
+	  if $(PYTHON) scripts/held_markers.py tests/cases/held_markers/$$case/drc.rpt \
+	    tests/cases/held_markers/$$case/route.log > /dev/null; then \
+	    echo "held-markers: case $$case passed, where it must fail"; exit 1; \
+	  else echo "held-markers: case $$case fails, as it must"; fi; \
+	done
 
 # STAGE DIGESTS
 # Every stage database of both levels, by its file's sha1 and by a digest of its content (DEF,
@@ -142,7 +168,7 @@ digests:
 # CONTINUOUS INTEGRATION
 # slice-gpl-check also holds the placed slice to its floorplan and scan targets, chip-place-check and
 # chip-window-density the placed chip to its floorplan rules and its windows' density bound.
-ci: bench coverage mutants slice-gpl-check early checks chip-place-check chip-window-density
+ci: bench coverage mutants slice-gpl-check early checks chip-place-check chip-window-density held-markers-cases
 
 # The chip's floorplan database against its slice array, buffer and channel rules. With the
 # placed database, the channels' cells are judged too.

@@ -655,3 +655,38 @@ power_check.py from the slice's sign-off run    8 s
 power_check.py, own analysis of the slice       60 s
 tm2_spacing.py on the slice GDS                 1 s
 ==============================================  ======
+
+Route checks
+------------
+
+Held markers
+~~~~~~~~~~~~
+
+``scripts/held_markers.py`` judges the route margin that release 1.0.1 asks for: no marker of
+a chip route may stand through five iterations in a row. Both chip routes (the base route and
+the repaired database's route with its antenna rounds) write the router's markers after every
+iteration (``-drc_report_iter_step 1``), and each antenna round's route writes them under a
+name of its own (``flow/chip/route_reports.tcl``). For each call of the router that the route's
+log shows, the check reads the report of every iteration, requires each to hold as many markers
+as the log gives for that iteration, and follows each marker from one iteration to the next:
+the same kind, layer and nets, with boxes that overlap or lie within 0.5 um. The router writes
+no report after its first iteration, so a marker found from the second on is counted from the
+first. ``make held-markers`` runs it on both routes in ``make own-checks``; a route written
+with reports every five iterations, as before ``7670317``, fails it as not judged.
+
+The cases in ``tests/cases/held_markers`` (written by ``scripts/gen_held_marker_cases.py``)
+hold a clean route, on which it passes, and six bad inputs, on which it fails: a marker held
+from the 3rd to the 7th iteration, one held from the first, one held in an antenna round's
+route, a line that it does not know, a report whose count differs from the log's, and a
+missing report. ``make held-markers-cases`` runs them in CI; when the check was added the clean case
+passed and each bad case failed::
+
+    held: route: Short on Metal2, net:VSS net:_00001_, (751.075, 513.935) - (751.275, 514.225) um, held from iteration 3 to 7
+    held: route: Short on Metal2, net:VSS net:_00001_, (751.075, 513.935) - (751.275, 514.225) um, held from iteration 1 to 5
+    held: antenna round 1: Short on Metal4, net:_00004_ net:_00005_, (300.000, 400.000) - (300.200, 400.200) um, held from iteration 1 to 5
+    error: tests/cases/held_markers/unparsed/drc.rpt-2.rpt:4: line not understood: '\tcomment: unknown'
+    error: tests/cases/held_markers/count/drc.rpt-3.rpt: 1 markers, the log gives 0 for iteration 4
+    error: tests/cases/held_markers/missing/drc.rpt-2.rpt: missing
+
+On the working build's routes at ``8dc9d36``, whose reports were written every five
+iterations, it failed as not judged (``eco/5_route_drc.rpt-1.rpt: missing``).
