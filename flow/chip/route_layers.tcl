@@ -33,6 +33,27 @@ proc ::repair_timing {args} {
   }
 }
 
+# The repair of slews and loads after the global route legalizes its buffers inside too. On the
+# tree that the fixed environment gave (runs, Release 1.0.1), it put three buffers of one long net
+# over the slices and stopped on them (DPL-0036), with about half of the nets still to repair.
+# The cells over the array are then moved beside it and legalized, and the repair runs again on
+# what is left, up to three times.
+rename ::repair_design ::repair_design_plain
+proc ::repair_design {args} {
+  for {set round 1} {1} {incr round} {
+    if {![catch {uplevel 1 [list ::repair_design_plain {*}$args]} message]} {
+      return
+    }
+    if {![string match *DPL-0036* $message] || $round == 3} {
+      error $message
+    }
+    utl::warn FLW 962 "repair_design stopped on a buffer over the slice array ($message);\
+      the cells over the array are moved beside it and the repair runs again"
+    keep_out_of_array
+    ::detailed_placement_in_rows
+  }
+}
+
 # The repair after the global route meets the slew and capacitance limits with 30% to spare. At
 # no margin, sign-off read 11 slew and 7 capacitance misses at slow on the detailed route, on nets
 # that this repair had estimated just under their limits and that extraction put 9 to 36% higher
