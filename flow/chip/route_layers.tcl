@@ -1,7 +1,9 @@
 # NETS AROUND THE ARRAY
 # The repairs on the tree add nets whose sinks lie across the array from their driver. They are
-# split at the corners again, and the new buffers legalized, before the route.
+# split at the corners again, those from one side to the other taken around a corner
+# (ring_sides.tcl), and the new buffers legalized, before the route.
 source [file join [file dirname [info script]] ring_buffers.tcl]
+source [file join [file dirname [info script]] ring_sides.tcl]
 source [file join [file dirname [info script]] array_keepout.tcl]
 source [file join [file dirname [info script]] reset_feed.tcl]
 detailed_placement
@@ -28,27 +30,6 @@ proc ::repair_timing {args} {
     }
     utl::warn FLW 956 "repair_timing stopped on a buffer over the slice array ($message);\
       its changes are kept and the cells over the array are moved beside it"
-    keep_out_of_array
-    ::detailed_placement_in_rows
-  }
-}
-
-# The repair of slews and loads after the global route legalizes its buffers inside too. On the
-# tree that the fixed environment gave (runs, Release 1.0.1), it put three buffers of one long net
-# over the slices and stopped on them (DPL-0036), with about half of the nets still to repair.
-# The cells over the array are then moved beside it and legalized, and the repair runs again on
-# what is left, up to three times.
-rename ::repair_design ::repair_design_plain
-proc ::repair_design {args} {
-  for {set round 1} {1} {incr round} {
-    if {![catch {uplevel 1 [list ::repair_design_plain {*}$args]} message]} {
-      return
-    }
-    if {![string match *DPL-0036* $message] || $round == 3} {
-      error $message
-    }
-    utl::warn FLW 962 "repair_design stopped on a buffer over the slice array ($message);\
-      the cells over the array are moved beside it and the repair runs again"
     keep_out_of_array
     ::detailed_placement_in_rows
   }
