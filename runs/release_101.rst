@@ -489,15 +489,51 @@ stages before it read the same inputs and were left in place); its tree
 is ``1a3cfd9be55d7be5e5c0``. The calls above left out ``PYTHON_EXE``, which
 the flow keeps, so their files are not the flow's.
 
+The global route on the new tree
+--------------------------------
+
+With the fixed environment the working build's tree stage wrote
+``1a3cfd9be55d7be5e5c0`` (core_clk +0.068 ns at slow, at ``812ee89``). Its
+global route stopped in the repair of slews and loads, about half-way
+through its nets, with three wire buffers that the legalizer could not
+place (DPL-0036)::
+
+    wire13921  (1891.2, 1515.8) um  net from wire11561 (2383.2, 1523.3) to ring_buffer_39 (427.2, 2460.8)
+    wire13922  (961.0, 1515.8) um   net from wire11559 (425.8, 1534.7) to ring_buffer_36 (2380.8, 2468.3)
+    wire13923  (1716.0, 1527.1) um  net from wire11543 (2378.4, 1580.0) to ring_buffer_41 (423.4, 2460.8)
+
+Each net ran from the middle of the east or west strip to a ring buffer
+that the corner split (``flow/chip/ring_buffers.tcl``) had put on the
+opposite side, 40 um below the array's top corner. The split puts its
+buffer on the sinks' side at the corner nearest the driver, so where the
+driver faces one side only the net left still joins opposite sides; the
+router takes it around the array, but the repair buffers it along its
+Steiner tree, which here ran straight through the channel between the
+slices, 900 um from any row. A repair run again after moving the cells
+beside the array stopped at once on ``EST-0104`` (inconsistent parasitics
+state), so that retry (``93c7c2d``) was taken out again.
+
+All 20 nets that the split makes at the global route were of that kind on
+this tree. ``flow/chip/ring_sides.tcl`` (``812ee89``) gives each a buffer
+on the side between, at the corner of the driver's side nearest the
+driver, where the split would put a buffer of that side, so that every net
+left joins adjacent sides. The global route then ran through in 680 s on
+one thread without overflow (``7d17b058f650e50fc734``; core_clk +0.196 ns
+at slow; hold at fast +0.079 ns on core_clk and +0.062 ns on rx_clk0, the least).
+
 The release build, first part
 -----------------------------
 
 The release build runs in a fresh clone mounted at the checkout's path, from
 an empty build folder. Its first part, ``make slice-eco-views`` at
-``5e939e1``, began at 12:05 UTC. Its second part is ``make signoff
-SIGNOFF_JOBS=12`` at ``8dc9d36``, whose slice inputs equal ``5e939e1``'s
-(the commits between change ``flow/chip``, the records and the pending
-list). Stage files by sha1, first 20 hex digits:
+``5e939e1``, began at 12:05 UTC and stopped with the machine's session in
+the slice's second ECO round (``patch``). Its second part, ``make signoff
+SIGNOFF_JOBS=12`` on the same folder, ran at ``6507ecf`` from 17:37 UTC,
+which ran that round again from its start, and was stopped once the slice's
+views were written and taken on at ``812ee89`` from the chip's synthesis
+(the commits between change ``flow/chip``, ``.ci``, the checks, the records
+and the pending list, so the slice's stamps held). Stage files by sha1,
+first 20 hex digits:
 
 ====================  ====================  ====================  ====================
 Slice stage           Clean build 2662054   Working build         Release build
