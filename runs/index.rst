@@ -151,6 +151,8 @@ chip 1.0.1 two-cut, GRT      5_1          +0.189      0         +0.075     0    
 chip 1.0.1 two-cut, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1 two-cut, rep GRT  5_1 eco      +0.205      0         +0.080     0         n/a    n/a
 chip 1.0.1 two-cut, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 812ee89, tree     4_cts        +0.068      0         +0.079     n/a       n/a    n/a
+chip 1.0.1 812ee89, GRT      5_1          +0.196      0         +0.062     0         n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records

@@ -521,6 +521,47 @@ left joins adjacent sides. The global route then ran through in 680 s on
 one thread without overflow (``7d17b058f650e50fc734``; core_clk +0.196 ns
 at slow; hold at fast +0.079 ns on core_clk and +0.062 ns on rx_clk0, the least).
 
+Held markers on the routes of ``812ee89``
+-----------------------------------------
+
+Both chip routes now write the router's markers after every iteration, and
+``scripts/held_markers.py`` follows each one through them (doc/checks.rst,
+Held markers). Each base route reached 0 markers, but each held markers
+five iterations and more:
+
+==================  ==========================================  =====================================
+Base route          Markers by iteration                         Held five iterations or more
+==================  ==========================================  =====================================
+working build       30601 14973 13984 1716 182 31 28 28 0        16; the longest 5; 20 min 13 s
+                    (``b3d034fd85d51438b293``)
+release build       30440 15388 14186 1702 180 86 44 40 36 36    52; the longest 10; 24 min 47 s
+                    9 7 7 0 (``46af1eda0ea33966f86f``)
+==================  ==========================================  =====================================
+
+By place (a marker's box within 0.5 um from one iteration to the next; a
+marker found from the second iteration's report on is counted from the
+first):
+
+===================================  ==============  =============================================
+Place                                Working build   Release build
+===================================  ==============  =============================================
+top edge of the south snapshot       7 (4th-8th)     34, 26 of them from the 3rd to the 10th;
+buffers, y 484 to 489.2 um, Metal4                   buffer 3's write_data and macro_dout nets
+and Metal5                                           against each other and, on Metal4, against
+                                                     the SRAM's VDD and VSS pins
+bottom edge of slices 0 and 3, y     6 (1st-5th)     14 (1st-7th), Metal2 and Metal5
+500 to 550 um
+north-east corner (2373, 2504) um    none            3 (4th-8th), Metal2
+elsewhere                            3 (1st-5th)     1 (6th-10th), north strip, Metal5
+===================================  ==============  =============================================
+
+The routes close, but not with the margin that release 1.0.1 asks for.
+Most held markers stand in the band between the south snapshot buffers and
+the slices above them, where supply shapes on Metal4 end at the buffers'
+top edge and the nets between slices 0 and 3 and their buffers run along
+and across it. That band is the next floorplan change; it was not made
+in this build.
+
 The release build, first part
 -----------------------------
 
