@@ -489,6 +489,21 @@ stages before it read the same inputs and were left in place); its tree
 is ``1a3cfd9be55d7be5e5c0``. The calls above left out ``PYTHON_EXE``, which
 the flow keeps, so their files are not the flow's.
 
+That is not enough. The release build's tree stage at ``812ee89``, run by
+the flow at the same path from the same files (every file of the chip's
+results and objects folders before the stage equal, the slice's views
+too), wrote ``d3798d482717baed65ff`` against the working build's
+``1a3cfd9be55d7be5e5c0``; the logs first part at the report of
+core_clk_south's tree (average sink wire length 1037.98 against 1037.99
+um). Run again by hand in pairs on the release's placed database, with the
+environment cleared and the addresses fixed, each pair ran side by side
+and agreed: ``440ef58ac1eab602e132`` twice on six threads and
+``3b0e0b9df3ceb7209f43`` twice on one (``NUM_CORES`` given on the command
+line, which the flow does not, so these are not the flow's files either).
+What else the tree builder reads that differs between two runs of the flow
+was not found. The next step is the tree stage on one thread as well, with
+both builds made again from it; that was not done in this build.
+
 The global route on the new tree
 --------------------------------
 
