@@ -536,6 +536,21 @@ left joins adjacent sides. The global route then ran through in 680 s on
 one thread without overflow (``7d17b058f650e50fc734``; core_clk +0.196 ns
 at slow; hold at fast +0.079 ns on core_clk and +0.062 ns on rx_clk0, the least).
 
+Corner maps of the release build
+--------------------------------
+
+``doc/images/trk_chip_corner_*.png`` are drawn from the release build's
+global route at ``812ee89`` (``c1350bba58b444929938``), by
+``flow/chip/corner_congestion.tcl`` and ``corner_congestion.py`` as ``make
+chip-corner-congestion`` runs them::
+
+    SW corner (440.16, 540.54) um: core gcells 744 outside macros, over 90% 92, over 100% 0
+    NW corner (440.16, 2502.36) um: core gcells 672 outside macros, over 90% 52, over 100% 0
+    NE corner (2368.80, 2502.36) um: core gcells 912 outside macros, over 90% 53, over 100% 0
+    SE corner (2368.80, 540.54) um: core gcells 984 outside macros, over 90% 34, over 100% 0
+
+The working build at ``7f91f39`` had 107, 68, 59 and 50 gcells over 90%.
+
 Held markers on the routes of ``812ee89``
 -----------------------------------------
 
