@@ -585,6 +585,30 @@ north-east corner (2373, 2504) um    none            3 (4th-8th), Metal2
 elsewhere                            3 (1st-5th)     1 (6th-10th), north strip, Metal5
 ===================================  ==============  =============================================
 
+The repaired databases' routes, with their antenna rounds (the release
+build's routed repair resized 342 weak buffers, added 15 hold buffers and
+one clock edit; setup +0.33 ns and hold +0.10 ns on its extraction after,
+top clock spread 0.406 ns predicted):
+
+==================  =============================================  ==========================================
+Repaired route      Markers by iteration                            Held five iterations or more
+==================  =============================================  ==========================================
+working build       30240 15149 14693 1566 177 68 68 2 1 1 1 0;     18: route 8 (east strip, slice 0's
+                    antenna rounds of 8, 6 and 4 iterations;         south-west corner, west strip), antenna
+                    route 21 min 36 s (``049ac0e93de13884f0e7``)     rounds 10 (east strip, the corner)
+release build       30593 15512 14601 1747 182 47 20 14 14 0;       41: route 19 (east strip at (2393, 1597)
+                    antenna rounds of 9, 8 and 4 iterations;         um, slice 0's south-west corner, one at
+                    route 22 min 46 s, stage 38 min 54 s             buffer 3's top edge, 5th to 9th), antenna
+                    (``b1d5af23650ae659d6de``)                       rounds 22 (slice 0's south-west corner on
+                                                                     Metal3 at (440, 543) um, the north strip,
+                                                                     the buffers' top edge)
+==================  =============================================  ==========================================
+
+All but five of the release's held markers on these routes, and all but
+one of the working build's, stand from the first iteration to the fifth,
+counted from the first because the router writes no report after it. The corner held in the antenna round at (439.6 to 441.1,
+543.3) um is where the clean build of ``2662054`` held its Metal5 short.
+
 The routes close, but not with the margin that release 1.0.1 asks for.
 Most held markers stand in the band between the south snapshot buffers and
 the slices above them, where supply shapes on Metal4 end at the buffers'
