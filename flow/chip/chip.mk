@@ -228,8 +228,11 @@ $(CHIP_STAMPS)/eco.done: $(CHIP_STAMPS)/eco.sha256 $(CHIP_STAMPS)/route.done
 # its views, whose content the stage's hash holds.
 CHIP_GDS_FILES = $(addprefix $(CHIP_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
   $(CHIP_SRAM).gds) $(abspath $(CHIP_SLICE_VIEW_DIR))/trk_slice.gds
-CHIP_FINAL_INPUTS = $(CHIP_STAMPS)/eco.sha256 $(CHIP_GDS_FILES)
-CHIP_FINAL_SETTINGS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# The final report's global_connect skips dont-touch cells, whose supply pins supply_pins.tcl ties
+# before it.
+CHIP_FINAL_INPUTS = $(CHIP_STAMPS)/eco.sha256 $(CHIP_GDS_FILES) flow/chip/supply_pins.tcl
+CHIP_FINAL_SETTINGS = PRE_FINAL_REPORT_TCL=$(abspath flow/chip/supply_pins.tcl) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+  do-6_report do-gds
 $(CHIP_STAMPS)/final.sha256: $(CHIP_STAMPS)/eco.sha256
 
 $(CHIP_STAMPS)/final.done: $(CHIP_STAMPS)/final.sha256 $(CHIP_STAMPS)/eco.done
