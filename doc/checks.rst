@@ -483,9 +483,10 @@ window is judged when at least half of it is free rows. Each window must be at m
 CI on the placement that CI makes with stand-in slice views, and ``make window-density`` in
 ``make own-checks`` on the placed database of the build.
 
-It has not run in a sign-off yet. In the working build of release 1.0.1 (``7f91f39``, runs,
-Release 1.0.1) the worst window is 68.95% at (2330, 1690) um; in CI at ``3a1d8cf`` it is
-67.98% at (2330, 1740) um. On bad inputs it failed as below: the placed database of the unchanged flow at
+In the release 1.0.1 build's sign-off (``make signoff`` at ``e048ccc``, runs, Release 1.0.1)
+the worst window is 69.66% at (2360, 1170) um, and 69.24% at (2330, 540) um next; in CI it is
+68.15% at (2330, 1070) um. In the working build at ``7f91f39`` it was 68.95% at (2330, 1690)
+um. On bad inputs it failed as below: the placed database of the unchanged flow at
 ``6674a36`` (runs, Release 1.0.1), the working build's placement with ``--limit 0.65``, the
 working build's floorplan database, whose cells are not placed, and a missing database::
 
@@ -689,4 +690,7 @@ passed and each bad case failed::
     error: tests/cases/held_markers/missing/drc.rpt-2.rpt: missing
 
 On the working build's routes at ``8dc9d36``, whose reports were written every five
-iterations, it failed as not judged (``eco/5_route_drc.rpt-1.rpt: missing``).
+iterations, it failed as not judged (``eco/5_route_drc.rpt-1.rpt: missing``). In the release
+1.0.1 build's sign-off (``make signoff`` at ``e048ccc``) it failed on both chip routes: 52
+markers held on the base route (the longest ten iterations) and 41 on the repaired route and
+its antenna rounds (runs, Release 1.0.1, Held markers on the routes of 812ee89).

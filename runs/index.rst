@@ -153,6 +153,14 @@ chip 1.0.1 two-cut, rep GRT  5_1 eco      +0.205      0         +0.080     0    
 chip 1.0.1 two-cut, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1 812ee89, tree     4_cts        +0.068      0         +0.079     n/a       n/a    n/a
 chip 1.0.1 812ee89, GRT      5_1          +0.196      0         +0.062     0         n/a    n/a
+chip 1.0.1 812ee89, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 812ee89, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 release, tree     4_cts        +0.130      0         +0.079     n/a       n/a    n/a
+chip 1.0.1 release, GRT      5_1          +0.321      0         +0.079     0         n/a    n/a
+chip 1.0.1 release, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 release, rep GRT  5_1 eco      +0.313      0         +0.080     0         n/a    n/a
+chip 1.0.1 release, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 release, sign.    6_final      +0.307      0         +0.013     n/a       0      518,973
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -228,8 +236,10 @@ Records
   route's pin access on several threads, the stage inputs that the hashes
   missed, the chip built twice to equal files, the corner layouts tried at
   placement and global route (their slack is left out, since their slice
-  views had no clock tree), and the working build with the split count
-  joined.
+  views had no clock tree), the working build with the split count
+  joined, the tree stage's dependence on the process's addresses, the
+  global route's stop on the fixed environment's tree, the held markers of
+  both builds' routes, and the release 1.0.1 build's sign-off.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read
