@@ -674,7 +674,8 @@ diodes, then 14 and 39, then 3 and 18), took 57 min 55 s.
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``3a1d8cf``
 (worst window 67.98% at (2330, 1740) um), at ``8dc9d36`` (68.15% at (2330,
 1070) um, where the two-cut stacks changed the placement) and at
-``12f6d13``.
+``12f6d13``; then at ``dc7104c``, ``5827cf5`` (with the held-marker
+cases), ``9648680`` and ``96bd5a8`` (68.15% at (2330, 1070) um each).
 
 The release build, second part
 ------------------------------

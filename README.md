@@ -119,7 +119,7 @@ setup, hold, bench, area and IR figures.
 | Size | about 77,000 cells and 16 SRAMs placed (slice about 15,000 with 3 SRAMs, top about 17,000 with 4) | slice 19,419 and top 19,570 cells at synthesis (standard cells before scan replacement, ABC buffers and ties included, SRAMs and slices left out, the top's 57 signal pads counted and its 24 supply pads not), 97,246 with four slices, 16 SRAMs placed | release 1.0 sign-off, `synth_cells` in `runs/signoff.csv` | `2ffe8ff` |
 | Chip global route | no overflow | 0 (the base route and the repaired database's route) | release 1.0.1 build, `5_1_grt.log` of both | `812ee89` |
 | Chip placement, densest 100 um window of the top's rows (1.0.1) | at most 70% | 69.66% at (2360, 1170) um, east strip; no register word split | release 1.0.1 build, `make window-density` in `make signoff` | `e048ccc` |
-| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 68.15% at (2330, 1070) um, east strip | CI, `make chip-window-density` | `8dc9d36` |
+| Chip placement on CI's stand-in slice views, densest window (1.0.1) | at most 70% | 68.15% at (2330, 1070) um, east strip | CI, `make chip-window-density` | `96bd5a8` |
 | Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 14th iteration, 24 min 47 s on 12 threads; **52 markers held five iterations or more, the longest ten** (`make held-markers` fails) | release 1.0.1 build, `make chip-route` | `812ee89` |
 | Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 10th iteration, 22 min 46 s on 12 threads; three antenna rounds of 9, 8 and 4 iterations, stage 38 min 54 s; **41 markers held five iterations or more** | release 1.0.1 build, `make chip-eco` | `812ee89` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 92, NW 52, NE 53, SE 34 (`doc/images/trk_chip_corner_*.png`) | release 1.0.1 build, `flow/chip/corner_congestion.tcl` on its global route | `812ee89` |
@@ -232,6 +232,10 @@ Open:
   marker check counts a marker found from the second iteration's report
   on as standing from the first; most of the held markers above are of
   that kind.
+* The chip's hold margin is thin: +0.013 ns at the fast corner in func
+  mode, on a scan-chain link from a core_clk register to a tx_clk_div
+  register (`u_link3.u_core.stat_pass_max[8]` into the SCD pin of
+  `u_snap.word_south[44]`); the routed repair's own estimate was +0.10 ns.
 * The window bound holds with little margin: 69.66% in the release build
   and 68.15% in CI, against 70%; the east strip, which holds link 3's
   receiver FIFO and core, has the densest windows.
