@@ -151,6 +151,9 @@ chip 1.0.1 two-cut, GRT      5_1          +0.189      0         +0.075     0    
 chip 1.0.1 two-cut, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1 two-cut, rep GRT  5_1 eco      +0.205      0         +0.080     0         n/a    n/a
 chip 1.0.1 two-cut, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 tree, addresses   4_cts runs   see record  n/a       n/a        n/a       n/a    n/a
+chip 1.0.1 743097d, GRT      5_1          stopped     n/a       n/a        0         n/a    n/a
+chip 1.0.1 93c7c2d, retry    5_1          stopped     n/a       n/a        0         n/a    n/a
 chip 1.0.1 812ee89, tree     4_cts        +0.068      0         +0.079     n/a       n/a    n/a
 chip 1.0.1 812ee89, GRT      5_1          +0.196      0         +0.062     0         n/a    n/a
 chip 1.0.1 812ee89, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
@@ -160,6 +163,7 @@ chip 1.0.1 release, GRT      5_1          +0.321      0         +0.079     0    
 chip 1.0.1 release, route    5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1 release, rep GRT  5_1 eco      +0.313      0         +0.080     0         n/a    n/a
 chip 1.0.1 release, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip 1.0.1 812ee89, sign.    6_final      grid fail   n/a       n/a        n/a       n/a    n/a
 chip 1.0.1 release, sign.    6_final      +0.307      0         +0.013     n/a       0      518,973
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
