@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 PIXELS = 256
 DEPTH_MAX = 262143
 TIME_MAX = 16383
+ACQUIRED = 7           # miss field of a pixel acquired and not yet measured
 SEARCH_BIN_IGNORED = 15
 COMMIT_ADDR = 0xF
 
@@ -145,7 +146,8 @@ def predict(state, params):
     )
 
 
-def correct(state, predicted, gate_low, count, offset_sum, params):
+def correct(state, predicted, gate_low, count, offset_sum, params,
+            first=False):
     inverse = reciprocal(count)
     measured = (gate_low << 4) + ((offset_sum * inverse) >> 8)
     noise = (params["R_MEAS"] * inverse) >> 12
@@ -157,6 +159,10 @@ def correct(state, predicted, gate_low, count, offset_sum, params):
     scale = gain_reciprocal(mantissa)
     k0 = sat((predicted.p00 * scale) << 1 >> exponent, 0, 1023)
     k1 = sat((predicted.p01 * scale) << 1 >> exponent, -1024, 1023)
+    if first:
+        # the first measurement after acquisition: its innovation is the
+        # acquisition's placement in the bin, so v and p11 are left alone
+        k1 = 0
 
     return Track(
         mode=1,
@@ -170,6 +176,12 @@ def correct(state, predicted, gate_low, count, offset_sum, params):
 
 
 def gate_word(state, params):
+    if state.miss == ACQUIRED:
+        # acquired and not yet measured: the whole coarse bin and GATE_MIN
+        bin_index = state.depth >> 14
+        return track_bank_word(
+            max(0, (bin_index << 10) - params["GATE_MIN"]),
+            min(TIME_MAX, (bin_index << 10) + 1023 + params["GATE_MIN"]))
     depth = sat(state.depth + (state.velocity >> 1), 0, DEPTH_MAX)
     spread = sat(state.p00 + 4 * state.p01 + 4 * state.p11
                  + 2 * params["Q_DEPTH"], 0, 65535)
@@ -180,7 +192,7 @@ def gate_word(state, params):
 
 
 def acquire(bin_index, params):
-    return Track(mode=1, miss=0, depth=(bin_index << 14) + (512 << 4),
+    return Track(mode=1, miss=ACQUIRED, depth=(bin_index << 14) + (512 << 4),
                  velocity=0, p00=max(1, params["P_INIT"]), p01=0, p11=64)
 
 
@@ -203,7 +215,7 @@ def update_pixel(track_word, bank_word, good, params):
         gate_low, _, count, offset_sum = decode_track_bank(bank_word)
         if count:
             new = correct(state, predicted, gate_low, count, offset_sum,
-                          params)
+                          params, first=state.miss == ACQUIRED)
         else:
             new = predicted
             new.miss = state.miss + 1

@@ -8,6 +8,11 @@ ir_drop_pct = 2.0
 [decks]
 density = true
 
+# Signals on the slices' layers; the top adds TopMetal2 for power only
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
 [timing]
 max_delay_ns = 7.0
 

@@ -31,6 +31,7 @@ module trk_kalman (
     logic [7:0]         pixel;
     logic               update;     // apply the measurement
     logic               tracking;   // new mode
+    logic               first;      // first measurement after acquisition
     logic [2:0]         miss;
     logic [17:0]        depth;
     logic signed [11:0] velocity;
@@ -235,6 +236,7 @@ module trk_kalman (
     s1_state.pixel <= in_pixel;
     s1_state.update <= update;
     s1_state.tracking <= track_mode && !revert;
+    s1_state.first <= update && (track_miss == 3'd7);
     s1_state.miss <= miss_new;
     s1_state.depth <= depth_predict;
     s1_state.velocity <= track_velocity;
@@ -282,9 +284,10 @@ module trk_kalman (
     s2_state.pixel <= s1_state.pixel;
     s2_state.update <= s1_state.update;
     s2_state.tracking <= s1_state.tracking || s1_acquire;
+    s2_state.first <= s1_state.first;
     s2_gate_low <= s1_gate_low;
     if (s1_acquire) begin
-      s2_state.miss <= 3'd0;
+      s2_state.miss <= 3'd7;
       s2_state.depth <= acquire_depth;
       s2_state.velocity <= 12'sd0;
       s2_state.p00 <= p_init;
@@ -424,7 +427,13 @@ module trk_kalman (
   always_ff @(posedge clk) begin
     s6_state <= s5_state;
     s6_exponent <= s5_exponent;
-    gain_k <= gain;
+    // The first measurement after acquisition leaves v, p01's gain and p11
+    // alone: its innovation is the acquisition's placement in the bin.
+    if (valid[6] && s6_state.first) begin
+      gain_k <= 11'sd0;
+    end else begin
+      gain_k <= gain;
+    end
     if (valid[5]) begin
       innovation_hold <= s5_innovation;
       p01_hold <= s5_state.p01;
@@ -616,6 +625,19 @@ module trk_kalman (
   assign high_sum = width_limited ? high_limited : high_unlimited;
   assign gate_high = (high_sum > 16'd16383) ? 14'd16383 : high_sum[13:0];
 
+  // A pixel acquired and not yet measured (miss 7) gates its whole coarse bin
+  // and GATE_MIN on either side, wherever the target lies in the bin. Its
+  // depth is the bin's centre until it is measured, so bits 17:14 are the bin.
+  logic signed [15:0] acquire_low_sum;
+  logic [15:0]        acquire_high_sum;
+  logic [13:0]        acquire_low;
+  logic [13:0]        acquire_high;
+
+  assign acquire_low_sum = $signed({2'b00, s10_state.depth[17:14], 10'd0}) - $signed({2'b00, par_gate_min});
+  assign acquire_low = acquire_low_sum[15] ? 14'd0 : acquire_low_sum[13:0];
+  assign acquire_high_sum = {2'b00, s10_state.depth[17:14], 10'h3FF} + {2'b00, par_gate_min};
+  assign acquire_high = (acquire_high_sum > 16'd16383) ? 14'd16383 : acquire_high_sum[13:0];
+
   logic [28:0] out_gate;
   logic [7:0]  out_confidence;
 
@@ -624,7 +646,11 @@ module trk_kalman (
     if (s10_state.tracking) begin
       out_track <= {1'b1, s10_state.miss, s10_state.depth, s10_state.velocity,
                     s10_state.p00, s10_state.p01, s10_state.p11};
-      out_gate <= {1'b0, gate_low, gate_high};
+      if (s10_state.miss == 3'd7) begin
+        out_gate <= {1'b0, acquire_low, acquire_high};
+      end else begin
+        out_gate <= {1'b0, gate_low, gate_high};
+      end
       out_confidence <= s10_confidence;
     end else begin
       out_track <= 64'd0;
