@@ -75,11 +75,11 @@ SLICE_FINAL = $(SLICE_ECO_RESULTS)/6_final
 CHIP_FINAL = $(CHIP_RESULTS)/6_final
 
 .PHONY: timing-checks physical-checks scan-checks flat-timing clock-checks lane-table pin-order utilization \
-  channels window-density power-check tm2-spacing xcheck scan-shift-slice scan-shift-chip
+  channels window-density power-check tm2-spacing chip-layers xcheck scan-shift-slice scan-shift-chip
 
 # Each check is a target of its own, so that make -k runs every one whatever the others find.
 timing-checks: flat-timing clock-checks lane-table
-physical-checks: utilization channels window-density power-check tm2-spacing pin-order
+physical-checks: utilization channels window-density power-check tm2-spacing pin-order chip-layers
 scan-checks: xcheck scan-shift-slice scan-shift-chip
 
 # The timing checks take each level's parasitics from its sign-off run where that run read the
@@ -101,6 +101,10 @@ utilization:
 
 channels:
 	$(PYTHON) scripts/channels.py $(CHIP_FINAL).odb
+
+# Signal and clock wires of the routed chip on Metal5 and below
+chip-layers:
+	$(PYTHON) scripts/check_chip_floorplan.py $(CHIP_RESULTS)/2_floorplan.odb --routed $(CHIP_FINAL).odb
 
 window-density:
 	$(PYTHON) scripts/window_density.py $(CHIP_RESULTS)/3_place.odb

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Hold the chip's floorplan database to the slice array, buffer and channel rules.
 
-usage: scripts/check_chip_floorplan.py FLOORPLAN.odb [--placed PLACED.odb]
+usage: scripts/check_chip_floorplan.py FLOORPLAN.odb [--placed PLACED.odb] [--routed ROUTED.odb]
 
-With --placed, the cells inside the channels are judged too: only the core_clk tree and the
-reset net to the slices may have cells there. Exits 1 on any failure.
+The flow's routing layers are judged on flow/chip/route.mk: signals and clocks on Metal2 to
+Metal5, the slices' own layers, with TopMetal1 and TopMetal2 left to the grid. With --placed,
+the cells inside the channels are judged too: only the core_clk tree and the reset net to the
+slices may have cells there. With --routed, every wire and via of a signal or clock net must lie
+on Metal5 or below; the pads' own pins are not wires and are not judged. Exits 1 on any failure.
 """
 import argparse
 import os
@@ -22,6 +25,8 @@ CHANNEL_LIMIT = 40.0
 POCKETS = 3                 # open rows in the column channel for the trunk's buffers
 POCKET_HEIGHT = 18.9        # the crossing with the row channel, the largest
 EDGE_PINS = {"core_clk", "rst_n"}
+SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def reexec_in_openroad():
@@ -56,6 +61,66 @@ def load(path):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database.getChip().getBlock()
+
+
+def read_settings(path):
+    settings = {}
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL: no flow settings at {path}")
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def check_layer_settings(report, settings, top_layer):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    bottom = settings.get("MIN_ROUTING_LAYER", "")
+    report.check(top == top_layer, f"MAX_ROUTING_LAYER is {top_layer}",
+                 f"MAX_ROUTING_LAYER is '{top}', the chip routes signals on Metal2 to {top_layer} only")
+    report.check(bottom in SIGNAL_LAYERS, f"MIN_ROUTING_LAYER is {bottom}",
+                 f"MIN_ROUTING_LAYER is '{bottom}', outside Metal2 to Metal5")
+
+
+def check_routed_layers(report, block, top_layer):
+    tech = block.getDataBase().getTech()
+    top_level = tech.findLayer(top_layer).getRoutingLevel()
+    above, nets, shapes = {}, 0, 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        nets += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = None
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.RECT, odb.dbWireDecoder.POINT):
+                layer = decoder.getLayer()
+            elif opcode == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
+            elif opcode == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            if layer is None:
+                continue
+            shapes += 1
+            if layer.getRoutingLevel() > top_level:
+                above.setdefault(layer.getName(), set()).add(net.getName())
+    report.check(nets > 0, f"{nets} routed signal and clock nets, {shapes} wire and via records read",
+                 "no routed signal net in the database")
+    for layer, names in sorted(above.items()):
+        report.check(False, "", f"{len(names)} signal or clock nets routed on {layer}, above {top_layer}, "
+                     f"first {sorted(names)[:3]}")
+    if not above:
+        report.check(nets > 0, f"no signal or clock wire above {top_layer}", "")
 
 
 def microns(block, value):
@@ -256,9 +321,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("floorplan")
     parser.add_argument("--placed")
+    parser.add_argument("--routed")
+    parser.add_argument("--route-settings", default=os.path.join(ROOT, "flow", "chip", "route.mk"))
+    parser.add_argument("--top-layer", default="Metal5")
     arguments = parser.parse_args()
 
     report = Report()
+    check_layer_settings(report, read_settings(arguments.route_settings), arguments.top_layer)
     block = load(arguments.floorplan)
     slices = slices_of(report, block)
     if slices:
@@ -271,11 +340,13 @@ def main():
         placed = load(arguments.placed)
         column, row = channels(placed, slices_of(report, placed))
         check_channel_cells(report, placed, column, row)
+    if arguments.routed:
+        check_routed_layers(report, load(arguments.routed), arguments.top_layer)
 
     if report.failures:
         print(f"check_chip_floorplan: {len(report.failures)} failures")
         sys.exit(1)
-    print("check_chip_floorplan: the floorplan meets the slice array, buffer and channel rules")
+    print("check_chip_floorplan: the floorplan meets the slice array, buffer, channel and layer rules")
 
 
 if __name__ == "__main__":

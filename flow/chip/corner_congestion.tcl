@@ -6,7 +6,7 @@ file mkdir $::env(OUT_DIR)
 # route_layers.tcl also splits nets and moves cells before the flow's route. That must not be
 # repeated on a routed database, so only the resources it reads are taken here.
 set min_layer [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "Metal2"}]
-set max_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "TopMetal2"}]
+set max_layer [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "Metal5"}]
 set_routing_layers -signal $min_layer-$max_layer
 source [file join [file dirname [info script]] route_resources.tcl]
 
