@@ -114,7 +114,9 @@ Address    Name           Reset    Effect
                                    unsigned Q12.4 bins^2
 0x11       Q_DEPTH        4        depth process noise, Q.4 bins^2 (11 bits)
 0x12       Q_VEL          1        velocity process noise, Q.4 (9 bits)
-0x13       GATE_MIN       16       least gate half-width, bins (14 bits)
+0x13       GATE_MIN       16       least gate half-width, and the margin
+                                   around an acquired pixel's coarse bin,
+                                   bins (14 bits)
 0x14       GATE_MAX       256      largest gate half-width, bins (14 bits)
 0x15       ACQ_THRESH     3        search-bin count that acquires (4 bits,
                                    0 is taken as 1)
@@ -253,6 +255,8 @@ Configuration packet while the previous   It waits for the delivery to finish. A
 one is still delivered                    that wait is dropped and counted.
 CFG_HEAD inside an open packet            The open packet is dropped and counted, and the new one
                                           starts.
+Link reset of link 0, or rx_clk0          The packet stays open and is dropped and counted once at the
+stopped, while a packet is open           next CFG_HEAD or CFG_END.
 Configuration packet inside a frame       The frame is not affected, since configuration words are
                                           outside the frame CRC and do not mark the frame bad. The
                                           configuration unit drops the packet at its CFG_END and
@@ -300,9 +304,6 @@ Shot end while the FIFO is full           The shot-end entry waits in a one-entr
                                           configuration words that arrive meanwhile are dropped
                                           without a count, and a frame whose SHOT_START was lost ends
                                           in a bad shot end numbered as the previous frame plus one.
-                                          The design plan (Sensor link, Shot framing) also counts only
-                                          the events, but in the waiting shot end's own dropped field.
-                                          This difference is open.
 Link reset in mid-frame                   The core side closes the open frame with a bad shot end
                                           numbered as the frame. It counts as a bad frame and is left
                                           out of the longest-pass figure. The head entry and the FIFO

@@ -99,19 +99,20 @@ Rules, in the rx_clk domain:
   newer shot-start entry is written to the FIFO, and the core side takes its
   number for the open frame.
 * Loss of alignment closes an open frame with a bad shot end.
-* While the link is disabled the rx side ignores frame words, and still
-  passes configuration words.
+* While the link is disabled the rx side closes any open frame without an
+  entry, ignores frame words, and still passes configuration words.
 * SHOT_END outside a frame (its SHOT_START was lost) writes a bad shot end
   whose number is the previous frame's plus one (0 for the first frame after
   a reset).
 * EVENT outside a frame is dropped and counted in the next shot end's dropped
-  field. An illegal word inside a frame marks it bad.
+  field. A disable clears this count. An illegal word inside a frame marks it
+  bad.
 * Configuration words are passed through with their inside-a-frame flag. The
   configuration unit drops packets that were inside a frame.
 * When the FIFO is full, an entry is dropped and the open frame is marked bad.
   A shot end that finds the FIFO full waits in a one-entry register on the
-  write side. Until it is written, later events are dropped and counted in its
-  dropped field, and other words are dropped without a count.
+  write side. Until it is written, later events are dropped and counted in the
+  next shot end's dropped field, and other words are dropped without a count.
 
 Event FIFO
 ~~~~~~~~~~
@@ -129,8 +130,10 @@ slice, and configuration entries of link 0 to the configuration unit.
 
 * Events and shot ends are dropped until the first shot start read after every
   slice reports ready (``sts_ready``), and again after a link reset, a disable
-  or a stopped clock, until the next shot start. Configuration entries of link 0 are never held back once
-  link 0 is aligned and the core domain is out of reset.
+  or a stopped clock, until the next shot start. A held-back shot end adds its
+  dropped field to the dropped events and does not count as a bad frame.
+  Configuration entries of link 0 are never held back once link 0 is aligned
+  and the core domain is out of reset.
 * An event whose pixel bits [9:8] differ from the link number is dropped.
 * The tracker inserts a bad shot end, numbered as the open frame, when a frame
   is open and the link is disabled, reset, or its rx_clk has stopped. The
@@ -146,8 +149,9 @@ Configuration
 A packet is CFG_HEAD, n CFG_DATA words and CFG_END, on link 0, between frames.
 It is dropped and counted when it was inside a frame, its CRC differs, the
 number of data words differs from n, or a CFG_DATA or CFG_END arrives with no
-CFG_HEAD. A CFG_HEAD during a packet drops the old packet and starts a new
-one. A packet with a good CRC is committed on its CFG_END as one set.
+CFG_HEAD. A run of CFG_DATA and CFG_END words with no CFG_HEAD counts as one
+dropped packet, and so does a packet with more data words than n. A CFG_HEAD
+during a packet drops the old packet and starts a new one. A packet with a good CRC is committed on its CFG_END as one set.
 
 The registers are listed in the interface description. Top registers take
 effect at commit. Slice parameters are delivered to every slice on its
@@ -212,7 +216,7 @@ are zero. An event with timestamp t falls in bin t[13:10]. Timestamps of
 
 Event update, track format: when gate low <= t <= gate high and count < 255,
 count is incremented and t - gate low is added to the offset sum. Search
-format: bin t[13:10] is incremented unless it is 15.
+format: bin t[13:10] is incremented, saturating at 15, unless t[13:10] is 15.
 
 Track word
 ~~~~~~~~~~
@@ -221,7 +225,8 @@ Track word
 Bits       Field     Format
 =========  ========  =========================================================
 [63]       mode      1 tracking, 0 searching
-[62:60]    miss      consecutive empty shots
+[62:60]    miss      consecutive empty shots, 7 from acquisition to the
+                     first measurement
 [59:42]    depth     unsigned Q14.4 bins, d
 [41:30]    velocity  signed Q6.6 bins per shot, v
 [29:19]    p00       unsigned Q7.4 bins^2, limited to 1 to 2047
@@ -259,7 +264,9 @@ table L(m) = floor(131072 / (256 + m) + 1/2):
 
 * k0 = sat(p00_1 * L(m) * 2 >> e, 0, 1023), computed as
   ``(p00_1 * L(m)) << 1 >> e``
-* k1 = sat(p01_1 * L(m) * 2 >> e, -1024, 1023), the same with a signed p01_1
+* k1 = sat(p01_1 * L(m) * 2 >> e, -1024, 1023), the same with a signed p01_1,
+  and 0 in the first measurement after acquisition (miss 7), whose innovation
+  is mostly the target's place in its coarse bin
 
 Correction:
 
@@ -277,6 +284,13 @@ Two-shot prediction from the new state, for the gate written back:
 * centre = min((d2 + 8) >> 4, 16383)
 * gate low = max(0, centre - w), gate high = min(16383, centre + w)
 
+A pixel with miss 7 has not been measured since acquisition, so its d is still
+the centre of its coarse bin b = d >> 14. Its gate covers the whole bin and
+GATE_MIN on either side, wherever the target lies in the bin:
+
+* gate low = max(0, (b << 10) - GATE_MIN)
+* gate high = min(16383, (b << 10) + 1023 + GATE_MIN)
+
 Per-pixel decision
 ~~~~~~~~~~~~~~~~~~
 
@@ -286,8 +300,8 @@ The pass decodes the bank word by its format bit.
 Marker     Mode        Format    Action
 =========  ==========  ========  ===============================================
 good       tracking    track     c > 0: predict, correct, miss = 0.
-                                 c = 0: predict only, miss + 1, and when miss
-                                 reaches MISS_LIMIT revert.
+                                 c = 0: predict only, miss + 1, and revert
+                                 when miss + 1 is at least MISS_LIMIT.
 good       searching   search    acquire when the largest bin (lowest index on
                                  a tie) reaches ACQ_THRESH, else stay.
 good       mismatch    either    predict only, miss unchanged
@@ -299,9 +313,12 @@ p11_1). A tracking pixel's bank word is rewritten in track format with the
 two-shot gate, count and sum zero. A searching pixel's bank word is rewritten
 in search format with every bin zero, and its track word stays zero.
 
-Acquisition sets mode 1, miss 0, d = (bin << 14) + (512 << 4), v = 0,
-p00 = P_INIT (at least 1), p01 = 0, p11 = 64, and writes the two-shot gate from
-that state. Revert writes an all-zero track word and a search-format bank word.
+Acquisition sets mode 1, miss 7, d = (bin << 14) + (512 << 4), v = 0,
+p00 = P_INIT (at least 1), p01 = 0, p11 = 64, and writes the gate of the
+coarse bin. Predict-only passes keep miss 7 and that gate until the first
+shot in which the gate holds an event. Since 7 + 1 reaches every MISS_LIMIT,
+a pixel whose first gated shot is empty reverts. Revert writes an all-zero
+track word and a search-format bank word.
 
 Pass schedule
 ~~~~~~~~~~~~~
@@ -332,7 +349,7 @@ Bits       Snapshot word field
 [29:18]    velocity, Q6.6 bins per shot
 [17:10]    confidence: 255 - min(255, p00 >> 3) when tracking, else 0
 [9]        mode
-[8:6]      miss
+[8:6]      miss, 7 from acquisition to the first measurement
 [5:0]      zero
 =========  ==============================================================
 
@@ -346,7 +363,8 @@ Between frames it is 0x00. A frame is:
 Offset      Bytes  Content
 ==========  =====  ============================================================
 0           2      sync 0xA5, 0x5A
-2           2      frame count, incremented each frame
+2           2      frame count, 0 in the first frame after reset, then
+                   incremented each frame
 4           2      shot number of the capture
 6           1      fresh mask, bit k set when slice k's entries are from this
                    shot
@@ -361,12 +379,14 @@ Offset      Bytes  Content
 Multi-byte fields are most significant byte first. Status counts saturate and
 clear when their frame is sent. A frame takes 6,185 tx_clk periods (89.96 us).
 
-A frame for shot s starts when every slice whose link is enabled and running
-has finished capturing shot s, or 2,048 core cycles after the first slice
-finished it, whichever comes first. A capture still in progress is always
+A frame for shot s starts when every slice whose link was enabled and running
+when the first capture of shot s began, and still is, has finished capturing
+shot s, or 2,048 core cycles after the first slice finished it, whichever
+comes first. A capture still in progress is always
 waited for. Slices that did not capture s are sent from their last contents
-and marked stale. A slice's ``snap_take`` is low while its buffer is being
-sent.
+and marked stale. One frame is sent for each shot number. A capture of shot s
+that ends after the frame for s has started is sent, marked stale, in the next
+frame. A slice's ``snap_take`` is low while its buffer is being sent.
 
 Clocks and modes
 ----------------
