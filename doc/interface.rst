@@ -132,7 +132,14 @@ Writes to other addresses are ignored but count as data words, and values
 wider than a field keep their low bits. Within a packet the last write to an
 address wins. LINK_ENABLE and LINK_RESET act at the packet's commit. A
 LINK_RESET bit is a one-cycle request, so every packet that writes it with bit
-k set starts another reset of link k. The slice parameters (0x10 to 0x18)
+k set starts another reset of link k.
+
+LINK_ENABLE and LINK_RESET reach the links' core sides at the fifth core_clk
+rise after link 0's FIFO read of the CFG_END. When the delivery of an earlier
+packet is still under way, the commit waits for it, at most n + 9 more cycles
+for a delivery of n fields, and a bad shot end that waits at link 0 for room at
+its slice holds the CFG_END back for as long. A new LINK_ENABLE value reaches
+the rx side at the second or third rx_clk rise after the core side. The slice parameters (0x10 to 0x18)
 reach every slice as ``cfg_addr`` 0 to 8 and are applied by shot number through
 the pending sets. Within a slice a newly loaded SNAP_N already applies to the
 capture decision of the pass that loads it.
@@ -147,7 +154,12 @@ Configuration port of the slice
 -------------------------------
 
 ``cfg_valid`` with ``cfg_addr`` 0 to 8 writes the staging set and marks the
-field written. ``cfg_addr`` 0xF commits the staging set with the shot number in
+field written. A packet with n slice fields is delivered one field a cycle
+from the fifth to the (n + 4)th core_clk rise after link 0's FIFO read of its
+CFG_END, and its commit word follows at the (n + 5)th. The delivery holds the
+configuration unit for n + 9 cycles, the last 8 of them so that
+``sts_cfg_full`` shows the commit. A packet whose CFG_END is read meanwhile
+waits, and a third packet that starts during that wait is dropped. ``cfg_addr`` 0xF commits the staging set with the shot number in
 ``cfg_data``. It merges into the pending set with that number, or else takes a
 free one, and otherwise is dropped with a pulse on ``sts_cfg_drop``. A commit
 with nothing staged still takes a pending set. Other addresses are ignored.
@@ -159,8 +171,8 @@ Status port of the slice
 ``sts_pass_done`` pulses for one cycle after the last write of every pass.
 ``sts_pass_shot``, ``sts_pass_bad``, ``sts_pass_capture`` and
 ``sts_pass_cycles`` are valid in that cycle and hold until the next pass ends.
-``sts_snap_skip`` pulses at cycle 0 of a pass whose capture was due while
-``snap_take`` was low. The first snapshot word leaves the slice within 24
+``sts_snap_skip`` pulses at cycle 14 of a pass whose capture was due while
+``snap_take`` was low (``snap_take`` is sampled at cycle 0). The first snapshot word leaves the slice within 24
 cycles of cycle 0.
 
 Host status
@@ -183,6 +195,10 @@ dropped packets    slice 0: configuration packets dropped for any reason and
                    slice 0's dropped commits. Other slices: their dropped
                    commits
 =================  ===========================================================
+
+The top registers ``sts_snap_skip`` and counts a skipped capture at the end
+of cycle 15 of its pass. It is in the status of a frame whose counts are
+copied after that cycle, and otherwise in the next frame's.
 
 The longest-pass figure is measured on the core side from the cycle the
 shot-end entry is read out of the FIFO, plus a fixed offset of 5 cycles: the

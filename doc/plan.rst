@@ -138,8 +138,10 @@ slice, and configuration entries of link 0 to the configuration unit.
 * The tracker inserts a bad shot end, numbered as the open frame, when a frame
   is open and the link is disabled, reset, or its rx_clk has stopped. The
   activity monitor calls rx_clk stopped when no rx_clk edge has been seen for
-  16 core_clk cycles. A stopped clock also requests a link reset, so the rx
-  side cannot close the same frame a second time when its clock returns.
+  16 core_clk cycles. With its synchronizer this is the 19th or 20th core_clk
+  rise after the last rx_clk rise (131 to 145 ns). A stopped clock also
+  requests a link reset, so the rx side cannot close the same frame a second
+  time when its clock returns.
 * Dropped events (both sides) and bad shot ends are counted here, per link,
   for the host status words.
 
