@@ -134,8 +134,8 @@ address wins. LINK_ENABLE and LINK_RESET act at the packet's commit. A
 LINK_RESET bit is a one-cycle request, so every packet that writes it with bit
 k set starts another reset of link k.
 
-LINK_ENABLE and LINK_RESET reach the links' core sides at the fifth core_clk
-rise after link 0's FIFO read of the CFG_END. When the delivery of an earlier
+LINK_ENABLE and LINK_RESET reach the links' core sides at the fourth core_clk
+rise after the rise that reads the CFG_END out of link 0's FIFO. When the delivery of an earlier
 packet is still under way, the commit waits for it, at most n + 9 more cycles
 for a delivery of n fields, and a bad shot end that waits at link 0 for room at
 its slice holds the CFG_END back for as long. A new LINK_ENABLE value reaches
@@ -155,8 +155,8 @@ Configuration port of the slice
 
 ``cfg_valid`` with ``cfg_addr`` 0 to 8 writes the staging set and marks the
 field written. A packet with n slice fields is delivered one field a cycle
-from the fifth to the (n + 4)th core_clk rise after link 0's FIFO read of its
-CFG_END, and its commit word follows at the (n + 5)th. The delivery holds the
+from the fourth to the (n + 3)th core_clk rise after the rise that reads its
+CFG_END out of link 0's FIFO, and its commit word follows at the (n + 4)th. The delivery holds the
 configuration unit for n + 9 cycles, the last 8 of them so that
 ``sts_cfg_full`` shows the commit. A packet whose CFG_END is read meanwhile
 waits, and a third packet that starts during that wait is dropped. ``cfg_addr`` 0xF commits the staging set with the shot number in
