@@ -46,6 +46,7 @@
       "+test=reset",
       "+test=backpressure",
       "+test=track",
+      "+test=acquire",
       "+test=gain",
       "+test=config",
       "+test=snapshot",

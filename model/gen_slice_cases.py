@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from trk_model import (COMMIT_ADDR, PARAMETER_NAMES, PIXELS, Slice,  # noqa: E402
-                       decode_track_bank)
+                       decode_track_bank, reset_parameters)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MAGIC = 0x54524B534C494345
@@ -597,6 +597,67 @@ def run_track():
     case.write()
 
 
+def run_acquire():
+    case = Case("acquire", 19)
+    rng = case.random
+    case.reset(2)
+    case.snap_take(1)
+    case.wait_ready()
+
+    # Pixel 0 sees a still target 412 bins below the centre of coarse bin 5.
+    # The others are spread over every part of bins 1 to 13, up to 1 bin a
+    # shot, with one in each of the outer bins.
+    targets = {0: Target(rng, depth=5220.0, speed=0.0, photons=6)}
+    pixels = rng.sample(range(1, PIXELS), 98)
+    for index, pixel in enumerate(pixels[:96]):
+        offset = (index + rng.random()) * 1024 / 96
+        targets[pixel] = Target(rng, depth=(1 + index % 13) * 1024 + offset,
+                                speed=rng.uniform(-1, 1), photons=6)
+    targets[pixels[96]] = Target(rng, depth=40.0, speed=0.5, photons=6)
+    targets[pixels[97]] = Target(rng, depth=15300.0, speed=-0.5, photons=6)
+
+    # Every pass is captured. The states of the last 16 shots are judged
+    # against the targets.
+    shots = 48
+    judged = shots - 16
+    tolerance = 4.0
+    worst = 0.0
+    for index in range(shots):
+        events = []
+        for pixel, target in targets.items():
+            for _ in range(target.photons):
+                time = int(round(rng.gauss(target.depth, 2.0)))
+                events.append((min(16383, max(0, time)), pixel))
+        for _ in range(8):
+            events.append((rng.randrange(16384), rng.randrange(PIXELS)))
+        events.sort()
+        for time, pixel in events:
+            case.event(pixel, time)
+        case.marker(32 * index)
+        case.wait_done()
+
+        if case.model.params != reset_parameters():
+            raise ValueError("acquire: parameters differ from their reset values")
+        if len(case.snapshots) != PIXELS * (index + 1):
+            raise ValueError(f"acquire: shot {index} was not captured")
+        snapshot = {word >> 48 & 0xFF: word for word in case.snapshots[-PIXELS:]}
+        if index >= judged:
+            for pixel, target in targets.items():
+                word = snapshot[pixel]
+                depth = (word >> 30 & 0x3FFFF) / 16
+                tracking = word >> 9 & 1 and (word >> 6 & 7) != 7
+                error = abs(depth - target.depth) if tracking else float("inf")
+                if error > tolerance:
+                    raise ValueError(f"acquire: pixel {pixel} at {depth:.1f} bins "
+                                     f"after shot {index}, target at {target.depth:.1f}")
+                worst = max(worst, error)
+        for target in targets.values():
+            target.step()
+    print(f"acquire: {len(targets)} targets tracked within {worst:.1f} bins "
+          f"over the last {shots - judged} shots")
+    case.write()
+
+
 def run_gain():
     case = Case("gain", 18)
     rng = case.random
@@ -872,6 +933,7 @@ def main():
     run_reset()
     run_backpressure()
     run_track()
+    run_acquire()
     run_gain()
     run_config()
     run_snapshot()
