@@ -586,12 +586,17 @@ def run_track():
         case.marker(number(shot))
         case.wait_done()
 
-    # Predictions whose p00 sum passes 4096 before the limit to 2047.
+    # Predictions whose p00 sum passes 4096 before the limit to 2047. Pixels
+    # 128 to 159 are measured in their first gated shot and go on predicting,
+    # and the others revert there.
     case.packet(number(80), {"Q_DEPTH": 2047, "Q_VEL": 511, "MISS_LIMIT": 7,
                              "ACQ_THRESH": 1, "P_INIT": 1024})
     for pixel in range(128, 192):
         case.event(pixel, (pixel % 15) * 1024 + 700)
-    for shot in range(80, 85):
+    for shot in range(80, 86):
+        if shot == 82:
+            for pixel in range(128, 160):
+                case.event(pixel, (pixel % 15) * 1024 + 300)
         case.marker(number(shot))
         case.wait_done()
     case.write()
