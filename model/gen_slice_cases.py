@@ -618,7 +618,7 @@ def run_acquire():
         offset = (index + rng.random()) * 1024 / 96
         targets[pixel] = Target(rng, depth=(1 + index % 13) * 1024 + offset,
                                 speed=rng.uniform(-1, 1), photons=6)
-    targets[pixels[96]] = Target(rng, depth=40.0, speed=0.5, photons=6)
+    targets[pixels[96]] = Target(rng, depth=60.0, speed=0.5, photons=6)
     targets[pixels[97]] = Target(rng, depth=15300.0, speed=-0.5, photons=6)
 
     # Every pass is captured. The states of the last 16 shots are judged
