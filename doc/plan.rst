@@ -58,6 +58,15 @@ Once aligned, four illegal words in a row return the receiver to hunting. An
 open frame is then closed as bad (below). Words received while hunting are
 discarded and not counted.
 
+A byte gained or lost in the sensor's stream (a restart of its serializer, for
+example) moves the word phase, and every IDLE word that follows is read one,
+two or three bytes late (0x3CF5A5C3, 0xC33CF5A5 or 0xA5C33CF5). The second has
+an illegal kind. The other two have the kinds of SHOT_END and CFG_END, and the
+aligned receiver takes them as illegal words too, so the sensor must not send
+them. The IDLE words after a slip therefore return the receiver to hunting, and
+it aligns again on the IDLE words that follow, by the end of the eighth IDLE
+word after the slip.
+
 CRC-16
 ~~~~~~
 
@@ -105,7 +114,8 @@ Rules, in the rx_clk domain:
   whose number is the previous frame's plus one (0 for the first frame after
   a reset).
 * EVENT outside a frame is dropped and counted in the next shot end's dropped
-  field. An illegal word inside a frame marks it bad.
+  field. An illegal word inside a frame marks it bad, and an illegal word of a
+  legal kind (an IDLE word read off its phase) is never taken as that kind.
 * Configuration words are passed through with their inside-a-frame flag. The
   configuration unit drops packets that were inside a frame.
 * When the FIFO is full, an entry is dropped and the open frame is marked bad.

@@ -14,6 +14,7 @@ from trk_link_model import (IDLE_WORD, LINKS, Chip, cfg_data_word,  # noqa: E402
                             shot_start_word, words_crc)
 
 WORD_TIME = 40000
+BYTE_TIME = 10000
 SHOT_PERIOD = 4000000
 CORE_PERIOD = 7273
 MIN_RESET = 40000
@@ -24,6 +25,7 @@ OP_IDLE = 1
 OP_STRETCH = 2
 OP_RESET = 3
 OP_END = 4
+OP_BYTES = 5
 
 HEADER_WORDS = 40
 HEADER_BASE = 0
@@ -57,6 +59,7 @@ class LinkStream:
         self.time = phase
         self.ops = []
         self.words = []
+        self.slips = []
 
     def word(self, word):
         self.ops.append((OP_WORD, word))
@@ -87,6 +90,12 @@ class LinkStream:
 
     def idle_until(self, time):
         self.idle(math.ceil((time - self.time) / WORD_TIME))
+
+    def slip(self, data):
+        """Bytes between two words, which move the word phase."""
+        self.ops.append((OP_BYTES, len(data) << 32 | int.from_bytes(data, "big")))
+        self.time += len(data) * BYTE_TIME
+        self.slips.append((self.time, data))
 
     def stretch(self, picoseconds):
         self.ops.append((OP_STRETCH, picoseconds))
@@ -235,6 +244,8 @@ class Run:
         for stream in self.links:
             for time, word in stream.words:
                 chip.add_word(stream.link, time, word)
+            for time, data in stream.slips:
+                chip.add_bytes(stream.link, time, data)
         frames = chip.run()
         chip.check_hazards()
         self.chip = chip
@@ -411,6 +422,11 @@ def run_link_errors():
     run = Run("link_errors", 505, targets=14, noise=8)
     run.start_at(3000000)
     run.shots(0, 44, 1)
+
+    # bytes gained between frames, which shift the word phase
+    slips = {(48, 3): b"\xF5\xA5", (50, 1): b"\xF5", (52, 0): b"\xF5\xA5\xC3",
+             (52, 2): b"\xF5\xA5\xC3"}
+
     index = 1
     for shot in range(45, 66):
         for link in range(LINKS):
@@ -465,6 +481,8 @@ def run_link_errors():
                 run.links[link].idle(2)
             else:
                 run.frame(link, index, shot)
+            if case in slips:
+                stream.slip(slips[case])
         index += 1
     run.idle_all_until(run.links[3].time + 1000000)
     return run

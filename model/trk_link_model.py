@@ -19,6 +19,8 @@ KIND_CFG_DATA = 0x9
 KIND_CFG_END = 0xA
 LEGAL_KINDS = (KIND_SHOT_START, KIND_EVENT, KIND_SHOT_END,
                KIND_CFG_HEAD, KIND_CFG_DATA, KIND_CFG_END)
+# IDLE read one and three bytes late, illegal although their kinds are legal
+SLIPPED_IDLE = (0x3CF5A5C3, 0xA5C33CF5)
 CONFIG_KINDS = (KIND_CFG_HEAD, KIND_CFG_DATA, KIND_CFG_END)
 
 # FIFO ENTRIES
@@ -93,7 +95,7 @@ def is_legal(word):
     kind = word_kind(word)
     if kind == KIND_IDLE:
         return word == IDLE_WORD
-    return kind in LEGAL_KINDS
+    return kind in LEGAL_KINDS and word not in SLIPPED_IDLE
 
 
 # WORD ENCODING
@@ -164,13 +166,15 @@ def config_entry(kind, bits, inside):
 
 # RECEIVER, RX_CLK DOMAIN
 class Receiver:
-    """Word alignment and shot framing of one link, word by word."""
+    """Word alignment and shot framing of one link, byte by byte."""
 
     def __init__(self):
         self.last_shot = None
         self.reset()
 
     def reset(self):
+        self.shift = 0
+        self.phase = None
         self.aligned = False
         self.idle_run = 0
         self.illegal_run = 0
@@ -189,6 +193,25 @@ class Receiver:
         return entry
 
     def word(self, word):
+        entries = []
+        for value in word_bytes(word):
+            entries += self.byte(value)
+        return entries
+
+    def byte(self, value):
+        self.shift = (self.shift << 8 | value) & 0xFFFFFFFF
+        if self.phase is None:
+            if self.shift == IDLE_WORD:
+                self.phase = 0
+                self.idle_run = 1
+            return []
+        self.phase += 1
+        if self.phase < 4:
+            return []
+        self.phase = 0
+        return self._phase_word(self.shift)
+
+    def _phase_word(self, word):
         if not self.aligned:
             if word == IDLE_WORD:
                 self.idle_run += 1
@@ -197,6 +220,7 @@ class Receiver:
                     self.illegal_run = 0
             else:
                 self.idle_run = 0
+                self.phase = None
             return []
 
         if not is_legal(word):
@@ -208,6 +232,7 @@ class Receiver:
             entries = [self._close(True)] if self.in_frame else []
             self.aligned = False
             self.idle_run = 0
+            self.phase = None
             return entries
         self.illegal_run = 0
 
@@ -395,6 +420,7 @@ class Chip:
         self.cut_frames = []
         self.accepted = [[] for _ in range(LINKS)]
         self.words = [[] for _ in range(LINKS)]
+        self.slips = [[] for _ in range(LINKS)]
         self.hazard_windows = [[] for _ in range(LINKS)]
         self.slices = [Slice() for _ in range(LINKS)]
         self.receivers = [Receiver() for _ in range(LINKS)]
@@ -413,6 +439,10 @@ class Chip:
 
     def add_word(self, link, time, word):
         self.words[link].append((time, word))
+
+    def add_bytes(self, link, time, data):
+        """One to three bytes outside the word sequence, which shift its phase."""
+        self.slips[link].append((time, bytes(data)))
 
     def add_chip_reset(self, start, end):
         self._push(start, "reset_assert")
@@ -457,6 +487,8 @@ class Chip:
         for link in range(LINKS):
             for time, word in self.words[link]:
                 self._push(time, "rx", link, word)
+            for time, data in self.slips[link]:
+                self._push(time, "rx_bytes", link, data)
         while self.queue:
             time, _, kind, payload = heapq.heappop(self.queue)
             self._resolve_frames(time)
@@ -501,6 +533,14 @@ class Chip:
         for entry in self.receivers[link].word(word):
             self._push(time + CORE_LATENCY, "core", link, entry,
                        self.epoch[link])
+
+    def _on_rx_bytes(self, time, link, data):
+        if self._rx_blocked(link, time):
+            return
+        for value in data:
+            for entry in self.receivers[link].byte(value):
+                self._push(time + CORE_LATENCY, "core", link, entry,
+                           self.epoch[link])
 
     def _on_core(self, time, link, entry, epoch):
         if epoch != self.epoch[link] or self.in_reset:
@@ -774,6 +814,10 @@ class Chip:
         for link in range(LINKS):
             words = self.words[link]
             for start, end, reason in self.hazard_windows[link]:
+                for time, _ in self.slips[link]:
+                    if start - AMBIGUOUS_LEAD <= time <= end:
+                        raise TimingHazard(
+                            f"link {link} byte slip at {time} ps near {reason}")
                 for time, word in words:
                     if start <= time <= end and word != IDLE_WORD \
                             and word_kind(word) != KIND_EVENT:

@@ -24,6 +24,7 @@ module trk_chip_tb;
   localparam logic [3:0] OP_IDLE = 4'd1;
   localparam logic [3:0] OP_STRETCH = 4'd2;
   localparam logic [3:0] OP_RESET = 4'd3;
+  localparam logic [3:0] OP_BYTES = 4'd5;
 
   localparam logic [31:0] IDLE_WORD = 32'hF5A5_C33C;
   localparam int PASS_LEAST = 514;
@@ -135,6 +136,11 @@ module trk_chip_tb;
           fork
             reset_pulse(longint'(op[35:0]));
           join_none
+          index++;
+        end
+        OP_BYTES: begin
+          for (int position = int'(op[35:32]) - 1; position >= 0; position--)
+            send_byte(link, op[8 * position +: 8]);
           index++;
         end
         default: send_word(link, IDLE_WORD);

@@ -11,30 +11,43 @@ module trk_rx_align (
   output logic        lost          // fourth illegal word in a row
 );
 
-  localparam logic [31:0] IDLE_WORD = 32'hF5A5_C33C;
+  localparam logic [31:0] IDLE_WORD       = 32'hF5A5_C33C;
+  localparam logic [31:0] IDLE_LATE_ONE   = 32'h3CF5_A5C3;   // a SHOT_END by its kind
+  localparam logic [31:0] IDLE_LATE_THREE = 32'hA5C3_3CF5;   // a CFG_END by its kind
 
   logic [31:0] shift;
+  logic [31:0] shift_next;
   logic [1:0]  phase;         // byte index of shift[7:0] within the word
   logic        confirming;
   logic [1:0]  idle_count;
   logic [1:0]  illegal_count;
   logic        is_idle;
+  logic        idle_next;
+  logic        legal_next;
   logic        word_end;
-  logic [3:0]  kind;
+  logic [3:0]  kind_next;
 
   // WORD DECODE
-  assign word     = shift;
-  assign is_idle  = shift == IDLE_WORD;
-  assign word_end = phase == 2'd3;
-  assign kind     = shift[31:28];
+  // Decoded from the next shift value and registered with it, so that the framer's
+  // kind decode starts from flops.
+  assign shift_next = {shift[23:0], rx_byte};
+  assign idle_next  = shift_next == IDLE_WORD;
+  assign kind_next  = shift_next[31:28];
 
+  // IDLE taken one or three bytes off its phase would pass as a legal word and hide
+  // the slip, so those two rotations are illegal.
   always_comb begin
-    case (kind)
-      4'h1, 4'h2, 4'h3, 4'h8, 4'h9, 4'hA: word_legal = 1'b1;
-      4'hF:                               word_legal = is_idle;
-      default:                            word_legal = 1'b0;
+    case (kind_next)
+      4'h1, 4'h2, 4'h8, 4'h9: legal_next = 1'b1;
+      4'h3:                   legal_next = shift_next != IDLE_LATE_ONE;
+      4'hA:                   legal_next = shift_next != IDLE_LATE_THREE;
+      4'hF:                   legal_next = idle_next;
+      default:                legal_next = 1'b0;
     endcase
   end
+
+  assign word     = shift;
+  assign word_end = phase == 2'd3;
 
   assign word_valid = aligned && word_end;
   assign byte_first = word_end;
@@ -43,9 +56,13 @@ module trk_rx_align (
   // SHIFT REGISTER
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift <= '0;
+      shift      <= '0;
+      is_idle    <= 1'b0;
+      word_legal <= 1'b0;
     end else begin
-      shift <= {shift[23:0], rx_byte};
+      shift      <= shift_next;
+      is_idle    <= idle_next;
+      word_legal <= legal_next;
     end
   end
 

@@ -79,7 +79,8 @@ module trk_rx_framer (
   logic        crc_bad;
   logic [15:0] lost_shot;
 
-  assign kind      = word[31:28];
+  // An illegal word of a legal kind (IDLE off its phase) is left to the default rule.
+  assign kind      = word_legal ? word[31:28] : 4'h0;
   assign crc_bad   = crc != word[15:0];
   assign lost_shot = last_shot + 16'd1;
 
