@@ -326,8 +326,8 @@ LINK_ENABLE cleared in mid-frame          The core side closes the open frame wi
 rx_clk stops in mid-frame                 After 16 core cycles with no rx_clk edge the core side
                                           closes the open frame with a bad shot end and requests a
                                           link reset. The FIFO read side is held until the clock
-                                          returns and the handshake ends, so entries still in the FIFO
-                                          are lost without a count.
+                                          returns and the handshake ends, so the head entry and the
+                                          entries still in the FIFO are lost without a count.
 rst_n during an event transfer            The slice refuses words until its clear sweep has ended.
                                           Words in flight are lost.
 ========================================  ============================================================

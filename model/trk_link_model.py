@@ -789,8 +789,6 @@ class Chip:
     def _link_reset(self, time, link, settle, reason):
         self.generation += 1
         self.epoch[link] = self.generation
-        if self.cores[link].frame_open:
-            self.fuzzy_drops.add(link)
         for item in self.cores[link].close():
             self._deliver(time, link, item)
         self.receivers[link].reset()

@@ -122,9 +122,10 @@ module trk_link_core #(
   assign forward_end   = is_end && armed && !link_down;
   assign marker_room   = ready_q && outstanding != 2'd2;
 
-  // A pending bad end goes first, so nothing behind it passes.
+  // A pending bad end goes first, so nothing behind it passes. A starting link reset
+  // clears the head entry, which must then not be taken, or it would be counted.
   always_comb begin
-    if (!head_valid || abort) begin
+    if (!head_valid || abort || reset_start) begin
       head_take = 1'b0;
     end else if (forward_event) begin
       head_take = ready_q;
