@@ -23,6 +23,11 @@ lef = ["VERSION 5.8 ;", "BUSBITCHARS \"[]\" ;", "DIVIDERCHAR \"/\" ;", "MACRO tr
        "  ORIGIN 0 0 ;", f"  SIZE {width} BY {height} ;", "  SYMMETRY X Y ;"]
 
 
+def on_track(y):
+    # Metal3 tracks lie every 0.48 um, so the router can reach each pin on the grid
+    return round(y / 0.48) * 0.48
+
+
 def pin(name, direction, layer, rect):
     lef.extend([f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT", f"      LAYER {layer} ;",
                 "        RECT %.3f %.3f %.3f %.3f ;" % rect, "    END", f"  END {name}"])
@@ -37,11 +42,11 @@ for start, prefixes in groups:
     y = start
     for name in directions:
         if name.startswith(prefixes):
-            pin(name, directions[name], "Metal3", (0.0, y, 0.72, y + 0.2))
+            pin(name, directions[name], "Metal3", (0.0, on_track(y) - 0.1, 0.72, on_track(y) + 0.1))
             y += 1.68
 y = 0.5 * height
 for name in ("core_clk", "rst_n"):
-    pin(name, "INPUT", "Metal3", (width - 0.72, y, width, y + 0.2))
+    pin(name, "INPUT", "Metal3", (width - 0.72, on_track(y) - 0.1, width, on_track(y) + 0.1))
     y += 1.68
 
 # Supply pins on TopMetal1, upright, as the slice grid leaves them.
