@@ -22,6 +22,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/antenna_margin.tcl
 
