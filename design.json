@@ -83,6 +83,7 @@
       "+test=link_errors",
       "+test=clock_stop",
       "+test=link0_disable",
+      "+test=snap_phase",
       "+test=config_phase",
       "+test=config_rules",
       "+test=snapshot"

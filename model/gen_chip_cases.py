@@ -524,6 +524,28 @@ def run_link0_disable():
     return run
 
 
+def run_snap_phase():
+    # Slice 0 drops the SNAP_N 33 commit with both pending sets held while
+    # link 0 is disabled, so it captures 1088 and the others 1089.
+    run = Run("snap_phase", 1111, targets=14, noise=8)
+    run.start_at(3000000)
+    index = 0
+    for shot in range(1060, 1096):
+        run.shots(index, shot, 1)
+        if shot == 1060:
+            run.packet(1061, [(0x00, 0xE)])
+        elif shot == 1061:
+            run.packet(1063, [(0x17, 32)])
+            run.packet(1064, [(0x13, 20)])
+        elif shot == 1065:
+            run.packet(1067, [(0x17, 33)])
+        elif shot == 1067:
+            run.packet(1068, [(0x00, 0xF)])
+        index += 1
+    run.idle_all_until(run.links[3].time + 1000000)
+    return run
+
+
 def run_config_phase():
     run = Run("config_phase", 808, targets=14, noise=8,
               offsets=[0, 300000, 800000, 1300000])
@@ -657,6 +679,7 @@ RUNS = {
     "link_errors": run_link_errors,
     "clock_stop": run_clock_stop,
     "link0_disable": run_link0_disable,
+    "snap_phase": run_snap_phase,
     "config_phase": run_config_phase,
     "config_rules": run_config_rules,
     "snapshot": run_snapshot,

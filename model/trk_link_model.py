@@ -438,7 +438,8 @@ class Chip:
         self.running = [True] * LINKS
         self.ready_time = None
         self.frame_count = 0
-        self.buffers = [None] * LINKS
+        self.captures = [[] for _ in range(LINKS)]
+        self.last_shot = None
         self.frame_busy = []
         self.pending = {}
         self.counts = []
@@ -597,6 +598,18 @@ class Chip:
             self._count(time, link, 3)
         if result.capture:
             done = time + PASS_CYCLES * self.period
+            self.captures[link].append((time, done, shot, result.snapshot))
+            # A late capture of the shot last sent fills its buffer only.
+            if shot == self.last_shot:
+                return
+            if shot not in self.pending:
+                if len(self.pending) >= 2:
+                    raise TimingHazard(f"capture of shot {shot} while two "
+                                       "shots wait for host frames")
+                for other in self.pending.values():
+                    if abs(other["first"] - done) < CAPTURE_MARGIN:
+                        raise TimingHazard("first captures of two shots "
+                                           "finish together")
             pending = self.pending.setdefault(
                 shot, {"first": None, "done": {}, "expected": None})
             pending["done"][link] = (done, result.snapshot)
@@ -607,11 +620,10 @@ class Chip:
                     if self.cores[other].enabled and self.running[other]]
 
     def _resolve_frames(self, now):
+        # Shots are sent in the order in which their first captures finish.
         while True:
             candidates = []
             for shot, pending in self.pending.items():
-                if pending["first"] is None:
-                    continue
                 timeout = pending["first"] + FRAME_TIMEOUT_CYCLES * self.period
                 expected = pending["expected"]
                 if all(link in pending["done"] for link in expected):
@@ -619,10 +631,10 @@ class Chip:
                     start = min(start, timeout)
                 else:
                     start = timeout
-                candidates.append((start, shot))
+                candidates.append((pending["first"], start, shot))
             if not candidates:
                 return
-            start, shot = min(candidates)
+            _, start, shot = min(candidates)
             start = max(start, self.last_frame_end)
             if start > now:
                 return
@@ -633,12 +645,19 @@ class Chip:
         snapshots = []
         for link in range(LINKS):
             done = pending["done"].get(link)
-            if done is not None and done[0] <= start:
-                fresh |= 1 << link
-                self.buffers[link] = done[1]
-            elif done is not None:
+            if done is not None and done[0] > start:
                 raise TimingHazard("capture finished after its frame started")
-            snapshots.append(self.buffers[link])
+            # The buffer holds the last capture finished before the start.
+            contents = None
+            for begin, end, capture_shot, snapshot in self.captures[link]:
+                if capture_shot != shot and begin - CAPTURE_MARGIN < start \
+                        < end + CAPTURE_MARGIN:
+                    raise TimingHazard("capture running at a host frame start")
+                if end <= start:
+                    contents = (capture_shot, snapshot)
+            if contents is not None and contents[0] == shot:
+                fresh |= 1 << link
+            snapshots.append(None if contents is None else contents[1])
         status = []
         totals = [[0] * 5 for _ in range(LINKS)]
         remaining = []
@@ -674,6 +693,7 @@ class Chip:
         self.frame_count += 1
         self.frame_busy.append((start, end))
         self.last_frame_end = end
+        self.last_shot = shot
 
     # CONFIGURATION
     def _config(self, time, entry):
