@@ -178,6 +178,11 @@ module trk_snap_buffers (
   logic [15:0] last_shot;
   logic        new_shot;
   logic [15:0] new_shot_number;
+  logic        new_capture;       // new_shot one cycle later
+  logic [15:0] new_capture_shot;
+  logic        take_shot;
+  logic        queued;            // a further shot waits behind the pending one
+  logic [15:0] queued_shot;
 
   always_comb begin
     new_shot        = 1'b0;
@@ -189,6 +194,22 @@ module trk_snap_buffers (
       end
     end
   end
+
+  // The pending shot is compared one cycle after the capture ends, so the path from the slices'
+  // shot registers stays as short as a single compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_capture <= 1'b0;
+    end else begin
+      new_capture <= new_shot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_capture_shot <= new_shot_number;
+  end
+
+  assign take_shot = new_capture && !(pending && (new_capture_shot == pending_shot));
 
   // EXPECTED SLICES
   // The set is taken when the first capture of a shot begins. A link enabled or
@@ -224,12 +245,14 @@ module trk_snap_buffers (
   assign start_now = (frame_state == FRAME_HOLD)
                   && (guard_count == 5'd0)
                   && (capturing == 4'h0)
+                  && !new_capture
                   && divider;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending     <= 1'b0;
       wait_count  <= 11'd0;
+      queued      <= 1'b0;
       sent_once   <= 1'b0;
       frame_state <= FRAME_IDLE;
       guard_count <= 5'd0;
@@ -243,9 +266,12 @@ module trk_snap_buffers (
         wait_count <= wait_count + 11'd1;
       end
 
-      if (!pending && new_shot) begin
+      // A shot that finishes while one is already queued gets no frame.
+      if (!pending && take_shot) begin
         pending    <= 1'b1;
         wait_count <= 11'd0;
+      end else if (!queued && take_shot) begin
+        queued <= 1'b1;
       end
 
       case (frame_state)
@@ -259,8 +285,11 @@ module trk_snap_buffers (
           if (guard_count != 5'd0) begin
             guard_count <= guard_count - 5'd1;
           end
+          // The queued shot keeps the wait count, which runs out while this frame is
+          // sent, so its frame follows after the guard without waiting for slices.
           if (start_now) begin
-            pending     <= 1'b0;
+            pending     <= queued;
+            queued      <= 1'b0;
             sent_once   <= 1'b1;
             frame_state <= FRAME_SEND;
           end
@@ -278,11 +307,14 @@ module trk_snap_buffers (
   end
 
   always_ff @(posedge clk) begin
-    if (!pending && new_shot) begin
-      pending_shot <= new_shot_number;
+    if (!pending && take_shot) begin
+      pending_shot <= new_capture_shot;
+    end else if (!queued && take_shot) begin
+      queued_shot <= new_capture_shot;
     end
     if (start_now) begin
-      last_shot <= pending_shot;
+      last_shot    <= pending_shot;
+      pending_shot <= queued_shot;
     end
   end
 
