@@ -274,6 +274,15 @@ buffer                                    cycles before a frame starts until the
 Capture while its buffer is sent          ``snap_take`` is low, so the capture is skipped and counted.
                                           The buffer keeps its old contents.
 Host frame due while a capture runs       The frame waits for the capture to end.
+Captures of two shots before a frame      The later shot is queued, and its frame follows the earlier
+starts                                    one after the last byte and the 32-cycle guard, without
+                                          waiting for its slices. A slice that already holds the
+                                          later shot is sent with those contents, marked stale, in
+                                          the earlier frame. A third shot whose first capture ends
+                                          while one is queued gets no frame.
+Capture that ends after its shot's frame  No frame follows if it ends before the next frame starts.
+has started                               The buffer keeps the capture and is sent, marked stale, in
+                                          the next frame.
 Frame start while a frame is being sent   The new frame waits for the current frame's last byte, then
                                           the 32-cycle guard and a tx_clk_div edge. A slice that
                                           skipped the capture because its buffer was still being sent

@@ -361,12 +361,26 @@ Offset      Bytes  Content
 Multi-byte fields are most significant byte first. Status counts saturate and
 clear when their frame is sent. A frame takes 6,185 tx_clk periods (89.96 us).
 
-A frame for shot s starts when every slice whose link is enabled and running
-has finished capturing shot s, or 2,048 core cycles after the first slice
-finished it, whichever comes first. A capture still in progress is always
-waited for. Slices that did not capture s are sent from their last contents
-and marked stale. A slice's ``snap_take`` is low while its buffer is being
-sent.
+A shot waits for its frame from the end of its first capture. The frame for
+shot s starts when every slice of its set has finished capturing s, or 2,048
+core cycles after the first slice finished it, whichever comes first. The set
+holds the slices whose links were enabled and running when the first capture
+of s began, and still are. If that capture overlapped captures of other
+shots, the set is taken when the earliest of them began. A capture still in
+progress is always waited for. A slice whose buffer does not hold s is sent
+from its last contents and marked stale.
+
+When the first capture of another shot t ends while s waits, t is queued. At
+the start of the frame for s, t takes its place and keeps the count of 2,048
+cycles that began with s, which runs out while that frame is sent. The frame
+for t therefore follows as soon as the frame for s and its guard are over,
+whatever its slices have captured. One shot can be queued. A shot whose first
+capture ends while another one is queued gets no frame.
+
+A capture of s that ends after the frame for s has started, and before the
+next frame starts, gets no frame either. Its buffer keeps s and goes out,
+marked stale, in the next frame. A slice's ``snap_take`` is low while its
+buffer is being sent.
 
 Clocks and modes
 ----------------
