@@ -161,8 +161,9 @@ Second review
        writes its buffer, reads and writes meet on a single-port macro.
      - A frame for shot s starts when every running slice has captured s, or
        2,048 core cycles after the first did, and always after a capture in
-       progress.
-     - chip:snapshot, chip:workload
+       progress. A shot whose first capture ends while a frame waits is
+       queued and framed next.
+     - chip:snapshot, chip:workload, chip:snap_phase
    * - S4
      - medium
      - A set for shot 101 committed after link 0's marker 100 but before

@@ -529,7 +529,9 @@ Sizes and margins
   The shortest shot period is 550 cycles, so in normal running no marker waits.
 * Host frame. 6,185 bytes at one per tx_clk period take 89.96 us. With the
   longest start delay of 2,048 core cycles (14.9 us) a frame ends 104.9 us
-  after its capture, inside the 128 us of 32 shots.
+  after its capture, inside the 128 us of 32 shots. A queued shot, whose
+  slices capture on another phase of SNAP_N, waits for the frame ahead of it
+  and its frame can end about 195 us after its capture.
 * Receive window. 4.3 ns of valid data leaves about 0.7 ns of hold and 3.0 ns
   of setup with matched data and clock paths.
 * Cell count. The estimate was about 15,000 cells a slice and 17,000 of the
