@@ -401,9 +401,8 @@ progress is always waited for. A slice whose buffer does not hold s is sent
 from its last contents and marked stale. Every frame start keeps a guard of
 32 core cycles. With no frame being sent, the sync byte 0xA5 leaves on
 ``tx_data`` 36 or 37 core cycles after ``sts_pass_done`` of the last capture
-that the frame waits for (or after the 2,048-cycle limit): one cycle of the
-top's status register, the guard, the wait for a tx_clk_div edge and two
-cycles to the pins.
+that the frame waits for: one cycle of the top's status register, the guard,
+the wait for a tx_clk_div edge and two cycles to the pins.
 
 When the first capture of another shot t ends while s waits, t is queued. At
 the start of the frame for s, t takes its place and keeps the count of 2,048
