@@ -26,12 +26,14 @@ CHIP_ORFS = $(CHIP_FIXED_ENV) $(CHIP_FIXED_ADDRESSES) $(MAKE) --no-print-directo
 # Each stage hashes the files that it reads and the settings of its recipe below (CHIP_*_SETTINGS),
 # and calls the flow's do- steps, which run without the flow's own date checks: the flow's synth,
 # floorplan and place targets would redo an earlier step whose inputs carry a newer date.
-# Synthesis reads the slice's typical Liberty for its black box. The floorplan's timing repair
+# Synthesis reads the slice's typical Liberty for its black box, and its database takes the slice's
+# master from the LEF, which the later stages keep: a stand-in LEF changed after synthesis left
+# the old pins in the floorplan. The floorplan's timing repair
 # reads the margins in backend.mk and the routing layers in route.mk, which config.mk includes,
 # and the wire estimates in corner_rc.tcl.
 CHIP_SETTINGS = flow/chip/config.mk flow/chip/backend.mk flow/chip/route.mk flow/chip/corner_rc.tcl
 CHIP_SYNTH_INPUTS = $(wildcard $(CHIP_RTL_DIR)/*.sv) $(wildcard rtl/common/*.sv) constraints/trk_chip.sdc \
-  flow/chip/config.mk $(CHIP_SRAM_LIBS) $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib
+  flow/chip/config.mk $(CHIP_SRAM_LIBS) $(CHIP_SLICE_VIEWS)/trk_slice_typ.lib $(CHIP_SLICE_VIEWS)/trk_slice.lef
 CHIP_SYNTH_SETTINGS = do-yosys-canonicalize do-yosys do-1_synth
 CHIP_FLOORPLAN_SETTINGS = do-floorplan
 CHIP_PLACE_SETTINGS = do-place
