@@ -52,3 +52,15 @@ dict for {role where} $locations {
   $inst setPlacementStatus LOCKED
   puts [format "Macro %s %s at (%.2f, %.2f) %s" $role [$inst getName] $x $y $orientation]
 }
+
+# CHANNELS BESIDE THE TRACK MACRO
+# Every net between the bands above and below the track macro runs through the channels at its
+# ends, on Metal2 and Metal4. Cells placed there took those tracks for their own pins and nets:
+# with the whole-bin acquisition gate the update pipeline straddled the macro, 455 nets crossed
+# it, and the global route left 11 of them over the macro at any layer adjustment. The channels
+# beside the macro hold no cells.
+set track_box [[dict get $placed track] getBBox]
+foreach {x0 x1} [list [$core xMin] [$track_box xMin] [$track_box xMax] [$core xMax]] {
+  odb::dbBlockage_create $block $x0 [$track_box yMin] $x1 [$track_box yMax]
+}
+puts "Channels beside the track macro kept free of cells"
