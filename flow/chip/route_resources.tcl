@@ -21,8 +21,8 @@ foreach net [[ord::get_db_block] getNets] {
 
 # CHANNELS
 # The row channel carries nothing but the grid. The column channel keeps a tenth of its tracks
-# for the core_clk trunk and the slices' reset, whose pins on the slices face it. The crossing of
-# the two channels holds the trunk's centre and arms, so it is left to the column channel's rule.
+# for the core_clk trunk and the slices' reset, whose pins on the slices face it. The crossing of the two channels holds the trunk's
+# centre and arms, so it is left to the column channel's rule.
 set block [ord::get_db_block]
 set slices {}
 foreach inst [$block getInsts] {
@@ -48,11 +48,3 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_region_adjustment $column_channel -layer $layer -adjustment 0.9
 }
-
-# BAND UNDER THE SLICES
-# Between the south snapshot buffers and the slices every east-west net of the south strip runs
-# on Metal3 and Metal5. With signals kept to Metal5 the route on the stand-in views overflowed by
-# one Metal5 track in one gcell there, above buffer 0, so the band keeps no Metal3 back.
-set core [$block getCoreArea]
-set south_band [lmap value [list [$core xMin] [$core yMin] [$core xMax] $array_bottom] {ord::dbu_to_microns $value}]
-set_global_routing_region_adjustment $south_band -layer Metal3 -adjustment 0.0
