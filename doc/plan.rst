@@ -630,16 +630,16 @@ total (A)                       436,167
   its two strobes and the requests (10 + 2 x 9 nets), slice 2's snapshot port
   (58) and a slice's status (33), about 250 vertical nets. At 0.42 um pitch
   the strip has 236 Metal2 and 236 Metal4 tracks, 389 of them left when the
-  global route held back 25% of Metal2 and 10% of Metal4, and TopMetal1 adds
-  about 37 more. The width is taken from the west strip at the same die. The
-  cells in the strip use part of these tracks, which a strip of 114.72 um
+  global route held back 25% of Metal2 and 10% of Metal4. Signals keep to
+  Metal2 to Metal5, so the top metals add none. The width is taken from the
+  west strip at the same die. The cells in the strip use part of these tracks, which a strip of 114.72 um
   taken from the north and south strips did not cure: the south strip's band
   then overflowed instead (runs, Chip floorplan rebuild).
 * South strip, 170.10 um (45 rows): a buffer (118.78 um) on the core edge and
   a 51.32 um band under the slices for the buffers' pins and registers.
   Configuration takes the 735.68 um between buffers 0 and 3. Slice 0's
   snapshot and status ports turn from the west strip into this band, which
-  only Metal3, Metal5 and TopMetal2 cross flat. At 43.76 um it overflowed at
+  only Metal3 and Metal5 cross flat. At 43.76 um it overflowed at
   both ends of each south buffer, so it took two rows from the north strip,
   and the buffers' Metal5 supply stripes stand 36 um apart so that Metal5
   over the buffers takes part of that traffic (runs, Chip floorplan rebuild,
@@ -820,7 +820,8 @@ Slice
   and the update pipeline.
 * Metal5 runs horizontally, so signals between the bands pass the ends of the
   track macro. The outline leaves about 80 um beside each end of the macros
-  for them.
+  for them, and the channels beside the track macro hold no cells, so that
+  their Metal2 and Metal4 tracks serve those nets alone.
 * Clock nets reach their loads across the track macro through a buffer in the
   nearer end channel, with a buffer beside each far macro clock pin
   (``flow/slice/clock_bands.tcl``). Wires over the macro detour through the
@@ -835,6 +836,7 @@ Power
 * Slice grid on Metal5 (horizontal) and TopMetal1 (vertical), supply pins on
   TopMetal1. Metal5 straps cross the macros' Metal4 supply pins. Signals use
   Metal1 to Metal5.
+* Chip signals and clocks use Metal2 to Metal5, the slices' own layers.
 * Chip core ring and straps on TopMetal1 and TopMetal2, fed from the supply
   pads and joined to the slice pins from TopMetal2. The snapshot buffers get a
   horizontal Metal5 macro grid (2.2 um stripes 36 um apart, crossing each
