@@ -65,12 +65,16 @@ foreach k {0 1 2 3} edge {west west north north} {
 # strip's width and centred on the middle of the array's height, they leave free lanes beside and
 # between them and spread their compare logic along the strip. The payload words stay free
 # beside their pairs' data stages, and the per-slice counters and shot copies near their slices.
+# So do the registered shot of a finished capture and the queued shot: fixed as well, their 32
+# flops lengthened the column by 64 rows and the east strip's densest window on CI's stand-in
+# views went from 68.15% to 70.62%.
 set host_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isSequential]} continue
   if {[regexp {^u_host\.word|^u_snap\.read_select} $name]
-      || ([regexp {^u_snap\.} $name] && ![regexp {^u_snap\.(g_buffer|read_pipe|word_|buffer_shot|skip_count|cfg_drop_count)} $name])} {
+      || ([regexp {^u_snap\.} $name]
+          && ![regexp {^u_snap\.(g_buffer|read_pipe|word_|buffer_shot|skip_count|cfg_drop_count|new_capture_shot|queued_shot)} $name])} {
     lappend host_flops $inst
   }
 }

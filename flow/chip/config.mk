@@ -64,7 +64,12 @@ export PLACE_DENSITY = 0.58
 # (GPL-0305) after its routability phase had inflated the cells by 11%.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.04
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement is off: with the receivers' slip check and the snapshot buffers'
+# shot queue it packed the west strip's windows at slices 0 and 1's event pins to 71.0% on the
+# stand-in views, and off they come to 69.5%. Its global route on the stand-in views then
+# overflowed by 84 in the band under the slices (runs, Functional mends and the chip's routing
+# layers), so the band stays the next floorplan change.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/place_setup.tcl
 # Chains are stitched after global placement, which the pad ring leaves as the first placement.
 export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
