@@ -165,6 +165,12 @@ chip 1.0.1 release, rep GRT  5_1 eco      +0.313      0         +0.080     0    
 chip 1.0.1 release, rep.     5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 chip 1.0.1 812ee89, sign.    6_final      grid fail   n/a       n/a        n/a       n/a    n/a
 chip 1.0.1 release, sign.    6_final      +0.307      0         +0.013     n/a       0      518,973
+slice mends, GRT             5_1          n/a         n/a       n/a        266       n/a    n/a
+slice mends, M4 at 0%        5_1          n/a         n/a       n/a        176       n/a    n/a
+slice mends, free channels   5_1          -0.475      -0.93     +0.102     0         n/a    n/a
+chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
+chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17        n/a    n/a
+chip Metal5, no routab.      5_1 probe    n/a         n/a       n/a        84        n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -244,6 +250,9 @@ Records
   joined, the tree stage's dependence on the process's addresses, the
   global route's stop on the fixed environment's tree, the held markers of
   both builds' routes, and the release 1.0.1 build's sign-off.
+* Functional mends and the chip's routing layers: the slice's global route on
+  the mended RTL and the channels beside its track macro, the chip's Metal5
+  routes and placement windows on CI's stand-in views.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

@@ -1,0 +1,131 @@
+Functional mends and the chip's routing layers
+==============================================
+
+Four functional faults were mended in the RTL (acquisition gate, byte slip on
+an aligned link, a capture that waits behind another shot's frame, and a head
+entry counted at a link reset), and the chip's signals and clocks were kept to
+Metal2 to Metal5. This record covers the runs that the mends and the layer
+rule led to. The layouts of both levels have not yet been made again.
+
+Acquisition gate
+----------------
+
+With the reset parameters an acquired pixel placed its depth at the centre of
+its coarse bin and gated 96 bins on either side, so a target more than about
+100 bins from the centre was never measured. A pixel acquired and not yet
+measured now carries miss 7 and gates its whole coarse bin with GATE_MIN on
+either side, and its first measurement holds the velocity gain at 0.
+
+In the model, 288 targets placed anywhere in bins 1 to 13 and moving up to one
+bin a shot all tracked to within 4 bins after 96 shots. The slice bench's new
+``acquire`` run (97 targets, 48 shots, every pass captured) fails on the old
+RTL (1,113 of 1,584 judged target states more than 4 bins off or searching)
+and passes on the new. The worst tracking error in its last 16 shots is
+2.2 bins.
+
+Two weaknesses remain. The pass between acquisition and the first measurement
+also writes a whole-bin gate, so the second measurement comes through a
+1,056-bin gate as well, with the velocity gain no longer held. In the model,
+over 20 scenes of 97 targets, tracks lost after being measured were 0 with no
+noise, 3 with 8 noise events a shot, 21 with 32 and 67 with 128, almost all
+7 to 8 shots after acquisition; each pixel acquired again two shots later. A
+mutant of bit 12 of the partial sum p00 + 2 p01 + p11 survives: p01 never
+goes below 0, so the bit is never set by any input the bench can give.
+
+The slice's global route
+------------------------
+
+The slice flow was run again on the new RTL from an empty folder, in a clone
+mounted at the checkout's path. Its global route overflowed:
+
+=========================================  ==========  ==================================
+Global route                               Overflow    Note
+=========================================  ==========  ==================================
+5% held back on Metal2 to Metal5           266         Metal4 167, swinging 126 to 1,027
+                                                       over 30 iterations
+Metal4, Metal5 at 0%, 100 iterations       176         11 nets over the track macro,
+                                                       15 at best (iteration 15)
+also the channels beside the macro at 0%   3,719       stopped at iteration 25
+no cells beside the track macro            0
+=========================================  ==========  ==================================
+
+Every overflow of the second route lay in gcells over the track macro, which
+have no capacity: 11 nets (bank 0 and track read data among them) were routed
+straight across it. 455 nets now have pins both above and below the macro,
+against 349 in the slice route record, since parts of the update pipeline
+stand on both sides of it. The channels at the macro's ends (85 um wide) also
+held 405 and 555 cells, whose pins and nets took the channels' vertical
+tracks. ``flow/slice/macros.tcl`` now keeps both channels beside the macro
+free of cells, and the route has no overflow.
+
+That placement reads setup -0.475 ns at slow after the global route's repair
+(``5_1_report_grt.log``), against +0.197 ns after the clock tree. The worst
+path runs inside the update pipeline, in the lower band, through a chain of
+24 ``sg13g2_buf_1`` that the repair strung in series. The flow stops below
+-0.1 ns, so the run was continued past that gate by hand
+(``SLICE_GRT_MIN_SETUP_SLACK=-0.5`` on the command line) to see whether the
+routed repair recovers it.
+
+The chip's layers on the stand-in views
+---------------------------------------
+
+The chip's flow now routes signals and clocks on Metal2 to Metal5
+(``flow/chip/route.mk``). It was first judged on CI's stand-in slice views,
+whose LEF had pins off the manufacturing grid; the global route stopped on
+them (DRT-0416). The stand-in now centres its pins on Metal3 tracks. The chip's
+synthesis did not hash the slice LEF, though its database takes the slice
+master from it, so the old pins stayed in the floorplan; it now does.
+
+=========================================  ==========  ==================================
+Global route on the stand-in views         Overflow    Where
+=========================================  ==========  ==================================
+signals to Metal5                          1           Metal5, one gcell above buffer 0
+                                                       at its east end (989, 510) um
+band under the slices, Metal3 at 0%        17          two gcell columns of that band, at
+                                                       slice 0's west edge and buffer 0's
+                                                       east end
+=========================================  ==========  ==================================
+
+The band between the south buffers and the slices (51.32 um) is where the
+release 1.0.1 routes held their markers. Giving it Metal3 made the route
+worse, and that change was taken back.
+
+Placement windows on the stand-in views
+---------------------------------------
+
+CI places the chip on the stand-in views and holds every 100 um window of the
+top's rows to 70%. At ``ddcab1e`` that placement repeats exactly (68.15% at
+(2330, 1070) um). With the new RTL, whose synthesized area is 472 um2 larger
+(5,504,427 against 5,503,955 um2 with the slices as black boxes), the windows
+moved:
+
+=========================================  ==============================
+Placement on the stand-in views            Densest window
+=========================================  ==============================
+``ddcab1e``                                68.15% at (2330, 1070) um
+new RTL, old stand-in                      71.08% at (2330, 680) um
+new RTL, stand-in pins on tracks           70.62% at (2330, 1890) um
+west and east strips, one row pair in      75.81% at (1070, 370) um
+sixteen blocked during global placement
+east strip only                            70.61% at (1660, 410) um
+south strip 177.66 um                      72.17% at (2330, 960) um
+capture shot and queued shot left free     71.00% at (380, 940) um
+also routability-driven placement off      69.52% at (380, 2470) um
+=========================================  ==============================
+
+The snapshot buffers' new registers had joined the column of host registers
+fixed on every other row of the east strip (``flow/chip/capture.tcl``),
+lengthening it by 64 rows; they are now left free like the other shot
+copies. The west strip's windows at slices 0 and 1's event pins then held
+link 0's core side at 71.0%. With routability-driven placement off the
+windows pass, and CI runs so; but the stand-in's global route then
+overflowed by 84 (Metal5 42, Metal3 27) in the band under the slices, against
+1 in the first route with it on. That band is the next floorplan change,
+and the real views' route will decide the setting.
+
+The slice's detailed route on that placement came down to 4 markers after 20
+iterations; the session ended before its repair rounds.
+
+The global placer reports the top's cells at 58 to 59% of the free rows,
+above its 0.58 target, which it raises to 0.60 and, once timing-driven,
+to 0.64 to 0.66.
