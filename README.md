@@ -38,7 +38,10 @@ and `scripts/check_chip_floorplan.py` holds `flow/chip/route.mk` to it in CI
 and the routed wires in `make own-checks` (`make chip-layers`).
 
 What was measured on these commits (runs, Functional mends and the chip's
-routing layers):
+routing layers). The benches, coverage and mutants ran at `9348572` and
+later commits with the same RTL (`82726e3` in CI); the slice's global route
+at `9f57001`; the chip's stand-in probes at `2e4a084` to `55bfa8a`, the
+window figure in CI at `82726e3`:
 
 | Item | Result | Run |
 |---|---|---|
