@@ -47,6 +47,7 @@
       "+test=backpressure",
       "+test=track",
       "+test=acquire",
+      "+test=unmeasured",
       "+test=gain",
       "+test=config",
       "+test=snapshot",

@@ -650,7 +650,7 @@ def run_acquire():
             for pixel, target in targets.items():
                 word = snapshot[pixel]
                 depth = (word >> 30 & 0x3FFFF) / 16
-                tracking = word >> 9 & 1 and (word >> 6 & 7) != 7
+                tracking = word >> 9 & 1
                 error = abs(depth - target.depth) if tracking else float("inf")
                 if error > tolerance:
                     raise ValueError(f"acquire: pixel {pixel} at {depth:.1f} bins "
@@ -660,6 +660,73 @@ def run_acquire():
             target.step()
     print(f"acquire: {len(targets)} targets tracked within {worst:.1f} bins "
           f"over the last {shots - judged} shots")
+    case.write()
+
+
+def run_unmeasured():
+    case = Case("unmeasured", 23)
+    rng = case.random
+    case.reset(2)
+    case.snap_take(1)
+    case.wait_ready()
+
+    # Reset parameters. Still targets anywhere in coarse bins 1 to 13 are
+    # acquired in shot A = 27 with three events. A + 1 is the mismatch pass,
+    # and A + 2 to A + 5 are the gated shots, each empty (0) or holding one
+    # event at the target (1). A + 5 = 32 is captured. Group "late" is
+    # acquired in A + 2 instead, so the capture shows it unmeasured after
+    # two empty gated shots.
+    acquired = 27
+    patterns = {"one empty": (0, 1, 1, 1), "three empty": (0, 0, 0, 1),
+                "four empty": (0, 0, 0, 0), "late": (0, 0, 0, 0)}
+    sizes = {"one empty": 64, "three empty": 64, "four empty": 32, "late": 32}
+    pixels = rng.sample(range(PIXELS), sum(sizes.values()))
+    groups = {}
+    for name, size in sizes.items():
+        groups[name], pixels = pixels[:size], pixels[size:]
+    depth = {}
+    for index, pixel in enumerate(sum(groups.values(), [])):
+        depth[pixel] = (1 + index % 13) * 1024 + rng.randrange(1024)
+    first = {name: acquired + (2 if name == "late" else 0) for name in groups}
+
+    for shot in range(acquired, acquired + 6):
+        events = []
+        for name, members in groups.items():
+            for pixel in members:
+                if shot == first[name]:
+                    events += [(depth[pixel] + offset, pixel) for offset in (-1, 0, 1)]
+                elif shot >= acquired + 2 and name != "late" \
+                        and patterns[name][shot - acquired - 2]:
+                    events.append((depth[pixel], pixel))
+        events.sort()
+        for time, pixel in events:
+            case.event(pixel, time)
+        case.marker(shot)
+        case.wait_done()
+    case.check()
+
+    if len(case.snapshots) != PIXELS:
+        raise ValueError("unmeasured: shot 32 was not captured")
+    snapshot = {word >> 48 & 0xFF: word for word in case.snapshots}
+    for name, members in groups.items():
+        for pixel in members:
+            word = snapshot[pixel]
+            mode, miss = word >> 9 & 1, word >> 6 & 7
+            found = (word >> 30 & 0x3FFFF) / 16
+            if name == "four empty":
+                good = mode == 0
+            elif name == "late":
+                good = mode == 1 and miss == 2 and word >> 18 & 0xFFF == 0
+            else:
+                # one measurement takes the depth most of the way from the
+                # bin's centre, three take it to the target
+                centre = (depth[pixel] >> 10) * 1024 + 512
+                tolerance = 4 if name == "one empty" else 4 + abs(centre - depth[pixel]) / 10
+                good = mode == 1 and miss == 0 and abs(found - depth[pixel]) <= tolerance
+            if not good:
+                raise ValueError(f"unmeasured: {name} pixel {pixel}, target "
+                                 f"{depth[pixel]}, mode {mode} miss {miss} at {found:.1f}")
+    print(f"unmeasured: {sum(sizes.values())} pixels as expected at shot 32")
     case.write()
 
 
@@ -818,6 +885,51 @@ def run_config():
         case.marker(shot)
         case.wait_done()
         case.check()
+
+    # Set 1 loaded alone. The later shot is committed first and takes set 0,
+    # so the earlier shot's pass loads GATE_MIN 300 from set 1 as it acquires.
+    # Its gates are used two shots later, for events 100 to 249 bins outside
+    # the acquired coarse bins that only the wider gate takes in.
+    case.reset(2)
+    case.snap_take(1)
+    case.wait_ready()
+    shot = 32 * 200
+    case.packet(shot + 2 * step_size, {"GATE_MIN": 16})
+    case.packet(shot, {"GATE_MIN": 300})
+    case.check()
+    pixels = rng.sample(range(PIXELS), 64)
+    bins = {pixel: 1 + index % 13 for index, pixel in enumerate(pixels)}
+    for _ in range(3):
+        for pixel in pixels:
+            case.event(pixel, bins[pixel] * 1024 + 500 + rng.randrange(20))
+    case.marker(shot)
+    case.wait_done()
+    case.check()
+    case.marker(shot + 1)
+    case.wait_done()
+
+    for index, pixel in enumerate(pixels):
+        outside = 100 + rng.randrange(150)
+        if index % 2:
+            case.event(pixel, bins[pixel] * 1024 + 1023 + outside)
+        else:
+            case.event(pixel, bins[pixel] * 1024 - outside)
+    shot += step_size
+    case.marker(shot)
+    case.wait_done()
+    case.check()
+    snapshot = {word >> 48 & 0xFF: word for word in case.snapshots[-PIXELS:]}
+    for pixel in pixels:
+        centre = (bins[pixel] << 14) + (512 << 4)
+        if not snapshot[pixel] >> 9 & 1 or snapshot[pixel] >> 30 & 0x3FFFF == centre:
+            raise ValueError(f"config: pixel {pixel} not measured through the wide gate")
+
+    # Set 0 follows alone.
+    feed()
+    shot += step_size
+    case.marker(shot)
+    case.wait_done()
+    case.check()
     case.write()
 
 
@@ -939,6 +1051,7 @@ def main():
     run_backpressure()
     run_track()
     run_acquire()
+    run_unmeasured()
     run_gain()
     run_config()
     run_snapshot()

@@ -3,7 +3,8 @@ from dataclasses import dataclass, field
 PIXELS = 256
 DEPTH_MAX = 262143
 TIME_MAX = 16383
-ACQUIRED = 7           # miss field of a pixel acquired and not yet measured
+ACQUIRED = 7           # miss field of a pixel acquired and not yet measured,
+                       # whose velocity field holds its count of empty shots
 SEARCH_BIN_IGNORED = 15
 COMMIT_ADDR = 0xF
 
@@ -54,7 +55,8 @@ def gain_reciprocal(mantissa):
 @dataclass
 class Track:
     mode: int = 0
-    miss: int = 0
+    miss: int = 0          # consecutive empty shots
+    fresh: bool = False    # acquired and not yet measured (velocity 0)
     depth: int = 0
     velocity: int = 0
     p00: int = 0
@@ -62,23 +64,31 @@ class Track:
     p11: int = 0
 
     def encode(self):
+        miss, velocity = self.miss, self.velocity
+        if self.fresh:
+            miss, velocity = ACQUIRED, self.miss
         return ((self.mode & 1) << 63
-                | (self.miss & 7) << 60
+                | (miss & 7) << 60
                 | (self.depth & 0x3FFFF) << 42
-                | (self.velocity & 0xFFF) << 30
+                | (velocity & 0xFFF) << 30
                 | (self.p00 & 0x7FF) << 19
                 | (self.p01 & 0x3FF) << 9
                 | (self.p11 & 0x1FF))
 
     @classmethod
     def decode(cls, word):
-        return cls(mode=(word >> 63) & 1,
-                   miss=(word >> 60) & 7,
-                   depth=(word >> 42) & 0x3FFFF,
-                   velocity=to_signed(word >> 30, 12),
-                   p00=(word >> 19) & 0x7FF,
-                   p01=to_signed(word >> 9, 10),
-                   p11=word & 0x1FF)
+        state = cls(mode=(word >> 63) & 1,
+                    miss=(word >> 60) & 7,
+                    depth=(word >> 42) & 0x3FFFF,
+                    velocity=to_signed(word >> 30, 12),
+                    p00=(word >> 19) & 0x7FF,
+                    p01=to_signed(word >> 9, 10),
+                    p11=word & 0x1FF)
+        if state.mode and state.miss == ACQUIRED:
+            state.fresh = True
+            state.miss = state.velocity & 7
+            state.velocity = 0
+        return state
 
     def snapshot(self):
         confidence = 255 - min(255, self.p00 >> 3) if self.mode else 0
@@ -137,6 +147,7 @@ def predict(state, params):
     return Track(
         mode=state.mode,
         miss=state.miss,
+        fresh=state.fresh,
         depth=sat(state.depth + (state.velocity >> 2), 0, DEPTH_MAX),
         velocity=state.velocity,
         p00=sat(state.p00 + 2 * state.p01 + state.p11 + params["Q_DEPTH"],
@@ -176,7 +187,7 @@ def correct(state, predicted, gate_low, count, offset_sum, params,
 
 
 def gate_word(state, params):
-    if state.miss == ACQUIRED:
+    if state.fresh:
         # acquired and not yet measured: the whole coarse bin and GATE_MIN
         bin_index = state.depth >> 14
         return track_bank_word(
@@ -192,7 +203,7 @@ def gate_word(state, params):
 
 
 def acquire(bin_index, params):
-    return Track(mode=1, miss=ACQUIRED, depth=(bin_index << 14) + (512 << 4),
+    return Track(mode=1, miss=0, fresh=True, depth=(bin_index << 14) + (512 << 4),
                  velocity=0, p00=max(1, params["P_INIT"]), p01=0, p11=64)
 
 
@@ -215,7 +226,7 @@ def update_pixel(track_word, bank_word, good, params):
         gate_low, _, count, offset_sum = decode_track_bank(bank_word)
         if count:
             new = correct(state, predicted, gate_low, count, offset_sum,
-                          params, first=state.miss == ACQUIRED)
+                          params, first=state.fresh)
         else:
             new = predicted
             new.miss = state.miss + 1

@@ -32,7 +32,8 @@ module trk_kalman (
     logic               update;     // apply the measurement
     logic               tracking;   // new mode
     logic               first;      // first measurement after acquisition
-    logic [2:0]         miss;
+    logic               fresh;      // acquired and not yet measured
+    logic [2:0]         miss;       // consecutive empty shots
     logic [17:0]        depth;
     logic signed [11:0] velocity;
     logic [10:0]        p00;
@@ -68,6 +69,7 @@ module trk_kalman (
 
   // STAGE 0: DECODE AND PREDICT
   logic               track_mode;
+  logic               track_fresh;
   logic [2:0]         track_miss;
   logic [17:0]        track_depth;
   logic signed [11:0] track_velocity;
@@ -77,10 +79,13 @@ module trk_kalman (
   logic               bank_search;
   logic [7:0]         bank_count;
 
+  // A pixel acquired and not yet measured has miss field 7. Its velocity is
+  // 0, and the velocity field holds its count of empty shots instead.
   assign track_mode = in_track[63];
-  assign track_miss = in_track[62:60];
+  assign track_fresh = track_mode && (in_track[62:60] == 3'd7);
+  assign track_miss = track_fresh ? in_track[32:30] : in_track[62:60];
   assign track_depth = in_track[59:42];
-  assign track_velocity = in_track[41:30];
+  assign track_velocity = track_fresh ? 12'sd0 : in_track[41:30];
   assign track_p00 = in_track[29:19];
   assign track_p01 = in_track[18:9];
   assign track_p11 = in_track[8:0];
@@ -236,7 +241,8 @@ module trk_kalman (
     s1_state.pixel <= in_pixel;
     s1_state.update <= update;
     s1_state.tracking <= track_mode && !revert;
-    s1_state.first <= update && (track_miss == 3'd7);
+    s1_state.first <= update && track_fresh;
+    s1_state.fresh <= track_fresh && !update;
     s1_state.miss <= miss_new;
     s1_state.depth <= depth_predict;
     s1_state.velocity <= track_velocity;
@@ -287,13 +293,15 @@ module trk_kalman (
     s2_state.first <= s1_state.first;
     s2_gate_low <= s1_gate_low;
     if (s1_acquire) begin
-      s2_state.miss <= 3'd7;
+      s2_state.fresh <= 1'b1;
+      s2_state.miss <= 3'd0;
       s2_state.depth <= acquire_depth;
       s2_state.velocity <= 12'sd0;
       s2_state.p00 <= p_init;
       s2_state.p01 <= 10'sd0;
       s2_state.p11 <= 9'd64;
     end else begin
+      s2_state.fresh <= s1_state.fresh;
       s2_state.miss <= s1_state.miss;
       s2_state.depth <= s1_state.depth;
       s2_state.velocity <= s1_state.velocity;
@@ -625,7 +633,7 @@ module trk_kalman (
   assign high_sum = width_limited ? high_limited : high_unlimited;
   assign gate_high = (high_sum > 16'd16383) ? 14'd16383 : high_sum[13:0];
 
-  // A pixel acquired and not yet measured (miss 7) gates its whole coarse bin
+  // A pixel acquired and not yet measured gates its whole coarse bin
   // and GATE_MIN on either side, wherever the target lies in the bin. Its
   // depth is the bin's centre until it is measured, so bits 17:14 are the bin.
   logic signed [15:0] acquire_low_sum;
@@ -644,11 +652,13 @@ module trk_kalman (
   always_ff @(posedge clk) begin
     out_pixel <= s10_state.pixel;
     if (s10_state.tracking) begin
-      out_track <= {1'b1, s10_state.miss, s10_state.depth, s10_state.velocity,
-                    s10_state.p00, s10_state.p01, s10_state.p11};
-      if (s10_state.miss == 3'd7) begin
+      if (s10_state.fresh) begin
+        out_track <= {1'b1, 3'd7, s10_state.depth, 9'd0, s10_state.miss,
+                      s10_state.p00, s10_state.p01, s10_state.p11};
         out_gate <= {1'b0, acquire_low, acquire_high};
       end else begin
+        out_track <= {1'b1, s10_state.miss, s10_state.depth, s10_state.velocity,
+                      s10_state.p00, s10_state.p01, s10_state.p11};
         out_gate <= {1'b0, gate_low, gate_high};
       end
       out_confidence <= s10_confidence;
@@ -660,6 +670,15 @@ module trk_kalman (
   end
 
   assign out_bank = {out_gate, 35'd0};
-  assign out_snap = {out_track[59:30], out_confidence, out_track[63:60], 6'd0};
+  // The snapshot gives an unmeasured pixel's velocity as 0 and its count of
+  // empty shots as its miss.
+  logic               out_fresh;
+  logic signed [11:0] out_snap_velocity;
+  logic [2:0]         out_snap_miss;
+
+  assign out_fresh = (out_track[62:60] == 3'd7);
+  assign out_snap_velocity = out_fresh ? 12'sd0 : out_track[41:30];
+  assign out_snap_miss = out_fresh ? out_track[32:30] : out_track[62:60];
+  assign out_snap = {out_track[59:42], out_snap_velocity, out_confidence, out_track[63], out_snap_miss, 6'd0};
 
 endmodule
