@@ -161,9 +161,11 @@ Configuration
 A packet is CFG_HEAD, n CFG_DATA words and CFG_END, on link 0, between frames.
 It is dropped and counted when it was inside a frame, its CRC differs, the
 number of data words differs from n, or a CFG_DATA or CFG_END arrives with no
-CFG_HEAD. A run of CFG_DATA and CFG_END words with no CFG_HEAD counts as one
-dropped packet, and so does a packet with more data words than n. A CFG_HEAD
-during a packet drops the old packet and starts a new one. A packet with a good CRC is committed on its CFG_END as one set.
+CFG_HEAD. CFG_DATA words with no CFG_HEAD count as one dropped packet,
+together with the CFG_END that ends them, and a CFG_END that follows neither a
+CFG_HEAD nor such words counts as one. A packet with more data words than n
+counts as one. A CFG_HEAD during a packet drops the old packet and starts a new
+one. A packet with a good CRC is committed on its CFG_END as one set.
 
 The registers are listed in the interface description. Top registers take
 effect at commit. Slice parameters are delivered to every slice on its
