@@ -239,10 +239,11 @@ Track word
 Bits       Field     Format
 =========  ========  =========================================================
 [63]       mode      1 tracking, 0 searching
-[62:60]    miss      consecutive empty shots, 7 from acquisition to the
-                     first measurement
+[62:60]    miss      consecutive empty shots; 7 from acquisition to the
+                     first measurement (unmeasured)
 [59:42]    depth     unsigned Q14.4 bins, d
-[41:30]    velocity  signed Q6.6 bins per shot, v
+[41:30]    velocity  signed Q6.6 bins per shot, v; when unmeasured, v is 0
+                     and bits [32:30] hold the consecutive empty shots
 [29:19]    p00       unsigned Q7.4 bins^2, limited to 1 to 2047
 [18:9]     p01       signed Q5.4, limited to -512 to 511
 [8:0]      p11       unsigned Q5.4, limited to 0 to 511
@@ -279,7 +280,7 @@ table L(m) = floor(131072 / (256 + m) + 1/2):
 * k0 = sat(p00_1 * L(m) * 2 >> e, 0, 1023), computed as
   ``(p00_1 * L(m)) << 1 >> e``
 * k1 = sat(p01_1 * L(m) * 2 >> e, -1024, 1023), the same with a signed p01_1,
-  and 0 in the first measurement after acquisition (miss 7), whose innovation
+  and 0 in the first measurement after acquisition, whose innovation
   is mostly the target's place in its coarse bin
 
 Correction:
@@ -298,7 +299,7 @@ Two-shot prediction from the new state, for the gate written back:
 * centre = min((d2 + 8) >> 4, 16383)
 * gate low = max(0, centre - w), gate high = min(16383, centre + w)
 
-A pixel with miss 7 has not been measured since acquisition, so its d is still
+An unmeasured pixel has not been measured since acquisition, so its d is still
 the centre of its coarse bin b = d >> 14. Its gate covers the whole bin and
 GATE_MIN on either side, wherever the target lies in the bin:
 
@@ -316,6 +317,8 @@ Marker     Mode        Format    Action
 good       tracking    track     c > 0: predict, correct, miss = 0.
                                  c = 0: predict only, miss + 1, and revert
                                  when miss + 1 is at least MISS_LIMIT.
+                                 Miss is the count of empty shots, also
+                                 for an unmeasured pixel.
 good       searching   search    acquire when the largest bin (lowest index on
                                  a tie) reaches ACQ_THRESH, else stay.
 good       mismatch    either    predict only, miss unchanged
@@ -327,12 +330,12 @@ p11_1). A tracking pixel's bank word is rewritten in track format with the
 two-shot gate, count and sum zero. A searching pixel's bank word is rewritten
 in search format with every bin zero, and its track word stays zero.
 
-Acquisition sets mode 1, miss 7, d = (bin << 14) + (512 << 4), v = 0,
-p00 = P_INIT (at least 1), p01 = 0, p11 = 64, and writes the gate of the
-coarse bin. Predict-only passes keep miss 7 and that gate until the first
-shot in which the gate holds an event. Since 7 + 1 reaches every MISS_LIMIT,
-a pixel whose first gated shot is empty reverts. Revert writes an all-zero
-track word and a search-format bank word.
+Acquisition makes the pixel unmeasured with no empty shots: mode 1, d = (bin
+<< 14) + (512 << 4), v = 0, p00 = P_INIT (at least 1), p01 = 0, p11 = 64, and
+the gate of the coarse bin. The pixel keeps that gate and v = 0 until the
+first shot in which the gate holds an event, and reverts after MISS_LIMIT
+empty shots in a row like any tracking pixel. Revert writes an all-zero track
+word and a search-format bank word.
 
 Pass schedule
 ~~~~~~~~~~~~~
@@ -363,7 +366,7 @@ Bits       Snapshot word field
 [29:18]    velocity, Q6.6 bins per shot
 [17:10]    confidence: 255 - min(255, p00 >> 3) when tracking, else 0
 [9]        mode
-[8:6]      miss, 7 from acquisition to the first measurement
+[8:6]      miss, consecutive empty shots
 [5:0]      zero
 =========  ==============================================================
 
