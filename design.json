@@ -84,6 +84,7 @@
       "+test=clock_stop",
       "+test=link0_disable",
       "+test=snap_phase",
+      "+test=unmeasured",
       "+test=config_phase",
       "+test=config_rules",
       "+test=snapshot"

@@ -564,6 +564,53 @@ def run_snap_phase():
     return run
 
 
+def run_unmeasured():
+    # Reset parameters. On every link, still targets anywhere in coarse bins
+    # 1 to 13 are acquired in shot 27 with three events. 28 is the mismatch
+    # pass and 29 the first gated shot, which is empty. Group "one empty"
+    # gets one event at the target in 30, 31 and 32, and group "four empty"
+    # none. 32 is captured. Shots are two shot periods apart, for the 144
+    # events of shot 27 on each link.
+    run = Run("unmeasured", 3232, targets=0, noise=0)
+    run.start_at(3000000)
+    groups = {}
+    for link in range(LINKS):
+        pixels = run.rng.sample(range(256), 48)
+        for index, pixel in enumerate(pixels):
+            depth = (1 + (index + link) % 13) * 1024 + run.rng.randrange(1024)
+            groups[link, pixel] = ("one empty" if index < 40 else "four empty", depth)
+    for step, shot in enumerate(range(27, 33)):
+        for link in range(LINKS):
+            events = []
+            for (target_link, pixel), (group, depth) in groups.items():
+                if target_link != link:
+                    continue
+                if step == 0:
+                    stamps = (depth - 1, depth, depth + 1)
+                elif step >= 3 and group == "one empty":
+                    stamps = (depth,)
+                else:
+                    stamps = ()
+                events += [(link * 256 + pixel, stamp) for stamp in stamps]
+            run.rng.shuffle(events)
+            run.frame(link, 2 * step, shot, events=events)
+    run.idle_all_until(run.links[3].time + 1000000)
+    run.evaluate()
+    for (link, pixel), (group, depth) in groups.items():
+        captured = [snapshot for _, _, shot, snapshot in run.chip.captures[link]
+                    if shot == 32]
+        if not captured:
+            raise ValueError(f"unmeasured: slice {link} did not capture shot 32")
+        word = captured[-1][pixel]
+        mode, found = word >> 9 & 1, (word >> 30 & 0x3FFFF) / 16
+        good = mode == 0 if group == "four empty" else \
+            mode == 1 and word >> 6 & 7 == 0 and abs(found - depth) <= 4
+        if not good:
+            raise ValueError(f"unmeasured: {group} pixel {pixel} of slice {link}, "
+                             f"target {depth}, mode {mode} at {found:.1f}")
+    return run
+
+
 def run_config_phase():
     run = Run("config_phase", 808, targets=14, noise=8,
               offsets=[0, 300000, 800000, 1300000])
@@ -698,6 +745,7 @@ RUNS = {
     "clock_stop": run_clock_stop,
     "link0_disable": run_link0_disable,
     "snap_phase": run_snap_phase,
+    "unmeasured": run_unmeasured,
     "config_phase": run_config_phase,
     "config_rules": run_config_rules,
     "snapshot": run_snapshot,
