@@ -168,6 +168,11 @@ chip 1.0.1 release, sign.    6_final      +0.307      0         +0.013     n/a  
 slice mends, GRT             5_1          n/a         n/a       n/a        266       n/a    n/a
 slice mends, M4 at 0%        5_1          n/a         n/a       n/a        176       n/a    n/a
 slice mends, free channels   5_1          -0.475      -0.93     +0.102     0         n/a    n/a
+slice final RTL, placement   3_5          +0.207      0         -0.017     n/a       n/a    n/a
+slice final RTL, tree        4_cts        +0.319      0         +0.099     n/a       n/a    n/a
+slice final RTL, GRT         5_1          -0.545      -1.28     +0.100     0         n/a    n/a
+slice upper-band fence       3_5          -0.924      -4.42     -0.021     n/a       n/a    n/a
+slice upper-band fence, GRT  5_1          -4.664      -89.89    +0.054     0         n/a    n/a
 chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
 chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17        n/a    n/a
 chip Metal5, no routab.      5_1 probe    n/a         n/a       n/a        84        n/a    n/a
@@ -252,7 +257,9 @@ Records
   both builds' routes, and the release 1.0.1 build's sign-off.
 * Functional mends and the chip's routing layers: the slice's global route on
   the mended RTL and the channels beside its track macro, the chip's Metal5
-  routes and placement windows on CI's stand-in views.
+  routes and placement windows on CI's stand-in views, the unmeasured pixel's
+  empty-shot count, and the slice's placement on the final RTL (rebuffer
+  chains, an upper-band fence that was not kept).
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

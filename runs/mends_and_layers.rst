@@ -129,3 +129,64 @@ iterations; the session ended before its repair rounds.
 The global placer reports the top's cells at 58 to 59% of the free rows,
 above its 0.58 target, which it raises to 0.60 and, once timing-driven,
 to 0.64 to 0.66.
+
+Empty shots of an unmeasured pixel
+----------------------------------
+
+The acquisition mend marked a pixel acquired and not yet measured with miss
+7, and the empty-shot rule reverts when miss + 1 reaches MISS_LIMIT, so such
+a pixel reverted on its first empty gated shot whatever the limit. An
+unmeasured pixel now keeps miss 7 as its marker in the track word, and its
+count of empty shots in bits 32 to 30 of the velocity field, since its
+velocity is 0 until the first measurement. The pass reads the count as the
+pixel's miss, reverts after MISS_LIMIT empty shots in a row as for any
+tracking pixel, and the snapshot gives the count as miss with velocity 0.
+
+=========================================  ==============================  ==============================
+Bench run                                  RTL before                      RTL after
+=========================================  ==============================  ==============================
+slice ``unmeasured``: 64 pixels over bins  pixel 0 searching at the        pass
+1 to 13, first gated shot empty, then one  capture (snapshot word 0 all
+event a shot; 64 with three empty; 32      zero)
+with four; 32 acquired two shots later
+chip ``unmeasured``: 40 such pixels a      frame 0 byte 63 (slice 0        pass
+slice, 8 a slice with four empty shots     pixel 4) seen 00
+=========================================  ==============================  ==============================
+
+The slice's ``config`` run now also commits two sets in reverse order, so that
+pending set 1 loads alone a GATE_MIN whose wider gates measure events outside
+the acquired coarse bins; it catches the mutant that survived there. At
+``007294e``: slice bench 12 runs, pass length 526 cycles, 500.6 events per
+1,000 cycles; chip bench 12 runs, 536 cycles, 21.00 events/us; coverage slice
+lines 98.9%, branches 99.1%, chip 97.3% and 95.9%; mutants slice 29 of 30
+(survivor 14, the unreachable p00 sum bit) and 20 of 20, chip 28 of 30 and
+19 of 20 (survivors 12, 19 and 106 as before).
+
+The slice's placement on the final RTL
+--------------------------------------
+
+The slice flow ran again on the RTL with both mends (``145f036``), in a clone
+mounted at the checkout's path. After its placement about 940 of the update
+pipeline's 2,500 registers stood in the band above the track macro, near
+bank 0's pins, and 1,550 below it. The clock tree read +0.319 ns of setup at
+slow and the global route, after its repair, -0.545 ns:
+
+* The worst path runs from ``u_bank_ctrl.event_bank`` (the finished bank's
+  select) to ``u_kalman.s1_gate_low[3]`` through 38 ``rebuffer`` cells in
+  series, 5.8 ns of the path.
+* Taking every chain of three or more such cells out (111 cells in 5 chains)
+  left their drivers on the long nets, and setup fell to -5.91 ns. On the
+  earlier placement (clone of ``9f57001``) the same step gave -0.475 to
+  -0.444 ns. The chains stand in for repeaters on nets that run round the
+  track macro.
+* A fence for global placement over the band above the macro, holding bank
+  0's registers and the logic nearest to them (1,770 cells), kept 2,245 of
+  the pipeline's registers below the macro. Setup then read -0.924 ns at
+  placement, -2.000 ns after the clock tree and -4.664 ns after the global
+  route's repair: the finished bank's select and read-data multiplexer were
+  split between the bands and crossed the macro several times. The fence was
+  not kept.
+
+The flow now starts detailed routing from a global route down to -0.6 ns at
+slow (``Makefile``, ``SLICE_GRT_MIN_SETUP_SLACK``), and the routed rounds
+repair setup on extracted parasitics.
