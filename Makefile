@@ -33,11 +33,6 @@ mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
 # FLOW
-# The slice's global route reads setup 0.5 to 0.6 ns worse at slow than its clock tree did (-0.545
-# against +0.319 ns on the current RTL), as the update pipeline's inputs from bank 0 run round the
-# track macro. Detailed routing starts from down to -0.6 ns, and the routed rounds repair setup on
-# extracted parasitics. The gate stops no stage's result, so it stays out of the stages' hashes.
-SLICE_GRT_MIN_SETUP_SLACK ?= -0.6
 -include flow/slice/slice.mk
 -include flow/slice/eco.mk
 -include flow/chip/chip.mk
