@@ -640,20 +640,23 @@ total (A)                       436,167
   west strip at the same die. The cells in the strip use part of these tracks, which a strip of 114.72 um
   taken from the north and south strips did not cure: the south strip's band
   then overflowed instead (runs, Chip floorplan rebuild).
-* South strip, 170.10 um (45 rows): a buffer (118.78 um) on the core edge and
-  a 51.32 um band under the slices for the buffers' pins and registers.
+* South strip, 177.66 um (47 rows): a buffer (118.78 um) on the core edge and
+  a 58.88 um band under the slices for the buffers' pins and registers.
   Configuration takes the 735.68 um between buffers 0 and 3. Slice 0's
-  snapshot and status ports turn from the west strip into this band, which
-  only Metal3 and Metal5 cross flat. At 43.76 um it overflowed at
-  both ends of each south buffer, so it took two rows from the north strip,
-  and the buffers' Metal5 supply stripes stand 36 um apart so that Metal5
-  over the buffers takes part of that traffic (runs, Chip floorplan rebuild,
-  Tie cells, status copy and byte stream). It is still the most congested
-  part of the global route at the south-west corner (see Corners of the
-  array below).
-* North strip, 189.00 um (50 rows): two rows between the slices and the
-  buffers, a buffer, and a 62.66 um band up to the pads for receivers 2 and
-  3, which also fill the 728 um between the buffers.
+  snapshot and status ports turn from the west strip into this band, and so
+  does the part of receiver 0 that the west strip cannot hold, on its way to
+  the configuration. The global router closes Metal5 over a buffer when
+  Metal5 is the top routing layer, so the band's Metal3 and Metal5 are the
+  only flat tracks between the west strip and the south strip. At 51.32 um
+  the route on the stand-in views overflowed by about 100 at both ends of
+  buffer 0, one or two tracks in each gcell of the band's height there, so
+  the band took the two rows that stood between the slices and the north
+  buffers. Those rows held no cells and, on the route, hardly a free track.
+  The band is still the most congested part of the global route at the
+  south-west corner (see Corners of the array below).
+* North strip, 181.44 um (48 rows): a buffer on the slices' north edge and a
+  62.66 um band up to the pads for receivers 2 and 3, which also fill the
+  728 um between the buffers.
 * Core 2098.08 x 2320.92 um, die 2838.24 x 3061.80 um (8,690,123 um2 in the
   release 1.0 sign-off, within the goal of 8,700,000 um2). The free area is
   the core less four slices and four buffers, 878,052 um2, so A gives 49.7%

@@ -38,7 +38,7 @@ export CORNERS = slow fast
 # strip takes the rest of the core height.
 export CHIP_WEST_STRIP = 70.08
 export CHIP_EAST_STRIP = 99.36
-export CHIP_SOUTH_STRIP = 170.10
+export CHIP_SOUTH_STRIP = 177.66
 export CHIP_CHANNEL_X = 20.16
 export CHIP_CHANNEL_Y = 18.9
 export DIE_AREA = 0 0 2838.24 3061.80
@@ -66,9 +66,7 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.04
 export GPL_TIMING_DRIVEN = 1
 # Routability-driven placement is off: with the receivers' slip check and the snapshot buffers'
 # shot queue it packed the west strip's windows at slices 0 and 1's event pins to 71.0% on the
-# stand-in views, and off they come to 69.5%. Its global route on the stand-in views then
-# overflowed by 84 in the band under the slices (runs, Functional mends and the chip's routing
-# layers), so the band stays the next floorplan change.
+# stand-in views, over the 70% bound.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/place_setup.tcl
 # Chains are stitched after global placement, which the pad ring leaves as the first placement.

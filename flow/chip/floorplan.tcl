@@ -113,8 +113,9 @@ if {[llength $buffers] != 4} {
 set master [[lindex $buffers 0] getMaster]
 set buffer_width [expr {[$master getWidth] / double($dbu)}]
 set buffer_height [expr {[$master getHeight] / double($dbu)}]
-set buffer_gap [expr {2 * $row_height}]
-set north_buffers [expr {$array_top + $buffer_gap}]
+# Buffers 1 and 2 stand on the slices' north edge. A gap between them held no row and hardly a free
+# track on the global route, so its two rows went to the band under the slices.
+set north_buffers $array_top
 set buffer_places [dict create \
   0 [list $array_left $core_bottom] \
   1 [list $array_left $north_buffers] \

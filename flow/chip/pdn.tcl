@@ -26,10 +26,9 @@ add_pdn_connect -grid slice -layers {TopMetal1 TopMetal2}
 
 # SNAPSHOT BUFFERS
 # Neither top metal crosses the buffers' upright Metal4 supply pins, so flat Metal5 stripes cross
-# them and join the core's TopMetal1 straps above. Over the south buffers Metal5 is the only
-# flat layer that the nets between the west or east strip and the south strip can take besides
-# the band under the slices, which overflowed, so the stripes stand CHIP_BUFFER_STRAP_PITCH
-# (config.mk) apart, which at 36 um still crosses every supply pin three times.
+# them and join the core's TopMetal1 straps above. They stand CHIP_BUFFER_STRAP_PITCH (config.mk)
+# apart, which at 36 um still crosses every supply pin three times. With Metal5 as its top layer
+# the global router gives signals no track over a buffer, whatever the pitch.
 define_pdn_grid -name buffer -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid buffer -layer Metal5 -width 2.2 -pitch $::env(CHIP_BUFFER_STRAP_PITCH) -offset 4.0
 add_pdn_connect -grid buffer -layers {Metal4 Metal5}
