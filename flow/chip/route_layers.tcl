@@ -35,6 +35,25 @@ proc ::repair_timing {args} {
   }
 }
 
+# The slew and capacitance repair legalizes its buffers as it goes, and it stopped the same way on
+# two wire buffers over the slices (DPL-0036), with half the nets still to repair. The cells over
+# the array are then moved beside it and the repair runs again on what is left, three times at most.
+rename ::repair_design ::repair_design_plain
+proc ::repair_design {args} {
+  for {set round 1} {1} {incr round} {
+    if {![catch {uplevel 1 [list ::repair_design_plain {*}$args]} message]} {
+      return
+    }
+    if {![string match *DPL-0036* $message] || $round == 3} {
+      error $message
+    }
+    utl::warn FLW 964 "repair_design stopped on a buffer over the slice array ($message);\
+      the cells over the array are moved beside it and the repair runs again"
+    keep_out_of_array
+    ::detailed_placement_in_rows
+  }
+}
+
 # The repair after the global route meets the slew and capacitance limits with 30% to spare. At
 # no margin, sign-off read 11 slew and 7 capacitance misses at slow on the detailed route, on nets
 # that this repair had estimated just under their limits and that extraction put 9 to 36% higher
