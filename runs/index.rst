@@ -173,6 +173,10 @@ slice final RTL, tree        4_cts        +0.319      0         +0.099     n/a  
 slice final RTL, GRT         5_1          -0.545      -1.28     +0.100     0         n/a    n/a
 slice upper-band fence       3_5          -0.924      -4.42     -0.021     n/a       n/a    n/a
 slice upper-band fence, GRT  5_1          -4.664      -89.89    +0.054     0         n/a    n/a
+slice ties at macro pins     3_5          +0.161      0         -0.010     n/a       n/a    n/a
+slice ties, tree             4_cts        +0.303      0         +0.091     n/a       n/a    n/a
+slice ties, GRT              5_1          +0.015      0         +0.100     0         n/a    n/a
+chip stand-in, band 58.88    5_1          -1.135      -32.03    -0.111     0         n/a    n/a
 chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
 chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17        n/a    n/a
 chip Metal5, no routab.      5_1 probe    n/a         n/a       n/a        84        n/a    n/a
@@ -259,7 +263,8 @@ Records
   the mended RTL and the channels beside its track macro, the chip's Metal5
   routes and placement windows on CI's stand-in views, the unmeasured pixel's
   empty-shot count, and the slice's placement on the final RTL (rebuffer
-  chains, an upper-band fence that was not kept).
+  chains, an upper-band fence that was not kept, tie cells at the macro pins),
+  and the chip's band under the slices on CI's stand-in views.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

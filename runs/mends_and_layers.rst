@@ -187,6 +187,65 @@ slow and the global route, after its repair, -0.545 ns:
   split between the bands and crossed the macro several times. The fence was
   not kept.
 
-The flow now starts detailed routing from a global route down to -0.6 ns at
-slow (``Makefile``, ``SLICE_GRT_MIN_SETUP_SLACK``), and the routed rounds
-repair setup on extracted parasitics.
+Tie cells at the slice's macro pins
+-----------------------------------
+
+The detailed route of that placement came down to 2 markers after 30
+iterations and stayed there: Metal4 shorts against VDD at the track macro's
+lower and upper edges. One of them was net406, from a tie cell at (132, 809)
+um to the track macro's ``A_BIST_DIN[4]`` at (89, 583) um. Each constant
+input of an SRAM has a tie cell of its own, and the global placer had left 24
+of the track macro's 36 ties that stood more than 50 um from their pins above
+the macro, across it from their pins on its lower edge (up to 329 um away).
+Their nets ran round the macro through the channels at its ends.
+
+``flow/slice/repair_placed.tcl`` now puts every tie cell of a macro pin three
+rows out from the pin's edge, at the pin, before legalization (618 cells).
+At ``4abf4ec``:
+
+=========================================  ==============  ==============
+Stage, setup at slow                       ties as placed  ties at pins
+=========================================  ==============  ==============
+detailed placement                         +0.207 ns       +0.161 ns
+clock tree                                 +0.319 ns       +0.303 ns
+global route after its repair              -0.545 ns       +0.015 ns
+global route overflow                      0               0
+=========================================  ==============  ==============
+
+The global route now passes the flow's -0.1 ns gate, so the -0.6 ns gate was
+taken back. The detailed route of the earlier placement was stopped.
+
+The band under the slices
+-------------------------
+
+With Metal5 as the top routing layer the global router gives signals no
+Metal5 over the snapshot buffers: every Metal5 gcell over buffer 0 was
+blocked, with or without the buffer's Metal5 stripes (54% with TopMetal1 as
+the top layer). The band under the slices (51.32 um) then held the only flat
+Metal3 and Metal5 tracks between the west strip and the south strip, and about
+204 nets (receiver 0's logic on its way to the configuration and buffer 0's
+read data) crossed it at buffer 0's east end, against about 190 tracks. The
+two rows between the slices and the north buffers held no cells and hardly a
+free track, so buffers 1 and 2 now stand on the slices' north edge and the
+south strip takes those rows (177.66 um, band 58.88 um). The repair after the
+global route then stopped twice on wire buffers that it had put over the
+slices (DPL-0036); ``flow/chip/route_layers.tcl`` moves them beside the array
+and repairs again, up to three times. On CI's stand-in views:
+
+=========================================  ==========  ==============  ==================
+Chip on the stand-in views                 Overflow    Densest window  Setup at slow
+=========================================  ==========  ==============  ==================
+band 51.32 um (``007294e``)                112         69.52%          -0.568 ns (tree);
+                                                                       route stopped
+band 58.88 um, north gap removed           0           68.71%          -0.710 ns (tree)
+also the repair retried                    0           68.71%          -1.135 ns after the
+                                                                       route's repair
+=========================================  ==========  ==============  ==================
+
+The band's columns at x = 447 and 1014 um are still full in that route, so
+the real slice views may overflow there again. Hold at the global route
+misses by 0.029 ns (slow) and 0.111 ns (fast) on tx_clk_div. The worst setup
+path, from receiver 1's activity counter into the core's open-shot register,
+crosses a chain of ``sg13g2_buf_1`` from the tree stage's repair. The north
+buffers now touch the slices, whose core keeps one row (3.78 um) inside their
+edge. Detailed routing was not run on the stand-in.

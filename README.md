@@ -40,8 +40,8 @@ and the routed wires in `make own-checks` (`make chip-layers`).
 
 What was measured on these commits (runs, Functional mends and the chip's
 routing layers). The benches, coverage and mutants ran at `007294e`; the
-slice's global route at `145f036`; the chip's stand-in probes at `2e4a084` to
-`55bfa8a`, the window figure in CI at `82726e3`:
+slice's global route at `4abf4ec`; the chip's stand-in route at `b463340`, the
+window figure in CI at the merge that holds it:
 
 | Item | Result | Run |
 |---|---|---|
@@ -49,16 +49,16 @@ slice's global route at `145f036`; the chip's stand-in probes at `2e4a084` to
 | Chip bench, 12 runs | pass; pass length 536 cycles from the pins, 21.00 events/us per link | `make bench-trk_chip` |
 | Coverage | slice lines 98.9%, branches 99.1%; chip lines 97.3%, branches 95.9% | `make coverage` |
 | Mutants | slice 29 of 30, 20 of 20 in control; chip 28 of 30, 19 of 20 | `make mutants` |
-| Slice global route on the final RTL | overflow 0 (266 with the earlier floorplan, before the channels beside the track macro were kept free of cells); setup -0.545 ns at slow after its repair, +0.319 ns after the clock tree | slice flow, `5_1_grt.log` |
-| Chip global route with signals to Metal5, on CI's stand-in slice views | overflow 1 (one Metal5 gcell above buffer 0) | chip flow on the stand-in, `5_1_grt.log` |
-| Chip placement windows on CI's stand-in views | 69.52% at (380, 2470) um with routability-driven placement off (70.62% with it on, which CI would fail); the stand-in's global route then overflows by 84 in the band under the slices | `make chip-window-density`, `5_1_grt.log` |
+| Slice global route on the final RTL | overflow 0; setup +0.015 ns at slow after its repair (-0.545 ns before the macro pins' tie cells were placed at their pins), hold +0.100 ns | slice flow, `5_1_grt.log` |
+| Chip global route with signals to Metal5, on CI's stand-in slice views | overflow 0 with the band under the slices at 58.88 um (112 at 51.32 um); setup -1.135 ns and hold -0.111 ns after its repair | chip flow on the stand-in, `5_1_grt.log` |
+| Chip placement windows on CI's stand-in views | 68.71% at (460, 480) um, routability-driven placement off | `make chip-window-density` |
 
 Open: the layouts of both levels with the mends and the layer rule, and
-their sign-off (pending row `own:layout:mends`); the slice's setup after its
-global route (-0.545 ns at slow; detailed routing now starts from down to
--0.6 ns and the routed rounds are to repair it); the band under the slices,
-where every chip route on the stand-in views overflows with signals kept to
-Metal5; routability-driven placement, turned off to hold the windows; a second measurement
+their sign-off (pending row `own:layout:mends`; the slice's detailed route
+was running at the end of this work); the chip's setup and hold at its global
+route on the stand-in views (-1.135 ns and -0.111 ns) and its band under the
+slices, whose busiest columns are still full; routability-driven placement,
+turned off to hold the windows; a second measurement
 through the whole-bin gate can take a wrong velocity from noise (a pixel
 then acquires again); untested corners of the mends: the `!new_capture`
 term of the frame start, a third shot finishing while one is queued, and
