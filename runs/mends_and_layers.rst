@@ -215,6 +215,15 @@ global route overflow                      0               0
 The global route now passes the flow's -0.1 ns gate, so the -0.6 ns gate was
 taken back. The detailed route of the earlier placement was stopped.
 
+The detailed route of this placement (6 threads) read 13,116 markers after its
+first iteration, 396 after the 6th, 69 after the 14th and 7 after the 22nd,
+about 90 minutes in. The 7 left at the 27th iteration are shorts at the track
+macro's west end, where the channel beside it opens into the lower band
+(x = 84 to 93 um, y = 582 um, bank 0 and track read data and the update
+pipeline's output), and one on Metal4 against VDD where an update-pipeline net
+crosses the macro's upper edge (163, 699 um). The route was still running when
+this record was written; its repair rounds, views and sign-off have not run.
+
 The band under the slices
 -------------------------
 

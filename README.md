@@ -55,7 +55,8 @@ window figure in CI at the merge that holds it:
 
 Open: the layouts of both levels with the mends and the layer rule, and
 their sign-off (pending row `own:layout:mends`; the slice's detailed route
-was running at the end of this work); the chip's setup and hold at its global
+at `4abf4ec` held 7 markers at the track macro's west end after 27 iterations
+and was still running); the chip's setup and hold at its global
 route on the stand-in views (-1.135 ns and -0.111 ns) and its band under the
 slices, whose busiest columns are still full; routability-driven placement,
 turned off to hold the windows; a second measurement
