@@ -175,7 +175,10 @@ slice upper-band fence       3_5          -0.924      -4.42     -0.021     n/a  
 slice upper-band fence, GRT  5_1          -4.664      -89.89    +0.054     0         n/a    n/a
 slice ties at macro pins     3_5          +0.161      0         -0.010     n/a       n/a    n/a
 slice ties, tree             4_cts        +0.303      0         +0.091     n/a       n/a    n/a
+slice GRT, chains removed    5_1          -5.906      n/a       n/a        n/a       n/a    n/a
+slice final RTL, DRT         5_2          n/a         n/a       n/a        n/a       2      n/a
 slice ties, GRT              5_1          +0.015      0         +0.100     0         n/a    n/a
+slice ties, DRT (running)    5_2          n/a         n/a       n/a        n/a       4      n/a
 chip stand-in, band 58.88    5_1          -1.135      -32.03    -0.111     0         n/a    n/a
 chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
 chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17        n/a    n/a

@@ -221,8 +221,11 @@ about 90 minutes in. The 7 left at the 27th iteration are shorts at the track
 macro's west end, where the channel beside it opens into the lower band
 (x = 84 to 93 um, y = 582 um, bank 0 and track read data and the update
 pipeline's output), and one on Metal4 against VDD where an update-pipeline net
-crosses the macro's upper edge (163, 699 um). The route was still running when
-this record was written; its repair rounds, views and sign-off have not run.
+crosses the macro's upper edge (163, 699 um), and 4 remained after about 30
+iterations. The route was still running when this record was written; its
+repair rounds, views and sign-off have not run. The detailed route of the
+placement before (ties as placed) held 2 markers, Metal4 shorts against VDD
+at the macro's edges, from its 30th iteration on, and was stopped.
 
 The band under the slices
 -------------------------

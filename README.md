@@ -41,7 +41,7 @@ and the routed wires in `make own-checks` (`make chip-layers`).
 What was measured on these commits (runs, Functional mends and the chip's
 routing layers). The benches, coverage and mutants ran at `007294e`; the
 slice's global route at `4abf4ec`; the chip's stand-in route at `b463340`, the
-window figure in CI at the merge that holds it:
+window figure in CI at `990680d` and `0823d0d`:
 
 | Item | Result | Run |
 |---|---|---|
@@ -55,8 +55,8 @@ window figure in CI at the merge that holds it:
 
 Open: the layouts of both levels with the mends and the layer rule, and
 their sign-off (pending row `own:layout:mends`; the slice's detailed route
-at `4abf4ec` held 7 markers at the track macro's west end after 27 iterations
-and was still running); the chip's setup and hold at its global
+at `4abf4ec` held 4 markers at the track macro's west end after about 30
+iterations and was still running); the chip's setup and hold at its global
 route on the stand-in views (-1.135 ns and -0.111 ns) and its band under the
 slices, whose busiest columns are still full; routability-driven placement,
 turned off to hold the windows; a second measurement
@@ -172,6 +172,11 @@ setup, hold, bench, area and IR figures.
 | Chip base detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 14th iteration, 24 min 47 s on 12 threads; **52 markers held five iterations or more, the longest ten** (`make held-markers` fails) | release 1.0.1 build, `make chip-route` | `812ee89` |
 | Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 10th iteration, 22 min 46 s on 12 threads; three antenna rounds of 9, 8 and 4 iterations, stage 38 min 54 s; **41 markers held five iterations or more** | release 1.0.1 build, `make chip-eco` | `812ee89` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 92, NW 52, NE 53, SE 34 (`doc/images/trk_chip_corner_*.png`) | release 1.0.1 build, `flow/chip/corner_congestion.tcl` on its global route | `812ee89` |
+| Main: slice and chip benches, coverage, mutants | as above | pass (526 and 536 cycles, 500.6 events per 1,000 cycles, 21.00 events/us); coverage slice 98.9%, 99.1%, chip 97.3%, 95.9%; mutants slice 29 of 30, 20 of 20, chip 28 of 30, 19 of 20 | `make bench coverage mutants` | `007294e` |
+| Main: slice global route | no overflow, setup nearly met (flow gate -0.1 ns) | overflow 0; setup +0.015 ns, hold +0.100 ns at slow after its repair | slice flow, `5_1_grt.log` | `4abf4ec` |
+| Main: slice detailed route | 0 markers | **not met yet**: 4 markers after about 30 iterations, at the track macro's west channel mouth and its upper edge, the route still running; repair rounds, views and sign-off not run | slice flow, `5_2_route.log` | `4abf4ec` |
+| Main: chip global route on CI's stand-in views, signals on Metal2 to Metal5 | no overflow; no violation | overflow 0 (112 before the band change); **setup -1.135 ns, hold -0.111 ns** (tx_clk_div, fast) after its repair | chip flow on the stand-in, `5_1_grt.log` | `b463340` |
+| Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `0823d0d` |
 | Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | **not held**: the release 1.0.1 flow routed signals up to TopMetal2 (`MAX_ROUTING_LAYER`), and over the array on it; main's flow keeps them to Metal5 but has not been laid out | release 1.0.1 build, `flow/chip/route.mk` | `e048ccc` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.34 m of wire | chip sign-off, routing and antenna | `e048ccc` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.307 ns, shift +1.793 ns | chip sign-off, slack | `e048ccc` |
@@ -258,6 +263,13 @@ Closed:
 
 Open:
 
+* The five mends and the chip's layer rule are not laid out or signed off
+  (pending row `own:layout:mends`). The slice's detailed route at `4abf4ec`
+  held 4 markers at the track macro's west channel mouth and upper edge when
+  this was written; the chip has only a global route on CI's stand-in views,
+  with setup -1.135 ns and hold -0.111 ns after its repair (pending row
+  `own:layout:chip-grt`) and the band under the slices still full in two
+  gcell columns.
 * The chip does not yet rebuild exactly. The release build and the working
   build at `812ee89` wrote equal files up to placement and different trees
   from them (4_1_cts `d3798d482717baed65ff` against
@@ -295,8 +307,9 @@ Open:
 * The slice's flow does not clear its environment or fix its addresses; its
   stages were equal in every build compared, but nothing shows that its
   tree builder is free of the dependence found at the chip.
-* `signoff/pending` holds the project's own rows `own:determinism:path`
-  and `own:route:held` (above).
+* `signoff/pending` holds the project's own rows `own:determinism:path`,
+  `own:route:held`, `own:layout:mends`, `own:layout:slice-route` and
+  `own:layout:chip-grt` (above).
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
