@@ -64,3 +64,17 @@ foreach {x0 x1} [list [$core xMin] [$track_box xMin] [$track_box xMax] [$core xM
   odb::dbBlockage_create $block $x0 [$track_box yMin] $x1 [$track_box yMax]
 }
 puts "Channels beside the track macro kept free of cells"
+
+# CHANNEL MOUTHS
+# Where a channel opens into the band above or below the track macro, its wires turn onto the
+# band's horizontal layers, and the track macro's first pins lie beside the lower mouths. With
+# cells up to the mouth (about 80% dense, like the rest of the band) their pin access took the
+# Metal2 and Metal3 tracks that the turning wires need, and the detailed route held shorts at the
+# lower mouths for 40 iterations. Four rows beyond each mouth hold no cells either.
+set mouth_depth [expr {4 * $row_height}]
+set mouth_depth_dbu [ord::microns_to_dbu $mouth_depth]
+foreach {x0 x1} [list [$core xMin] [$track_box xMin] [$track_box xMax] [$core xMax]] {
+  odb::dbBlockage_create $block $x0 [expr {[$track_box yMin] - $mouth_depth_dbu}] $x1 [$track_box yMin]
+  odb::dbBlockage_create $block $x0 [$track_box yMax] $x1 [expr {[$track_box yMax] + $mouth_depth_dbu}]
+}
+puts [format "Channel mouths kept free of cells for %.2f um" $mouth_depth]
