@@ -339,6 +339,10 @@ puts "ECO nets to route: [dict size $dirty], wires destroyed: $destroyed"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
+# The global route's settings (route_layers.tcl) run pin access on one thread, and the thread
+# count stays with the session, so the detailed route gets the flow's count back: without it a
+# round's detailed route ran on one thread.
+set_thread_count $::env(NUM_CORES)
 # The markers are written every other pass, so that a route that stalls shows where.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -drc_report_iter_step 2 -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
