@@ -227,6 +227,48 @@ repair rounds, views and sign-off have not run. The detailed route of the
 placement before (ties as placed) held 2 markers, Metal4 shorts against VDD
 at the macro's edges, from its 30th iteration on, and was stopped.
 
+The channel mouths beside the track macro
+-----------------------------------------
+
+That detailed route was run again from the same global route (6 threads) and
+read 1 marker from its 40th iteration to its 43rd, when it was stopped: a
+Metal5 short between the track macro's ``A_DIN[1]`` net and
+``kalman_out_track[1]`` at (88, 583) um. The reports written every fifth
+iteration put nearly every marker from the 10th on at the lower ends of the
+two channels beside the track macro (x = 60 to 93 um and 860 to 880 um, y =
+555 to 590 um), a few at the upper west end. There the channels' wires, about
+230 nets a channel on Metal2 and Metal4 at 12 to 15 of each gcell's 15
+tracks, turn onto the lower band's horizontal layers beside the macro's first
+pins, and the band's cells stood up to the mouth at 78 to 91% of the area.
+The guides counted 20 to 29 Metal2 and 17 to 21 Metal3 wires in the gcells
+just below the west mouth.
+
+``flow/slice/macros.tcl`` now keeps four rows (15.12 um) beyond each of the
+four mouths free of cells, across the channel's width (``e827d8c``):
+
+=========================================  ==============  ==============
+Slice flow, setup at slow                  mouths placed   mouths clear
+=========================================  ==============  ==============
+clock tree                                 +0.303 ns       +0.315 ns
+global route after its repair              +0.015 ns       +0.080 ns
+hold at fast, global route after repair     +0.100 ns       +0.102 ns
+global route overflow                      0               0
+detailed route, markers after pass 1       13,116          13,181
+detailed route, last markers               1 (pass 43,     0 (pass 8,
+                                           stopped)        18 minutes)
+=========================================  ==============  ==============
+
+The detailed route of the clear mouths then ran five antenna rounds (27, 4, 2,
+2 and 2 nets over the ratio, 62 diodes), each routed again to 0 markers, and
+ended with 0 antenna violations; the stage took 38 minutes.
+
+The slice's repair rounds (``flow/slice/eco.tcl``) route the whole slice again
+after their edits. Their detailed route ran on one thread, since the global
+route's settings set one thread for pin access and the session kept it: the
+first round's second pass was at 60% about an hour after it started, and it
+was stopped. The round now gives the detailed route the flow's thread count
+(``aa52f8d``).
+
 The band under the slices
 -------------------------
 
@@ -261,3 +303,37 @@ path, from receiver 1's activity counter into the core's open-shot register,
 crosses a chain of ``sg13g2_buf_1`` from the tree stage's repair. The north
 buffers now touch the slices, whose core keeps one row (3.78 um) inside their
 edge. Detailed routing was not run on the stand-in.
+
+The chip on a placed slice's views
+----------------------------------
+
+A probe of the chip flow, in a clone on 3 threads (the flow's count is 6), took
+its slice views from the slice's clock-tree database at ``4abf4ec`` (timing on
+the placement's estimates) in place of CI's stand-in, and ran to the global
+route on Metal2 to Metal5. Overflow was 0. Setup at slow read -1.403 ns
+(TNS -25.86 ns) and hold -0.049 ns on tx_clk_div at slow, the stage judge's
+figures. The worst paths, from receiver 1's ``reset_req_q`` and
+``enable_q`` to its ``open_shot`` register, ran through a nand3 placed near
+the configuration unit in the north strip and then through 44
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells standing in one 25 um spot,
+5.4 ns of delay. The tree stage's setup repair (``flow/chip/setup_slow.tcl``)
+had inserted them: it read -1.87 ns after its repair, from -2.23 ns before.
+The repair now runs without buffering, and the global route's repair buffers
+the long wires:
+
+=========================================  ==============  ==============
+Chip probe, setup at slow                  tree repair     tree repair
+                                           buffering       not buffering
+=========================================  ==============  ==============
+after the tree stage's setup repair        -1.87 ns        -1.14 ns
+after the global route's repair            -1.403 ns       -0.402 ns
+TNS after the global route's repair        -25.86 ns       -1.18 ns
+hold after the global route, worst         -0.049 ns       +0.078 ns
+global route overflow                      0               0
+=========================================  ==============  ==============
+
+The second run synthesized the chip again, since the views had been written
+during the first one, so its placement is not the first one's. The five paths
+left that miss run from receiver 1's ``ready_q`` to its ``stat_bad`` counter
+(-0.402 to -0.007 ns). The probe's figures are not the chip's:
+its thread count and slice views are not the flow's.

@@ -18,7 +18,11 @@ read_sdc $::env(CHIP_SDC)
 puts "Setup before:"
 report_worst_slack -max
 report_tns -max
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# The repair inserts no buffers here. With buffering it strung 44 sg13g2_buf_1 cells in one 25 um
+# spot after a nand3 on receiver 1's path to its open-shot register, 5.4 ns of delay: setup at
+# slow read -1.87 ns after this repair and -1.40 ns after the global route's. Without buffering it
+# read -1.14 ns here and -0.40 ns after the global route, whose repair buffers the long wires.
+repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # The new cells are legalized with the others, out of the slice array.
 source [file join [file dirname [info script]] array_keepout.tcl]
