@@ -17,15 +17,15 @@ trk_chip,timed_endpoints,19150
 trk_chip,wire_length_um,2.33869e+06
 trk_slice,bench_events_per_kcycle,500.6
 trk_slice,bench_pass_cycles,526
-trk_slice,cell_area_um2,389178
-trk_slice,core_area_um2,910538
-trk_slice,die_area_um2,927006
+trk_slice,cell_area_um2,395634
+trk_slice,core_area_um2,914109
+trk_slice,die_area_um2,930613
 trk_slice,excepted_endpoints,0
 trk_slice,exceptions,4
-trk_slice,hold_slack_ns,0.07404
+trk_slice,hold_slack_ns,0.036592
 trk_slice,period_ns,7.273
-trk_slice,power_mw,51.7426
-trk_slice,setup_slack_ns,0.519965
-trk_slice,synth_cells,19419
-trk_slice,timed_endpoints,11866
-trk_slice,wire_length_um,1.13359e+06
+trk_slice,power_mw,52.6591
+trk_slice,setup_slack_ns,0.275529
+trk_slice,synth_cells,19672
+trk_slice,timed_endpoints,11930
+trk_slice,wire_length_um,1.22604e+06
