@@ -178,11 +178,17 @@ slice ties, tree             4_cts        +0.303      0         +0.091     n/a  
 slice GRT, chains removed    5_1          -5.906      n/a       n/a        n/a       n/a    n/a
 slice final RTL, DRT         5_2          n/a         n/a       n/a        n/a       2      n/a
 slice ties, GRT              5_1          +0.015      0         +0.100     0         n/a    n/a
-slice ties, DRT (running)    5_2          n/a         n/a       n/a        n/a       4      n/a
+slice ties, DRT, stopped     5_2          n/a         n/a       n/a        n/a       1      n/a
+slice mouths clear, tree     4_cts        +0.315      0         +0.100     n/a       n/a    n/a
+slice mouths clear, GRT      5_1          +0.080      0         +0.102     0         n/a    n/a
+slice mouths clear, DRT      5_2          n/a         n/a       n/a        n/a       0      n/a
+slice mouths, sign-off       6_final      +0.276      0         +0.037     n/a       0      395,634
 chip stand-in, band 58.88    5_1          -1.135      -32.03    -0.111     0         n/a    n/a
 chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
 chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17        n/a    n/a
 chip Metal5, no routab.      5_1 probe    n/a         n/a       n/a        84        n/a    n/a
+chip, placed slice views     5_1 probe    -1.403      -25.86    -0.049     0         n/a    n/a
+chip, tree not buffering     5_1 probe    -0.402      -1.18     +0.078     0         n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -267,7 +273,9 @@ Records
   routes and placement windows on CI's stand-in views, the unmeasured pixel's
   empty-shot count, and the slice's placement on the final RTL (rebuffer
   chains, an upper-band fence that was not kept, tie cells at the macro pins),
-  and the chip's band under the slices on CI's stand-in views.
+  the chip's band under the slices on CI's stand-in views, the channel mouths
+  beside the slice's track macro and the slice's sign-off, and the chip on a
+  placed slice's views (the tree stage's buffer chain).
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

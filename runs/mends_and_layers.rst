@@ -269,6 +269,30 @@ first round's second pass was at 60% about an hour after it started, and it
 was stopped. The round now gives the detailed route the flow's thread count
 (``aa52f8d``).
 
+With both changes the slice was built from an empty folder through ``make
+slice-eco-views`` in a clone mounted at the checkout's path. The first repair
+round read setup -0.52 ns at slow on the base route's extraction (12 slew and
+5 capacitance violators), +0.50 ns on its estimates after its edits (131 new
+or resized cells), and routed the slice to 0 markers in its 5th iteration; the
+second round read +0.29 ns on the first's extraction and routed to 0 again.
+Each ended with 0 antenna violations. ``make signoff-slice`` on that build:
+
+=========================================  ==================================
+Slice sign-off at ``aa52f8d``              Result
+=========================================  ==================================
+verdict                                    SIGNOFF PASS, 29 passed
+setup, func, slow                          +0.276 ns
+hold, func, fast                           +0.037 ns
+setup and hold, shift                      +19.39 ns, +0.074 ns (fast)
+DRC, LVS, antennas                         0, clean, 0
+IR drop                                    0.079%
+clock pin slew at typical                  39.4 ps
+die, cells                                 930,613 um2; 25,201 placed,
+                                           395,634 um2
+bench                                      526 cycles, 500.6 events per
+                                           1,000 cycles
+=========================================  ==================================
+
 The band under the slices
 -------------------------
 

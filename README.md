@@ -19,7 +19,7 @@ pad ring. The global route picture `doc/images/trk_chip_grt.png` and the
 routed slice `doc/images/trk_slice_routed.png` are release 1.0's; the corner
 maps `doc/images/trk_chip_corner_*.png` are the release 1.0.1 build's.
 
-## Status: five functional mends and the chip's layer rule are in the RTL and flow; neither level has been laid out with them
+## Status: five functional mends and the chip's layer rule are in the RTL and flow; the slice is laid out and signed off with them, the chip is not
 
 Main holds five mends of the RTL, each with a bench run that fails on the
 RTL before it and passes after it, and the specification's gaps settled in
@@ -38,10 +38,18 @@ TopMetal1 and TopMetal2 to the grid, as the specification's layer rule asks,
 and `scripts/check_chip_floorplan.py` holds `flow/chip/route.mk` to it in CI
 and the routed wires in `make own-checks` (`make chip-layers`).
 
+The slice was laid out with the mends on main's flow (RTL of `145f036`,
+slice flow of `aa52f8d`: the channel mouths beside the track macro kept
+free of cells, and the repair rounds' detailed route on the flow's threads),
+in a clone mounted at the checkout's path and built from an empty folder
+through `make slice-eco-views`, and `make signoff-slice` on that build gave
+**SIGNOFF PASS** for `trk_slice`, 29 passed (recorded in
+`runs/signoff.csv`; `doc/images/trk_slice_routed.png` is its GDS).
+
 What was measured on these commits (runs, Functional mends and the chip's
 routing layers). The benches, coverage and mutants ran at `007294e`; the
-slice's global route at `4abf4ec`; the chip's stand-in route at `b463340`, the
-window figure in CI at `990680d` and `0823d0d`:
+slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
+`b463340`, the window figure in CI at `990680d` and `0823d0d`:
 
 | Item | Result | Run |
 |---|---|---|
@@ -49,17 +57,19 @@ window figure in CI at `990680d` and `0823d0d`:
 | Chip bench, 12 runs | pass; pass length 536 cycles from the pins, 21.00 events/us per link | `make bench-trk_chip` |
 | Coverage | slice lines 98.9%, branches 99.1%; chip lines 97.3%, branches 95.9% | `make coverage` |
 | Mutants | slice 29 of 30, 20 of 20 in control; chip 28 of 30, 19 of 20 | `make mutants` |
-| Slice global route on the final RTL | overflow 0; setup +0.015 ns at slow after its repair (-0.545 ns before the macro pins' tie cells were placed at their pins), hold +0.100 ns | slice flow, `5_1_grt.log` |
+| Slice detailed route | 0 markers in the 8th iteration (18 minutes on 6 threads), 0 antenna violations after five antenna rounds; before the mouths were cleared, 1 marker held from the 40th iteration to the 43rd, when the route was stopped | slice flow, `5_2_route.log` |
+| Slice sign-off | **SIGNOFF PASS**, 29 passed: setup +0.276 ns (func, slow), hold +0.037 ns (func, fast), shift setup +19.39 ns and hold +0.074 ns; DRC 0, LVS clean, IR drop 0.079%; clock pin slew 39.4 ps at typical; die 930,613 um2; 0 router markers, 1.23 m of wire | `make signoff-slice` |
 | Chip global route with signals to Metal5, on CI's stand-in slice views | overflow 0 with the band under the slices at 58.88 um (112 at 51.32 um); setup -1.135 ns and hold -0.111 ns after its repair | chip flow on the stand-in, `5_1_grt.log` |
 | Chip placement windows on CI's stand-in views | 68.71% at (460, 480) um, routability-driven placement off | `make chip-window-density` |
 
-Open: the layouts of both levels with the mends and the layer rule, and
-their sign-off (pending row `own:layout:mends`; the slice's detailed route
-at `4abf4ec` held 4 markers at the track macro's west end after about 30
-iterations and was still running); the chip's setup and hold at its global
-route on the stand-in views (-1.135 ns and -0.111 ns) and its band under the
-slices, whose busiest columns are still full; routability-driven placement,
-turned off to hold the windows; a second measurement
+Open: the chip's layout with the signed-off slice and the layer rule, and
+its sign-off (pending row `own:layout:mends`); `make signoff` on main has not
+run at both levels in one build. A probe of the chip on a placed slice's
+views found the tree stage's setup repair stringing 44 small buffers in one
+spot (setup -1.403 ns after the global route); that repair now inserts no
+buffers (`aed760d`, -0.402 ns in the probe; runs, The chip on a placed
+slice's views). Also open: routability-driven placement, turned off to hold
+the windows; a second measurement
 through the whole-bin gate can take a wrong velocity from noise (a pixel
 then acquires again); untested corners of the mends: the `!new_capture`
 term of the frame start, a third shot finishing while one is queued, and
@@ -173,8 +183,10 @@ setup, hold, bench, area and IR figures.
 | Chip repaired database's detailed route (1.0.1) | 0 markers, none held five iterations | 0 in the 10th iteration, 22 min 46 s on 12 threads; three antenna rounds of 9, 8 and 4 iterations, stage 38 min 54 s; **41 markers held five iterations or more** | release 1.0.1 build, `make chip-eco` | `812ee89` |
 | Chip global route at the array's corners (1.0.1) | no overflow | 0; gcells over 90% SW 92, NW 52, NE 53, SE 34 (`doc/images/trk_chip_corner_*.png`) | release 1.0.1 build, `flow/chip/corner_congestion.tcl` on its global route | `812ee89` |
 | Main: slice and chip benches, coverage, mutants | as above | pass (526 and 536 cycles, 500.6 events per 1,000 cycles, 21.00 events/us); coverage slice 98.9%, 99.1%, chip 97.3%, 95.9%; mutants slice 29 of 30, 20 of 20, chip 28 of 30, 19 of 20 | `make bench coverage mutants` | `007294e` |
-| Main: slice global route | no overflow, setup nearly met (flow gate -0.1 ns) | overflow 0; setup +0.015 ns, hold +0.100 ns at slow after its repair | slice flow, `5_1_grt.log` | `4abf4ec` |
-| Main: slice detailed route | 0 markers | **not met yet**: 4 markers after about 30 iterations, at the track macro's west channel mouth and its upper edge, the route still running; repair rounds, views and sign-off not run | slice flow, `5_2_route.log` | `4abf4ec` |
+| Main: slice setup and hold, extracted, both modes and corners | no violation | setup +0.276 ns, hold +0.037 ns | slice sign-off, slack | `aa52f8d` |
+| Main: slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.079% | slice sign-off | `aa52f8d` |
+| Main: slice die area | at most 935,000 um2 | 930,613 um2 (954.24 x 975.24 um) | slice sign-off, goals | `aa52f8d` |
+| Main: slice detailed route | 0 markers | 0 in the 8th iteration, 18 minutes on 6 threads; each of the two repair rounds routed to 0 | slice flow, `5_2_route.log`, `5_4_eco.log` | `aa52f8d` |
 | Main: chip global route on CI's stand-in views, signals on Metal2 to Metal5 | no overflow; no violation | overflow 0 (112 before the band change); **setup -1.135 ns, hold -0.111 ns** (tx_clk_div, fast) after its repair | chip flow on the stand-in, `5_1_grt.log` | `b463340` |
 | Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `0823d0d` |
 | Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | **not held**: the release 1.0.1 flow routed signals up to TopMetal2 (`MAX_ROUTING_LAYER`), and over the array on it; main's flow keeps them to Metal5 but has not been laid out | release 1.0.1 build, `flow/chip/route.mk` | `e048ccc` |
