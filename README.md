@@ -15,9 +15,10 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 the mends below: the slices in a 2 x 2 array, mirrored so that each faces
 its outer strip, the snapshot SRAMs beside their slices' snapshot pins, and
 the top's cells coloured by unit in the strips around the array, inside the
-pad ring. The global route picture `doc/images/trk_chip_grt.png` and the
-routed slice `doc/images/trk_slice_routed.png` are release 1.0's; the corner
-maps `doc/images/trk_chip_corner_*.png` are the release 1.0.1 build's.
+pad ring. The global route picture `doc/images/trk_chip_grt.png` is release
+1.0's and the corner maps `doc/images/trk_chip_corner_*.png` are the release
+1.0.1 build's. The routed slice `doc/images/trk_slice_routed.png` is the GDS
+signed off at `aa52f8d`, with the mends.
 
 ## Status: five functional mends and the chip's layer rule are in the RTL and flow; the slice is laid out and signed off with them, the chip is not
 
