@@ -189,6 +189,8 @@ chip Metal5, band M3 0%      5_1 probe    n/a         n/a       n/a        17   
 chip Metal5, no routab.      5_1 probe    n/a         n/a       n/a        84        n/a    n/a
 chip, placed slice views     5_1 probe    -1.403      -25.86    -0.049     0         n/a    n/a
 chip, tree not buffering     5_1 probe    -0.402      -1.18     +0.078     0         n/a    n/a
+chip, mended slice, tree     4_cts        -4.477      -107.42   +0.081     n/a       n/a    n/a
+chip, mended slice, GRT      5_1          stopped     n/a       n/a        0         n/a    n/a
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -275,7 +277,8 @@ Records
   chains, an upper-band fence that was not kept, tie cells at the macro pins),
   the chip's band under the slices on CI's stand-in views, the channel mouths
   beside the slice's track macro and the slice's sign-off, and the chip on a
-  placed slice's views (the tree stage's buffer chain).
+  placed slice's views (the tree stage's buffer chain) and on the signed-off
+  slice's views (the global route's repair stopped on DPL-0036).
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

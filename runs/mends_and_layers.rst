@@ -361,3 +361,24 @@ during the first one, so its placement is not the first one's. The five paths
 left that miss run from receiver 1's ``ready_q`` to its ``stat_bad`` counter
 (-0.402 to -0.007 ns). The probe's figures are not the chip's:
 its thread count and slice views are not the flow's.
+
+The chip on the signed-off slice's views
+----------------------------------------
+
+The chip flow of ``aed760d`` (6 threads) then ran in the slice's build folder
+on the views of the signed-off slice, through ``make chip-grt``. The tree
+stage read setup -4.477 ns at slow (TNS -107.42 ns) and hold +0.081 ns at
+fast, the stage judge's figures. Its worst paths run from receiver 1's
+``ready_q`` to its ``stat_bad`` counter through nets of 0.3 to 0.6 pF that
+the tree stage's repair, now without buffering, left to the global route's
+repair (each about 1.1 ns). The global route had no overflow before its
+repair. Its repair stopped three times on DPL-0036 (the legalizer could not
+place the new wire buffers ``wire14464``, then ``wire14497`` and
+``wire14504``, then ``wire14548`` within 500 sites and 100 rows), so the
+retry in ``flow/chip/route_layers.tcl`` ran out and the stage failed; no
+global-route timing exists for this build. The chip's layout with the
+signed-off slice is therefore still open: the global route's repair has to
+keep its buffers where rows lie within reach, and receiver 1's logic, which
+the placer spreads between the west strip and the configuration unit in the
+north strip, needs its long nets buffered before the route.
+

@@ -64,8 +64,13 @@ slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
 | Chip placement windows on CI's stand-in views | 68.71% at (460, 480) um, routability-driven placement off | `make chip-window-density` |
 
 Open: the chip's layout with the signed-off slice and the layer rule, and
-its sign-off (pending row `own:layout:mends`); `make signoff` on main has not
-run at both levels in one build. A probe of the chip on a placed slice's
+its sign-off (pending rows `own:layout:mends` and `own:layout:chip-grt`);
+`make signoff` on main has not run at both levels in one build. On the
+signed-off slice's views the chip's tree stage reads setup -4.477 ns at slow
+(receiver 1's long nets left unbuffered until the route), and the global
+route's repair stops on wire buffers that the legalizer cannot place
+(DPL-0036), so the stage fails (runs, The chip on the signed-off slice's
+views). A probe of the chip on a placed slice's
 views found the tree stage's setup repair stringing 44 small buffers in one
 spot (setup -1.403 ns after the global route); that repair now inserts no
 buffers (`aed760d`, -0.402 ns in the probe; runs, The chip on a placed
@@ -188,6 +193,7 @@ setup, hold, bench, area and IR figures.
 | Main: slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.079% | slice sign-off | `aa52f8d` |
 | Main: slice die area | at most 935,000 um2 | 930,613 um2 (954.24 x 975.24 um) | slice sign-off, goals | `aa52f8d` |
 | Main: slice detailed route | 0 markers | 0 in the 8th iteration, 18 minutes on 6 threads; each of the two repair rounds routed to 0 | slice flow, `5_2_route.log`, `5_4_eco.log` | `aa52f8d` |
+| Main: chip global route on the signed-off slice's views | no overflow; no violation | **not met**: the route's repair stopped on DPL-0036 and the stage failed; the tree stage read setup -4.477 ns at slow | chip flow, `5_1_grt.log` | `aed760d` |
 | Main: chip global route on CI's stand-in views, signals on Metal2 to Metal5 | no overflow; no violation | overflow 0 (112 before the band change); **setup -1.135 ns, hold -0.111 ns** (tx_clk_div, fast) after its repair | chip flow on the stand-in, `5_1_grt.log` | `b463340` |
 | Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `0823d0d` |
 | Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | **not held**: the release 1.0.1 flow routed signals up to TopMetal2 (`MAX_ROUTING_LAYER`), and over the array on it; main's flow keeps them to Metal5 but has not been laid out | release 1.0.1 build, `flow/chip/route.mk` | `e048ccc` |
