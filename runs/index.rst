@@ -182,6 +182,9 @@ slice ties, DRT, stopped     5_2          n/a         n/a       n/a        n/a  
 slice mouths clear, tree     4_cts        +0.315      0         +0.100     n/a       n/a    n/a
 slice mouths clear, GRT      5_1          +0.080      0         +0.102     0         n/a    n/a
 slice mouths clear, DRT      5_2          n/a         n/a       n/a        n/a       0      n/a
+slice ECO, one thread        5_4 (eco)    stopped     n/a       n/a        n/a       n/a    n/a
+slice mouths, ECO round 1    5_4 (eco)    -0.52       -0.86     +0.07      n/a       0      n/a
+slice mouths, ECO round 2    5_4 (patch)  +0.29       0         +0.06      n/a       0      n/a
 slice mouths, sign-off       6_final      +0.276      0         +0.037     n/a       0      395,634
 chip stand-in, band 58.88    5_1          -1.135      -32.03    -0.111     0         n/a    n/a
 chip Metal5, stand-in        5_1 probe    n/a         n/a       n/a        1         n/a    n/a
@@ -278,7 +281,9 @@ Records
   the chip's band under the slices on CI's stand-in views, the channel mouths
   beside the slice's track macro and the slice's sign-off, and the chip on a
   placed slice's views (the tree stage's buffer chain) and on the signed-off
-  slice's views (the global route's repair stopped on DPL-0036).
+  slice's views (the global route's repair stopped on DPL-0036). The slice's
+  repair-round rows give each round's reading on the extraction of the route
+  it starts from, before its edits, and the markers of its own route.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

@@ -50,7 +50,7 @@ through `make slice-eco-views`, and `make signoff-slice` on that build gave
 What was measured on these commits (runs, Functional mends and the chip's
 routing layers). The benches, coverage and mutants ran at `007294e`; the
 slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
-`b463340`, the window figure in CI at `990680d` and `0823d0d`:
+`b463340`, the window figure in CI at `990680d`, `0823d0d` and `e26f81e`:
 
 | Item | Result | Run |
 |---|---|---|
@@ -195,7 +195,7 @@ setup, hold, bench, area and IR figures.
 | Main: slice detailed route | 0 markers | 0 in the 8th iteration, 18 minutes on 6 threads; each of the two repair rounds routed to 0 | slice flow, `5_2_route.log`, `5_4_eco.log` | `aa52f8d` |
 | Main: chip global route on the signed-off slice's views | no overflow; no violation | **not met**: the route's repair stopped on DPL-0036 and the stage failed; the tree stage read setup -4.477 ns at slow | chip flow, `5_1_grt.log` | `aed760d` |
 | Main: chip global route on CI's stand-in views, signals on Metal2 to Metal5 | no overflow; no violation | overflow 0 (112 before the band change); **setup -1.135 ns, hold -0.111 ns** (tx_clk_div, fast) after its repair | chip flow on the stand-in, `5_1_grt.log` | `b463340` |
-| Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `0823d0d` |
+| Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `e26f81e` |
 | Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | **not held**: the release 1.0.1 flow routed signals up to TopMetal2 (`MAX_ROUTING_LAYER`), and over the array on it; main's flow keeps them to Metal5 but has not been laid out | release 1.0.1 build, `flow/chip/route.mk` | `e048ccc` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.34 m of wire | chip sign-off, routing and antenna | `e048ccc` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.307 ns, shift +1.793 ns | chip sign-off, slack | `e048ccc` |
