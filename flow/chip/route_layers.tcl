@@ -37,14 +37,16 @@ proc ::repair_timing {args} {
 
 # The slew and capacitance repair legalizes its buffers as it goes, and it stopped the same way on
 # two wire buffers over the slices (DPL-0036), with half the nets still to repair. The cells over
-# the array are then moved beside it and the repair runs again on what is left, three times at most.
+# the array are then moved beside it and the repair runs again on what is left. On the signed-off
+# slice's views three rounds stopped after 6,000, 12,000 and 22,000 of 27,307 nets, each on new
+# wire buffers, so the repair runs eight rounds at most.
 rename ::repair_design ::repair_design_plain
 proc ::repair_design {args} {
   for {set round 1} {1} {incr round} {
     if {![catch {uplevel 1 [list ::repair_design_plain {*}$args]} message]} {
       return
     }
-    if {![string match *DPL-0036* $message] || $round == 3} {
+    if {![string match *DPL-0036* $message] || $round == 8} {
       error $message
     }
     utl::warn FLW 964 "repair_design stopped on a buffer over the slice array ($message);\
