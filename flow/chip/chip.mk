@@ -131,7 +131,7 @@ $(CHIP_STAMPS)/place.done: $(CHIP_STAMPS)/place.sha256 $(CHIP_STAMPS)/floorplan.
 CHIP_CTS_INPUTS = $(CHIP_STAMPS)/place.sha256 flow/chip/backend.mk flow/chip/clock_tree.tcl \
   flow/chip/repair_clocked.tcl flow/chip/hold_fast.tcl flow/chip/setup_slow.tcl
 CHIP_ROUTE_INPUTS = $(CHIP_STAMPS)/cts.sha256 flow/chip/route.mk flow/chip/route_layers.tcl flow/chip/route_resources.tcl \
-  flow/chip/route_reports.tcl flow/chip/ring_sides.tcl flow/chip/reset_feed.tcl
+  flow/chip/route_reports.tcl flow/chip/ring_sides.tcl flow/chip/buffer_detours.tcl flow/chip/reset_feed.tcl
 CHIP_JUDGE = $(call CHIP_JUDGE_IN,$(CHIP_RESULTS),$(1),$(1))
 # $(1) results folder, $(2) stage, $(3) report name
 CHIP_JUDGE_IN = $(foreach corner,slow fast,SIGNOFF_MODE=func CHIP_CORNER=$(corner) CHIP_DB=$(1)/$(2).odb \

@@ -1,9 +1,11 @@
 # NETS AROUND THE ARRAY
 # The repairs on the tree add nets whose sinks lie across the array from their driver. They are
 # split at the corners again, those from one side to the other taken around a corner
-# (ring_sides.tcl), and the new buffers legalized, before the route.
+# (ring_sides.tcl), sinks behind a buffer chain that doubles back are taken from the chain's
+# nearest buffer (buffer_detours.tcl), and the new buffers legalized, before the route.
 source [file join [file dirname [info script]] ring_buffers.tcl]
 source [file join [file dirname [info script]] ring_sides.tcl]
+source [file join [file dirname [info script]] buffer_detours.tcl]
 source [file join [file dirname [info script]] array_keepout.tcl]
 source [file join [file dirname [info script]] reset_feed.tcl]
 detailed_placement
