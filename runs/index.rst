@@ -194,6 +194,14 @@ chip, placed slice views     5_1 probe    -1.403      -25.86    -0.049     0    
 chip, tree not buffering     5_1 probe    -0.402      -1.18     +0.078     0         n/a    n/a
 chip, mended slice, tree     4_cts        -4.477      -107.42   +0.081     n/a       n/a    n/a
 chip, mended slice, GRT      5_1          stopped     n/a       n/a        0         n/a    n/a
+chip, GRT repair 8 rounds    5_1          -1.462      -23.48    -0.020     0         n/a    n/a
+chip, first route            5_2 (drt)    -0.90       -6.57     +0.01      n/a       0      n/a
+chip, first route, repair    5_1 eco      -2.215      -132.07   -0.11      0         n/a    n/a
+chip, buffer detours, GRT    5_1          -0.300      -5.50     +0.058     0         n/a    n/a
+chip, buffer detours, route  5_2 (drt)    -0.11       -0.11     +0.01      n/a       0      n/a
+chip, detours, repair GRT    5_1 eco      -0.722      -13.26    +0.031     0         n/a    n/a
+chip, detours, repair        5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip, detours, sign-off      6_final      +0.094      0         +0.040     n/a       0      524,322
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
@@ -281,9 +289,12 @@ Records
   the chip's band under the slices on CI's stand-in views, the channel mouths
   beside the slice's track macro and the slice's sign-off, and the chip on a
   placed slice's views (the tree stage's buffer chain) and on the signed-off
-  slice's views (the global route's repair stopped on DPL-0036). The slice's
-  repair-round rows give each round's reading on the extraction of the route
-  it starts from, before its edits, and the markers of its own route.
+  slice's views (the global route's repair stopped on DPL-0036), then the
+  chip's routes, repair and sign-off on those views with the repair rounds
+  and the buffer chains' sinks moved. The slice's repair-round rows and the
+  chip's route rows give the repair's reading on the extraction of the route
+  it starts from, before its edits, and the markers of that route; the first
+  route's repair was stopped in its detailed route.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

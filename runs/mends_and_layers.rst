@@ -5,7 +5,7 @@ Four functional faults were mended in the RTL (acquisition gate, byte slip on
 an aligned link, a capture that waits behind another shot's frame, and a head
 entry counted at a link reset), and the chip's signals and clocks were kept to
 Metal2 to Metal5. This record covers the runs that the mends and the layer
-rule led to. The layouts of both levels have not yet been made again.
+rule led to, up to both levels' layouts and their sign-off.
 
 Acquisition gate
 ----------------
@@ -382,3 +382,117 @@ keep its buffers where rows lie within reach, and receiver 1's logic, which
 the placer spreads between the west strip and the configuration unit in the
 north strip, needs its long nets buffered before the route.
 
+
+The chip's route on the signed-off slice's views
+------------------------------------------------
+
+The chip flow then ran on in a clone of ``1cd3ab5`` mounted at the
+checkout's path, from the tree stage of the build above (the signed-off
+slice's views, 6 threads, the route on 12).
+
+The global route's repair now runs up to eight rounds when the legalizer stops
+it on a wire buffer over the array (``f75d1fd``): the first four rounds
+stopped after 6,000, 12,000, 22,000 and 22,000 of 27,307 nets, each on a new
+buffer, and the fifth finished (43 min on one thread). Overflow was 0. Setup
+at slow read -1.462 ns (TNS -23.48 ns) and hold at fast -0.020 ns, the stage
+judge's figures. Every setup miss but one on tx_clk_div (-0.005 ns) ran from
+receiver 1's ``ready_q`` to its ``stat_bad`` counter, and one net carried
+most of it: from a nand2 in the north strip (1162, 2612 um) down the west
+strip to a buffer that the placement's repair had put in the south strip
+(1169, 510 um), and from there back up the west strip to a gate at
+(422, 2120 um), 365 um from the chain's first buffer in the west strip:
+2.75 ns where a direct path would take about 0.5 ns. The placement's repair
+buffers along Steiner trees that cross the array, and ``keep_out_of_array``
+moves each cell over the array to the strip nearest its pins, so a chain can
+double back. The repair after the global route re-sizes and re-buffers but
+does not move a sink to another buffer of its chain.
+
+Before the route, ``flow/chip/buffer_detours.tcl`` (``b803637``) now takes
+each sink of a buffer's net from the output of the chain's buffer or driver
+nearest to it, where that is 300 um nearer than its driver and the two face a
+common side of the array; only plain buffers are walked, so no inversion,
+hold buffer or clock net changes. On the tree's database it moved 45 sinks,
+among them the gate above and both reset synchronizer flops, whose reset ran
+3.1 mm round the array from a buffer 0.2 mm away:
+
+=========================================  ==============  ==============
+Chip on the signed-off slice's views       sinks as        sinks moved
+                                           placed          (45)
+=========================================  ==============  ==============
+global route: repair rounds stopped        4               3
+global route: setup at slow                -1.462 ns       -0.300 ns
+global route: TNS at slow                  -23.48 ns       -5.50 ns
+global route: hold at fast                 -0.020 ns       +0.058 ns
+global route: overflow                     0               0
+base detailed route, markers               0 (8th iter.)   0 (8th iter.)
+base detailed route, time on 12 threads    19 min 20 s     25 min 6 s
+base route extracted: setup, hold          -0.90, +0.01    -0.11, +0.01
+=========================================  ==============  ==============
+
+The base routes' extracted figures are the repair's own readings at three
+corners (``ECO before``); the second base route ran partly beside the first
+route's repair. The first route's repair was stopped in its detailed route
+once the second global route had read -0.300 ns; its edit had read -1.88 ns,
+and its global route -2.215 ns.
+
+The repair of the second base route (``make chip-eco``, 12 threads) read
+setup -0.11 ns (one endpoint) and hold +0.01 ns on the route's extraction,
+2 slew and 2 capacitance violators; after its edits it read setup +0.15 ns
+and hold +0.10 ns on its own estimates. Its global route (23 min on one
+thread; no repair round stopped) read setup -0.722 ns at slow (TNS
+-13.26 ns, from receiver 1's ``reset_req_q`` into its ``stamp_new``
+register through corner buffers on both sides of the north-west corner) and
+hold +0.031 ns at fast, overflow 0. Its detailed route reached 0 markers in
+its 6th iteration, and its antenna repair then took two rounds (64 nets with
+94 diodes, then 6 nets with 12 diodes), each routed to 0 markers, with 0
+antenna violations at the end (37 min 41 s on 12 threads).
+
+Then ``make signoff`` ran on that build (slice views unchanged, chip final
+and fill stages, both sign-offs, ``make own-checks``):
+
+==============================  =============================================
+Item                            Result
+==============================  =============================================
+``trk_slice``                   **SIGNOFF PASS**, 29 passed
+``trk_chip``                    SIGNOFF FAIL, 27 passed; failed: routing,
+                                ir, electrical
+chip setup, func                +0.094 ns (slow)
+chip hold, func                 +0.040 ns (fast)
+chip shift setup, hold          +2.089 ns (slow), +0.081 ns (fast)
+chip router markers, DRC, LVS   0, 0, clean
+chip wire                       2.63 m: Metal2 0.742, Metal3 0.815, Metal4
+                                0.642, Metal5 0.432 m; TopMetal1 and
+                                TopMetal2 0
+chip clock pin slew, typical    83.8 ps
+chip power at the workload      272.3 mW
+chip electrical                 A_DIN[4] of snapshot buffer 3 at 0.715 ns
+                                against 0.595 ns (slow), A_DIN[5] over at
+                                typical and fast
+chip IR drop, static            VDD 2.038% (24.5 mV) against 2%, at
+                                tx_clk_div_channel_high in the column
+                                channel (1406.84, 2036.97 um)
+chip routing, top layer         57 nets above Metal5: each the bond pad of
+                                a signal pad's port on TopMetal2
+==============================  =============================================
+
+The layer count takes the chip's ports, whose pins are the pads' bond pads
+on TopMetal2: every net that it lists is a signal pad's, at its pad (core_clk
+at 1404, 105 um, its port pin spanning 1369 to 1439 by 70 to 140 um), and the
+same run measures no wire on TopMetal1 or TopMetal2. It stands in pending as
+the sign-off's fault; ``make chip-layers`` holds the routed wires to Metal5.
+The slew and IR misses are open: the routed repair had read no slew or
+capacitance violator on its edited estimates, and the drop lies at a clock
+buffer in the column channel, where release 1.0.1 read 1.876% at its worst.
+
+``make own-checks`` on the same layouts passed flat timing (setup
++0.094 ns, hold +0.037 ns), the clock checks (top skew 0.484 ns at slow),
+the lane table, utilization, channels, power (both levels summed: VDD
+2.121%, VSS 1.820% against 3%), TopMetal2 spacing, pin orders, the layer
+check (no signal or clock wire above Metal5 among 27,373 routed nets), the
+four-state reset check and both scan shifts. It failed two: the placed
+window bound (70.98% at (2330.08, 1080.44) um in the east strip, 17 windows
+over 70%; CI's stand-in placement reads 68.71%), and the held markers (base
+route 10, held five iterations at most; repaired route with its antenna
+rounds 34, six at most, among them Metal2 shorts at the array's south-west
+corner, (440 to 450, 530) um). The lane table and pin orders in ``doc/``
+were written from this build.

@@ -1,20 +1,20 @@
 name,figure,value
 trk_chip,bench_link_events_per_us,21
 trk_chip,bench_pass_cycles,536
-trk_chip,cell_area_um2,518973
+trk_chip,cell_area_um2,524322
 trk_chip,core_area_um2,4.86948e+06
 trk_chip,die_area_um2,8.69012e+06
-trk_chip,excepted_endpoints,800
+trk_chip,excepted_endpoints,810
 trk_chip,exceptions,23
-trk_chip,hold_slack_ns,0.012938
+trk_chip,hold_slack_ns,0.039747
 trk_chip,max_delays_ns,7
 trk_chip,multicycles,3
 trk_chip,period_ns,7.273
-trk_chip,power_mw,268.328
-trk_chip,setup_slack_ns,0.306843
-trk_chip,synth_cells,19570
-trk_chip,timed_endpoints,19150
-trk_chip,wire_length_um,2.33869e+06
+trk_chip,power_mw,272.307
+trk_chip,setup_slack_ns,0.094384
+trk_chip,synth_cells,19504
+trk_chip,timed_endpoints,19251
+trk_chip,wire_length_um,2.6319e+06
 trk_slice,bench_events_per_kcycle,500.6
 trk_slice,bench_pass_cycles,526
 trk_slice,cell_area_um2,395634

@@ -11,16 +11,17 @@ hardened slice `trk_slice` (256 pixels, three SRAMs each).
 
 <img src="doc/images/trk_chip_routed.png" width="320" alt="trk_chip routed">
 
-`trk_chip` as routed in the release 1.0.1 build (2.84 x 3.06 mm), before
-the mends below: the slices in a 2 x 2 array, mirrored so that each faces
-its outer strip, the snapshot SRAMs beside their slices' snapshot pins, and
-the top's cells coloured by unit in the strips around the array, inside the
-pad ring. The global route picture `doc/images/trk_chip_grt.png` is release
-1.0's and the corner maps `doc/images/trk_chip_corner_*.png` are the release
-1.0.1 build's. The routed slice `doc/images/trk_slice_routed.png` is the GDS
-signed off at `aa52f8d`, with the mends.
+`trk_chip` as routed at `b803637` with the mends and the layer rule
+(2.84 x 3.06 mm), the GDS that the sign-off below read: the slices in a
+2 x 2 array, mirrored so that each faces its outer strip, the snapshot SRAMs
+beside their slices' snapshot pins, and the top's cells in the strips around
+the array, inside the pad ring. The global route picture
+`doc/images/trk_chip_grt.png` is release 1.0's and the corner maps
+`doc/images/trk_chip_corner_*.png` are the release 1.0.1 build's. The routed
+slice `doc/images/trk_slice_routed.png` is the GDS signed off at `aa52f8d`,
+with the mends.
 
-## Status: five functional mends and the chip's layer rule are in the RTL and flow; the slice is laid out and signed off with them, the chip is not
+## Status: both levels are laid out with the five mends and the chip's layer rule; the slice is signed off, the chip's sign-off fails on two macro-input slews and 2.04% IR drop
 
 Main holds five mends of the RTL, each with a bench run that fails on the
 RTL before it and passes after it, and the specification's gaps settled in
@@ -44,12 +45,41 @@ slice flow of `aa52f8d`: the channel mouths beside the track macro kept
 free of cells, and the repair rounds' detailed route on the flow's threads),
 in a clone mounted at the checkout's path and built from an empty folder
 through `make slice-eco-views`, and `make signoff-slice` on that build gave
-**SIGNOFF PASS** for `trk_slice`, 29 passed (recorded in
-`runs/signoff.csv`; `doc/images/trk_slice_routed.png` is its GDS).
+**SIGNOFF PASS** for `trk_slice`, 29 passed (`doc/images/trk_slice_routed.png`
+is its GDS).
 
-What was measured on these commits (runs, Functional mends and the chip's
-routing layers). The benches, coverage and mutants ran at `007294e`; the
-slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
+The chip was then laid out on that slice's views with the flow of `b803637`,
+in the same build: the global route's repair runs up to eight rounds when
+the legalizer stops it on a wire buffer over the array (`f75d1fd`), and a
+sink that hangs behind a buffer chain doubling back round the array is taken
+from the chain's nearest buffer before the route (`b803637`,
+`flow/chip/buffer_detours.tcl`: 45 sinks; global route setup at slow
+-1.462 ns before, -0.300 ns after). Both routes and the repair reached 0
+markers and 0 antenna violations. `make signoff` on that build gave
+**SIGNOFF PASS** for `trk_slice` again (29 passed) and **SIGNOFF FAIL** for
+`trk_chip` (27 passed; failed routing, ir and electrical), and `make
+own-checks` failed on the window bound and the held markers (recorded in
+`runs/signoff.csv`; runs, Functional mends and the chip's routing layers,
+The chip's route on the signed-off slice's views):
+
+| Chip item | Result |
+|---|---|
+| Setup, hold (func) | +0.094 ns (slow), +0.040 ns (fast); shift +2.089 ns, +0.081 ns; flat timing of both levels +0.094 ns, +0.037 ns |
+| DRC, LVS, antennas, router markers | clean, clean, 0, 0 |
+| Signal and clock layers | Metal2 to Metal5: 2.63 m of wire, none on TopMetal1 or TopMetal2 (sign-off's figures); `make chip-layers` passes |
+| Sign-off's layer count (`routing`, top_layer) | **fail**, a fault of the sign-off: the 57 nets it counts above Metal5 are the signal pads' ports, each at its own bond pad on TopMetal2; pending row `trk_chip:routing:top_layer` |
+| Electrical | **fail**: snapshot buffer 3's A_DIN[4] 0.715 ns against 0.595 ns at slow, and A_DIN[5] at typical and fast (pending row `trk_chip:electrical`) |
+| Static IR drop | **fail**: VDD 2.038% against 2%, at a clock buffer in the column channel (pending row `trk_chip:ir:drop/VDD`); both levels summed 2.121% against 3% (`make power-check` passes) |
+| Placed window density | **fail**: 70.98% at (2330, 1080) um, 17 windows over 70% (pending row `own:place:window`) |
+| Held markers | **fail**: base route 10, repaired route with its antenna rounds 34 (pending row `own:route:held`) |
+| Clocks, lanes, scan, power, bench, gate-level, equivalence | pass: clock pin slew 83.8 ps, top skew 0.484 ns; 272.3 mW; 24 of 24 gate-level runs |
+
+With the pending rows, `make signoff` would end SIGNOFF OPEN at the chip,
+which is not a sign-off.
+
+What else was measured on these commits (runs, Functional mends and the
+chip's routing layers). The benches, coverage and mutants ran at `007294e`;
+the slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
 `b463340`, the window figure in CI at `990680d`, `0823d0d` and `e26f81e`:
 
 | Item | Result | Run |
@@ -63,26 +93,25 @@ slice's layout and sign-off at `aa52f8d`; the chip's stand-in route at
 | Chip global route with signals to Metal5, on CI's stand-in slice views | overflow 0 with the band under the slices at 58.88 um (112 at 51.32 um); setup -1.135 ns and hold -0.111 ns after its repair | chip flow on the stand-in, `5_1_grt.log` |
 | Chip placement windows on CI's stand-in views | 68.71% at (460, 480) um, routability-driven placement off | `make chip-window-density` |
 
-Open: the chip's layout with the signed-off slice and the layer rule, and
-its sign-off (pending rows `own:layout:mends` and `own:layout:chip-grt`);
-`make signoff` on main has not run at both levels in one build. On the
-signed-off slice's views the chip's tree stage reads setup -4.477 ns at slow
-(receiver 1's long nets left unbuffered until the route), and the global
-route's repair stops on wire buffers that the legalizer cannot place
-(DPL-0036), so the stage fails (runs, The chip on the signed-off slice's
-views). A probe of the chip on a placed slice's
-views found the tree stage's setup repair stringing 44 small buffers in one
-spot (setup -1.403 ns after the global route); that repair now inserts no
-buffers (`aed760d`, -0.402 ns in the probe; runs, The chip on a placed
-slice's views). Also open: routability-driven placement, turned off to hold
-the windows; a second measurement
-through the whole-bin gate can take a wrong velocity from noise (a pixel
-then acquires again); untested corners of the mends: the `!new_capture`
-term of the frame start, a third shot finishing while one is queued, and
-the link-0 configuration and stopped-clock paths of the head-entry mend. Release 1.0.1 below was signed off on the RTL and flow of
-`e048ccc`, before the mends; its chip routed signals up to TopMetal2, which
-the specification's layer rule no longer allows, so it is not a sign-off of
-main.
+Open: the chip's sign-off. Its electrical and IR misses need a repair of
+the routed chip (two macro-input slews) and of its grid near the column
+channel's clock buffers; its window and held-marker misses are the project's
+own bounds; its layer count is the sign-off's fault, with the routed wires
+held to Metal5 by `make chip-layers`. The chip's build ran from the tree
+stage of a build whose earlier chip stages ran at `aed760d` (the commits
+since change only the global route's script), so it was not built from an
+empty folder, and its rebuild is not shown (pending row
+`own:determinism:path`). Also open: routability-driven placement, turned
+off to hold the windows; a second measurement through the whole-bin gate can
+take a wrong velocity from noise (a pixel then acquires again); untested
+corners of the mends: the `!new_capture` term of the frame start, a third
+shot finishing while one is queued, and the link-0 configuration and
+stopped-clock paths of the head-entry mend; `buffer_detours.tcl` judges
+distance as Manhattan length between points that face a common side of the
+array, which a route around a buffer macro can exceed. Release 1.0.1 below
+was signed off on the RTL and flow of `e048ccc`, before the mends; its chip
+routed signals up to TopMetal2, which the specification's layer rule no
+longer allows, so it is not a sign-off of main.
 
 ## Release 1.0.1: signed off before the mends
 
@@ -193,10 +222,17 @@ setup, hold, bench, area and IR figures.
 | Main: slice DRC, LVS, antennas, IR drop | clean, IR at most 1.0% | clean; IR 0.079% | slice sign-off | `aa52f8d` |
 | Main: slice die area | at most 935,000 um2 | 930,613 um2 (954.24 x 975.24 um) | slice sign-off, goals | `aa52f8d` |
 | Main: slice detailed route | 0 markers | 0 in the 8th iteration, 18 minutes on 6 threads; each of the two repair rounds routed to 0 | slice flow, `5_2_route.log`, `5_4_eco.log` | `aa52f8d` |
-| Main: chip global route on the signed-off slice's views | no overflow; no violation | **not met**: the route's repair stopped on DPL-0036 and the stage failed; the tree stage read setup -4.477 ns at slow | chip flow, `5_1_grt.log` | `aed760d` |
+| Main: chip global route on the signed-off slice's views | no overflow; no violation | overflow 0; setup -0.300 ns at slow (TNS -5.50 ns), hold +0.058 ns at fast after its repair (-1.462 ns and -0.020 ns before the buffer chains' sinks were moved) | chip flow, `5_1_grt.log` and the stage judge | `b803637` |
+| Main: chip detailed routes | 0 markers, none held five iterations | base route 0 in the 8th iteration (25 min 6 s on 12 threads); repaired route 0 in the 6th, two antenna rounds (64 and 6 nets), 0 antenna violations (37 min 41 s); **markers held five iterations or more: 10 and 34** (`make held-markers` fails) | chip flow, `make chip-route`, `make chip-eco` | `b803637` |
+| Main: chip setup and hold, extracted, both modes and corners | no violation | func setup +0.094 ns (slow), hold +0.040 ns (fast); shift +2.089 ns, +0.081 ns | chip sign-off, slack | `b803637` |
+| Main: chip DRC, LVS | clean | clean, clean | chip sign-off | `b803637` |
+| Main: chip electrical | no violation | **2 pins over**: snapshot buffer 3's A_DIN[4] 0.715 ns against 0.595 ns (slow), A_DIN[5] at typical and fast | chip sign-off, electrical | `b803637` |
+| Main: chip IR drop, static | at most 2% at the chip | **VDD 2.038%**, at a clock buffer in the column channel | chip sign-off, ir | `b803637` |
+| Main: chip placement, densest 100 um window | at most 70% | **70.98%** at (2330, 1080) um, 17 windows over | `make window-density` in `make signoff` | `b803637` |
+| Main: chip clock pin slew at typical, power | at most 150 ps; reported | 83.8 ps; 272.3 mW | chip sign-off, clocks and power | `b803637` |
 | Main: chip global route on CI's stand-in views, signals on Metal2 to Metal5 | no overflow; no violation | overflow 0 (112 before the band change); **setup -1.135 ns, hold -0.111 ns** (tx_clk_div, fast) after its repair | chip flow on the stand-in, `5_1_grt.log` | `b463340` |
 | Main: chip placement on CI's stand-in views, densest window | at most 70% | 68.71% at (460, 480) um | CI, `make chip-window-density` | `e26f81e` |
-| Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | **not held**: the release 1.0.1 flow routed signals up to TopMetal2 (`MAX_ROUTING_LAYER`), and over the array on it; main's flow keeps them to Metal5 but has not been laid out | release 1.0.1 build, `flow/chip/route.mk` | `e048ccc` |
+| Chip signal and clock layers | Metal2 to Metal5; TopMetal1 and TopMetal2 for the grid only | held on main's layout: 2.63 m of signal and clock wire on Metal2 to Metal5, none on TopMetal1 or TopMetal2; the sign-off's layer count fails on the pads' own bond pads (a fault of the sign-off, pending row `trk_chip:routing:top_layer`); the release 1.0.1 flow had routed signals up to TopMetal2 | chip sign-off, routing; `make chip-layers` | `b803637` |
 | Chip detailed route and antennas | no marker | 0 markers, 0 antenna violations; 2.34 m of wire | chip sign-off, routing and antenna | `e048ccc` |
 | Chip setup, extracted, func and shift, slow | no violation | func +0.307 ns, shift +1.793 ns | chip sign-off, slack | `e048ccc` |
 | Chip hold, recovery and removal, both modes and corners | no violation | func +0.013 ns, shift +0.098 ns (fast) | chip sign-off, slack | `e048ccc` |
@@ -282,13 +318,12 @@ Closed:
 
 Open:
 
-* The five mends and the chip's layer rule are not laid out or signed off
-  (pending row `own:layout:mends`). The slice's detailed route at `4abf4ec`
-  held 4 markers at the track macro's west channel mouth and upper edge when
-  this was written; the chip has only a global route on CI's stand-in views,
-  with setup -1.135 ns and hold -0.111 ns after its repair (pending row
-  `own:layout:chip-grt`) and the band under the slices still full in two
-  gcell columns.
+* The chip's sign-off with the five mends and the layer rule (`b803637`):
+  two slews at snapshot buffer 3's data inputs, VDD drop 2.038% against 2%,
+  the placed window bound (70.98%) and held markers (10 and 34) are unmet,
+  and the sign-off counts the pads' bond pads against the layer rule
+  (pending rows `trk_chip:electrical`, `trk_chip:ir:drop/VDD`,
+  `own:place:window`, `own:route:held`, `trk_chip:routing:top_layer`).
 * The chip does not yet rebuild exactly. The release build and the working
   build at `812ee89` wrote equal files up to placement and different trees
   from them (4_1_cts `d3798d482717baed65ff` against
@@ -306,9 +341,10 @@ Open:
   build's 16 and 18). Most stand along the top edge of the south snapshot
   buffers (y 484 to 489 um, Metal4 and Metal5) and at slice 0's south-west
   corner, where the clean build of `2662054` held its short. The band
-  between the south buffers and the slices is the next floorplan change.
-  `make held-markers` fails; pending row `own:route:held` (runs, Release
-  1.0.1, Held markers on the routes of 812ee89).
+  between the south buffers and the slices is the next floorplan change
+  (runs, Release 1.0.1, Held markers on the routes of 812ee89). On main's
+  layout (`b803637`) the routes hold 10 and 34 markers, the longest six
+  iterations; `make held-markers` fails; pending row `own:route:held`.
 * The router writes no report after its first iteration, so the held
   marker check counts a marker found from the second iteration's report
   on as standing from the first; most of the held markers above are of
@@ -327,8 +363,9 @@ Open:
   stages were equal in every build compared, but nothing shows that its
   tree builder is free of the dependence found at the chip.
 * `signoff/pending` holds the project's own rows `own:determinism:path`,
-  `own:route:held`, `own:layout:mends`, `own:layout:slice-route` and
-  `own:layout:chip-grt` (above).
+  `own:route:held` and `own:place:window`, the chip's unmet sign-off items
+  `trk_chip:electrical` and `trk_chip:ir:drop/VDD`, and the sign-off's fault
+  `trk_chip:routing:top_layer` (above).
 * Listed weaknesses, kept with their reasons:
   * Pass telemetry leaves out the time an entry waits in the link FIFO. The
     pass length counts from the receiver's capture with the crossing's
