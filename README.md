@@ -99,7 +99,8 @@ channel's clock buffers; its window and held-marker misses are the project's
 own bounds; its layer count is the sign-off's fault, with the routed wires
 held to Metal5 by `make chip-layers`. The chip's build ran from the tree
 stage of a build whose earlier chip stages ran at `aed760d` (the commits
-since change only the global route's script), so it was not built from an
+since change only the global route's scripts and their list of inputs), so
+it was not built from an
 empty folder, and its rebuild is not shown (pending row
 `own:determinism:path`). Also open: routability-driven placement, turned
 off to hold the windows; a second measurement through the whole-bin gate can
