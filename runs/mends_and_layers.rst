@@ -483,6 +483,10 @@ the sign-off's fault; ``make chip-layers`` holds the routed wires to Metal5.
 The slew and IR misses are open: the routed repair had read no slew or
 capacitance violator on its edited estimates, and the drop lies at a clock
 buffer in the column channel, where release 1.0.1 read 1.876% at its worst.
+Both slow data inputs are on nets that run from slice 3's ``snap_data``
+pins (1414.56, 548.10 um) to the buffer's pins with no top-level cell, as
+the port's other bits do; the slice's Liberty gives the same drive for
+every bit of the port.
 
 ``make own-checks`` on the same layouts passed flat timing (setup
 +0.094 ns, hold +0.037 ns), the clock checks (top skew 0.484 ns at slow),
