@@ -197,6 +197,7 @@ chip, mended slice, GRT      5_1          stopped     n/a       n/a        0    
 chip, GRT repair 8 rounds    5_1          -1.462      -23.48    -0.020     0         n/a    n/a
 chip, first route            5_2 (drt)    -0.90       -6.57     +0.01      n/a       0      n/a
 chip, first route, repair    5_1 eco      -2.215      -132.07   -0.11      0         n/a    n/a
+chip, repair probe, no buf.  5_5 edit     -1.93       -21.94    +0.10      n/a       n/a    n/a
 chip, buffer detours, GRT    5_1          -0.300      -5.50     +0.058     0         n/a    n/a
 chip, buffer detours, route  5_2 (drt)    -0.11       -0.11     +0.01      n/a       0      n/a
 chip, detours, repair GRT    5_1 eco      -0.722      -13.26    +0.031     0         n/a    n/a

@@ -433,7 +433,13 @@ The base routes' extracted figures are the repair's own readings at three
 corners (``ECO before``); the second base route ran partly beside the first
 route's repair. The first route's repair was stopped in its detailed route
 once the second global route had read -0.300 ns; its edit had read -1.88 ns,
-and its global route -2.215 ns.
+and its global route -2.215 ns. A probe of that edit on the first route with
+its setup repair not buffering (``eco.tcl`` with ``-skip_buffering``, 3
+threads, not kept) read -1.93 ns after its edits as well: the repair's
+reading fell from -0.904 ns to -1.932 ns by its 7th move with no cell removed,
+sized or inserted, so the fall comes from the estimates that replace the
+extracted parasitics of the nets that the earlier edits (321 weak buffers
+resized, 5 drivers buffered) had touched, not from the repair's buffers.
 
 The repair of the second base route (``make chip-eco``, 12 threads) read
 setup -0.11 ns (one endpoint) and hold +0.01 ns on the route's extraction,
@@ -474,6 +480,10 @@ chip IR drop, static            VDD 2.038% (24.5 mV) against 2%, at
 chip routing, top layer         57 nets above Metal5: each the bond pad of
                                 a signal pad's port on TopMetal2
 ==============================  =============================================
+
+A run of the chip's sign-off limited to ``routing``, ``ir`` and
+``electrical`` (``--only``, its own folder) with the new pending rows ended
+SIGNOFF PARTIAL with all three open, so the rows name the failed items.
 
 The layer count takes the chip's ports, whose pins are the pads' bond pads
 on TopMetal2: every net that it lists is a signal pad's, at its pad (core_clk

@@ -270,6 +270,12 @@ levels with the sign-off runs' parasitics (`make own-checks`, run by
 
 Closed:
 
+* Main's layout of both levels with the five mends and the layer rule
+  (`b803637`): `make signoff` gives SIGNOFF PASS at `trk_slice` (29
+  passed); the chip's routes reach 0 markers and 0 antenna violations, its
+  setup (+0.094 ns) and hold (+0.040 ns) are met at both modes and corners,
+  DRC and LVS are clean, and no signal or clock wire lies above Metal5
+  (`make chip-layers`). The chip's sign-off itself is open (below).
 * Release 1.0 (`2ffe8ff`): `make signoff` gives SIGNOFF PASS at `trk_slice`
   and `trk_chip` with every own check passing, and `signoff run --release`
   passes at both levels.
