@@ -46,19 +46,23 @@ checks: slice-gpl-check
 	$(PYTHON) scripts/scan_shift.py $(SLICE_RESULTS)/3_3_place_gp.odb
 
 # SIGN-OFF
-# The slice is routed and its views written first. The chip's flow takes the routed slice's views
-# only once they exist, so the chip is made by a make of its own. Every check runs even when an
-# earlier one fails, and the target fails if any did.
+# The slice is routed and its views written first, and the slice is signed off before the chip's
+# flow starts. The chip's flow takes the routed slice's views only once they exist, so the chip is
+# made by a make of its own; where it fails, the chip's sign-off is not run and the target fails.
+# Every check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-slice signoff-chip own-checks
 
 signoff:
 	$(MAKE) slice-eco-views
-	$(MAKE) chip-final chip-fill
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-chip || status=1; \
+	if $(MAKE) chip-final chip-fill; then \
+	  $(MAKE) signoff-chip || status=1; \
+	else \
+	  echo "signoff: the chip's flow failed, so trk_chip is not signed off"; status=1; \
+	fi; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -153,6 +157,23 @@ held-markers-cases:
 	    echo "held-markers: case $$case passed, where it must fail"; exit 1; \
 	  else echo "held-markers: case $$case fails, as it must"; fi; \
 	done
+
+# PROBE OF MOVES AFTER THE GLOBAL ROUTE
+# The chip's global route stage moves cells after its route when a repair stops on a cell over
+# the slice array (flow/chip/route_layers.tcl). The probe makes such moves on the slice's clock
+# tree database, one outside an incremental session and one by the stage's procedure, and reports
+# the pins that each leaves outside their nets' guides (scripts/probe_grt_moves.tcl).
+PROBE_WORK = $(abspath $(BUILD)/probe_grt_moves)
+PROBE_RESULTS = $(PROBE_WORK)/results/ihp-sg13g2/trk_slice/probe
+
+.PHONY: probe-grt-moves
+probe-grt-moves: slice-cts
+	rm -rf $(PROBE_WORK)
+	mkdir -p $(PROBE_RESULTS)
+	cp $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(PROBE_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk WORK_HOME=$(PROBE_WORK) \
+	  FLOW_VARIANT=probe CHIP_ROOT=$(abspath .) run RUN_SCRIPT=$(abspath scripts/probe_grt_moves.tcl) \
+	  RUN_LOG_NAME_STEM=probe_grt_moves
 
 # STAGE DIGESTS
 # Every stage database of both levels, by its file's sha1 and by a digest of its content (DEF,

@@ -4,9 +4,9 @@
 # resized cells are legalized. The detailed router cannot continue from this database: it reads
 # some of its own wires at macro, pad and slice pins back as non-orthogonal (DRT-1010 on 27 nets
 # of the first routed layout), and with those nets and the changed ones rerouted, 1,919 in all, its
-# first pass ended with 392,819 markers. So every signal wire is taken out, and the database is
-# written as the tree's result of the variant eco, which the flow's global and detailed route then
-# route anew.
+# first pass ended with 392,819 markers. So every signal wire and guide is taken out, and the
+# database is written as the tree's result of the variant eco, which the flow's global and
+# detailed route then route anew.
 source $::env(SCRIPTS_DIR)/util.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 
@@ -67,14 +67,31 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# WIRES
+# WIRES AND GUIDES
+# The first route's guides stay on the nets with the database. The global route of the variant
+# writes new ones for each net it routes, but not for a net that it leaves out, such as a net
+# that the repairs left with a single pin; the detailed router would route that net on its old
+# guides, and where its pin has moved since, stop on it (DRT-0222). So every net's guides go with
+# its wires.
 set destroyed 0
+set guided 0
+set single 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] > 0} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      incr single
+    }
+    $net clearGuides
+    incr guided
+  }
 }
 puts "ECO wires taken out: $destroyed"
+puts "ECO guides taken out: $guided nets, $single of them with a single pin"
 
 # RESULT
 log_cmd write_db $::env(CHIP_ECO_OUTPUT)

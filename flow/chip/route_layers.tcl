@@ -19,6 +19,23 @@ proc ::detailed_placement {args} {
   ::detailed_placement_in_rows {*}$args
 }
 
+# After a repair stops, the cells over the array are moved beside it and legalized. The global
+# route follows moved cells only inside an incremental session: a move outside one leaves the
+# cell's nets on their old routes, whose guides the detailed router then finds away from the pin
+# (DRT-0222). The moves are made inside such a session, so that the nets of every cell that moved
+# are routed anew.
+proc move_beside_array_rerouted {} {
+  set routed [grt::have_routes]
+  if {$routed} {
+    global_route -start_incremental
+  }
+  keep_out_of_array
+  ::detailed_placement_in_rows
+  if {$routed} {
+    global_route -end_incremental
+  }
+}
+
 # The repair also legalizes each buffer it adds, inside repair_timing, where the wrapper above
 # does not reach. On a net whose pins lie on two adjacent sides of the array it strung buffers
 # across the slices, and that legalization stopped the repair on them (DPL-0036). The repair's
@@ -32,8 +49,7 @@ proc ::repair_timing {args} {
     }
     utl::warn FLW 956 "repair_timing stopped on a buffer over the slice array ($message);\
       its changes are kept and the cells over the array are moved beside it"
-    keep_out_of_array
-    ::detailed_placement_in_rows
+    move_beside_array_rerouted
   }
 }
 
@@ -53,8 +69,7 @@ proc ::repair_design {args} {
     }
     utl::warn FLW 964 "repair_design stopped on a buffer over the slice array ($message);\
       the cells over the array are moved beside it and the repair runs again"
-    keep_out_of_array
-    ::detailed_placement_in_rows
+    move_beside_array_rerouted
   }
 }
 
