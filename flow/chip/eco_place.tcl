@@ -85,6 +85,7 @@ foreach net [$block getNets] {
   if {[llength [$net getGuides]] > 0} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       incr single
+      puts "ECO guides taken out of a net with a single pin: [$net getName]"
     }
     $net clearGuides
     incr guided
