@@ -175,6 +175,33 @@ probe-grt-moves: slice-cts
 	  FLOW_VARIANT=probe CHIP_ROOT=$(abspath .) run RUN_SCRIPT=$(abspath scripts/probe_grt_moves.tcl) \
 	  RUN_LOG_NAME_STEM=probe_grt_moves
 
+# PROBE OF A NET WITH A SINGLE PIN THAT KEEPS ITS GUIDES
+# On the slice's global route, one buffer's net is left with its driver alone and the buffer moved,
+# once with the net's guides kept and once with them taken out (scripts/probe_stale_guides.tcl).
+# Each detailed route is stopped when its track assignment starts (DRT-0181), past the reading of
+# the guides; the target reports for each how the router ended or that it got that far, and fails
+# unless the route without the guides got that far.
+PROBE_GUIDE_WORK = $(abspath $(BUILD)/probe_stale_guides)
+
+.PHONY: probe-stale-guides
+probe-stale-guides: slice-route
+	rm -rf $(PROBE_GUIDE_WORK)
+	status=0; for clear in 0 1; do \
+	  results=$(PROBE_GUIDE_WORK)/$$clear/results/ihp-sg13g2/trk_slice/probe; mkdir -p $$results; \
+	  cp $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $$results/; \
+	  log=$(PROBE_GUIDE_WORK)/probe_$$clear.log; \
+	  ( setsid $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_FLOW_DIR)/config.mk \
+	      WORK_HOME=$(PROBE_GUIDE_WORK)/$$clear FLOW_VARIANT=probe NUM_CORES=3 PROBE_CLEAR_GUIDES=$$clear run \
+	      RUN_SCRIPT=$(abspath scripts/probe_stale_guides.tcl) RUN_LOG_NAME_STEM=probe_stale_guides > $$log 2>&1 & \
+	    pid=$$!; \
+	    while kill -0 $$pid 2> /dev/null && ! grep -q 'DRT-0181' $$log; do sleep 5; done; \
+	    kill -- -$$pid 2> /dev/null; wait $$pid ); \
+	  grep -h '^PROBE' $$log; \
+	  if grep -q 'DRT-0181' $$log; then echo "probe: guides kept $$((1 - clear)): router reached track assignment"; \
+	  else echo "probe: guides kept $$((1 - clear)): router stopped before track assignment:"; grep -h 'ERROR' $$log; \
+	    test $$clear = 0 || status=1; fi; \
+	done; exit $$status
+
 # STAGE DIGESTS
 # Every stage database of both levels, by its file's sha1 and by a digest of its content (DEF,
 # guides and pin access points), for comparing two builds of one commit.
