@@ -295,7 +295,10 @@ Records
   and the buffer chains' sinks moved. The slice's repair-round rows and the
   chip's route rows give the repair's reading on the extraction of the route
   it starts from, before its edits, and the markers of that route; the first
-  route's repair was stopped in its detailed route.
+  route's repair was stopped in its detailed route. Its section Make signoff
+  from a clean checkout records the routed repair's route stopped on a net
+  that kept its first route's guides (DRT-0222), the two probes of guides
+  and moved cells, and the clean build started after the fix.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

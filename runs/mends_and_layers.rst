@@ -510,3 +510,60 @@ route 10, held five iterations at most; repaired route with its antenna
 rounds 34, six at most, among them Metal2 shorts at the array's south-west
 corner, (440 to 450, 530) um). The lane table and pin orders in ``doc/``
 were written from this build.
+
+Make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` of ``35c71c4`` from a clean checkout stopped in the routed
+repair's detailed route, on two machines: ``[ERROR DRT-0222] Pin
+place10316/X is not visited by any guide``, so that neither level was signed
+off (the chip's flow ran before the slice's sign-off). The chip figures
+above come from a build whose stages before the route ran at ``aed760d``,
+which was not built from an empty folder.
+
+The routed database keeps every net's guides: in this session's clean build
+of the slice, all 24,947 signal nets of its routed base database
+(``5_route.odb``) hold guides. The routed repair takes the wires of the
+first route out and writes the database that the flow's global and detailed
+route of the variant ``eco`` route anew; the global route writes new guides
+for each net that it routes, and leaves a net with fewer than two pins
+alone. ``make probe-stale-guides`` (``e21dc95``) shows what the detailed
+router then does with such a net, on the slice's global route: one buffer's
+net left with its driver alone (7 sinks taken off) and the buffer moved
+60 um east.
+
+==============================  =============================================
+Net's guides                    Detailed router
+==============================  =============================================
+kept (23)                       stops: ``[ERROR DRT-0222] Pin place8552/X is
+                                not visited by any guide``
+taken out                       reads the guides and starts its track
+                                assignment (DRT-0181), where the probe stops
+                                it
+==============================  =============================================
+
+The repair's second session (``flow/chip/eco_place.tcl``) now takes every
+net's guides out with its wires, and its log names each net with a single
+pin among them.
+
+The global route stage also moved cells after its route outside the
+router's incremental session: when a repair stops on a buffer over the slice
+array (DPL-0036), the cells over the array are moved beside it and
+legalized, and those cells' nets kept their old routes. ``make
+probe-grt-moves`` (``b27d562``) makes such moves on the slice's clock tree
+database: a buffer moved 60 um and legalized outside a session left 2 pins
+(its own A and X) outside its nets' guides, and one moved by the stage's
+procedure (``move_beside_array_rerouted`` in ``flow/chip/route_layers.tcl``,
+which now does the moves inside a session) none.
+
+``make signoff`` now signs the slice off before the chip's flow starts, and
+runs the chip's sign-off only where the chip's flow ended; where it failed,
+the target fails.
+
+A ``make signoff`` of ``a0d925b`` from an empty build folder was started in
+this session (the slice's stages up to its clock tree had run once before
+at the same inputs, in the same folder, and were kept). Its slice stages ran
+through the base route and the first repair round; the chip's flow, about
+four hours after the slice's, did not reach the routed repair in the
+session, so the new route of the repaired database is not yet shown on a
+clean build.

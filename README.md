@@ -21,7 +21,7 @@ the array, inside the pad ring. The global route picture
 slice `doc/images/trk_slice_routed.png` is the GDS signed off at `aa52f8d`,
 with the mends.
 
-## Status: both levels are laid out with the five mends and the chip's layer rule; the slice is signed off, the chip's sign-off fails on two macro-input slews and 2.04% IR drop
+## Status: both levels are laid out with the five mends and the chip's layer rule; the slice is signed off, the chip's sign-off fails on two macro-input slews and 2.04% IR drop; `make signoff` from a clean checkout is not yet shown to finish
 
 Main holds five mends of the RTL, each with a bench run that fails on the
 RTL before it and passes after it, and the specification's gaps settled in
@@ -76,6 +76,21 @@ The chip's route on the signed-off slice's views):
 
 With the pending rows, `make signoff` would end SIGNOFF OPEN at the chip,
 which is not a sign-off.
+
+These chip figures come from a build whose stages before the route ran at
+`aed760d`, not from an empty folder. `make signoff` from a clean checkout of
+`35c71c4` stopped in the routed repair's detailed route (DRT-0222, a pin
+outside every guide of its net), before either level's sign-off. Since
+`b27d562` the repair's second session takes every net's guides out with its
+wires, the global route stage moves cells after its route only inside the
+router's incremental session, and `make signoff` signs the slice off before
+the chip's flow starts. `make probe-stale-guides` stops the detailed router
+with the same error on the slice, with a moved buffer's single-pin net that
+keeps its guides, and not once they are taken out; `make probe-grt-moves`
+shows the moves (runs, Functional mends and the chip's routing layers, Make
+signoff from a clean checkout). A `make signoff` of `a0d925b` from an empty
+build folder has not yet reached the chip's routed repair, so the repaired
+route on a clean build is not yet shown.
 
 What else was measured on these commits (runs, Functional mends and the
 chip's routing layers). The benches, coverage and mutants ran at `007294e`;
