@@ -298,7 +298,8 @@ Records
   route's repair was stopped in its detailed route. Its section Make signoff
   from a clean checkout records the routed repair's route stopped on a net
   that kept its first route's guides (DRT-0222), the two probes of guides
-  and moved cells, and the clean build started after the fix.
+  and moved cells, and the clean build after the fix, whose routed repair
+  routed clean and whose sign-offs repeat the recorded figures.
 * Chip gate-level simulation: the 4 ns stop traced to the testbench's
   power-up reset, and the scan-window stop that remains.
 * Slice rebuild: the slice with every signal pin on its west edge, the read

@@ -560,10 +560,40 @@ which now does the moves inside a session) none.
 runs the chip's sign-off only where the chip's flow ended; where it failed,
 the target fails.
 
-A ``make signoff`` of ``a0d925b`` from an empty build folder was started in
-this session (the slice's stages up to its clock tree had run once before
-at the same inputs, in the same folder, and were kept). Its slice stages ran
-through the base route and the first repair round; the chip's flow, about
-four hours after the slice's, did not reach the routed repair in the
-session, so the new route of the repaired database is not yet shown on a
-clean build.
+A ``make signoff`` of ``a0d925b`` was run from an empty build folder, in a
+clone at the checkout's path (the slice's stages up to its clock tree had
+run once before at the same inputs, in the same folder, and were kept). It
+stopped with its session in the chip's global route, and a second ``make
+signoff`` at ``607083f`` (documents only changed since ``a0d925b``)
+continued from the stamps: the slice's stages were kept, and the chip's ran
+again from its global route.
+
+=========================================  ==================================
+Stage                                      Result
+=========================================  ==================================
+Slice sign-off (``make signoff-slice``)    SIGNOFF PASS, 29 passed; setup
+                                           +0.276 ns, hold +0.037 ns, wire
+                                           1.226 m, as recorded
+Chip global route                          repair_design stopped on DPL-0036
+                                           three times; 2, 1 and 3 cells
+                                           moved beside the array inside a
+                                           session; 71 minutes
+Chip base route                            0 markers; 33 minutes
+Routed repair, second session              guides taken out: 27,264 nets, 0
+                                           with a single pin
+Routed repair's route                      no DRT-0222; 0 markers and 0
+                                           antenna violations after its
+                                           antenna round; 63 minutes
+Chip sign-off (``make signoff-chip``)      SIGNOFF OPEN, 27 passed; routing
+                                           (top_layer), ir and electrical
+                                           open at the pending rows' figures
+Own checks (``make -k own-checks``)        window density fails at 70.98%
+                                           (17 windows over 70%) and held
+                                           markers at 10 (base route) and
+                                           34 (repaired route), as
+                                           recorded; the rest pass
+=========================================  ==================================
+
+The record rewrote ``runs/signoff.csv`` with no figure changed at either
+level: the clean build repeats the figures of the build above, whose chip
+stages before the route ran at ``aed760d``.

@@ -21,7 +21,7 @@ the array, inside the pad ring. The global route picture
 slice `doc/images/trk_slice_routed.png` is the GDS signed off at `aa52f8d`,
 with the mends.
 
-## Status: both levels are laid out with the five mends and the chip's layer rule; the slice is signed off, the chip's sign-off fails on two macro-input slews and 2.04% IR drop; `make signoff` from a clean checkout is not yet shown to finish
+## Status: both levels are laid out with the five mends and the chip's layer rule; the slice is signed off, the chip's sign-off fails on two macro-input slews and 2.04% IR drop; `make signoff` from a clean checkout runs through both levels' flows and sign-offs
 
 Main holds five mends of the RTL, each with a bench run that fails on the
 RTL before it and passes after it, and the specification's gaps settled in
@@ -77,20 +77,27 @@ The chip's route on the signed-off slice's views):
 With the pending rows, `make signoff` would end SIGNOFF OPEN at the chip,
 which is not a sign-off.
 
-These chip figures come from a build whose stages before the route ran at
-`aed760d`, not from an empty folder. `make signoff` from a clean checkout of
-`35c71c4` stopped in the routed repair's detailed route (DRT-0222, a pin
-outside every guide of its net), before either level's sign-off. Since
-`b27d562` the repair's second session takes every net's guides out with its
-wires, the global route stage moves cells after its route only inside the
-router's incremental session, and `make signoff` signs the slice off before
-the chip's flow starts. `make probe-stale-guides` stops the detailed router
-with the same error on the slice, with a moved buffer's single-pin net that
-keeps its guides, and not once they are taken out; `make probe-grt-moves`
-shows the moves (runs, Functional mends and the chip's routing layers, Make
-signoff from a clean checkout). A `make signoff` of `a0d925b` from an empty
-build folder has not yet reached the chip's routed repair, so the repaired
-route on a clean build is not yet shown.
+`make signoff` from a clean checkout of `35c71c4` stopped in the routed
+repair's detailed route (DRT-0222, a pin outside every guide of its net),
+before either level's sign-off. Since `b27d562` the repair's second session
+takes every net's guides out with its wires, the global route stage moves
+cells after its route only inside the router's incremental session, and
+`make signoff` signs the slice off before the chip's flow starts. `make
+probe-stale-guides` stops the detailed router with the same error on the
+slice, with a moved buffer's single-pin net that keeps its guides, and not
+once they are taken out; `make probe-grt-moves` shows the moves.
+
+A `make signoff` of `a0d925b` from an empty build folder (continued at
+`607083f`, whose changes are documents only, from the chip's global route)
+ran through both levels: the routed repair took the guides of 27,264 nets
+out (none with a single pin), its route reached 0 markers and 0 antenna
+violations, the slice's sign-off gave **SIGNOFF PASS** (29 passed) and the
+chip's the result in the table above, with every figure recorded in
+`runs/signoff.csv` unchanged (runs, Functional mends and the chip's routing
+layers, Make signoff from a clean checkout). The chip figures above were
+first measured on a build whose stages before the route ran at `aed760d`;
+this clean build gave the same sign-off figures, window figure and held
+markers (10 and 34).
 
 What else was measured on these commits (runs, Functional mends and the
 chip's routing layers). The benches, coverage and mutants ran at `007294e`;
@@ -112,11 +119,9 @@ Open: the chip's sign-off. Its electrical and IR misses need a repair of
 the routed chip (two macro-input slews) and of its grid near the column
 channel's clock buffers; its window and held-marker misses are the project's
 own bounds; its layer count is the sign-off's fault, with the routed wires
-held to Metal5 by `make chip-layers`. The chip's build ran from the tree
-stage of a build whose earlier chip stages ran at `aed760d` (the commits
-since change only the global route's scripts and their list of inputs), so
-it was not built from an
-empty folder, and its rebuild is not shown (pending row
+held to Metal5 by `make chip-layers`. The clean build of `a0d925b` repeated
+the recorded chip figures at the checkout's path; a build at a path of
+another length is not shown to repeat them (pending row
 `own:determinism:path`). Also open: routability-driven placement, turned
 off to hold the windows; a second measurement through the whole-bin gate can
 take a wrong velocity from noise (a pixel then acquires again); untested
