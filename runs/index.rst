@@ -203,6 +203,13 @@ chip, buffer detours, route  5_2 (drt)    -0.11       -0.11     +0.01      n/a  
 chip, detours, repair GRT    5_1 eco      -0.722      -13.26    +0.031     0         n/a    n/a
 chip, detours, repair        5_2 eco      n/a         n/a       n/a        n/a       0      n/a
 chip, detours, sign-off      6_final      +0.094      0         +0.040     n/a       0      524,322
+chip, 35c71c4 clean, repair  5_2 eco      stopped     n/a       n/a        n/a       n/a    n/a
+probe, stale guides          5_2 probe    stopped     n/a       n/a        n/a       n/a    n/a
+probe, moves in GRT          5_1 probe    n/a         n/a       n/a        n/a       n/a    n/a
+slice, a0d925b clean, sign.  6_final      +0.276      0         +0.037     n/a       0      395,634
+chip, a0d925b clean, route   5_2 (drt)    n/a         n/a       n/a        n/a       0      n/a
+chip, a0d925b clean, repair  5_2 eco      n/a         n/a       n/a        n/a       0      n/a
+chip, a0d925b clean, sign.   6_final      +0.094      0         +0.040     n/a       0      524,322
 ===========================  ===========  ==========  ========  =========  ========  =====  =============
 
 Records
